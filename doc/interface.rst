@@ -417,10 +417,10 @@ Insertion
 
 An invalid way is taken first, way 0 before way 1. Otherwise a way is
 evictable when it is closed, or when its idle time is at least
-``MIN_EVICT_AGE``. The idle time is ``now - last_seen`` modulo 2^32 in
-microseconds, computed at 2 us resolution from last-seen bits 31 to 1 and the
-same bits of ``now``. Of two evictable ways the one with the larger idle time
-is taken, way 0 on a tie. The victim is exported unless it is closed with
+``MIN_EVICT_AGE``. A packet measures idle time from its own timestamp at 2 us
+resolution: ``idle = (timestamp[31:1] - last_seen[31:1])`` modulo 2^31, and
+the way is old enough when ``idle >= MIN_EVICT_AGE[31:1]``. Of two evictable
+ways the one with the larger ``idle`` is taken, way 0 on a tie. The victim is exported unless it is closed with
 reason 0 (already exported). Its reason in the export is its waiting reason,
 else aged. An eviction export that finds no free staging entry is dropped and
 counted in ``EXPORT_DROPS``.
@@ -489,7 +489,8 @@ Aging
 
 ``now`` is a 32-bit microsecond time base. It is loaded with the timestamp of
 every accepted TCP packet while tracking is enabled, and otherwise advances by
-one every ``TICK_CYCLES`` core cycles. With ``SCAN_INTERVAL`` nonzero and
+one every ``TICK_CYCLES`` core cycles. The scanner measures idle time as
+``now - last_seen`` modulo 2^32, with all 32 bits. With ``SCAN_INTERVAL`` nonzero and
 tracking enabled, the scanner visits one set every ``SCAN_INTERVAL`` core
 cycles, in order 0 to 511 and round again. A visit uses a read slot and a write
 slot that no packet takes, so under sustained full load visits wait. A visit
