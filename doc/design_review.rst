@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reading it against the
+requirements and the kit's macro and cell data. Nothing was run in either
+review. Each finding below was worked as a concrete case and the plan or the
+specification was changed as stated. The last column names the bench run,
+model or layout run that must show the case handled. A run named there that
+does not pass yet is listed in the project's pending list.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one export register per slice and a five-cycle drain, a FIN
+       closing one flow and an RST closing another one slot later lose the
+       second record although the queue is empty.
+     - high
+     - Four staging entries in the slices, reserved at compare. A close or
+       saturation without an entry stays in the table waiting to leave. Only
+       evictions drop, and they are counted.
+     - bench ``aging`` (back-to-back closes and an aging burst), table
+       pipeline model
+   * - R2
+     - Three polling flows in one set evict each other on every packet, so
+       each packet is annotated new and sequence tracking is lost.
+     - high
+     - Evict only an invalid, closed or idle-past-minimum-age way. Otherwise
+       the packet is untracked and counted.
+     - bench ``collisions``
+   * - R3
+     - A core reset while a record is being written into the queue lets the
+       export side frame slices of an older record.
+     - high
+     - Write pointer published per whole record. A flush flag reaches the
+       export side one flop ahead of the pointer, and no record starts while
+       it is set.
+     - bench ``reset_core``, crossings model
+   * - R4
+     - A core reset in mid-traffic discards accepted packets without
+       annotation, and a switch that pairs annotations by order shifts every
+       later one.
+     - high
+     - Output ``tracker_ready`` falls with the reset and rises after the init
+       sweep, with an interface rule.
+     - bench ``reset_core``
+   * - R5
+     - The far edge of a table macro is 191 um from its strip, and the upper
+       queue macro leaves points over 150 um from any row, so spare cells
+       cannot reach every point.
+     - high
+     - Row bands along every outer pair edge and the core edges, 10 um halos,
+       spare groups at most 231 um apart (204 um beside the queue), spacing
+       measured over the whole core.
+     - spare spacing script on the final layout
+   * - R6
+     - MBIST entry right after reset lets the init sweep write next to the
+       BIST_EN change, and the export root mux can switch on a running clock.
+     - medium
+     - Static test pins with an integration rule. The controller changes
+       BIST_EN with every MEN and BIST_MEN low in the cycle before and after.
+     - bench ``mbist``
+   * - R7
+     - A hash seed written while flows are live maps every flow to another
+       set, so old copies age out with partial counts.
+     - medium
+     - Tracking disabled at reset. The seed is writable only while tracking
+       is disabled, and a seed write starts an init sweep.
+     - bench ``ring``
+   * - R8
+     - The increment that saturates a counter is counted nowhere, so a flow
+       with 160 retransmissions reports 150.
+     - medium
+     - Export the record as it stood before the packet, and write back only
+       that packet's contribution.
+     - bench ``tcp_states``
+   * - R9
+     - Key, valid bit and last seen need 129 bits, and slices 0 and 1 hold 128,
+       so the compare would reach into a slice 500 um away.
+     - medium
+     - Victim chosen on last-seen bits 31 to 1, bit 0 in slice 2.
+     - bench ``collisions`` (victims differing in bit 0)
+   * - R10
+     - With the kit's 40 um halos the east column needs 1,805 of 1,750 um.
+     - medium
+     - 10 um halos and derived column heights (1,668 and 1,685 um).
+     - floorplan check script in CI, placement run record
+   * - R11
+     - Hold into the macros is 1.06 ns at slow on data and mask, not the
+       0.85 ns of the address, so 768 nets need delay.
+     - medium
+     - Mask pins tied high, delay on each data net before it splits to the two
+       ways.
+     - hold at slow and fast in the first full sign-off run
+   * - R12
+     - At-speed MBIST draws about 8.8 mW a table macro against 5.5 mW under
+       the SYN flood, beyond the 1.25 margin at the macro straps.
+     - low
+     - MBIST activity gets its own static drop run with the same limit, and the
+       straps over the macros are sized from it.
+     - own drop run on MBIST activity
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a FIN close the last ACK misses an invalidated way and inserts a
+       second record of the same connection. If the closed record is kept
+       instead, aging or eviction exports it a second time.
+     - high
+     - An exported record stays closed with reason 0. Packets without SYN hit
+       it and change nothing, a SYN restarts it, and aging or eviction removes
+       it without export.
+     - bench ``tcp_states`` (last ACK after the close), bench ``aging``
+   * - S2
+     - A flow inserted by one direction has the other direction's next
+       sequence at zero, so a first segment at 0xC0000000 counts as a
+       retransmission. A packet count of zero cannot stand for "unknown"
+       because saturation clears counts.
+     - high
+     - A known bit per direction, with the bytes counters shortened to 20
+       bits. Saturation keeps both known bits and both sequence numbers.
+     - bench ``tcp_states`` (midstream insertion)
+   * - S3
+     - An RST on a flow whose packet count would overflow needs two exports,
+       the saturated record and the closed one, and only one staging entry is
+       reserved.
+     - medium
+     - The saturated record takes the entry. The record written back is
+       closed and waiting with reason closed, and the scanner exports it. An
+       RST that misses inserts nothing, so a miss never needs two exports.
+     - bench ``tcp_states`` (close plus saturation), bench ``aging``
+   * - S4
+     - The forwarding window keeps the last record updated before a seed
+       write. After the sweep and re-enabling, a scan of that set gets the old
+       record back from the window.
+     - medium
+     - The pipeline drains before every init sweep, and the sweep invalidates
+       every window entry.
+     - bench ``ring`` (seed write in mid-traffic), table pipeline model
+   * - S5
+     - An asynchronous core reset moves the queue's write address while the
+       write enable is still seen high, so a stored word of the record that
+       the export side must finish can be overwritten.
+     - medium
+     - The queue's write port is driven from flops without asynchronous reset,
+       and writes stop on a reset synchronized to ``core_clk``.
+     - netlist rule: no flop with an asynchronous reset drives a macro input;
+       bench ``reset_core``
+   * - S6
+     - Scan capture between the core and ring domains is timed in no mode,
+       since the clocks are asynchronous in ``func`` and ``mbist`` and the scan
+       input is selected in ``shift``.
+     - medium
+     - A fourth timing mode, capture, with ``test_mode`` 1 and ``scan_en`` 0 at
+       25 MHz, in which all domains share ``core_clk``.
+     - setup and hold in the capture mode at both corners
