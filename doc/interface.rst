@@ -704,8 +704,10 @@ Memory self-test
 ----------------
 
 In MBIST mode (``mbist_mode`` high, changed only while the clocks are stopped
-or the core domain is in reset) the table and queue take no packets and
-``meta_ready`` and ``tracker_ready`` stay low. A write of 1 to
+or the core domain is in reset) the table and queue take no packets,
+``meta_ready`` and ``tracker_ready`` stay low, and no init sweep runs. The
+core reset that ends MBIST mode runs the sweep that clears the table. A START
+while a test is running is ignored. A write of 1 to
 ``MBIST_CONTROL.START`` runs March C- on all 12 macros in parallel at the core
 clock, both ports of the queue macros included, with all-zero and all-one
 data. ``MBIST_STATUS`` shows running, then done with pass and the fail flag of
