@@ -399,7 +399,7 @@ Hit on a closed record without SYN, or with RST
 
 Hit on a closed record with SYN and without RST
    The flow restarts: the record is written as for an insert by this packet,
-   and the annotation has the new flag. A record that still waited to leave is
+   and the annotation has the flow index, the direction and the new flag. A record that still waited to leave is
    exported first, as for an eviction.
 
 Miss with RST
