@@ -1,0 +1,143 @@
+// Metadata input register, endpoint ordering and seeded set hash.
+module meta_ingress
+  import flow_tracker_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         meta_valid,
+  output logic         meta_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Reserved metadata bits and bit 0 of the eviction age are ignored by the specification.
+  input  logic [199:0] meta_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         read_slot,
+  input  logic         accept_hold,
+  input  logic         annotation_room,
+  input  logic         track_enable,
+  input  logic [31:0]  hash_seed,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  min_evict_age,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         accepted,
+  output logic         ingress_idle,
+  output logic         packet_valid,
+  output packet_t      packet
+);
+
+  // INPUT REGISTER
+  logic        input_valid;
+  logic [31:0] source_address;
+  logic [31:0] destination_address;
+  logic [15:0] source_port;
+  logic [15:0] destination_port;
+  logic [7:0]  protocol;
+  logic        syn;
+  logic        fin;
+  logic        rst;
+  logic        ack;
+  logic [31:0] sequence_number;
+  logic [15:0] length;
+  logic [4:0]  ingress_port;
+  logic [31:0] timestamp;
+
+  // A word is taken only in cycles that end on a read-issue edge, so every
+  // packet meets its read slot without waiting.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_ready <= 1'b0;
+      input_valid <= 1'b0;
+    end else begin
+      meta_ready <= !read_slot && !accept_hold && annotation_room;
+      input_valid <= meta_valid && meta_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_valid && meta_ready) begin
+      source_address <= meta_data[199:168];
+      destination_address <= meta_data[167:136];
+      source_port <= meta_data[135:120];
+      destination_port <= meta_data[119:104];
+      protocol <= meta_data[103:96];
+      fin <= meta_data[88];
+      syn <= meta_data[89];
+      rst <= meta_data[90];
+      ack <= meta_data[92];
+      sequence_number <= meta_data[87:56];
+      length <= meta_data[55:40];
+      ingress_port <= meta_data[39:35];
+      timestamp <= meta_data[31:0];
+    end
+  end
+
+  assign accepted = input_valid;
+  assign ingress_idle = !meta_ready && !input_valid && !packet_valid;
+
+  // CANONICAL KEY
+  logic        source_is_lower;
+  logic [31:0] lower_address;
+  logic [31:0] upper_address;
+  logic [15:0] lower_port;
+  logic [15:0] upper_port;
+  logic [95:0] key;
+
+  assign source_is_lower = {source_address, source_port} <= {destination_address, destination_port};
+  assign lower_address = source_is_lower ? source_address : destination_address;
+  assign upper_address = source_is_lower ? destination_address : source_address;
+  assign lower_port = source_is_lower ? source_port : destination_port;
+  assign upper_port = source_is_lower ? destination_port : source_port;
+  assign key = {lower_address, upper_address, lower_port, upper_port};
+
+  // SET HASH
+  logic [31:0] mixed;
+  logic [8:0]  set;
+
+  assign mixed = (key[95:64] + hash_seed)
+               ^ (key[63:32] + {hash_seed[20:0], hash_seed[31:21]})
+               ^ (key[31:0] + {hash_seed[9:0], hash_seed[31:10]});
+  assign set = mixed[8:0] ^ mixed[17:9] ^ mixed[26:18] ^ {4'b0, mixed[31:27]};
+
+  // SEGMENT
+  logic [16:0] segment_length;
+
+  assign segment_length = {1'b0, length} + {16'b0, syn} + {16'b0, fin};
+
+  // EVICTION BOUNDS
+  logic [30:0] evict_after;
+  logic [30:0] evict_until;
+
+  assign evict_after = timestamp[31:1] + 31'd1;
+  assign evict_until = timestamp[31:1] - min_evict_age[31:1];
+
+  // PACKET REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+    end else if (!read_slot) begin
+      packet_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_slot && input_valid) begin
+      packet.key <= key;
+      packet.direction <= !source_is_lower;
+      packet.set <= set;
+      packet.timestamp <= timestamp;
+      packet.sequence_number <= sequence_number;
+      packet.sequence_end <= sequence_number + {15'b0, segment_length};
+      packet.length <= length;
+      packet.has_segment <= segment_length != 17'd0;
+      packet.syn <= syn;
+      packet.fin <= fin;
+      packet.rst <= rst;
+      packet.ack <= ack;
+      packet.port <= ingress_port;
+      packet.evict_after <= {evict_after, 1'b0};
+      packet.evict_until <= {evict_until, 1'b1};
+      packet.evict_wraps <= evict_after > evict_until;
+      packet.tracked <= track_enable && protocol == 8'd6;
+    end
+  end
+
+endmodule

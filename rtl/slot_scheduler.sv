@@ -1,0 +1,164 @@
+// Read and write slots of the table macros, with aging and init sweep arbitration.
+module slot_scheduler (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            mbist_mode,
+  input  logic            seed_write,
+  input  logic            packet_valid,
+  input  logic            packet_tracked,
+  input  logic [8:0]      packet_set,
+  input  logic            aging_request,
+  input  logic [8:0]      aging_set,
+  input  logic            write_valid,
+  input  logic [8:0]      write_set,
+  input  logic            write_way,
+  input  logic            window_busy,
+  input  logic            ingress_idle,
+  input  logic            annotation_idle,
+  output logic            read_slot,
+  output logic            aging_grant,
+  output logic            accept_hold,
+  output logic            issue_valid,
+  output logic            issue_aging,
+  output logic [8:0]      issue_set,
+  output logic            read_valid,
+  output logic            capture_valid,
+  output logic            compare_valid,
+  output logic            pipeline_idle,
+  output logic            window_clear,
+  output logic            write_clear,
+  output logic            sweep_running,
+  output logic            tracker_ready,
+  output logic            capture_enable,
+  output logic            compare_enable,
+  output logic            update_enable,
+  output logic            write_enable,
+  output logic [9:0]      macro_enable,
+  output logic [9:0]      macro_write,
+  output logic [9:0][8:0] macro_address
+);
+
+  // SLOT PHASE
+  // read_slot is high in the cycles that end on a read-issue edge; the other
+  // cycles end on write-issue edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= 1'b0;
+    end else begin
+      read_slot <= !read_slot;
+    end
+  end
+
+  // INIT SWEEP
+  logic       sweep_request;
+  logic       sweep_start;
+  logic [8:0] sweep_set;
+
+  assign pipeline_idle = ingress_idle && annotation_idle && !issue_valid && !read_valid
+                      && !capture_valid && !compare_valid && !window_busy;
+  assign sweep_start = sweep_request && !mbist_mode && pipeline_idle;
+  assign window_clear = sweep_start;
+  assign write_clear = sweep_running;
+  assign accept_hold = sweep_request || sweep_running || mbist_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_request <= 1'b1;
+      sweep_running <= 1'b0;
+      sweep_set <= '0;
+      tracker_ready <= 1'b0;
+    end else begin
+      if (seed_write || mbist_mode) begin
+        sweep_request <= 1'b1;
+      end else if (sweep_start) begin
+        sweep_request <= 1'b0;
+      end
+
+      if (sweep_start) begin
+        sweep_running <= 1'b1;
+        sweep_set <= '0;
+      end else if (sweep_running && !read_slot) begin
+        sweep_set <= sweep_set + 9'd1;
+        if (sweep_set == 9'd511) begin
+          sweep_running <= 1'b0;
+        end
+      end
+
+      if (sweep_start || mbist_mode) begin
+        tracker_ready <= 1'b0;
+      end else if (sweep_running && !read_slot && sweep_set == 9'd511) begin
+        tracker_ready <= 1'b1;
+      end
+    end
+  end
+
+  // ISSUE
+  logic issue_packet;
+  logic issue_next;
+
+  assign issue_packet = packet_valid && packet_tracked;
+  assign aging_grant = read_slot && aging_request && !issue_packet && !accept_hold;
+  assign issue_next = issue_packet || aging_grant;
+
+  // STAGE VALIDS
+  // Each flag loads on the edge parity of its stage and holds for a whole slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_aging <= 1'b0;
+      read_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      compare_valid <= 1'b0;
+    end else if (read_slot) begin
+      issue_valid <= issue_next;
+      issue_aging <= aging_grant;
+      capture_valid <= read_valid;
+    end else begin
+      read_valid <= issue_valid;
+      compare_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_slot && issue_next) begin
+      issue_set <= issue_packet ? packet_set : aging_set;
+    end
+  end
+
+  // STAGE CLOCK ENABLES
+  assign capture_enable = (read_slot && read_valid) || mbist_mode;
+  assign compare_enable = !read_slot && capture_valid;
+  assign update_enable = read_slot && compare_valid;
+  assign write_enable = !read_slot && (window_busy || sweep_running);
+
+  // MACRO ADDRESS AND ENABLES
+  // No asynchronous reset here: a reset arriving mid-cycle must not move an
+  // address or data pin while the macro may still see its enable.
+  logic [8:0] write_address;
+
+  assign write_address = sweep_running ? sweep_set : write_set;
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 5; slice++) begin
+      for (int way = 0; way < 2; way++) begin
+        if (!rst_n) begin
+          macro_enable[2*slice+way] <= 1'b0;
+          macro_write[2*slice+way] <= 1'b0;
+        end else if (read_slot) begin
+          macro_enable[2*slice+way] <= issue_next;
+          macro_write[2*slice+way] <= 1'b0;
+        end else begin
+          macro_enable[2*slice+way] <= sweep_running || (write_valid && write_way == way[0]);
+          macro_write[2*slice+way] <= sweep_running || (write_valid && write_way == way[0]);
+        end
+
+        if (read_slot && issue_next) begin
+          macro_address[2*slice+way] <= issue_packet ? packet_set : aging_set;
+        end else if (!read_slot && (write_valid || sweep_running)) begin
+          macro_address[2*slice+way] <= write_address;
+        end
+      end
+    end
+  end
+
+endmodule
