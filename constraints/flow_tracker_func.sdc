@@ -1,0 +1,48 @@
+# CLOCKS
+create_clock -name core_clk -period 8.474 [get_ports core_clk]
+create_clock -name exp_clk -period 10.0 [get_ports exp_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks exp_clk]
+set_clock_uncertainty -setup 1.0 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# TEST PINS
+# Scan and memory self-test are off, so the root muxes pass exp_clk and ring_clk to their domains.
+set_case_analysis 0 [get_ports test_mode]
+# Scan flops take their functional data.
+set_case_analysis 0 [get_ports scan_en]
+# The macros take their functional ports.
+set_case_analysis 0 [get_ports mbist_mode]
+
+# PORTS
+set core_port_clock core_clk
+set export_port_clock exp_clk
+set ring_port_clock ring_clk
+source constraints/flow_tracker_ports.sdc
+
+# SCAN PORTS
+# scan_out follows the last flop of each chain for the tester and carries no data while scan_en is
+# low. scan_in needs nothing here, since the same case analysis disables the scan data checks.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# CORE AND EXPORT CROSSINGS
+# Write and read pointers cross in Gray code through two-flop synchronizers, and the flush and reset
+# flags through their own. One core period bounds each path, so the bits of a pointer reach the
+# synchronizer within one cycle of the faster clock and it never samples two changes at once.
+# Hold is cut because the two clocks have no phase relation.
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks exp_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks exp_clk]
+# The same bound and reason in the other direction.
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks exp_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks exp_clk] -to [get_clocks core_clk]
+
+# CORE AND RING CROSSINGS
+# A ring request and its response cross as a synchronized toggle, and the address and data beside it
+# are held for many cycles before the toggle is seen. One core period keeps the held word's bits
+# arriving together with the toggle. Hold is cut because the clocks have no phase relation.
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The same bound and reason in the other direction.
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
