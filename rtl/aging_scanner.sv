@@ -42,17 +42,12 @@ module aging_scanner (
 
   // IDLE BOUNDS
   // A record is idle for at least IDLE_TIMEOUT when its last-seen time lies in
-  // [now + 1, now - IDLE_TIMEOUT] on the 2^32 circle.
-  logic [31:0] after_next;
-  logic [31:0] until_next;
-
-  assign after_next = now + 32'd1;
-  assign until_next = now - idle_timeout;
-
+  // [now + 1, now - IDLE_TIMEOUT] on the 2^32 circle. The interval wraps
+  // exactly when now + 1 exceeds the timeout.
   always_ff @(posedge clk) begin
-    idle_after <= after_next;
-    idle_until <= until_next;
-    idle_wraps <= after_next > until_next;
+    idle_after <= now + 32'd1;
+    idle_until <= now - idle_timeout;
+    idle_wraps <= now >= idle_timeout && !(&now);
   end
 
   // VISIT INTERVAL

@@ -75,39 +75,43 @@ module meta_ingress
 
   // CANONICAL KEY
   logic        source_is_lower;
-  logic [31:0] lower_address;
-  logic [31:0] upper_address;
-  logic [15:0] lower_port;
-  logic [15:0] upper_port;
   logic [95:0] key;
 
   assign source_is_lower = {source_address, source_port} <= {destination_address, destination_port};
-  assign lower_address = source_is_lower ? source_address : destination_address;
-  assign upper_address = source_is_lower ? destination_address : source_address;
-  assign lower_port = source_is_lower ? source_port : destination_port;
-  assign upper_port = source_is_lower ? destination_port : source_port;
-  assign key = {lower_address, upper_address, lower_port, upper_port};
+  assign key = source_is_lower ? {source_address, destination_address, source_port, destination_port}
+                               : {destination_address, source_address, destination_port, source_port};
 
   // SET HASH
+  // The seeded sums are formed for both endpoint orders while the endpoints
+  // are compared, so the compare and the adders run side by side.
+  logic [31:0] rotated_seed11;
+  logic [31:0] rotated_seed22;
+  logic [31:0] mixed_source_lower;
+  logic [31:0] mixed_destination_lower;
   logic [31:0] mixed;
   logic [8:0]  set;
 
-  assign mixed = (key[95:64] + hash_seed)
-               ^ (key[63:32] + {hash_seed[20:0], hash_seed[31:21]})
-               ^ (key[31:0] + {hash_seed[9:0], hash_seed[31:10]});
+  assign rotated_seed11 = {hash_seed[20:0], hash_seed[31:21]};
+  assign rotated_seed22 = {hash_seed[9:0], hash_seed[31:10]};
+  assign mixed_source_lower = (source_address + hash_seed)
+                            ^ (destination_address + rotated_seed11)
+                            ^ ({source_port, destination_port} + rotated_seed22);
+  assign mixed_destination_lower = (destination_address + hash_seed)
+                                 ^ (source_address + rotated_seed11)
+                                 ^ ({destination_port, source_port} + rotated_seed22);
+  assign mixed = source_is_lower ? mixed_source_lower : mixed_destination_lower;
   assign set = mixed[8:0] ^ mixed[17:9] ^ mixed[26:18] ^ {4'b0, mixed[31:27]};
 
-  // SEGMENT
-  logic [16:0] segment_length;
-
-  assign segment_length = {1'b0, length} + {16'b0, syn} + {16'b0, fin};
-
   // EVICTION BOUNDS
+  // The interval [after, until] wraps exactly when ts[31:1] + 1 exceeds the
+  // minimum age, which needs no sum.
   logic [30:0] evict_after;
   logic [30:0] evict_until;
+  logic        evict_wraps;
 
   assign evict_after = timestamp[31:1] + 31'd1;
   assign evict_until = timestamp[31:1] - min_evict_age[31:1];
+  assign evict_wraps = timestamp[31:1] >= min_evict_age[31:1] && !(&timestamp[31:1]);
 
   // PACKET REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,9 +129,9 @@ module meta_ingress
       packet.set <= set;
       packet.timestamp <= timestamp;
       packet.sequence_number <= sequence_number;
-      packet.sequence_end <= sequence_number + {15'b0, segment_length};
+      packet.sequence_end <= sequence_number + {16'b0, length} + {31'b0, syn} + {31'b0, fin};
       packet.length <= length;
-      packet.has_segment <= segment_length != 17'd0;
+      packet.has_segment <= length != 16'd0 || syn || fin;
       packet.syn <= syn;
       packet.fin <= fin;
       packet.rst <= rst;
@@ -135,7 +139,7 @@ module meta_ingress
       packet.port <= ingress_port;
       packet.evict_after <= {evict_after, 1'b0};
       packet.evict_until <= {evict_until, 1'b1};
-      packet.evict_wraps <= evict_after > evict_until;
+      packet.evict_wraps <= evict_wraps;
       packet.tracked <= track_enable && protocol == 8'd6;
     end
   end
