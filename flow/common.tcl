@@ -1,0 +1,152 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set layout_dir $::env(LAYOUT_DIR)
+set stage_failures {}
+
+proc stage_file {stage extension} {
+  return [file join $::layout_dir $stage $::design_name.$extension]
+}
+
+proc stage_fail {message} {
+  puts "STAGE FAIL: $message"
+  lappend ::stage_failures $message
+}
+
+proc read_views {} {
+  set_thread_count $::thread_count
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  read_views
+  read_db [stage_file $stage odb]
+}
+
+# Every warning while the constraints are read fails the stage, since a
+# constraint that matches nothing is reported only as a warning.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC)
+  set text [utl::teeStringEnd]
+  foreach line [split $text "\n"] {
+    if {[regexp {WARNING|ERROR} $line]} {
+      stage_fail "constraints: $line"
+    }
+  }
+  set_timing_derate -late [expr {1.0 + $::timing_derate}]
+  set_timing_derate -early [expr {1.0 - $::timing_derate}]
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+}
+
+proc check_endpoints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops
+  set text [string trim [utl::teeStringEnd]]
+  if {$text ne ""} {
+    stage_fail "timing checks: [lindex [split $text "\n"] 0]"
+  }
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      stage_fail "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      stage_fail "macro $name has orientation [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $corners x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      stage_fail "macro $name leaves the core"
+    }
+    lassign [$inst getOrigin] ox oy
+    if {$ox % $grid != 0 || $oy % $grid != 0} {
+      stage_fail "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      lassign $other_box a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        stage_fail "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $corners
+  }
+  if {[llength $boxes] != 24} {
+    stage_fail "found [expr {[llength $boxes] / 2}] macros, expected 12"
+  }
+}
+
+# Before legalization the cells sit off the rows, so the grid is checked on
+# its own shapes until detailed placement.
+proc check_supplies {grid_check} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        incr open
+        if {$open <= 5} {
+          stage_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+        }
+      }
+    }
+  }
+  if {$open > 5} {
+    stage_fail "[expr {$open - 5}] more supply pins are not on a supply net"
+  }
+  if {$grid_check ne "none"} {
+    set options [expr {$grid_check eq "shapes" ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+      if {[catch {check_power_grid -net $net {*}$options} message]} {
+        stage_fail "power grid $net: $message"
+      }
+    }
+  }
+}
+
+proc report_stage_timing {stage} {
+  puts "TIMING $stage: slow corner, derate [expr {int($::timing_derate * 100)}]%"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -group_path_count 3 -format end -digits 3
+  report_checks -path_delay max -digits 3 -fields {fanout cap slew}
+}
+
+proc finish_stage {stage} {
+  file mkdir [file join $::layout_dir $stage]
+  if {[llength $::stage_failures] > 0} {
+    write_db [stage_file $stage failed.odb]
+    error "$stage failed: [llength $::stage_failures] problems, first: [lindex $::stage_failures 0]"
+  }
+  write_def [stage_file $stage def]
+  write_verilog [stage_file $stage v]
+  write_db [stage_file $stage odb]
+}

@@ -1,0 +1,299 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage global_place
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set scan_masters [dict values $scan_flop_map]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# CLOCK DOMAINS
+# A flop's domain is the point where its clock leaves buffers and gates behind:
+# a clock port, or the test clock mux at the root of a domain.
+set domain_of_net [dict create]
+proc clock_domain {iterm} {
+  set net [$iterm getNet]
+  set visited {}
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $::domain_of_net $name]} {
+      set domain [dict get $::domain_of_net $name]
+      break
+    }
+    lappend visited $name
+    if {[llength [$net getBTerms]] > 0} {
+      set domain [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set domain "undriven:$name"
+      break
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    set inputs [signal_inputs $inst]
+    if {$clock_pin ne "NULL" && [[$inst getMaster] getName] ni $::scan_masters} {
+      set net [$clock_pin getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      set domain [$inst getName]
+      break
+    }
+  }
+  foreach name $visited {
+    dict set ::domain_of_net $name $domain
+  }
+  return $domain
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict set flop_x $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  dict set flop_y $inst [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict set flop_domain $inst [clock_domain [$inst findITerm CLK]]
+  lappend flops $inst
+}
+
+# A first synchronizer stage takes its data from another domain or from a
+# constant (the reset synchronizers); a chain must not end on one.
+proc is_first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[$master getName] in $::scan_masters} {
+      return [expr {[dict get $::flop_domain $source] ne [dict get $::flop_domain $inst]}]
+    }
+    set inputs [signal_inputs $source]
+    if {[llength $inputs] == 0} {
+      return 1
+    }
+    if {[llength $inputs] > 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# ORDER
+# Domains follow one another by size, so that each chain changes domain at
+# most a few times. Within a domain the flops are taken in horizontal strips,
+# alternating direction, so that each chain covers one compact area.
+set domain_count [dict create]
+foreach inst $flops {
+  dict incr domain_count [dict get $flop_domain $inst]
+}
+set domains [lsort -stride 2 -index 1 -integer -decreasing $domain_count]
+set rank [dict create]
+set position 0
+foreach {domain count} $domains {
+  dict set rank $domain $position
+  incr position
+  puts "scan domain $domain: $count flops"
+}
+
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set keyed {}
+foreach inst $flops {
+  set strip [expr {int(floor(([dict get $flop_y $inst] - $core_y) / $scan_order_strip))}]
+  set x [dict get $flop_x $inst]
+  lappend keyed [list [dict get $rank [dict get $flop_domain $inst]] $strip [expr {$strip % 2 ? -$x : $x}] $inst]
+}
+# lsort is stable, so sorting by the least significant key first leaves the
+# list ordered by domain, then strip, then position along the strip.
+set ordered {}
+foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -real $keyed]]] {
+  lappend ordered [lindex $item 3]
+}
+
+set total [llength $ordered]
+set base [expr {$total / $scan_chain_count}]
+set extra [expr {$total % $scan_chain_count}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+  set last [expr {$length - 1}]
+  if {[is_first_stage [lindex $members $last]]} {
+    for {set swap [expr {$last - 1}]} {$swap >= 0} {incr swap -1} {
+      if {![is_first_stage [lindex $members $swap]]} {
+        break
+      }
+    }
+    set held [lindex $members $swap]
+    lset members $swap [lindex $members $last]
+    lset members $last $held
+  }
+  lappend chains $members
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc place_beside {inst anchor} {
+  set location [$anchor getLocation]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+proc connect_scan_data {inst net} {
+  set iterm [$inst findITerm SCD]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+$scan_enable setDoNotTouch 0
+
+set lockup_master [$db findMaster $lockup_cell]
+lassign $tie_high_cell tie_master_name tie_pin
+set tie_master [$db findMaster $tie_master_name]
+set buffer_master [$db findMaster $scan_out_buffer]
+set lockups 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
+  set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan ports of chain $chain are missing"
+  }
+  set data [$scan_in getNet]
+  if {$data eq "NULL"} {
+    set data [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    $scan_in connect $data
+  }
+  set previous NULL
+  foreach inst $members {
+    if {$previous ne "NULL" && [dict get $flop_domain $previous] ne [dict get $flop_domain $inst]} {
+      set name "scan_lockup_${chain}_$lockups"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+      set tie_net [odb::dbNet_create $block "${name}_reset"]
+      [$tie findITerm $tie_pin] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $data
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      set data [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $data
+      place_beside $latch $previous
+      place_beside $tie $previous
+      incr lockups
+    }
+    connect_scan_data $inst $data
+    set data [output_net $inst Q]
+    set previous $inst
+  }
+
+  set old_net [$scan_out getNet]
+  set out_net [odb::dbNet_create $block "$scan_out_port\[$chain\]_port"]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $data
+  [$buffer findITerm X] connect $out_net
+  place_beside $buffer $previous
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set driver [net_driver $old_net]
+    if {$driver ne "NULL" && [llength [signal_inputs [$driver getInst]]] == 0 && [llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+global_connect
+puts "stitched $total flops into $scan_chain_count chains of $base to [expr {$base + ($extra > 0)}], with $lockups lockup latches"
+
+# CHAIN CHECK
+# Each chain is walked from its scan input through the scan data pins.
+set scan_data_loads [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SCD]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict lappend scan_data_loads [[$iterm getNet] getName] $inst
+  }
+}
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set length 0
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD" || ($master eq $lockup_cell && [[$iterm getMTerm] getName] eq "D")} {
+        lappend next $inst
+      } elseif {[$inst getName] eq "scan_out_buffer_$chain"} {
+        lappend next $inst
+      }
+    }
+    if {[llength $next] != 1} {
+      stage_fail "chain $chain branches or breaks after $length flops"
+      break
+    }
+    set inst [lindex $next 0]
+    if {[$inst getName] eq "scan_out_buffer_$chain"} {
+      break
+    }
+    if {[[$inst getMaster] getName] ne $lockup_cell} {
+      incr length
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend lengths $length
+}
+puts "chain lengths: $lengths"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  stage_fail "chains differ by more than one flop: $lengths"
+}
+if {[tcl::mathop::+ {*}$lengths] != $total} {
+  stage_fail "chains hold [tcl::mathop::+ {*}$lengths] of $total scan flops"
+}
+
+check_endpoints
+check_macros
+check_supplies shapes
+estimate_parasitics -placement
+report_stage_timing scan_stitch
+finish_stage scan_stitch

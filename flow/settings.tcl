@@ -1,0 +1,79 @@
+# VIEWS
+set design_name flow_tracker
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set table_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set queue_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$table_master.lef $sram_dir/lef/$queue_master.lef]
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${table_master}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${queue_master}_slow_1p08V_125C.lib]
+set rc_script $platform_dir/setRC.tcl
+set thread_count 4
+
+# TIMING
+set timing_derate 0.05
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_width 2620.80
+set core_height 1750.14
+set core_margin 10.08
+set target_utilization 54
+set utilization_band 4
+set macro_halo 10
+set west_band_width 900
+set column_channel 100
+set strip_height 120
+set band_height 40
+# Pairs of each column from south to north. The export chain runs 0, 1, 2 down
+# the west column and 3, 4 up the east one into the queue, so every hop joins
+# neighbours.
+set west_column {u_slice2 u_slice1 u_slice0}
+set east_column {u_slice3 u_slice4 u_export_queue}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set west_pins {meta_* annot_* tracker_ready core_clk core_rst_n}
+set north_pins {exp_t* exp_clk exp_rst_n}
+set south_pins {ring_* ring_clk ring_rst_n}
+set east_pins {test_mode scan_en scan_in* scan_out* mbist_mode}
+
+# POWER GRID
+set rail_width 0.44
+set macro_metal5_strap {width 2.0 spacing 2.0 pitch 30.24 offset 8.0}
+set topmetal1_strap {width 6.0 spacing 6.0 pitch 75.60 offset 20.0}
+set topmetal2_strap {width 4.0 spacing 4.0 pitch 151.20 offset 75.60}
+set edge_bus {width 20.0 spacing 4.0 offset 4.0}
+set supply_taps 5
+set tap_length 20.0
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell {sg13g2_tiehi L_HI}
+set scan_out_buffer sg13g2_buf_2
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_order_strip 50.0
+set scan_enable_max_fanout 8
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set place_density 0.60
