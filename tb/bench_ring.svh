@@ -1,10 +1,10 @@
   // RING OUTPUT MONITOR
   logic [55:0] ring_frames [$];
   longint      ring_frame_cycles [$];   // ring cycle of each frame's first byte
-  logic [55:0] ring_shift;
-  int          ring_bytes;
-  longint      ring_first_cycle;
-  longint      ring_last_byte_cycle;
+  logic [55:0] ring_shift = '0;
+  int          ring_bytes = 0;
+  longint      ring_first_cycle = 0;
+  longint      ring_last_byte_cycle = 0;
 
   always @(posedge ring_clk) begin
     if (checks_on && !ring_rst_n) begin

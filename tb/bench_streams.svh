@@ -9,11 +9,11 @@
   longint              accept_cycles [$];
   logic [15:0]         case_annotations [0:8191];
 
-  bit     use_model;          // expected annotations from the model, else from the case file
+  bit     use_model = 1'b0;          // expected annotations from the model, else from the case file
   bit     latency_checked = 1'b1;
-  int     packets_accepted;
-  int     annotations_seen;
-  longint max_latency;
+  int     packets_accepted = 0;
+  int     annotations_seen = 0;
+  longint max_latency = 0;
 
   function automatic void accept_packet(logic [199:0] word);
     pending_annotation_t entry;
@@ -59,7 +59,7 @@
   endtask
 
   // METADATA PORT CHECKS
-  bit metadata_taken_before;
+  bit metadata_taken_before = 1'b0;
 
   always @(posedge core_clk) begin
     if (checks_on) begin
@@ -77,8 +77,8 @@
   end
 
   // ANNOTATION CHECKS
-  logic [15:0] held_annotation;
-  bit          annotation_stalled;
+  logic [15:0] held_annotation = '0;
+  bit          annotation_stalled = 1'b0;
 
   function automatic void check_annotation(logic [15:0] seen);
     pending_annotation_t entry;
@@ -125,13 +125,13 @@
 
   // EXPORT CHECKS
   bit exports_ordered = 1'b1;
-  bit exports_counted_only;
-  int records_received;
+  bit exports_counted_only = 1'b0;
+  int records_received = 0;
 
-  record_words_t beat_words;
-  int            beat_index;
-  bit            export_stalled;
-  logic [64:0]   held_beat;
+  record_words_t beat_words = '0;
+  int            beat_index = 0;
+  bit            export_stalled = 1'b0;
+  logic [64:0]   held_beat = '0;
 
   function automatic string record_text(record_words_t words);
     return $sformatf("%h %h %h %h %h", words[0], words[1], words[2], words[3], words[4]);

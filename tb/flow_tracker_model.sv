@@ -124,7 +124,7 @@ package flow_tracker_model;
   logic [23:0] port_new_flows [PORTS];
 
   expected_export_t expected_exports [$];
-  bit               exports_optional;
+  bit               exports_optional = 1'b0;
   int               saturations;
 
   // HASH AND KEY

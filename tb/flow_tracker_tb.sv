@@ -84,8 +84,8 @@ module flow_tracker_tb;
 
   // RUN STATE
   string test_name;
-  int    errors;
-  bit    checks_on;   // set by the first reset, before which outputs are unknown
+  int    errors = 0;
+  bit    checks_on = 1'b0;   // set by the first reset, before which outputs are unknown
 
   // Every mismatch goes through here, so that the last line can say whether any was seen.
   function automatic void mismatch(string text);
@@ -94,9 +94,9 @@ module flow_tracker_tb;
   endfunction
 
   // CYCLE COUNTERS
-  longint core_cycle;
-  longint exp_cycle;
-  longint ring_cycle;
+  longint core_cycle = 0;
+  longint exp_cycle = 0;
+  longint ring_cycle = 0;
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
@@ -114,6 +114,8 @@ module flow_tracker_tb;
   `include "bench_streams.svh"
   `include "bench_ring.svh"
   `include "bench_cases.svh"
+  `include "bench_traffic.svh"
+  `include "bench_resets.svh"
 
   // RESETS
   // Each reset is asserted and released away from its clock edges, as the block must allow.
@@ -167,6 +169,9 @@ module flow_tracker_tb;
     reset_all();
     case (test_name)
       "workload", "synflood", "tcp_states", "collisions": run_case(test_name);
+      "reset_core": run_reset_core();
+      "reset_export": run_reset_export();
+      "reset_ring": run_reset_ring();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,0 +1,226 @@
+  // BACKGROUND TRAFFIC
+  connection_t live_connections [16];
+  bit          traffic_running = 1'b0;
+
+  task automatic open_live_connections(int count);
+    for (int i = 0; i < count; i++) begin
+      live_connections[i] = connection_in_free_set();
+      open_connection(live_connections[i]);
+    end
+  endtask
+
+  task automatic background_traffic(int count);
+    int i;
+    i = 0;
+    while (traffic_running) begin
+      send_segment(live_connections[i % count], i[0], FLAGS_DATA, 16'(64 + i % 500), i % 3);
+      i++;
+    end
+  endtask
+
+  // CORE RESET ALONE
+  // The reset follows a FIN close and an RST close by a swept number of
+  // cycles, so that it meets their records on the way into the queue.
+  task automatic run_reset_core();
+    connection_t connections [12];
+    logic [1:0] status;
+    logic [31:0] value;
+    longint close_cycle;
+
+    start_tracking();
+    for (int i = 0; i < 12; i++)
+      connections[i] = connection_in_free_set();
+
+    for (int offset = 1; offset <= 11; offset += 2) begin
+      if (offset > 1)
+        start_tracking();
+      for (int i = 0; i < 12; i++)
+        open_connection(connections[i]);
+      for (int i = 2; i < 12; i++)
+        exchange_data(connections[i], 1);
+      close_cycle = -1;
+      fork
+        begin
+          close_connection(connections[0]);
+          reset_connection(connections[1]);
+          close_cycle = core_cycle;
+          for (int i = 2; i < 12; i++)
+            exchange_data(connections[i], 2);
+        end
+        begin
+          wait (close_cycle >= 0);
+          core_cycles(offset);
+          hold_core_reset(4);
+        end
+      join
+      expect_register(REG_CONTROL, 32'd0, "CONTROL after core reset");
+    end
+
+    // ring access during the reset
+    fork
+      hold_core_reset(400);
+      begin
+        wait (!core_rst_n);
+        ring_access(RING_READ, REG_ID, 32'd0, status, value, 1'b0);
+        if (status !== STATUS_ERROR)
+          mismatch($sformatf("ring read during core reset: status %b, expected error", status));
+      end
+    join
+
+    // accesses in the first cycle after the reset ends
+    fork
+      hold_core_reset(6);
+      begin
+        wait (!core_rst_n);
+        wait (core_rst_n);
+        ring_access(RING_READ, REG_ID, 32'd0, status, value, 1'b0);
+        if (status === STATUS_DONE && value !== ID_VALUE)
+          mismatch($sformatf("ID read just after core reset: %h", value));
+        if (status !== STATUS_DONE && status !== STATUS_ERROR)
+          mismatch($sformatf("ring read just after core reset: status %b", status));
+      end
+      begin
+        wait (!core_rst_n);
+        wait (core_rst_n);
+        send_segment(connections[2], 1'b0, FLAGS_DATA, 16'd100);
+      end
+    join
+
+    start_tracking();
+    for (int i = 0; i < 12; i++)
+      open_connection(connections[i]);
+    for (int i = 0; i < 12; i++)
+      exchange_data(connections[i], 2);
+    for (int i = 0; i < 6; i++)
+      close_connection(connections[i]);
+    finish_traffic();
+    check_model_counters(1'b1);
+  endtask
+
+  // EXPORT RESET ALONE
+  // Records offered while the export domain is in reset, and those still in
+  // the queue, are dropped and counted, so every offered record either leaves
+  // whole or is counted.
+  task automatic run_reset_export();
+    connection_t connections [32];
+    logic [31:0] value;
+    logic [31:0] drops;
+    logic [31:0] exported;
+
+    start_tracking();
+    for (int i = 0; i < 32; i++) begin
+      connections[i] = connection_in_free_set();
+      open_connection(connections[i]);
+    end
+
+    fork
+      for (int i = 0; i < 32; i++) begin
+        exchange_data(connections[(i + 16) % 32], 1);
+        reset_connection(connections[i]);
+      end
+      begin
+        while (!(records_received >= 4 && exp_tvalid && beat_index == 2))
+          @(posedge exp_clk);
+        flow_tracker_model::exports_optional = 1'b1;
+        fork
+          hold_export_reset(250);
+          begin
+            wait (!exp_rst_n);
+            exp_tready = 1'b0;
+            wait (exp_rst_n);
+            exp_tready = 1'b1;
+          end
+          begin
+            repeat (20) @(posedge exp_clk);
+            read_register(REG_STATUS, value);
+            if (value[3] !== 1'b1)
+              mismatch($sformatf("STATUS %h during export reset", value));
+          end
+        join
+        core_cycles(40);
+        flow_tracker_model::exports_optional = 1'b0;
+      end
+    join
+
+    for (int i = 0; i < 16; i++)
+      exchange_data(connections[(i + 16) % 32], 1);
+    finish_traffic();
+    expect_register(REG_STATUS, 32'h1, "STATUS after export reset");
+    read_register(REG_EXPORT_DROPS, drops);
+    read_register(REG_EXPORTED, exported);
+    if (records_received + drops != flow_tracker_model::exported_count)
+      mismatch($sformatf("%0d records left and %0d dropped, of %0d offered", records_received, drops,
+                         flow_tracker_model::exported_count));
+    if (exported < records_received || exported > flow_tracker_model::exported_count)
+      mismatch($sformatf("EXPORTED %0d with %0d records left and %0d offered", exported, records_received,
+                         flow_tracker_model::exported_count));
+    check_model_counters(1'b0);
+  endtask
+
+  // RING RESET ALONE
+  task automatic ring_reset_sequence();
+    logic [31:0] value;
+    int waited;
+
+    // in the middle of a request
+    clear_ring_frames();
+    fork
+      ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, 32'h0000_1234}, 7);
+      begin
+        repeat (5) @(posedge ring_clk);
+        hold_ring_reset(5);
+      end
+    join
+    if (ring_frames.size() != 0)
+      mismatch("a request cut by ring reset was answered");
+    expect_register(REG_IDLE_TIMEOUT, 32'h0004_3210, "IDLE_TIMEOUT after a request cut by ring reset");
+
+    // while a response leaves
+    clear_ring_frames();
+    ring_send({RING_READ, 6'd0, REG_ID, 32'd0}, 7);
+    waited = 0;
+    while (ring_bytes < 3 && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_bytes < 3)
+      mismatch("no response started before the ring reset");
+    hold_ring_reset(4);
+    if (ring_frames.size() != 0)
+      mismatch("a response caught by ring reset left whole");
+    expect_register(REG_ID, ID_VALUE, "ID after a response cut by ring reset");
+
+    // just after the last byte of a write, with the core access under way
+    clear_ring_frames();
+    fork
+      ring_send({RING_WRITE, 6'd0, REG_MIN_EVICT_AGE, 32'h0000_0777}, 7);
+      begin
+        repeat (8) @(posedge ring_clk);
+        hold_ring_reset(3);
+      end
+    join
+    repeat (30) @(posedge ring_clk);
+    if (ring_frames.size() != 0)
+      mismatch("the response of an access caught by ring reset was sent");
+    read_register(REG_MIN_EVICT_AGE, value);
+    if (value === 32'h0000_0777)
+      note_register_write(REG_MIN_EVICT_AGE, value);
+    else if (value !== DEFAULT_MIN_EVICT_AGE)
+      mismatch($sformatf("MIN_EVICT_AGE %h after a write caught by ring reset", value));
+  endtask
+
+  task automatic run_reset_ring();
+    start_tracking();
+    write_register(REG_IDLE_TIMEOUT, 32'h0004_3210);
+    open_live_connections(8);
+    traffic_running = 1'b1;
+    fork
+      background_traffic(8);
+      begin
+        ring_reset_sequence();
+        traffic_running = 1'b0;
+      end
+    join
+    finish_traffic();
+    check_model_counters(1'b1);
+  endtask

@@ -1,0 +1,148 @@
+  // CONNECTIONS
+  typedef struct {
+    logic [31:0] client_address;
+    logic [31:0] server_address;
+    logic [15:0] client_port;
+    logic [15:0] server_port;
+    logic [31:0] client_sequence;
+    logic [31:0] server_sequence;
+    logic [4:0]  ingress_port;
+  } connection_t;
+
+  localparam logic [7:0] FLAGS_SYN = FLAG_SYN;
+  localparam logic [7:0] FLAGS_SYN_ACK = FLAG_SYN | FLAG_ACK;
+  localparam logic [7:0] FLAGS_ACK = FLAG_ACK;
+  localparam logic [7:0] FLAGS_DATA = FLAG_PSH | FLAG_ACK;
+  localparam logic [7:0] FLAGS_FIN = FLAG_FIN | FLAG_ACK;
+  localparam logic [7:0] FLAGS_RST = FLAG_RST | FLAG_ACK;
+
+  logic [31:0] packet_time_us = 32'd5000;   // timestamp of the packets sent
+  int          connections_made = 0;
+  bit          set_used [512] = '{default: 1'b0};
+
+  function automatic logic [199:0] tcp_word(connection_t connection, bit from_server, logic [7:0] flags,
+                                            logic [15:0] length);
+    metadata_t word;
+    word = '0;
+    if (from_server) begin
+      word.source_address = connection.server_address;
+      word.destination_address = connection.client_address;
+      word.source_port = connection.server_port;
+      word.destination_port = connection.client_port;
+      word.sequence_number = connection.server_sequence;
+    end else begin
+      word.source_address = connection.client_address;
+      word.destination_address = connection.server_address;
+      word.source_port = connection.client_port;
+      word.destination_port = connection.server_port;
+      word.sequence_number = connection.client_sequence;
+    end
+    word.protocol = 8'd6;
+    word.flags = flags;
+    word.payload_length = length;
+    word.ingress_port = connection.ingress_port;
+    word.timestamp = packet_time_us;
+    return word;
+  endfunction
+
+  function automatic logic [8:0] connection_set(connection_t connection);
+    return packet_set(metadata_t'(tcp_word(connection, 1'b0, 8'd0, 16'd0)));
+  endfunction
+
+  function automatic connection_t random_connection();
+    connection_t connection;
+    connections_made++;
+    connection.client_address = {8'd10, 8'(connections_made >> 8), 8'(connections_made), 8'($urandom)};
+    connection.server_address = {8'd172, 8'd16, 8'($urandom), 8'($urandom)};
+    connection.client_port = 16'(32768 + ($urandom % 28000));
+    connection.server_port = ($urandom % 2 == 1) ? 16'd443 : 16'd502;
+    connection.client_sequence = $urandom;
+    connection.server_sequence = $urandom;
+    connection.ingress_port = 5'(connections_made % PORTS);
+    return connection;
+  endfunction
+
+  // A connection in a set that no other connection of the run has used,
+  // under the seed that the model holds now.
+  function automatic connection_t connection_in_free_set();
+    connection_t connection;
+    do
+      connection = random_connection();
+    while (set_used[connection_set(connection)]);
+    set_used[connection_set(connection)] = 1'b1;
+    return connection;
+  endfunction
+
+  function automatic connection_t connection_in_set(logic [8:0] set);
+    connection_t connection;
+    do
+      connection = random_connection();
+    while (connection_set(connection) != set);
+    set_used[set] = 1'b1;
+    return connection;
+  endfunction
+
+  // SEGMENTS
+  task automatic send_segment(inout connection_t connection, input bit from_server, input logic [7:0] flags,
+                              input logic [15:0] length, input int delay = 0);
+    logic [31:0] advance;
+    advance = 32'(length) + 32'(flags[1]) + 32'(flags[0]);
+    drive_packet(tcp_word(connection, from_server, flags, length), delay);
+    if (from_server)
+      connection.server_sequence += advance;
+    else
+      connection.client_sequence += advance;
+  endtask
+
+  task automatic open_connection(inout connection_t connection);
+    send_segment(connection, 1'b0, FLAGS_SYN, 16'd0);
+    send_segment(connection, 1'b1, FLAGS_SYN_ACK, 16'd0);
+    send_segment(connection, 1'b0, FLAGS_ACK, 16'd0);
+  endtask
+
+  task automatic exchange_data(inout connection_t connection, input int rounds);
+    for (int i = 0; i < rounds; i++) begin
+      send_segment(connection, 1'b0, FLAGS_DATA, 16'(40 + $urandom % 200));
+      send_segment(connection, 1'b1, FLAGS_DATA, 16'(100 + $urandom % 1300));
+    end
+  endtask
+
+  task automatic close_connection(inout connection_t connection);
+    send_segment(connection, 1'b0, FLAGS_FIN, 16'd0);
+    send_segment(connection, 1'b1, FLAGS_FIN, 16'd0);
+    send_segment(connection, 1'b0, FLAGS_ACK, 16'd0);
+  endtask
+
+  task automatic reset_connection(inout connection_t connection);
+    send_segment(connection, 1'b1, FLAGS_RST, 16'd0);
+  endtask
+
+  task automatic udp_packet();
+    metadata_t word;
+    word = '0;
+    word.source_address = $urandom;
+    word.destination_address = $urandom;
+    word.source_port = 16'd5353;
+    word.destination_port = 16'd5353;
+    word.protocol = 8'd17;
+    word.payload_length = 16'd90;
+    word.ingress_port = 5'd3;
+    word.timestamp = packet_time_us;
+    drive_packet(word, 0);
+  endtask
+
+  // SETUP
+  // Tracking on with the scanner off, so that outcomes follow from packet order.
+  task automatic start_tracking();
+    use_model = 1'b1;
+    wait_tracker_ready(4000);
+    write_register(REG_SCAN_INTERVAL, 32'd0);
+    write_register(REG_CONTROL, 32'd1);
+  endtask
+
+  task automatic finish_traffic();
+    idle_metadata();
+    wait_annotations(200);
+    wait_export_idle(64);
+    check_exports_complete();
+  endtask
