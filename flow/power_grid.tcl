@@ -17,12 +17,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_span [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+# Strap offsets count from the die edge, the settings' from the core edge.
+set die [$block getDieArea]
+set core_x [expr {([$core xMin] - [$die xMin]) / double($dbu)}]
+set core_y [expr {([$core yMin] - [$die yMin]) / double($dbu)}]
 
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 
 dict with topmetal1_strap {
-  add_pdn_stripe -grid core_grid -layer TopMetal1 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_stripe -grid core_grid -layer TopMetal1 -width $width -spacing $spacing -pitch $pitch -offset [expr {$core_x + $offset}]
 }
 
 # The inner TopMetal2 straps stop short of the edge buses, which are wider
@@ -30,11 +34,16 @@ dict with topmetal1_strap {
 set bus_zone [dict with edge_bus {expr {$offset + 2 * $width + $spacing}}]
 dict with topmetal2_strap {
   set count [expr {int(floor(($core_span - $bus_zone - $offset - 2 * $width - $spacing) / $pitch)) + 1}]
-  add_pdn_stripe -grid core_grid -layer TopMetal2 -width $width -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $count
+  add_pdn_stripe -grid core_grid -layer TopMetal2 -width $width -spacing $spacing -pitch $pitch -offset [expr {$core_y + $offset}] \
+    -number_of_straps $count
 }
+# The north bus counts past the core height from the die edge, which the
+# generator takes only as out of the core; both buses lie inside it.
 dict with edge_bus {
-  add_pdn_stripe -grid core_grid -layer TopMetal2 -width $width -spacing $spacing \
-    -pitch [expr {$core_span - $bus_zone - $offset}] -offset $offset -number_of_straps 2
+  foreach bus_offset [list [expr {$core_y + $offset}] [expr {$core_y + $core_span - $bus_zone}]] {
+    add_pdn_stripe -grid core_grid -layer TopMetal2 -width $width -spacing $spacing \
+      -pitch $core_span -offset $bus_offset -number_of_straps 1 -allow_out_of_core
+  }
 }
 
 # Vias from the rails stay two cuts wide, so that the stacks under the wide
