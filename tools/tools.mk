@@ -1,0 +1,48 @@
+SYNTHESIS = gatesyn
+EQUIVALENCE = eqcheck
+LAYOUT_TOOL = laypnr
+SIMULATOR = poppy
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# LAYOUT
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads 4
+
+TOOL_VERSIONS = $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(EQUIVALENCE) --version 2>&1 | head -1)
+
+# SYNTHESIS
+SYNTH_INPUTS += tools/synth.tcl $(SLOW_LIBS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTHESIS) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/flow_tracker_cells.txt
+	@! grep -E '^Warning: \[SDC-' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/hints $(SYNTH_DIR)/flow_tracker_cells.txt: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# The checker refuses paths through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below.
+EQ_INPUTS += tools/equivalence_job.py $(SLOW_LIBS) $(SYNTH_DIR)/hints/hints.lec
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 $(SYNTH_DIR)/hints
+	rm -rf $(EQ_DIR)/inputs $(EQ_DIR)/job.yaml $(EQ_DIR)/report.json $(EQ_DIR)/eqcheck.log $@
+	mkdir -p $(EQ_DIR)/inputs
+	$(SYNTHESIS) ref --top flow_tracker $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
+		> $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	python3 tools/equivalence_job.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/inputs/reference.v \
+		--hints $(SYNTH_DIR)/hints --folder $(EQ_DIR) --top flow_tracker $(addprefix --lib ,$(SLOW_LIBS)) \
+		--clock core_clk --clock exp_clk --clock ring_clk \
+		--reset core_rst_n=0 --reset exp_rst_n=0 --reset ring_rst_n=0 --reset-cycles 4 \
+		--constant scan_en=0 --constant test_mode=0 --remove-port scan_out \
+		--budget $(EQ_BUDGET_SECONDS) --threads 4
+	cd "$$(realpath $(EQ_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -E 'Verdict|diagnosis' run.log | cut -c1-400; \
+		echo "equivalence of $(EQ_NETLIST): exit $$status"; test $$status -eq 0
+	touch $@
