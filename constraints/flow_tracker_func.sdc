@@ -22,9 +22,12 @@ set ring_port_clock ring_clk
 source constraints/flow_tracker_ports.sdc
 
 # SCAN PORTS
-# scan_out follows the last flop of each chain for the tester and carries no data while scan_en is
-# low. scan_in needs nothing here, since the same case analysis disables the scan data checks.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out follows the last flop of each chain, which may sit in any domain. It gets the annotation
+# budget against core_clk, and a chain that ends in another domain falls under the crossing bounds
+# below. scan_in needs nothing, since scan_en held low disables the scan data checks.
+set scan_outside [at_mean_arrival core_clk]
+set_output_delay {*}$scan_outside -max 3.8 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # CORE AND EXPORT CROSSINGS
 # Write and read pointers cross in Gray code through two-flop synchronizers, and the flush and reset
