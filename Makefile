@@ -1,0 +1,78 @@
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck signoff-design signoff-function signoff-early ci FORCE
+
+all: synth
+
+# SOURCES
+RTL_LIST = rtl/flow_tracker.f
+RTL_FILES = $(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST))
+FUNC_SDC = constraints/flow_tracker_func.sdc
+MODE_SDCS = $(wildcard constraints/*.sdc)
+SIGNOFF_CONFIG = signoff/flow_tracker.toml
+
+# A stage is redone when the names or contents of its inputs change, not their dates: its stamp is
+# rewritten only when the digest of those inputs differs from the one it holds.
+define content_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/flow_tracker.v
+SYNTH_SDC = $(SYNTH_DIR)/flow_tracker.sdc
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(MODE_SDCS)
+
+# EQUIVALENCE
+EQ_NETLIST ?= $(PLACED_NETLIST)
+EQ_DIR ?= build/eq/placed
+EQ_BUDGET_SECONDS ?= 1800
+EQ_INPUTS = $(EQ_NETLIST) $(RTL_LIST) $(RTL_FILES)
+
+include tools/tools.mk
+-include flow/flow.mk
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
+
+$(EQ_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(EQ_INPUTS),$(TOOL_VERSIONS))
+
+# The layout reads the functional constraints as one file, with the shared port file in place.
+$(SYNTH_SDC): $(SYNTH_DIR)/inputs.sha256
+	sed -e '/^source constraints\/flow_tracker_ports.sdc/{r constraints/flow_tracker_ports.sdc' -e 'd}' $(FUNC_SDC) > $@
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+eqcheck: $(EQ_DIR)/passed
+
+# SIGN-OFF
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-function
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after an earlier one failed, so that one run shows all that is broken.
+CI_STEPS = signoff-function synth place eqcheck signoff-early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
