@@ -46,9 +46,9 @@ dict with edge_bus {
   }
 }
 
-# Vias from the rails stay two cuts wide, so that the stacks under the wide
+# Vias from the rails stay four cuts wide, so that the stacks under the wide
 # TopMetal1 straps do not close the vertical tracks of Metal2 and Metal4.
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
