@@ -30,7 +30,8 @@
 
   // METADATA DRIVER
   // Returns in the cycle of the handshake, so that a following call with no
-  // delay keeps meta_valid high.
+  // delay keeps meta_valid high. A packet still offered when MBIST mode starts
+  // is withdrawn.
   task automatic drive_packet(logic [199:0] word, int delay);
     int waited;
     if (delay > 0) begin
@@ -43,6 +44,10 @@
     do begin
       @(posedge core_clk);
       waited++;
+      if (mbist_mode) begin
+        meta_valid <= 1'b0;
+        return;
+      end
       if (waited == 40000) begin
         mismatch($sformatf("packet %0d not taken after %0d cycles", packets_accepted, waited));
         meta_valid <= 1'b0;

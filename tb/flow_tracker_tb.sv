@@ -116,6 +116,8 @@ module flow_tracker_tb;
   `include "bench_cases.svh"
   `include "bench_traffic.svh"
   `include "bench_resets.svh"
+  `include "bench_directed.svh"
+  `include "bench_load.svh"
 
   // RESETS
   // Each reset is asserted and released away from its clock edges, as the block must allow.
@@ -172,6 +174,10 @@ module flow_tracker_tb;
       "reset_core": run_reset_core();
       "reset_export": run_reset_export();
       "reset_ring": run_reset_ring();
+      "ring": run_ring();
+      "aging": run_aging();
+      "mbist": run_mbist();
+      "backpressure": run_backpressure();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
 

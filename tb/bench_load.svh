@@ -1,0 +1,203 @@
+  // AGING RUN
+  // Closes in consecutive slots can find every staging entry taken and wait
+  // in the table for the scanner. The open flows sit two to a set in sixteen
+  // consecutive sets, so that the scanner ages them in one burst.
+  task automatic run_aging();
+    connection_t burst [32];
+    connection_t closing [16];
+    connection_t again;
+    logic [31:0] deferred;
+    logic [31:0] exported;
+
+    start_tracking();
+    exports_ordered = 1'b0;
+    write_register(REG_IDLE_TIMEOUT, 32'd1000);
+    write_register(REG_SCAN_INTERVAL, 32'd2);
+
+    for (int i = 0; i < 32; i++)
+      burst[i] = connection_in_set(9'(200 + i / 2));
+    for (int i = 0; i < 16; i++)
+      closing[i] = connection_in_free_set();
+    for (int i = 0; i < 32; i++) begin
+      open_connection(burst[i]);
+      exchange_data(burst[i], 1);
+    end
+    for (int i = 0; i < 16; i++) begin
+      open_connection(closing[i]);
+      exchange_data(closing[i], 2);
+    end
+
+    // back-to-back closes, by RST and by FIN
+    for (int i = 0; i < 10; i++)
+      reset_connection(closing[i]);
+    for (int i = 10; i < 16; i++)
+      send_segment(closing[i], 1'b0, FLAGS_FIN, 16'd0);
+    for (int i = 10; i < 16; i++)
+      send_segment(closing[i], 1'b1, FLAGS_FIN, 16'd0);
+    for (int i = 10; i < 16; i++)
+      send_segment(closing[i], 1'b0, FLAGS_ACK, 16'd0);
+    idle_metadata();
+    wait_annotations(200);
+    core_cycles(2500);
+
+    // aging burst: now runs at one microsecond a cycle
+    settle_scan(packet_time_us + 32'd5000, 32'd1000, packets_accepted);
+    write_register(REG_TICK_CYCLES, 32'd1);
+    core_cycles(9000);
+    write_register(REG_SCAN_INTERVAL, 32'd0);
+    write_register(REG_TICK_CYCLES, DEFAULT_TICK_CYCLES);
+    finish_traffic();
+
+    read_register(REG_DEFERRED, deferred);
+    read_register(REG_EXPORTED, exported);
+    $display("aging: %0d records left, %0d closes deferred", records_received, deferred);
+    if (exported != records_received || exported != flow_tracker_model::exported_count)
+      mismatch($sformatf("EXPORTED %0d, %0d records left, %0d expected", exported, records_received,
+                         flow_tracker_model::exported_count));
+
+    // aged and closed records are gone, so packets without SYN insert again
+    for (int i = 0; i < 4; i++) begin
+      again = closing[i];
+      send_segment(again, 1'b0, FLAGS_DATA, 16'd10);
+      again = burst[i];
+      send_segment(again, 1'b1, FLAGS_DATA, 16'd10);
+    end
+    finish_traffic();
+    check_model_counters(1'b1);
+  endtask
+
+  // BACKPRESSURE RUN
+  task automatic stall_annotations(int cycles);
+    @(posedge core_clk);
+    annot_ready <= 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    annot_ready <= 1'b1;
+  endtask
+
+  // A long stall must stop the block taking packets before its annotation
+  // queue overflows, and no annotation may be lost or reordered.
+  task automatic annotation_backpressure();
+    connection_t connections [16];
+    int taken_midway;
+    bit traffic_done;
+
+    latency_checked = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      connections[i] = connection_in_free_set();
+      open_connection(connections[i]);
+    end
+    traffic_done = 1'b0;
+    fork
+      begin
+        for (int round = 0; round < 25; round++)
+          for (int i = 0; i < 16; i++)
+            exchange_data(connections[i], 1);
+        traffic_done = 1'b1;
+      end
+      begin
+        for (int i = 0; i < 12; i++) begin
+          stall_annotations(3 + (i * 7) % 23);
+          core_cycles(1 + (i * 5) % 11);
+        end
+        fork
+          stall_annotations(400);
+          begin
+            core_cycles(200);
+            taken_midway = packets_accepted;
+            core_cycles(190);
+            if (packets_accepted != taken_midway)
+              mismatch($sformatf("%0d packets taken in the last 190 cycles of a 400-cycle annotation stall",
+                                 packets_accepted - taken_midway));
+            if (pending_annotations.size() == 0)
+              mismatch("no annotation waiting during a long annotation stall");
+          end
+        join
+        while (!traffic_done) begin
+          stall_annotations(2 + $urandom % 40);
+          core_cycles(1 + $urandom % 20);
+        end
+      end
+    join
+    finish_traffic();
+    latency_checked = 1'b1;
+  endtask
+
+  // With the stream stalled, the queue fills, closes then wait in the table
+  // and evictions are dropped. Every record that leaves is whole and in order,
+  // and every one that does not is counted.
+  task automatic export_backpressure();
+    connection_t closing [48];
+    connection_t others [8];
+    connection_t evicting;
+    logic [8:0] targets [8];
+    logic [31:0] deferred;
+    logic [31:0] drops;
+    logic [31:0] exported;
+    bit traffic_done;
+
+    write_register(REG_MIN_EVICT_AGE, 32'd0);
+    for (int i = 0; i < 8; i++) begin
+      others[i] = connection_in_free_set();
+      targets[i] = connection_set(others[i]);
+      open_connection(others[i]);
+      evicting = connection_in_set(targets[i]);
+      open_connection(evicting);
+    end
+    for (int i = 0; i < 48; i++) begin
+      closing[i] = connection_in_free_set();
+      open_connection(closing[i]);
+    end
+    finish_traffic();
+
+    flow_tracker_model::exports_optional = 1'b1;
+    traffic_done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 48; i++) begin
+          exchange_data(closing[(i + 24) % 48], 1);
+          reset_connection(closing[i]);
+          evicting = connection_in_set(targets[i % 8]);
+          send_segment(evicting, 1'b0, FLAGS_SYN, 16'd0);
+          evicting = connection_in_set(targets[(i + 3) % 8]);
+          send_segment(evicting, 1'b0, FLAGS_SYN, 16'd0);
+        end
+        traffic_done = 1'b1;
+      end
+      begin
+        while (!traffic_done) begin
+          @(posedge exp_clk);
+          exp_tready <= 1'b0;
+          repeat (150) @(posedge exp_clk);
+          exp_tready <= 1'b1;
+          repeat (4) @(posedge exp_clk);
+        end
+        exp_tready <= 1'b0;
+        repeat (300) @(posedge exp_clk);
+        exp_tready <= 1'b1;
+      end
+    join
+    finish_traffic();
+    flow_tracker_model::exports_optional = 1'b0;
+
+    read_register(REG_DEFERRED, deferred);
+    read_register(REG_EXPORT_DROPS, drops);
+    read_register(REG_EXPORTED, exported);
+    $display("backpressure: %0d records left, %0d closes deferred, %0d evictions dropped", records_received,
+             deferred, drops);
+    if (deferred != unseen_exports(EXPORT_CLOSE))
+      mismatch($sformatf("%0d closes never left, DEFERRED says %0d", unseen_exports(EXPORT_CLOSE), deferred));
+    if (drops != unseen_exports(EXPORT_EVICTION))
+      mismatch($sformatf("%0d evictions never left, EXPORT_DROPS says %0d", unseen_exports(EXPORT_EVICTION),
+                         drops));
+    if (exported != records_received)
+      mismatch($sformatf("%0d records left, EXPORTED says %0d", records_received, exported));
+    if (deferred == 0 && drops == 0)
+      mismatch("the stalled stream never filled the queue");
+  endtask
+
+  task automatic run_backpressure();
+    start_tracking();
+    annotation_backpressure();
+    export_backpressure();
+    check_model_counters(1'b0);
+  endtask
