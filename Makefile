@@ -15,7 +15,8 @@ SIGNOFF_CONFIG = signoff/flow_tracker.toml
 # rewritten only when the digest of those inputs differs from the one it holds.
 define content_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+@sha256sum $(2) > $(1).new
+@echo "$(3)" >> $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
