@@ -190,10 +190,11 @@ module export_queue (
   // ROOM
   // A record that has started holds its slot, and one more slot must be free
   // for a record to start in the next cycle. While the core side flushes or
-  // the export side is in reset, records are dropped, so there is always room.
+  // the export side is in reset, records are dropped, so there is room. No
+  // record may start until the word counter runs after a core reset.
   assign occupancy = write_slot - read_view;
   assign slots_needed = {1'b0, occupancy} + 8'(chain_valid_held || word_count != 3'd0) + 8'd1;
-  assign queue_room = flush || !export_running || slots_needed <= 8'(SLOTS);
+  assign queue_room = write_allow && (flush || !export_running || slots_needed <= 8'(SLOTS));
 
   // CHAIN WORDS
   // A record arrives slice 4 first and is written at slot base + slice, so

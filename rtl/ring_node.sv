@@ -93,9 +93,11 @@ module ring_node (
   assign byte0_op = ring_in_data[7:6];
   assign byte0_hop = ring_in_data[5:0];
 
+  // Reset to the count of an over-long frame, so that the rest of a frame
+  // cut by the ring reset is ignored and the next frame starts after a gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_count <= '0;
+      byte_count <= 4'd8;
     end else if (!ring_in_valid) begin
       byte_count <= '0;
     end else if (byte_count != 4'd8) begin
