@@ -1,0 +1,721 @@
+const
+  REQUEST_IDS: 3;          -- ring requests are numbered modulo this
+  RECORD_IDS: 3;           -- export records are numbered modulo this
+  SLOTS: 2;                -- queue capacity in records (pointers count modulo 2 * SLOTS)
+  WORDS: 2;                -- words of one record, standing for five
+  RESET_BUDGET: 2;         -- resets of each domain on one path
+
+  -- Rules of the specified design. Setting one of them false gives a variant
+  -- that the model must reject.
+  FLUSH_AHEAD: true;           -- flush flag through one flop fewer than the write pointer
+  ACK_RESET_BY_CORE: true;     -- core reset clears the export side's flush acknowledge
+  WAIT_LOW_AFTER_RESET: true;  -- core side serves only a request raised after its reset
+  ISSUE_ON_READY: true;        -- ring side raises a request only while the core side is ready
+  PORT_A_WITHOUT_RESET: true;  -- queue port A address and enables on flops without reset
+  RING_RESET_HOLD: true;       -- ring reset lasts until the core side has seen the request fall
+
+type
+  RequestId: 0..REQUEST_IDS - 1;
+  RecordId: 0..RECORD_IDS - 1;
+  Pointer: 0..2 * SLOTS - 1;
+  PointerView: 0..2 * SLOTS;   -- 2 * SLOTS is a sample taken while several bits changed
+  Slot: 0..SLOTS - 1;
+  Word: 0..WORDS - 1;
+  Budget: 0..RESET_BUDGET;
+  Release: 0..2;
+  Hold: 0..2;
+  StageCount: 2..3;
+  Choice: 0..2;                -- 0 takes the new value, 1 keeps the old one, 2 samples mid-change
+
+  Scenario: enum { RING_ACCESS, EXPORT_QUEUE };
+  RingState: enum { RING_IDLE, RING_ISSUE, RING_REQUEST, RING_RESPOND };
+  AccessState: enum { ACCESS_WAIT_LOW, ACCESS_IDLE, ACCESS_BUSY, ACCESS_ACK };
+  ExportState: enum { EXPORT_IDLE, EXPORT_SEND };
+
+  BitSync: record
+    stage: array [0..2] of boolean;
+    deferred: boolean;
+  end;
+
+  PointerSync: record
+    stage: array [0..2] of PointerView;
+    deferred: boolean;
+  end;
+
+const
+  UNSETTLED: 2 * SLOTS;
+
+var
+  scenario: Scenario;
+
+  -- RESETS
+  core_pin: boolean;
+  core_hold: Hold;              -- own clock edges seen with the pin low
+  core_release: Release;
+  core_budget: Budget;
+  ring_pin: boolean;
+  ring_hold: Hold;              -- own clock edges seen with the pin low
+  ring_release: Release;
+  ring_budget: Budget;
+  export_pin: boolean;
+  export_hold: Hold;              -- own clock edges seen with the pin low
+  export_release: Release;
+  export_budget: Budget;
+
+  -- RING ACCESS, RING DOMAIN
+  ring_state: RingState;
+  ring_request: boolean;
+  ring_id: RequestId;          -- held address, data and write, flops without reset
+  core_alive: BitSync;         -- reset synchronizer of the core reset on the ring clock
+  alive_view: BitSync;         -- core_alive through two flops, for the ring side's logic
+  ack_view: BitSync;           -- reset by core_alive
+  ready_view: BitSync;         -- reset by core_alive
+
+  -- RING ACCESS, CORE DOMAIN
+  access_state: AccessState;
+  access_ack: boolean;
+  access_ready: boolean;
+  access_id: RequestId;
+  response_id: RequestId;      -- response register, flops without reset
+  request_view: BitSync;       -- no reset
+
+  -- ring access bookkeeping
+  served: boolean;             -- the core side took the current request
+  effective: boolean;          -- and no core reset came after that
+
+  -- EXPORT QUEUE, CORE DOMAIN
+  flush: boolean;
+  write_pointer: Pointer;
+  write_jump: boolean;         -- last change of write_pointer moved several Gray bits
+  writing: boolean;
+  word: Word;
+  record_id: RecordId;
+  record_kept: boolean;
+  next_record: RecordId;
+  export_alive: BitSync;       -- reset synchronizer of the export reset on the core clock
+  read_view: PointerSync;      -- reset by core reset and by export_alive
+  flush_ack_view: BitSync;     -- reset by core reset and by export_alive
+
+  -- EXPORT QUEUE, EXPORT DOMAIN
+  export_state: ExportState;
+  beat: Word;
+  read_pointer: Pointer;
+  read_jump: boolean;
+  flush_ack: boolean;          -- reset by core_up
+  core_up: BitSync;            -- reset synchronizer of the core reset on the export clock
+  write_view: PointerSync;
+  flush_view: BitSync;
+
+  -- queue memory and bookkeeping
+  memory: array [Slot] of array [Word] of RecordId;
+  fresh: array [Slot] of boolean;      -- published whole and not yet started
+  slot_record: array [Slot] of RecordId;
+  send_slot: Slot;
+  send_record: RecordId;
+
+-- SYNCHRONIZERS
+
+procedure clear_bit(var view: BitSync);
+begin
+  for i: 0..2 do
+    view.stage[i] := false;
+  endfor;
+  view.deferred := false;
+end;
+
+procedure clear_pointer(var view: PointerSync);
+begin
+  for i: 0..2 do
+    view.stage[i] := 0;
+  endfor;
+  view.deferred := false;
+end;
+
+-- A first stage that misses a change takes it at the next edge, so a change
+-- is seen after one or two edges.
+procedure sample_bit(var view: BitSync; stages: StageCount; source: boolean; take: boolean);
+begin
+  if stages = 3 then
+    view.stage[2] := view.stage[1];
+  endif;
+  view.stage[1] := view.stage[0];
+
+  if view.stage[0] = source then
+    view.deferred := false;
+  elsif take | view.deferred then
+    view.stage[0] := source;
+    view.deferred := false;
+  else
+    view.deferred := true;
+  endif;
+end;
+
+-- A sample taken while several Gray bits change can hold any mix of old and
+-- new bits. It is marked UNSETTLED, and using it is an error.
+procedure sample_pointer(var view: PointerSync; stages: StageCount; source: Pointer;
+                         jump: boolean; choice: Choice);
+begin
+  if stages = 3 then
+    view.stage[2] := view.stage[1];
+  endif;
+  view.stage[1] := view.stage[0];
+
+  if view.stage[0] = source then
+    view.deferred := false;
+  elsif choice = 0 | view.deferred then
+    view.stage[0] := source;
+    view.deferred := false;
+  elsif choice = 2 & jump then
+    view.stage[0] := UNSETTLED;
+    view.deferred := true;
+  else
+    view.deferred := true;
+  endif;
+end;
+
+function gray(value: Pointer): 0..3;
+begin
+  return (value / 2) * 2 + (value / 2 + value) % 2;
+end;
+
+function jump_between(old_value: Pointer; new_value: Pointer): boolean;
+begin
+  return gray(old_value) / 2 != gray(new_value) / 2 & gray(old_value) % 2 != gray(new_value) % 2;
+end;
+
+function occupancy(write: Pointer; read: Pointer): 0..2 * SLOTS - 1;
+begin
+  return (write + 2 * SLOTS - read) % (2 * SLOTS);
+end;
+
+function fresh_count(): 0..SLOTS;
+var count: 0..SLOTS;
+begin
+  count := 0;
+  for s: Slot do
+    if fresh[s] then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+procedure drop_queue();
+begin
+  for s: Slot do
+    fresh[s] := false;
+    undefine slot_record[s];
+    undefine memory[s];
+  endfor;
+end;
+
+-- START STATES
+
+procedure start_resets();
+begin
+  core_pin := false;
+  core_release := 2;
+  core_budget := RESET_BUDGET;
+  ring_pin := false;
+  ring_release := 2;
+  ring_budget := RESET_BUDGET;
+  export_pin := false;
+  export_release := 2;
+  export_budget := RESET_BUDGET;
+end;
+
+startstate "ring access"
+begin
+  scenario := RING_ACCESS;
+  start_resets();
+
+  ring_state := RING_IDLE;
+  ring_request := false;
+  ring_id := 0;
+  clear_bit(core_alive);
+  core_alive.stage[0] := true;
+  core_alive.stage[1] := true;
+  clear_bit(alive_view);
+  alive_view.stage[0] := true;
+  alive_view.stage[1] := true;
+  clear_bit(ack_view);
+  clear_bit(ready_view);
+  ready_view.stage[0] := true;
+  ready_view.stage[1] := true;
+
+  access_state := ACCESS_IDLE;
+  access_ack := false;
+  access_ready := true;
+  response_id := 0;
+  clear_bit(request_view);
+
+  served := true;
+  effective := false;
+end;
+
+startstate "export queue"
+begin
+  scenario := EXPORT_QUEUE;
+  start_resets();
+
+  flush := false;
+  write_pointer := 0;
+  write_jump := false;
+  writing := false;
+  record_kept := false;
+  next_record := 0;
+  clear_bit(export_alive);
+  export_alive.stage[0] := true;
+  export_alive.stage[1] := true;
+  clear_pointer(read_view);
+  clear_bit(flush_ack_view);
+
+  export_state := EXPORT_IDLE;
+  read_pointer := 0;
+  read_jump := false;
+  flush_ack := false;
+  clear_bit(core_up);
+  core_up.stage[0] := true;
+  core_up.stage[1] := true;
+  clear_pointer(write_view);
+  clear_bit(flush_view);
+
+  for s: Slot do
+    fresh[s] := false;
+  endfor;
+end;
+
+-- RESETS
+
+rule "core reset asserted"
+  !core_pin & core_budget > 0
+==>
+begin
+  core_budget := core_budget - 1;
+  core_pin := true;
+  core_hold := 0;
+  core_release := 0;
+
+  if scenario = RING_ACCESS then
+    if WAIT_LOW_AFTER_RESET then
+      access_state := ACCESS_WAIT_LOW;
+      access_ready := false;
+    else
+      access_state := ACCESS_IDLE;
+      access_ready := true;
+    endif;
+    access_ack := false;
+    undefine access_id;
+    effective := false;
+    clear_bit(core_alive);
+    clear_bit(ack_view);
+    clear_bit(ready_view);
+  else
+    flush := true;
+    write_jump := jump_between(write_pointer, 0);
+    write_pointer := 0;
+    if writing & record_kept & !PORT_A_WITHOUT_RESET then
+      memory[0][0] := record_id;
+    endif;
+    writing := false;
+    record_kept := false;
+    undefine word;
+    undefine record_id;
+    clear_pointer(read_view);
+    clear_bit(flush_ack_view);
+    if ACK_RESET_BY_CORE then
+      flush_ack := false;
+      clear_bit(core_up);
+    endif;
+  endif;
+end;
+
+rule "core reset released"
+  core_pin & core_hold = 2
+==>
+begin
+  core_pin := false;
+  undefine core_hold;
+end;
+
+rule "ring reset asserted"
+  scenario = RING_ACCESS & !ring_pin & ring_budget > 0
+==>
+begin
+  ring_budget := ring_budget - 1;
+  ring_pin := true;
+  ring_hold := 0;
+  ring_release := 0;
+  ring_state := RING_IDLE;
+  ring_request := false;
+  clear_bit(alive_view);
+end;
+
+-- A reset pin is held low for at least two cycles of its own clock. The ring
+-- reset then lasts at least four ring cycles, far longer than the core side
+-- takes to see the request fall.
+rule "ring reset released"
+  scenario = RING_ACCESS & ring_pin & ring_hold = 2
+  & (!RING_RESET_HOLD
+     | core_release < 2
+     | ((access_state = ACCESS_IDLE | access_state = ACCESS_WAIT_LOW)
+        & !request_view.stage[0] & !request_view.stage[1]))
+==>
+begin
+  ring_pin := false;
+  undefine ring_hold;
+end;
+
+rule "export reset asserted"
+  scenario = EXPORT_QUEUE & !export_pin & export_budget > 0
+==>
+begin
+  export_budget := export_budget - 1;
+  export_pin := true;
+  export_hold := 0;
+  export_release := 0;
+
+  export_state := EXPORT_IDLE;
+  undefine beat;
+  undefine send_slot;
+  undefine send_record;
+  read_jump := jump_between(read_pointer, 0);
+  read_pointer := 0;
+  flush_ack := false;
+  clear_pointer(write_view);
+  clear_bit(flush_view);
+
+  clear_bit(export_alive);
+  write_jump := jump_between(write_pointer, 0);
+  write_pointer := 0;
+  record_kept := false;
+  clear_pointer(read_view);
+  clear_bit(flush_ack_view);
+  drop_queue();
+end;
+
+rule "export reset released"
+  scenario = EXPORT_QUEUE & export_pin & export_hold = 2
+==>
+begin
+  export_pin := false;
+  undefine export_hold;
+end;
+
+-- RING CLOCK
+
+ruleset take_alive: boolean; take_view: boolean; take_ack: boolean; take_ready: boolean;
+        frame: boolean do
+rule "ring clock"
+  scenario = RING_ACCESS
+==>
+var
+  views_running: boolean;
+  alive: boolean;
+  ack_seen: boolean;
+  ready_seen: boolean;
+begin
+  views_running := core_alive.stage[1];
+  alive := alive_view.stage[1];
+  ack_seen := ack_view.stage[1];
+  ready_seen := ready_view.stage[1];
+
+  if core_release = 2 then
+    sample_bit(core_alive, 2, true, take_alive);
+  endif;
+  if views_running then
+    sample_bit(ack_view, 2, access_ack, take_ack);
+    sample_bit(ready_view, 2, access_ready, take_ready);
+  endif;
+  if ring_release = 2 then
+    sample_bit(alive_view, 2, views_running, take_view);
+  endif;
+
+  if ring_release < 2 then
+    if ring_pin then
+      if ring_hold < 2 then
+        ring_hold := ring_hold + 1;
+      endif;
+    else
+      ring_release := ring_release + 1;
+    endif;
+  else
+    switch ring_state
+    case RING_IDLE:
+      if frame then
+        ring_id := (ring_id + 1) % REQUEST_IDS;
+        served := false;
+        effective := false;
+        ring_state := RING_ISSUE;
+      endif;
+
+    case RING_ISSUE:
+      if !alive then
+        assert !effective "error response for a request that took effect";
+        ring_state := RING_RESPOND;
+      elsif !ack_seen & (ready_seen | !ISSUE_ON_READY) then
+        ring_request := true;
+        ring_state := RING_REQUEST;
+      endif;
+
+    case RING_REQUEST:
+      if !alive then
+        assert !effective "error response for a request that took effect";
+        ring_request := false;
+        ring_state := RING_RESPOND;
+      elsif ack_seen then
+        assert served & response_id = ring_id "ring side took a stale response";
+        ring_request := false;
+        ring_state := RING_RESPOND;
+      endif;
+
+    case RING_RESPOND:
+      ring_state := RING_IDLE;
+    endswitch;
+  endif;
+end;
+end;
+
+-- CORE CLOCK, RING ACCESS
+
+ruleset take_request: boolean do
+rule "core clock, ring access"
+  scenario = RING_ACCESS
+==>
+var
+  request_seen: boolean;
+begin
+  request_seen := request_view.stage[1];
+  sample_bit(request_view, 2, ring_request, take_request);
+
+  if core_release < 2 then
+    if core_pin then
+      if core_hold < 2 then
+        core_hold := core_hold + 1;
+      endif;
+    else
+      core_release := core_release + 1;
+    endif;
+  else
+    switch access_state
+    case ACCESS_WAIT_LOW:
+      if !request_seen then
+        access_ready := true;
+        access_state := ACCESS_IDLE;
+      endif;
+
+    case ACCESS_IDLE:
+      if request_seen then
+        assert ring_request | ring_release < 2 "core side took a request that the ring side had withdrawn";
+        assert !served "core side served a request twice";
+        served := true;
+        effective := true;
+        access_id := ring_id;
+        access_ready := false;
+        access_state := ACCESS_BUSY;
+      endif;
+
+    case ACCESS_BUSY:
+      response_id := access_id;
+      undefine access_id;
+      access_ack := true;
+      access_state := ACCESS_ACK;
+
+    case ACCESS_ACK:
+      if !request_seen then
+        access_ack := false;
+        access_ready := true;
+        access_state := ACCESS_IDLE;
+      endif;
+    endswitch;
+  endif;
+end;
+end;
+
+-- CORE CLOCK, EXPORT QUEUE
+
+ruleset take_alive: boolean; take_ack: boolean; take_read: Choice; offer: boolean do
+rule "core clock, export queue"
+  scenario = EXPORT_QUEUE
+==>
+var
+  export_ok: boolean;
+  ack_seen: boolean;
+  read_seen: PointerView;
+  flushing: boolean;
+  accept: boolean;
+  room: boolean;
+  slot: Slot;
+begin
+  export_ok := export_alive.stage[1];
+  ack_seen := flush_ack_view.stage[1];
+  read_seen := read_view.stage[1];
+  flushing := flush;
+
+  if export_release = 2 then
+    sample_bit(export_alive, 2, true, take_alive);
+  endif;
+
+  if core_release < 2 then
+    if core_pin then
+      if core_hold < 2 then
+        core_hold := core_hold + 1;
+      endif;
+    else
+      core_release := core_release + 1;
+    endif;
+  else
+    if export_ok then
+      sample_bit(flush_ack_view, 2, flush_ack, take_ack);
+      sample_pointer(read_view, 2, read_pointer, read_jump, take_read);
+    endif;
+
+    -- flush handshake
+    if flushing & ack_seen then
+      flush := false;
+    endif;
+
+    -- record start, kept or dropped
+    accept := !flushing & export_ok;
+    if !writing & offer then
+      if accept then
+        assert read_seen != UNSETTLED "core side used an unsettled read pointer";
+        room := occupancy(write_pointer, read_seen) < SLOTS;
+      else
+        room := true;
+      endif;
+      if room then
+        writing := true;
+        word := 0;
+        record_id := next_record;
+        next_record := (next_record + 1) % RECORD_IDS;
+        record_kept := accept;
+      endif;
+    endif;
+
+    -- record words
+    if writing then
+      if !export_ok then
+        record_kept := false;
+      endif;
+      if record_kept then
+        slot := write_pointer % SLOTS;
+        assert !fresh[slot] & !(export_state = EXPORT_SEND & send_slot = slot)
+          "core side overwrote a record not yet sent";
+        memory[slot][word] := record_id;
+      endif;
+      if word = WORDS - 1 then
+        if record_kept then
+          fresh[slot] := true;
+          slot_record[slot] := record_id;
+          write_pointer := (write_pointer + 1) % (2 * SLOTS);
+          write_jump := false;
+        endif;
+        writing := false;
+        record_kept := false;
+        undefine word;
+        undefine record_id;
+      else
+        word := word + 1;
+      endif;
+    endif;
+  endif;
+end;
+end;
+
+-- EXPORT CLOCK
+
+ruleset take_write: Choice; take_flush: boolean; take_core: boolean; ready: boolean do
+rule "export clock"
+  scenario = EXPORT_QUEUE
+==>
+var
+  flush_stages: StageCount;
+  core_running: boolean;
+  flush_seen: boolean;
+  write_seen: PointerView;
+  slot: Slot;
+begin
+  if FLUSH_AHEAD then
+    flush_stages := 2;
+  else
+    flush_stages := 3;
+  endif;
+  core_running := core_up.stage[1];
+  flush_seen := flush_view.stage[flush_stages - 1];
+  write_seen := write_view.stage[2];
+
+  if core_release = 2 then
+    sample_bit(core_up, 2, true, take_core);
+  endif;
+
+  if export_release < 2 then
+    if export_pin then
+      if export_hold < 2 then
+        export_hold := export_hold + 1;
+      endif;
+    else
+      export_release := export_release + 1;
+    endif;
+  else
+    sample_pointer(write_view, 3, write_pointer, write_jump, take_write);
+    sample_bit(flush_view, flush_stages, flush, take_flush);
+
+    if export_state = EXPORT_SEND then
+      if ready then
+        assert memory[send_slot][beat] = send_record "record sent that was not written whole";
+        if beat = WORDS - 1 then
+          undefine memory[send_slot];
+          undefine send_slot;
+          undefine send_record;
+          undefine beat;
+          read_pointer := (read_pointer + 1) % (2 * SLOTS);
+          read_jump := false;
+          export_state := EXPORT_IDLE;
+        else
+          beat := beat + 1;
+        endif;
+      endif;
+
+    elsif flush_seen then
+      if !flush_ack & core_running then
+        read_jump := jump_between(read_pointer, 0);
+        read_pointer := 0;
+        drop_queue();
+        flush_ack := true;
+      endif;
+
+    elsif flush_ack then
+      flush_ack := false;
+
+    else
+      assert write_seen != UNSETTLED "export side used an unsettled write pointer";
+      if write_seen != read_pointer then
+        slot := read_pointer % SLOTS;
+        assert fresh[slot] "export side started a record that was not published whole, or again";
+        fresh[slot] := false;
+        send_slot := slot;
+        send_record := slot_record[slot];
+        undefine slot_record[slot];
+        beat := 0;
+        export_state := EXPORT_SEND;
+      endif;
+    endif;
+  endif;
+end;
+end;
+
+-- PROPERTIES
+
+invariant "queue pointers agree in normal operation"
+  scenario = EXPORT_QUEUE
+  & core_release = 2 & export_release = 2
+  & !flush & export_alive.stage[1] & !flush_ack
+  -> occupancy(write_pointer, read_pointer) = fresh_count() + (export_state = EXPORT_SEND ? 1 : 0);
+
+liveness "every ring request is answered"
+  scenario != RING_ACCESS | ring_state = RING_IDLE;
+
+liveness "the queue drains and the flush ends"
+  scenario != EXPORT_QUEUE
+  | (!flush & export_state = EXPORT_IDLE & fresh_count() = 0);
