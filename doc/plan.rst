@@ -48,7 +48,7 @@ The crossings are few and all go through wrappers:
 * the core domain's reset state into the ring domain, so the ring node can
   answer with an error while the core is in reset.
 
-The protocol models in the crossings notes check both handshakes with either
+The protocol model in the notes on clock-domain crossings checks both handshakes with either
 side reset at any step.
 
 .. list-table::
