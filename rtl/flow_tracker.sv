@@ -692,6 +692,7 @@ module flow_tracker (
     .rst_n               (core_reset_n),
     .exp_clk             (export_clock),
     .exp_rst_n           (export_reset_n),
+    .test_mode           (test_mode),
     .chain_valid         (chain_valid),
     .chain_data          (chain_word[5]),
     .queue_room          (queue_room),
@@ -734,6 +735,7 @@ module flow_tracker (
   logic        request_write;
   logic [15:0] request_address;
   logic [31:0] request_data;
+  logic        request_ready;
   logic        response_valid;
   logic [1:0]  response_status;
   logic [31:0] response_data;
@@ -745,6 +747,7 @@ module flow_tracker (
     .request_write     (request_write),
     .request_address   (request_address),
     .request_data      (request_data),
+    .request_ready     (request_ready),
     .response_valid    (response_valid),
     .response_status   (response_status),
     .response_data     (response_data),
@@ -780,8 +783,8 @@ module flow_tracker (
   ring_node u_ring_node (
     .clk             (ring_clock),
     .rst_n           (ring_reset_n),
-    .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .test_mode       (test_mode),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -790,6 +793,7 @@ module flow_tracker (
     .request_write   (request_write),
     .request_address (request_address),
     .request_data    (request_data),
+    .request_ready   (request_ready),
     .response_valid  (response_valid),
     .response_status (response_status),
     .response_data   (response_data)
