@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 # constant (the reset synchronizers); a chain must not end on one.
 proc is_first_stage {inst} {
   set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return 0
@@ -107,15 +107,24 @@ proc is_first_stage {inst} {
   return 0
 }
 
+set first_stages [lmap inst $flops {expr {[is_first_stage $inst] ? [$inst getName] : [continue]}}]
+puts "[llength $first_stages] first synchronizer stages, [join $first_stages]"
+
 # ORDER
-# Domains follow one another by size, so that each chain changes domain at
-# most a few times. Within a domain the flops are taken in horizontal strips,
-# alternating direction, so that each chain covers one compact area.
+# Each domain's flops stay together, so that a chain changes domain at most a
+# few times. The largest domain goes second: every change then touches it, and
+# the constraints bound the core domain's crossings but time the export and
+# ring domains against each other. Within a domain the flops are taken in
+# horizontal strips, alternating direction, so that each chain covers one
+# compact area.
 set domain_count [dict create]
 foreach inst $flops {
   dict incr domain_count [dict get $flop_domain $inst]
 }
 set domains [lsort -stride 2 -index 1 -integer -decreasing $domain_count]
+if {[llength $domains] > 2} {
+  set domains [concat [lrange $domains 2 3] [lrange $domains 0 1] [lrange $domains 4 end]]
+}
 set rank [dict create]
 set position 0
 foreach {domain count} $domains {
@@ -157,6 +166,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set held [lindex $members $swap]
     lset members $swap [lindex $members $last]
     lset members $last $held
+    puts "chain $chain ends on [$held getName] instead of the synchronizer stage [[lindex $members $swap] getName]"
   }
   lappend chains $members
 }
@@ -241,6 +251,74 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     odb::dbNet_destroy $old_net
   }
 }
+# SCAN ENABLE TREE
+# Median cuts split the scan enable loads into groups of the fanout limit,
+# with a buffer at the centre of each group, level by level up to the port.
+# The tree stays a few levels deep where buffering for fanout alone strings
+# repeaters across the die.
+proc split_loads {loads parts} {
+  if {$parts <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set left [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $left / $parts}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+    [split_loads [lrange $sorted $cut end] [expr {$parts - $left}]]]
+}
+
+proc build_enable_tree {net loads} {
+  set block [ord::get_db_block]
+  set fanout $::scan_enable_max_fanout
+  while {[llength $loads] > $fanout} {
+    set parents {}
+    foreach group [split_loads $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
+      set count [llength $group]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($count))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double($count))}]
+      set name "scan_enable_buffer_$::enable_buffers"
+      incr ::enable_buffers
+      set buffer [odb::dbInst_create $block $::enable_master $name]
+      set branch [odb::dbNet_create $block "${name}_out"]
+      [$buffer findITerm X] connect $branch
+      foreach load $group {
+        [lindex $load 0] connect $branch
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend parents [list [$buffer findITerm A] $x $y]
+    }
+    set loads $parents
+  }
+  foreach load $loads {
+    [lindex $load 0] connect $net
+  }
+}
+
+set enable_master [$db findMaster $scan_enable_buffer]
+set enable_buffers 0
+set enable_loads {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SCE]
+  if {$iterm eq "NULL" || [[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend enable_loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $iterm disconnect
+}
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$inst getMaster] getName] ni $scan_masters} {
+    stage_fail "scan enable already drives [$inst getName]"
+  }
+}
+build_enable_tree $scan_enable $enable_loads
+puts "scan enable tree: $enable_buffers buffers for [llength $enable_loads] scan flops"
+
 global_connect
 puts "stitched $total flops into $scan_chain_count chains of $base to [expr {$base + ($extra > 0)}], with $lockups lockup latches"
 

@@ -73,7 +73,10 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_order_strip 50.0
 set scan_enable_max_fanout 8
+set scan_enable_buffer sg13g2_buf_4
 
 # PLACEMENT
 set signal_layers Metal2-Metal5
-set place_density 0.60
+# At 0.6 the compare and update logic crowded the mouths of the slice 1 and 2
+# strips, which also carry the east column's traffic to the west band.
+set place_density 0.50
