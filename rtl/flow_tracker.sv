@@ -56,7 +56,11 @@ module flow_tracker (
   );
 
   // RESETS
+  // The core reset also clears the macro enables synchronously, since no flop
+  // that drives a macro input may have an asynchronous reset.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic export_reset_n;
   logic ring_reset_n;
 
