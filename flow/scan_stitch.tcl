@@ -252,30 +252,33 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 }
 # SCAN ENABLE TREE
-# Median cuts split the scan enable loads into groups of the fanout limit,
-# with a buffer at the centre of each group, level by level up to the port.
-# The tree stays a few levels deep where buffering for fanout alone strings
-# repeaters across the die.
-proc split_loads {loads parts} {
-  if {$parts <= 1} {
-    return [list $loads]
+# The loads are taken in eights along the same serpentine as the chains, a
+# buffer at the centre of each group, level by level up to the port, with
+# strips three times taller at each level. The tree stays four levels deep
+# where buffering for fanout alone strings repeaters across the die, and its
+# nets keep to the strips instead of crossing the channel.
+proc serpentine_groups {loads strip size} {
+  set keyed {}
+  foreach load $loads {
+    set row [expr {int(floor([lindex $load 2] / $strip))}]
+    set x [lindex $load 1]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $load]
   }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $loads]
-  set left [expr {$parts / 2}]
-  set cut [expr {[llength $sorted] * $left / $parts}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $left] \
-    [split_loads [lrange $sorted $cut end] [expr {$parts - $left}]]]
+  set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+  set groups {}
+  for {set start 0} {$start < [llength $ordered]} {incr start $size} {
+    lappend groups [lrange $ordered $start [expr {$start + $size - 1}]]
+  }
+  return $groups
 }
 
 proc build_enable_tree {net loads} {
   set block [ord::get_db_block]
   set fanout $::scan_enable_max_fanout
+  set strip [expr {$::scan_order_strip * [[ord::get_db_block] getDbUnitsPerMicron]}]
   while {[llength $loads] > $fanout} {
     set parents {}
-    foreach group [split_loads $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
+    foreach group [serpentine_groups $loads $strip $fanout] {
       set count [llength $group]
       set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($count))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double($count))}]
@@ -292,6 +295,7 @@ proc build_enable_tree {net loads} {
       lappend parents [list [$buffer findITerm A] $x $y]
     }
     set loads $parents
+    set strip [expr {$strip * 3}]
   }
   foreach load $loads {
     [lindex $load 0] connect $net
