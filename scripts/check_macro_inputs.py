@@ -197,6 +197,16 @@ def main():
         driver = drivers.get(bit)
         return bool(driver) and cells[driver[0]][0] == "sg13g2_tiehi"
 
+    def is_tied_low(bit):
+        seen = set()
+        while bit in aliases and bit not in seen:
+            seen.add(bit)
+            bit = aliases[bit]
+        if bit == "const:0":
+            return True
+        driver = drivers.get(bit)
+        return bool(driver) and cells[driver[0]][0] == "sg13g2_tielo"
+
     def cone_violations(bit):
         found = []
         stack = [bit]
@@ -240,9 +250,14 @@ def main():
         return 1
     failures = 0
     checked = 0
+    read_only = 0
     for cell, name, pins in macros:
+        # A port whose write enable is tied low cannot overwrite a word, so it is left out.
+        writable = {port for port in "AB" if f"{port}_WEN" in pins
+                    and not all(is_tied_low(bit) for bit in netlist.bits(pins[f"{port}_WEN"]))}
+        read_only += sum(1 for port in "AB" if f"{port}_WEN" in pins) - len(writable)
         for pin, expression in pins.items():
-            if directions[cell].get(pin) != "input":
+            if directions[cell].get(pin) != "input" or pin[0] not in writable:
                 continue
             for bit_index, bit in enumerate(netlist.bits(expression)):
                 if not FUNCTIONAL_PINS.match(pin):
@@ -252,7 +267,7 @@ def main():
                     failures += 1
                     if failures <= 40:
                         print(f"FAIL {name}/{pin} bit {bit_index}: {problem}")
-    print(f"macros {len(macros)}, functional input bits {checked}, violations {failures}")
+    print(f"macros {len(macros)}, read-only ports {read_only}, functional input bits {checked}, violations {failures}")
     if checked == 0:
         print("error: no functional macro input found")
         return 1
