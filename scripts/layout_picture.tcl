@@ -7,12 +7,10 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and the top supply layers only: rows, tracks and the signal
-# layers would hide the placement at this scale.
+# Cells, macros and pins only: rows, tracks and the metal layers would hide
+# the placement at this scale.
 save_image -resolution $::env(PICTURE_RESOLUTION) \
   -display_option {Layers/* false} \
-  -display_option {Layers/TopMetal1 true} \
-  -display_option {Layers/TopMetal2 true} \
-  -display_option {Misc/Instances/names false} \
   -display_option {Rows/* false} \
+  -display_option {Layers/TopMetal2 true} \
   [file normalize $::env(PICTURE_PNG)]
