@@ -328,13 +328,6 @@ puts "stitched $total flops into $scan_chain_count chains of $base to [expr {$ba
 
 # CHAIN CHECK
 # Each chain is walked from its scan input through the scan data pins.
-set scan_data_loads [dict create]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SCD]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict lappend scan_data_loads [[$iterm getNet] getName] $inst
-  }
-}
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
