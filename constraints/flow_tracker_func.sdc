@@ -22,10 +22,11 @@ set ring_port_clock ring_clk
 source constraints/flow_tracker_ports.sdc
 
 # SCAN PORTS
-# scan_out follows the last flop of each chain, which may sit in any domain. It gets the annotation
-# budget against core_clk, and a chain that ends in another domain falls under the crossing bounds
-# below. scan_in needs nothing, since scan_en held low disables the scan data checks.
+# The chains start and end at flops of any domain. The scan ports get the metadata and annotation
+# budgets against core_clk, and a chain end in another domain falls under the crossing bounds below.
 set scan_outside [at_mean_arrival core_clk]
+set_input_delay {*}$scan_outside -max 4.2 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 3.8 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
