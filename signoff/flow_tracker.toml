@@ -39,10 +39,11 @@ output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# scan_out follows the last flop of a chain in every mode.
+# The scan ports reach the first and last flop of each chain in every mode.
 [[timing.port]]
-name = "scan_out*"
+name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 4.2]
 output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
 load_ff = 20
