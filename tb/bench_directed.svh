@@ -15,7 +15,7 @@
       mismatch($sformatf("frame %h forwarded %0d ring cycles after it arrived", frame,
                          ring_frame_cycles[0] - ring_last_byte_cycle + 6));
     clear_ring_frames();
-    repeat (24) @(posedge ring_clk);
+    repeat (24) @(negedge ring_clk);
     if (ring_frames.size() != 0)
       mismatch($sformatf("frame %h was forwarded and also answered", frame));
   endtask
@@ -102,7 +102,7 @@
     // a frame cut short
     clear_ring_frames();
     ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, 32'h0000_4444}, 4);
-    repeat (30) @(posedge ring_clk);
+    repeat (30) @(negedge ring_clk);
     if (ring_frames.size() != 0)
       mismatch("a cut-short frame was answered");
     expect_register(REG_IDLE_TIMEOUT, 32'h5a5a_0001, "IDLE_TIMEOUT after a cut-short frame");
@@ -111,7 +111,7 @@
     clear_ring_frames();
     ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, 32'h0000_5555}, 7);
     ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, 32'h0000_6666}, 7);
-    repeat (40) @(posedge ring_clk);
+    repeat (40) @(negedge ring_clk);
     if (ring_frames.size() != 1)
       mismatch($sformatf("%0d responses to a request and a frame sent while it was served", ring_frames.size()));
     expect_register(REG_IDLE_TIMEOUT, 32'h0000_5555, "IDLE_TIMEOUT after a frame sent while serving");

@@ -68,10 +68,10 @@
 
   // BACKPRESSURE RUN
   task automatic stall_annotations(int cycles);
-    @(posedge core_clk);
-    annot_ready <= 1'b0;
-    repeat (cycles) @(posedge core_clk);
-    annot_ready <= 1'b1;
+    @(negedge core_clk);
+    annot_ready = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    annot_ready = 1'b1;
   endtask
 
   // A long stall must stop the block taking packets before its annotation
@@ -165,15 +165,15 @@
       end
       begin
         while (!traffic_done) begin
-          @(posedge exp_clk);
-          exp_tready <= 1'b0;
-          repeat (150) @(posedge exp_clk);
-          exp_tready <= 1'b1;
-          repeat (4) @(posedge exp_clk);
+          @(negedge exp_clk);
+          exp_tready = 1'b0;
+          repeat (150) @(negedge exp_clk);
+          exp_tready = 1'b1;
+          repeat (4) @(negedge exp_clk);
         end
-        exp_tready <= 1'b0;
-        repeat (300) @(posedge exp_clk);
-        exp_tready <= 1'b1;
+        exp_tready = 1'b0;
+        repeat (300) @(negedge exp_clk);
+        exp_tready = 1'b1;
       end
     join
     finish_traffic();

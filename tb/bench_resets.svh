@@ -120,7 +120,7 @@
       end
       begin
         while (!(records_received >= 4 && exp_tvalid && beat_index == 2))
-          @(posedge exp_clk);
+          @(negedge exp_clk);
         flow_tracker_model::exports_optional = 1'b1;
         fork
           hold_export_reset(250);
@@ -131,7 +131,7 @@
             exp_tready = 1'b1;
           end
           begin
-            repeat (20) @(posedge exp_clk);
+            repeat (20) @(negedge exp_clk);
             read_register(REG_STATUS, value);
             if (value[3] !== 1'b1)
               mismatch($sformatf("STATUS %h during export reset", value));
@@ -167,7 +167,8 @@
     fork
       ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, 32'h0000_1234}, 7);
       begin
-        repeat (5) @(posedge ring_clk);
+        ring_bytes_driven = -1;
+        wait (ring_bytes_driven == 4);
         hold_ring_reset(5);
       end
     join
@@ -180,7 +181,7 @@
     ring_send({RING_READ, 6'd0, REG_ID, 32'd0}, 7);
     waited = 0;
     while (ring_bytes < 3 && waited < 40) begin
-      @(posedge ring_clk);
+      @(negedge ring_clk);
       waited++;
     end
     if (ring_bytes < 3)
@@ -192,14 +193,9 @@
 
     // just after the last byte of a write, with the core access under way
     clear_ring_frames();
-    fork
-      ring_send({RING_WRITE, 6'd0, REG_MIN_EVICT_AGE, 32'h0000_0777}, 7);
-      begin
-        repeat (8) @(posedge ring_clk);
-        hold_ring_reset(3);
-      end
-    join
-    repeat (30) @(posedge ring_clk);
+    ring_send({RING_WRITE, 6'd0, REG_MIN_EVICT_AGE, 32'h0000_0777}, 7);
+    hold_ring_reset(3);
+    repeat (30) @(negedge ring_clk);
     if (ring_frames.size() != 0)
       mismatch("the response of an access caught by ring reset was sent");
     read_register(REG_MIN_EVICT_AGE, value);

@@ -28,18 +28,22 @@
   end
 
   // RING MASTER
-  // Sends the first bytes of a frame on consecutive ring cycles, one cycle
-  // after the previous frame at the earliest.
+  // Bytes go out at falling edges on consecutive ring cycles, one cycle after
+  // the previous frame at the earliest.
+  int ring_bytes_driven = 0;
+
   task automatic ring_send(logic [55:0] frame, int bytes);
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     for (int i = 0; i < bytes; i++) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= frame[55 - 8 * i -: 8];
-      @(posedge ring_clk);
+      ring_bytes_driven = i;
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[55 - 8 * i -: 8];
+      ring_last_byte_cycle = ring_cycle;
+      @(negedge ring_clk);
     end
-    ring_last_byte_cycle = ring_cycle;
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    ring_bytes_driven = bytes;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
   endtask
 
   task automatic clear_ring_frames();
@@ -51,7 +55,7 @@
     int waited;
     waited = 0;
     while (ring_frames.size() == 0 && waited < limit) begin
-      @(posedge ring_clk);
+      @(negedge ring_clk);
       waited++;
     end
   endtask
@@ -173,7 +177,7 @@
     int waited;
     waited = 0;
     while (!tracker_ready && waited < limit) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       waited++;
     end
     if (!tracker_ready)

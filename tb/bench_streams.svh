@@ -29,38 +29,45 @@
   endfunction
 
   // METADATA DRIVER
-  // Returns in the cycle of the handshake, so that a following call with no
-  // delay keeps meta_valid high. A packet still offered when MBIST mode starts
-  // is withdrawn.
+  // The bench drives its inputs at falling edges and samples the block at
+  // rising edges, so that no input changes on an edge the block samples.
+  realtime driver_time = -1.0;   // the falling edge at which the driver last stopped
+
+  // Returns at the falling edge after the handshake, so that a following call
+  // with no delay keeps meta_valid high. A packet still offered when MBIST
+  // mode starts is withdrawn.
   task automatic drive_packet(logic [199:0] word, int delay);
+    int taken;
     int waited;
+    if ($realtime != driver_time)
+      @(negedge core_clk);
     if (delay > 0) begin
-      meta_valid <= 1'b0;
-      repeat (delay) @(posedge core_clk);
+      meta_valid = 1'b0;
+      repeat (delay) @(negedge core_clk);
     end
-    meta_valid <= 1'b1;
-    meta_data <= word;
+    taken = packets_accepted;
+    meta_data = word;
+    meta_valid = 1'b1;
     waited = 0;
-    do begin
-      @(posedge core_clk);
+    while (packets_accepted == taken) begin
+      @(negedge core_clk);
       waited++;
-      if (mbist_mode) begin
-        meta_valid <= 1'b0;
+      if (mbist_mode || waited == 40000) begin
+        if (!mbist_mode)
+          mismatch($sformatf("packet %0d not taken after %0d cycles", packets_accepted, waited));
+        meta_valid = 1'b0;
         return;
       end
-      if (waited == 40000) begin
-        mismatch($sformatf("packet %0d not taken after %0d cycles", packets_accepted, waited));
-        meta_valid <= 1'b0;
-        return;
-      end
-    end while (!(meta_ready && core_rst_n));
-    accept_packet(word);
-    meta_valid <= 1'b0;
+    end
+    meta_valid = 1'b0;
+    driver_time = $realtime;
   endtask
 
   task automatic idle_metadata();
-    meta_valid <= 1'b0;
-    @(posedge core_clk);
+    if ($realtime != driver_time)
+      @(negedge core_clk);
+    meta_valid = 1'b0;
+    @(negedge core_clk);
   endtask
 
   // METADATA PORT CHECKS
@@ -77,6 +84,8 @@
         mismatch("metadata taken in two consecutive cycles");
       if (mbist_mode && (meta_ready || tracker_ready))
         mismatch($sformatf("in MBIST mode: meta_ready %b tracker_ready %b", meta_ready, tracker_ready));
+      if (core_rst_n && meta_valid && meta_ready)
+        accept_packet(meta_data);
     end
     metadata_taken_before = meta_valid && meta_ready;
   end
@@ -120,7 +129,7 @@
     int waited;
     waited = 0;
     while (pending_annotations.size() > 0 && waited < limit) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       waited++;
     end
     if (pending_annotations.size() > 0)
@@ -213,7 +222,7 @@
     quiet = 0;
     waited = 0;
     while (quiet < quiet_cycles && waited < 100000) begin
-      @(posedge exp_clk);
+      @(negedge exp_clk);
       quiet = exp_tvalid ? 0 : quiet + 1;
       waited++;
     end

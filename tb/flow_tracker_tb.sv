@@ -108,7 +108,7 @@ module flow_tracker_tb;
     ring_cycle <= ring_cycle + 1;
 
   task automatic core_cycles(int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(negedge core_clk);
   endtask
 
   `include "bench_streams.svh"
