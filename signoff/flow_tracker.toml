@@ -72,3 +72,62 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["meta_data[32]", "meta_data[33]", "meta_data[34]", "meta_data[91]", "meta_data[93]", "meta_data[94]", "meta_data[95]"]
+reason = "the reserved bits and the PSH, URG, ECE and CWR flags of the metadata word, which no rule of the specification reads"
+
+# CROSSINGS
+# In capture, test_mode holds every reset synchronizer output high, so a raw reset reaches only the
+# two synchronizer flops and nothing reads them. The tester holds the reset pins high in scan test.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "exp_rst_n", "ring_rst_n"]
+reason = "reset pins held inactive in scan test, with the synchronizer outputs forced inactive by test_mode"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["core_rst_n", "exp_rst_n", "ring_rst_n"]
+reason = "each domain reset is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["u_core_reset.second", "u_export_reset.second"]
+reason = "the export and ring sides see a core reset, and the core side an export reset, through a reset_sync of their own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_export_queue.write_gray", "u_export_queue.read_gray", "u_export_queue.flush", "u_export_queue.flush_ack", "u_ring_node.request_valid", "u_register_file.request_ready", "u_register_file.response_valid"]
+reason = "queue pointers in Gray code, the flush request and acknowledge, and the ring request, ready and response handshake, each through sync_bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data", "u_register_file.response_status", "u_register_file.response_data"]
+reason = "held from before the handshake rises until it is acknowledged; the receiver loads them only once its synchronizer shows the handshake"
+
+# The self-test bus and the compare of queue read data work only in MBIST mode, where the export side
+# runs on core_clk. With mbist_mode static and low, the controller never leaves idle, so the bus into
+# the queue macros' B-side BIST pins and the export registers never moves, and the compare never loads.
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["u_mbist_controller.mbist_enable", "u_mbist_controller.mbist_memory_enable", "u_mbist_controller.mbist_write", "u_mbist_controller.mbist_read", "u_mbist_controller.mbist_address", "u_mbist_controller.mbist_data", "u_mbist_controller.pass", "u_export_queue.exp_tdata"]
+reason = "self-test bus and queue read-data compare, idle while mbist_mode is low"
+
+# The flop at the end of each chain depends on the placement, so any of them may drive scan_out.
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["*"]
+to = ["scan_out"]
+reason = "ends of the scan chains; scan_out is read by the tester only in shift, where every flop runs on core_clk"
