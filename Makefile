@@ -38,7 +38,7 @@ include tools/tools.mk
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
 
-$(EQ_DIR)/inputs.sha256: FORCE
+$(EQ_DIR)/inputs.sha256: FORCE $(EQ_NETLIST) $(SYNTH_DIR)/hints
 	$(call content_stamp,$@,$(EQ_INPUTS),$(TOOL_VERSIONS))
 
 # The layout reads the functional constraints as one file, with the shared port file in place.
