@@ -30,7 +30,7 @@ $(SYNTH_DIR)/hints $(SYNTH_DIR)/flow_tracker_cells.txt: $(SYNTH_NETLIST)
 # folder with its inputs one level below.
 EQ_INPUTS += tools/equivalence_job.py $(SLOW_LIBS) $(SYNTH_DIR)/hints/hints.lec
 
-$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 $(SYNTH_DIR)/hints
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_DIR)/inputs $(EQ_DIR)/job.yaml $(EQ_DIR)/report.json $(EQ_DIR)/eqcheck.log $@
 	mkdir -p $(EQ_DIR)/inputs
 	$(SYNTHESIS) ref --top flow_tracker $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
