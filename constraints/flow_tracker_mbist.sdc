@@ -32,9 +32,10 @@ set_output_delay {*}$scan_outside -max 3.8 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # CORE AND RING CROSSINGS
-# A ring request and its response cross as a synchronized toggle, and the address and data beside it
-# are held for many cycles before the toggle is seen. One core period keeps the held word's bits
-# arriving together with the toggle. Hold is cut because the clocks have no phase relation.
+# A ring request and its response cross as handshake levels through synchronizers, and the address
+# and data beside them are held until the handshake is acknowledged. One core period is less than
+# the two receiving cycles that a handshake level needs through its synchronizer, so the held word
+# has settled before it is loaded. Hold is cut because the clocks have no phase relation.
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The same bound and reason in the other direction.
