@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck signoff-design signoff-function signoff-early ci FORCE
+.PHONY: all synth equivalence signoff-design signoff-function signoff-early model-test cases-check macro-inputs-check model ci FORCE
 
 all: synth
 
@@ -47,7 +47,7 @@ $(SYNTH_SDC): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 # SIGN-OFF
 signoff-design:
@@ -59,9 +59,27 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
+# REFERENCE MODEL
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# The committed cases must be exactly what the generator writes today.
+cases-check:
+	rm -rf build/cases
+	python3 model/generate_cases.py --output build/cases > /dev/null
+	diff -r build/cases tests/cases --exclude=README.rst
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# NETLIST RULES
+macro-inputs-check: $(SYNTH_NETLIST)
+	python3 scripts/check_macro_inputs.py $(SYNTH_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS))
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after an earlier one failed, so that one run shows all that is broken.
-CI_STEPS = signoff-function synth place eqcheck signoff-early floorplan-check
+CI_STEPS = model-test cases-check signoff-function synth macro-inputs-check place equivalence signoff-early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
