@@ -44,6 +44,49 @@ foreach inst [$block getInsts] {
   set added_area [expr {$added_area + [$new_master getArea] - [$old_master getArea]}]
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low, which
+# would stop their registers in shift. Each is joined to the test mode port, as
+# the instantiated gates already are.
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [llength [lmap term [[$iterm getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 0} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set test_mode [[$block findBTerm $test_mode_port] getNet]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  if {$net ne "NULL" && [tie_driver $net] eq "NULL"} {
+    continue
+  }
+  $enable disconnect
+  $enable connect $test_mode
+  incr joined
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [tie_driver $net]
+    odb::dbNet_destroy $net
+  }
+}
+puts "joined the test enable of $joined clock gates to $test_mode_port"
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && [tie_driver [[$inst findITerm SCE] getNet]] ne "NULL"} {
+    stage_fail "clock gate [$inst getName] has its test enable tied"
+  }
+}
+
 # The scan enable stays unbuffered until the chains are stitched: the first
 # placement would otherwise build its tree for twice the final loads.
 $scan_enable setDoNotTouch 1

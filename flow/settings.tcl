@@ -66,6 +66,8 @@ set scan_flop_map {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set lockup_cell sg13g2_dllrq_1
+set clock_gate_cell sg13g2_slgcp_1
+set test_mode_port test_mode
 set tie_high_cell {sg13g2_tiehi L_HI}
 set scan_out_buffer sg13g2_buf_2
 set scan_enable_port scan_en
