@@ -107,8 +107,57 @@ proc is_first_stage {inst} {
   return 0
 }
 
-set first_stages [lmap inst $flops {expr {[is_first_stage $inst] ? [$inst getName] : [continue]}}]
-puts "[llength $first_stages] first synchronizer stages, [join $first_stages]"
+set first_stages [lmap inst $flops {expr {[is_first_stage $inst] ? $inst : [continue]}}]
+puts "[llength $first_stages] first synchronizer stages"
+
+# SYNCHRONIZER GROUPS
+# A stage is followed by the flop of its domain whose data input is the only
+# load of its outputs, scan data pins aside. Each group is stitched in stage
+# order with nothing between its stages, so that every stage but the last
+# feeds the next flop alone, as the crossing check requires.
+proc next_stage {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+        lappend loads $load
+      }
+    }
+  }
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {[[$next getMaster] getName] ni $::scan_masters || [[$load getMTerm] getName] ne "D"} {
+    return NULL
+  }
+  if {[dict get $::flop_domain $next] ne [dict get $::flop_domain $inst]} {
+    return NULL
+  }
+  return $next
+}
+
+set group_of [dict create]
+set groups {}
+foreach first $first_stages {
+  set members [list $first]
+  while {[set next [next_stage [lindex $members end]]] ne "NULL"} {
+    if {[dict exists $group_of $next] || $next in $members} {
+      break
+    }
+    lappend members $next
+  }
+  foreach inst $members {
+    dict set group_of $inst [llength $groups]
+  }
+  lappend groups $members
+}
+set sizes [lmap members $groups {llength $members}]
+puts "synchronizer groups: [llength $groups], [llength [lsearch -all -exact $sizes 1]] of one flop, largest [tcl::mathfunc::max 0 {*}$sizes]"
 
 # ORDER
 # Each domain's flops stay together, so that a chain changes domain at most a
@@ -116,7 +165,7 @@ puts "[llength $first_stages] first synchronizer stages, [join $first_stages]"
 # the constraints bound the core domain's crossings but time the export and
 # ring domains against each other. Within a domain the flops are taken in
 # horizontal strips, alternating direction, so that each chain covers one
-# compact area.
+# compact area. A synchronizer group moves as one unit at its first stage.
 set domain_count [dict create]
 foreach inst $flops {
   dict incr domain_count [dict get $flop_domain $inst]
@@ -136,40 +185,70 @@ foreach {domain count} $domains {
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set keyed {}
 foreach inst $flops {
+  if {[dict exists $group_of $inst]} {
+    set members [lindex $groups [dict get $group_of $inst]]
+    if {$inst ne [lindex $members 0]} {
+      continue
+    }
+  } else {
+    set members [list $inst]
+  }
   set strip [expr {int(floor(([dict get $flop_y $inst] - $core_y) / $scan_order_strip))}]
   set x [dict get $flop_x $inst]
-  lappend keyed [list [dict get $rank [dict get $flop_domain $inst]] $strip [expr {$strip % 2 ? -$x : $x}] $inst]
+  lappend keyed [list [dict get $rank [dict get $flop_domain $inst]] $strip [expr {$strip % 2 ? -$x : $x}] $members]
 }
 # lsort is stable, so sorting by the least significant key first leaves the
 # list ordered by domain, then strip, then position along the strip.
-set ordered {}
+set units {}
 foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -real $keyed]]] {
-  lappend ordered [lindex $item 3]
+  lappend units [lindex $item 3]
 }
 
-set total [llength $ordered]
+# CHAINS
+# Units fill each chain in order. A unit that would start the chain on a first
+# stage, end it on one, or not fit whole waits until the next unit that can
+# go there has been taken, so it moves by a few places at most.
+proc fits {members used length} {
+  set size [llength $members]
+  if {$used + $size > $length} {
+    return 0
+  }
+  if {$used == 0 && [is_first_stage [lindex $members 0]]} {
+    return 0
+  }
+  if {$used + $size == $length && [is_first_stage [lindex $members end]]} {
+    return 0
+  }
+  return 1
+}
+
+set total [llength $flops]
 set base [expr {$total / $scan_chain_count}]
 set extra [expr {$total % $scan_chain_count}]
 set chains {}
-set start 0
+set waiting 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
-  set last [expr {$length - 1}]
-  if {[is_first_stage [lindex $members $last]]} {
-    for {set swap [expr {$last - 1}]} {$swap >= 0} {incr swap -1} {
-      if {![is_first_stage [lindex $members $swap]]} {
+  set members {}
+  while {[llength $members] < $length} {
+    set taken -1
+    for {set index 0} {$index < [llength $units]} {incr index} {
+      if {[fits [lindex $units $index] [llength $members] $length]} {
+        set taken $index
         break
       }
     }
-    set held [lindex $members $swap]
-    lset members $swap [lindex $members $last]
-    lset members $last $held
-    puts "chain $chain ends on [$held getName] instead of the synchronizer stage [[lindex $members $swap] getName]"
+    if {$taken < 0} {
+      stage_fail "chain $chain cannot be filled to $length flops without splitting a synchronizer"
+      break
+    }
+    set waiting [expr {max($waiting, $taken)}]
+    lappend members {*}[lindex $units $taken]
+    set units [lreplace $units $taken $taken]
   }
   lappend chains $members
 }
+puts "a unit waited at most $waiting places for its chain position"
 
 # STITCH
 proc output_net {inst pin} {
@@ -329,9 +408,11 @@ puts "stitched $total flops into $scan_chain_count chains of $base to [expr {$ba
 # CHAIN CHECK
 # Each chain is walked from its scan input through the scan data pins.
 set lengths {}
+set follower [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set length 0
+  set walked {}
   while {1} {
     set next {}
     foreach iterm [$net getITerms] {
@@ -348,6 +429,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
     set inst [lindex $next 0]
+    if {[llength $walked] > 0} {
+      dict set follower [lindex $walked end] $inst
+    }
+    lappend walked $inst
     if {[$inst getName] eq "scan_out_buffer_$chain"} {
       break
     }
@@ -357,8 +442,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$inst findITerm Q] getNet]
   }
   lappend lengths $length
+  foreach end [list [lindex $walked 0] [lindex $walked end-1]] {
+    if {[dict exists $flop_domain $end] && [is_first_stage $end]} {
+      stage_fail "chain $chain starts or ends on the synchronizer stage [$end getName]"
+    }
+  }
 }
 puts "chain lengths: $lengths"
+
+foreach members $groups {
+  foreach stage [lrange $members 0 end-1] next [lrange $members 1 end] {
+    if {![dict exists $follower $stage] || [dict get $follower $stage] ne $next} {
+      stage_fail "synchronizer stage [$stage getName] is not followed in its chain by [$next getName]"
+    }
+  }
+}
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   stage_fail "chains differ by more than one flop: $lengths"
 }
