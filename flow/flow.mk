@@ -10,9 +10,14 @@ OPENROAD ?= openroad
 .PHONY: floorplan place floorplan-check layout-picture $(addprefix layout-,$(LAYOUT_STAGES))
 
 # Each stage reads the database of the one before it and writes its own, with
-# a DEF and a netlist for other tools, into a folder of its own.
+# a DEF and a netlist for other tools, into a folder of its own. A stage is
+# redone when the content of its scripts, constraints or input database
+# changes, not their dates.
 define layout_stage
-$(LAYOUT_DIR)/$(1)/flow_tracker.odb: flow/$(1).tcl $(LAYOUT_SCRIPTS) $(2)
+$(LAYOUT_DIR)/$(1)/inputs.sha256: FORCE $(2)
+	$$(call content_stamp,$$@,flow/$(1).tcl $(LAYOUT_SCRIPTS) $(SYNTH_SDC) $(2),$$(LAYOUT_RUN))
+
+$(LAYOUT_DIR)/$(1)/flow_tracker.odb: $(LAYOUT_DIR)/$(1)/inputs.sha256
 	@test -n "$$(LAYOUT_RUN)" || { echo "LAYOUT_RUN, the command that runs a layout script, is not set"; exit 1; }
 	@mkdir -p $$(@D)
 	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) \
@@ -25,7 +30,7 @@ $(LAYOUT_DIR)/$(1)/flow_tracker.def $(LAYOUT_DIR)/$(1)/flow_tracker.v: $(LAYOUT_
 layout-$(1): $(LAYOUT_DIR)/$(1)/flow_tracker.odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST) $(SYNTH_SDC)))
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,pins,$(LAYOUT_DIR)/floorplan/flow_tracker.odb))
 $(eval $(call layout_stage,scan_swap,$(LAYOUT_DIR)/pins/flow_tracker.odb))
 $(eval $(call layout_stage,power_grid,$(LAYOUT_DIR)/scan_swap/flow_tracker.odb))
