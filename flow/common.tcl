@@ -12,20 +12,30 @@ proc stage_fail {message} {
   lappend ::stage_failures $message
 }
 
-proc read_views {} {
+# With more than one corner, each reads its own Liberty under its name.
+proc read_views {{corners slow}} {
   set_thread_count $::thread_count
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [set ::${corner}_libs] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [set ::${corners}_libs] {
+      read_liberty $lib
+    }
   }
 }
 
-proc load_stage {stage} {
-  read_views
+proc load_stage {stage {corners slow}} {
+  read_views $corners
   read_db [stage_file $stage odb]
 }
 

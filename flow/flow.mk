@@ -7,7 +7,7 @@ PLACED_NETLIST = $(LAYOUT_DIR)/detail_place/flow_tracker.v
 PICTURE_RESOLUTION ?= 3
 OPENROAD ?= openroad
 
-.PHONY: floorplan place floorplan-check layout-picture $(addprefix layout-,$(LAYOUT_STAGES))
+.PHONY: floorplan place floorplan-check layout-picture mode-timing $(addprefix layout-,$(LAYOUT_STAGES))
 
 # Each stage reads the database of the one before it and writes its own, with
 # a DEF and a netlist for other tools, into a folder of its own. A stage is
@@ -41,6 +41,22 @@ $(eval $(call layout_stage,detail_place,$(LAYOUT_DIR)/scan_stitch/flow_tracker.o
 floorplan: layout-power_grid
 
 place: layout-detail_place
+
+# MODE TIMING
+# Each mode is timed at one corner in a session of its own, with the mode's
+# own constraints, on the database of TIMING_STAGE.
+TIMING_STAGE ?= detail_place
+TIMING_CORNER ?= slow
+TIMING_MODES = func shift capture mbist
+MODE_TIMING_DIR = $(LAYOUT_DIR)/modes/$(TIMING_STAGE)_$(TIMING_CORNER)
+
+mode-timing: $(LAYOUT_DIR)/$(TIMING_STAGE)/flow_tracker.odb
+	@mkdir -p $(MODE_TIMING_DIR)
+	@status=0; for mode in $(TIMING_MODES); do \
+		LAYOUT_DIR=$(LAYOUT_DIR) TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=$$mode TIMING_CORNER=$(TIMING_CORNER) \
+			$(LAYOUT_RUN) flow/mode_timing.tcl > $(MODE_TIMING_DIR)/$$mode.log 2>&1 || status=1; \
+		grep -E '^(worst slack|tns)|Error' $(MODE_TIMING_DIR)/$$mode.log | sed "s/^/$$mode: /"; \
+	done; exit $$status
 
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)

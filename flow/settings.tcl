@@ -11,6 +11,10 @@ set slow_libs [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${table_master}_slow_1p08V_125C.lib \
   $sram_dir/lib/${queue_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${table_master}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${queue_master}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
 set thread_count 4
 
