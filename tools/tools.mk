@@ -10,6 +10,10 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # LAYOUT
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads 4
+# laypnr's own settings beyond OpenROAD's: no buffering against crosstalk, which no limit asks for,
+# and a bound on the skew that its tree builder would otherwise spend on timing.
+export LAYOUT_SESSION = set_signoff_parts -noise_cures 0
+export LAYOUT_CTS_SKEW_OPTION = -max_skew
 
 TOOL_VERSIONS = $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(EQUIVALENCE) --version 2>&1 | head -1)
 
