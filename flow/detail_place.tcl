@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 optimize_mirroring

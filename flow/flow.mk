@@ -1,13 +1,16 @@
 # LAYOUT
 LAYOUT_DIR = build/layout
-LAYOUT_STAGES = floorplan pins scan_swap power_grid global_place scan_stitch detail_place
+LAYOUT_STAGES = floorplan pins scan_swap power_grid global_place scan_stitch detail_place spare_cells clock_tree \
+	global_route detail_route eco
 LAYOUT_SCRIPTS = flow/common.tcl flow/settings.tcl
 PLACED_DEF = $(LAYOUT_DIR)/detail_place/flow_tracker.def
 PLACED_NETLIST = $(LAYOUT_DIR)/detail_place/flow_tracker.v
 PICTURE_RESOLUTION ?= 3
+TIMING_MODES = func shift capture mbist
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
-.PHONY: floorplan place floorplan-check layout-picture mode-timing $(addprefix layout-,$(LAYOUT_STAGES))
+.PHONY: floorplan place route floorplan-check layout-picture routed-picture mode-timing layout-checks views $(addprefix layout-,$(LAYOUT_STAGES))
 
 # Each stage reads the database of the one before it and writes its own, with
 # a DEF and a netlist for other tools, into a folder of its own. A stage is
@@ -37,17 +40,91 @@ $(eval $(call layout_stage,power_grid,$(LAYOUT_DIR)/scan_swap/flow_tracker.odb))
 $(eval $(call layout_stage,global_place,$(LAYOUT_DIR)/power_grid/flow_tracker.odb))
 $(eval $(call layout_stage,scan_stitch,$(LAYOUT_DIR)/global_place/flow_tracker.odb))
 $(eval $(call layout_stage,detail_place,$(LAYOUT_DIR)/scan_stitch/flow_tracker.odb))
+$(eval $(call layout_stage,spare_cells,$(LAYOUT_DIR)/detail_place/flow_tracker.odb))
+$(eval $(call layout_stage,clock_tree,$(LAYOUT_DIR)/spare_cells/flow_tracker.odb))
+$(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/clock_tree/flow_tracker.odb))
+$(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/flow_tracker.odb))
+$(eval $(call layout_stage,eco,$(LAYOUT_DIR)/detail_route/flow_tracker.odb))
 
 floorplan: layout-power_grid
 
 place: layout-detail_place
+
+route: layout-eco
+
+# EXTRACTION
+ROUTED_DIR = $(LAYOUT_DIR)/eco
+ROUTED_DEF = $(ROUTED_DIR)/flow_tracker.def
+ROUTED_SPEF = $(ROUTED_DIR)/flow_tracker.spef
+
+$(ROUTED_SPEF): $(ROUTED_DIR)/flow_tracker.odb flow/extract.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SYNTH_SDC) $(LAYOUT_RUN) flow/extract.tcl > $(ROUTED_DIR)/extract.log 2>&1 \
+		|| { grep -E 'STAGE FAIL|Error' $(ROUTED_DIR)/extract.log | head -20; exit 1; }
+	@grep -E '^(worst slack|tns)' $(ROUTED_DIR)/extract.log | sed 's/^/extracted: /'
+
+# LAYOUT CHECKS
+# Decap in every gap that holds one, spare groups over the whole core, and
+# the clock tree's spread and fanout at both corners on extracted wires.
+CLOCK_CHECK_STAGE ?= eco
+
+layout-checks: $(ROUTED_SPEF)
+	python3 scripts/check_layout.py fill $(ROUTED_DEF)
+	python3 scripts/check_layout.py spares $(ROUTED_DEF)
+	@for corner in slow fast; do \
+		echo "=== clock tree, $$corner corner"; \
+		CHECK_STAGE=$(CLOCK_CHECK_STAGE) CHECK_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SYNTH_SDC) \
+			$(LAYOUT_RUN) scripts/check_clock_tree.tcl > $(LAYOUT_DIR)/clock_check_$$corner.log 2>&1; \
+		status=$$?; sed -n '/^clock /,$$p' $(LAYOUT_DIR)/clock_check_$$corner.log | grep -v '^\[' ; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+# HAND-OFF VIEWS
+VIEWS_DIR = build/views
+VIEW_CORNERS = slow typical fast
+VIEW_FILES = $(VIEWS_DIR)/flow_tracker.gds $(VIEWS_DIR)/flow_tracker.lef $(VIEWS_DIR)/flow_tracker.v \
+	$(VIEWS_DIR)/flow_tracker.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flow_tracker_$(corner).lib) \
+	$(foreach mode,$(TIMING_MODES),$(VIEWS_DIR)/flow_tracker_$(mode).sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/flow_tracker.gds: $(ROUTED_DEF) scripts/write_gds.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/write_gds.py $(ROUTED_DEF) $@ > $(VIEWS_DIR)/gds.log 2>&1 || { tail -5 $(VIEWS_DIR)/gds.log; rm -f $@; exit 1; }
+	@sed -n '/^layer/,/^wrote/p' $(VIEWS_DIR)/gds.log
+
+$(VIEWS_DIR)/flow_tracker.v: $(ROUTED_DIR)/flow_tracker.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/flow_tracker.spef: $(ROUTED_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/flow_tracker.lef: $(ROUTED_DIR)/flow_tracker.odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=lef VIEW_FILE=$@ LAYOUT_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
+		|| { tail -5 $(VIEWS_DIR)/lef.log; exit 1; }
+
+# Each corner's model is written in a session of its own from constraints
+# without the driving cells, which name the slow library.
+$(VIEWS_DIR)/model.sdc: $(SYNTH_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/flow_tracker_%.lib: $(ROUTED_SPEF) $(VIEWS_DIR)/model.sdc flow/views.tcl
+	VIEW=liberty VIEW_CORNER=$* VIEW_FILE=$@ VIEW_SDC=$(VIEWS_DIR)/model.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
+
+$(VIEWS_DIR)/flow_tracker_%.sdc: $(ROUTED_SPEF) constraints/flow_tracker_%.sdc constraints/flow_tracker_ports.sdc flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=sdc VIEW_FILE=$@ VIEW_SDC=constraints/flow_tracker_$*.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
 # MODE TIMING
 # Each mode is timed at one corner in a session of its own, with the mode's
 # own constraints, on the database of TIMING_STAGE.
 TIMING_STAGE ?= detail_place
 TIMING_CORNER ?= slow
-TIMING_MODES = func shift capture mbist
 MODE_TIMING_DIR = $(LAYOUT_DIR)/modes/$(TIMING_STAGE)_$(TIMING_CORNER)
 
 mode-timing: $(LAYOUT_DIR)/$(TIMING_STAGE)/flow_tracker.odb
@@ -61,7 +138,12 @@ mode-timing: $(LAYOUT_DIR)/$(TIMING_STAGE)/flow_tracker.odb
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+routed-picture: $(ROUTED_DEF)
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/layout_routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_LAYERS="Metal4 Metal5" \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }
+
 layout-picture: $(PLACED_DEF)
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/layout_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/layout_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_LAYERS=TopMetal2 \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }

@@ -21,7 +21,7 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set spef [stage_file $stage $corner.spef]
+set spef [stage_file $stage spef]
 if {[file exists $spef]} {
   read_spef $spef
   set parasitics extracted

@@ -15,7 +15,15 @@ set fast_libs [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${table_master}_fast_1p32V_m55C.lib \
   $sram_dir/lib/${queue_master}_fast_1p32V_m55C.lib]
+set typical_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${table_master}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${queue_master}_typ_1p20V_25C.lib]
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set layer_map $platform_dir/sg13g2.map
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [list $sram_dir/gds/$table_master.gds $sram_dir/gds/$queue_master.gds]
 set thread_count 4
 
 # TIMING
@@ -86,3 +94,77 @@ set signal_layers Metal2-Metal5
 # At 0.6 the compare and update logic crowded the mouths of the slice 1 and 2
 # strips, which also carry the east column's traffic to the west band.
 set place_density 0.50
+
+# SPARE CELLS
+# Each group holds these cells, named by role, and tie cells for their
+# inputs; the flop is clocked, its reset tied high, every other input low.
+set spare_prefix spare
+set spare_cells {
+  inv_0 sg13g2_inv_1
+  inv_1 sg13g2_inv_1
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0 sg13g2_nor2_1
+  nor2_1 sg13g2_nor2_1
+  mux2 sg13g2_mux2_1
+  scan_flop sg13g2_sdfrbpq_1
+}
+set spare_ties {
+  {sg13g2_tiehi L_HI RESET_B}
+  {sg13g2_tielo L_LO *}
+  {sg13g2_tielo L_LO *}
+  {sg13g2_tielo L_LO *}
+}
+set spare_tie_fanout 8
+set spare_clock_port core_clk
+set spare_pitch 180
+set spare_reach 140
+set spare_limit 150
+set spare_sample_step 10
+
+# The kit's Liberty limits every net to a fanout of 8, clock nets too.
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_skew_limit 0.15
+set clock_fanout_limit 8
+# The clocks check of sign-off holds port registers to 300 ps of the mean
+# arrival and macros to 500 ps.
+set register_clock_spread 0.3
+set macro_clock_spread 0.5
+
+# REPAIR
+set setup_margin 0.05
+# Hold into the SRAMs needs about 0.1 ns beyond the fast corner's check.
+set hold_margin 0.1
+
+# ROUTING
+set route_thread_count 8
+# Metal2 and Metal3 keep room for pin access. Metal4 and Metal5 hold no cell
+# pins and their straps are real shapes, so they keep none: the channel
+# between the columns and the strip mouths need all of it.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0 Metal5 0}
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# FILL
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# METAL FILL
+# Layer, GDS layer number, fill square, least gap between squares and space
+# to other metal in um, and the density aimed at over the die in percent.
+# The kit allows squares up to 5 um on Metal1 to Metal5 and 10 um on the top
+# metals, at 0.42 um and 3 um from other metal, and a density of 35 to 60%
+# (25 to 70% on the top metals).
+set metal_fill {
+  Metal1 8 2.0 0.6 0.8 45
+  Metal2 10 2.0 0.6 0.8 45
+  Metal3 30 2.0 0.6 0.8 45
+  Metal4 50 2.0 0.6 0.8 45
+  Metal5 67 2.0 0.6 0.8 45
+  TopMetal1 126 5.0 3.0 3.0 45
+  TopMetal2 134 5.0 3.0 3.0 45
+}
+set fill_datatype 22

@@ -7,10 +7,10 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only: rows, tracks and the metal layers would hide
-# the placement at this scale.
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Layers/* false} \
-  -display_option {Rows/* false} \
-  -display_option {Layers/TopMetal2 true} \
-  [file normalize $::env(PICTURE_PNG)]
+# Cells, macros and the layers named only: rows, tracks and the other
+# layers would hide the design at this scale.
+set options [list -display_option {Layers/* false} -display_option {Rows/* false}]
+foreach layer $::env(PICTURE_LAYERS) {
+  lappend options -display_option "Layers/$layer true"
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options [file normalize $::env(PICTURE_PNG)]

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage spare_cells {slow fast}
+read_constraints
+set_routing_layers -signal $signal_layers
+tool_session_settings
+estimate_parasitics -placement
+
+# TREE
+# Every clock gate, root mux and macro clock pin hangs on the tree that the
+# builder balances, so gated branches and the macros meet the free registers.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels {*}[tool_option LAYOUT_CTS_SKEW_OPTION $clock_skew_limit]
+report_cts
+
+# Port budgets count from the mean arrival at the port registers, which only
+# the built tree gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_stage_timing clock_tree_built
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement: $message"
+}
+estimate_parasitics -placement
+
+check_endpoints
+check_macros
+check_supplies full
+report_clock_skew -digits 3
+report_stage_timing clock_tree
+report_worst_slack -min -digits 3
+report_design_area
+finish_stage clock_tree

@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage clock_tree {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+tool_session_settings
+set_thread_count $route_thread_count
+set_routing_layers -signal $signal_layers
+
+# ROUTE
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [stage_file global_route congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_timing global_route_first
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+set antenna_violations [check_antennas]
+if {$antenna_violations > 0} {
+  stage_fail "$antenna_violations nets break the antenna rules after repair"
+}
+
+# FILL
+# The filler placer takes the widest cell that fits first, so every gap of
+# four sites or more gets decap and plain filler takes only what is left.
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement: $message"
+}
+write_guides [stage_file global_route guide]
+
+check_endpoints
+check_macros
+check_supplies full
+report_clock_skew -digits 3
+report_stage_timing global_route
+report_worst_slack -min -digits 3
+report_design_area
+finish_stage global_route
