@@ -120,21 +120,21 @@
   // Reads of PORT_BYTES_*[p] and PORT_NEW_FLOWS[p] return what the last read of
   // PORT_PACKETS[p] captured, not the live counts.
   task automatic check_port_snapshots();
-    connection_t connection;
+    int flow;
     logic [31:0] packets;
     logic [39:0] bytes;
     logic [23:0] new_flows;
 
-    connection = connection_in_free_set();
-    connection.ingress_port = 5'd5;
-    open_connection(connection);
-    exchange_data(connection, 2);
+    flow = connection_in_free_set();
+    connections[flow].ingress_port = 5'd5;
+    open_connection(flow);
+    exchange_data(flow, 2);
     finish_traffic();
     packets = flow_tracker_model::port_packets[5];
     bytes = flow_tracker_model::port_bytes[5];
     new_flows = flow_tracker_model::port_new_flows[5];
     expect_register(16'h0114, packets, "PORT_PACKETS[5]");
-    exchange_data(connection, 2);
+    exchange_data(flow, 2);
     finish_traffic();
     expect_register(16'h0115, bytes[31:0], "PORT_BYTES_LO[5] snapshot");
     expect_register(16'h0116, {24'b0, bytes[39:32]}, "PORT_BYTES_HI[5] snapshot");
@@ -147,22 +147,22 @@
   // come back as new, and after the scanner has aged everything nothing of
   // before the sweep may leave.
   task automatic check_seed_change();
-    connection_t connections [8];
+    int flows [8];
     logic [31:0] value;
 
     for (int i = 0; i < 8; i++) begin
-      connections[i] = connection_in_free_set();
-      open_connection(connections[i]);
-      exchange_data(connections[i], 2);
+      flows[i] = connection_in_free_set();
+      open_connection(flows[i]);
+      exchange_data(flows[i], 2);
     end
-    close_connection(connections[0]);
-    reset_connection(connections[1]);
+    close_connection(flows[0]);
+    reset_connection(flows[1]);
     finish_traffic();
     write_register(REG_CONTROL, 32'd0);
 
     fork
       for (int i = 0; i < 30; i++)
-        exchange_data(connections[i % 8], 1);
+        exchange_data(flows[i % 8], 1);
       begin
         core_cycles(20);
         write_register(REG_HASH_SEED, 32'h0bad_5eed);
@@ -176,9 +176,9 @@
     write_register(REG_CONTROL, 32'd1);
 
     for (int i = 0; i < 8; i++)
-      exchange_data(connections[i], 2);
+      exchange_data(flows[i], 2);
     for (int i = 2; i < 6; i++)
-      close_connection(connections[i]);
+      close_connection(flows[i]);
     finish_traffic();
 
     settle_scan(packet_time_us + 32'd100, 32'd4, packets_accepted);

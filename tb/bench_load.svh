@@ -3,9 +3,8 @@
   // in the table for the scanner. The open flows sit two to a set in sixteen
   // consecutive sets, so that the scanner ages them in one burst.
   task automatic run_aging();
-    connection_t burst [32];
-    connection_t closing [16];
-    connection_t again;
+    int burst [32];
+    int closing [16];
     logic [31:0] deferred;
     logic [31:0] exported;
 
@@ -57,10 +56,8 @@
 
     // aged and closed records are gone, so packets without SYN insert again
     for (int i = 0; i < 4; i++) begin
-      again = closing[i];
-      send_segment(again, 1'b0, FLAGS_DATA, 16'd10);
-      again = burst[i];
-      send_segment(again, 1'b1, FLAGS_DATA, 16'd10);
+      send_segment(closing[i], 1'b0, FLAGS_DATA, 16'd10);
+      send_segment(burst[i], 1'b1, FLAGS_DATA, 16'd10);
     end
     finish_traffic();
     check_model_counters(1'b1);
@@ -77,21 +74,21 @@
   // A long stall must stop the block taking packets before its annotation
   // queue overflows, and no annotation may be lost or reordered.
   task automatic annotation_backpressure();
-    connection_t connections [16];
+    int flows [16];
     int taken_midway;
     bit traffic_done;
 
     latency_checked = 1'b0;
     for (int i = 0; i < 16; i++) begin
-      connections[i] = connection_in_free_set();
-      open_connection(connections[i]);
+      flows[i] = connection_in_free_set();
+      open_connection(flows[i]);
     end
     traffic_done = 1'b0;
     fork
       begin
         for (int round = 0; round < 25; round++)
           for (int i = 0; i < 16; i++)
-            exchange_data(connections[i], 1);
+            exchange_data(flows[i], 1);
         traffic_done = 1'b1;
       end
       begin
@@ -126,9 +123,9 @@
   // and evictions are dropped. Every record that leaves is whole and in order,
   // and every one that does not is counted.
   task automatic export_backpressure();
-    connection_t closing [48];
-    connection_t others [8];
-    connection_t evicting;
+    int closing [48];
+    int others [8];
+    int evicting;
     logic [8:0] targets [8];
     logic [31:0] deferred;
     logic [31:0] drops;

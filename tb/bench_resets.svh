@@ -1,5 +1,5 @@
   // BACKGROUND TRAFFIC
-  connection_t live_connections [16];
+  int          live_connections [16];
   bit          traffic_running = 1'b0;
 
   task automatic open_live_connections(int count);
@@ -20,32 +20,34 @@
 
   // CORE RESET ALONE
   // The reset follows a FIN close and an RST close by a swept number of
-  // cycles, so that it meets their records on the way into the queue.
+  // cycles, so that it meets their records on the way into the queue and on
+  // the stream.
   task automatic run_reset_core();
-    connection_t connections [12];
+    int flows [12];
     logic [1:0] status;
     logic [31:0] value;
     longint close_cycle;
 
     start_tracking();
     for (int i = 0; i < 12; i++)
-      connections[i] = connection_in_free_set();
+      flows[i] = connection_in_free_set();
 
-    for (int offset = 1; offset <= 11; offset += 2) begin
+    for (int offset = 1; offset <= 45; offset += 4) begin
       if (offset > 1)
         start_tracking();
       for (int i = 0; i < 12; i++)
-        open_connection(connections[i]);
+        open_connection(flows[i]);
       for (int i = 2; i < 12; i++)
-        exchange_data(connections[i], 1);
+        exchange_data(flows[i], 1);
       close_cycle = -1;
       fork
         begin
-          close_connection(connections[0]);
-          reset_connection(connections[1]);
+          close_connection(flows[0]);
+          exchange_data(flows[2], 1);
+          reset_connection(flows[1]);
           close_cycle = core_cycle;
           for (int i = 2; i < 12; i++)
-            exchange_data(connections[i], 2);
+            exchange_data(flows[i], 2);
         end
         begin
           wait (close_cycle >= 0);
@@ -82,17 +84,17 @@
       begin
         wait (!core_rst_n);
         wait (core_rst_n);
-        send_segment(connections[2], 1'b0, FLAGS_DATA, 16'd100);
+        send_segment(flows[2], 1'b0, FLAGS_DATA, 16'd100);
       end
     join
 
     start_tracking();
     for (int i = 0; i < 12; i++)
-      open_connection(connections[i]);
+      open_connection(flows[i]);
     for (int i = 0; i < 12; i++)
-      exchange_data(connections[i], 2);
+      exchange_data(flows[i], 2);
     for (int i = 0; i < 6; i++)
-      close_connection(connections[i]);
+      close_connection(flows[i]);
     finish_traffic();
     check_model_counters(1'b1);
   endtask
@@ -102,21 +104,21 @@
   // the queue, are dropped and counted, so every offered record either leaves
   // whole or is counted.
   task automatic run_reset_export();
-    connection_t connections [32];
+    int flows [48];
     logic [31:0] value;
     logic [31:0] drops;
     logic [31:0] exported;
 
     start_tracking();
-    for (int i = 0; i < 32; i++) begin
-      connections[i] = connection_in_free_set();
-      open_connection(connections[i]);
+    for (int i = 0; i < 48; i++) begin
+      flows[i] = connection_in_free_set();
+      open_connection(flows[i]);
     end
 
     fork
       for (int i = 0; i < 32; i++) begin
-        exchange_data(connections[(i + 16) % 32], 1);
-        reset_connection(connections[i]);
+        exchange_data(flows[32 + i % 16], 1);
+        reset_connection(flows[i]);
       end
       begin
         while (!(records_received >= 4 && exp_tvalid && beat_index == 2))
@@ -142,8 +144,8 @@
       end
     join
 
-    for (int i = 0; i < 16; i++)
-      exchange_data(connections[(i + 16) % 32], 1);
+    for (int i = 32; i < 48; i++)
+      close_connection(flows[i]);
     finish_traffic();
     expect_register(REG_STATUS, 32'h1, "STATUS after export reset");
     read_register(REG_EXPORT_DROPS, drops);

@@ -27,6 +27,10 @@
     end
   end
 
+  // RING CODES
+  localparam logic [1:0] RING_READ = 2'b00;
+  localparam logic [1:0] RING_WRITE = 2'b01;
+
   // RING MASTER
   // Bytes go out at falling edges on consecutive ring cycles, one cycle after
   // the previous frame at the earliest.
@@ -67,7 +71,8 @@
     logic [55:0] response;
     longint latency;
     string access;
-    access = $sformatf("%s of %h", op == 2'b01 ? "write" : "read", address);
+    access = (op == RING_WRITE) ? "write" : "read";
+    access = $sformatf("%s of %h", access, address);
     clear_ring_frames();
     ring_send({op, 6'd0, address, data}, 7);
     wait_ring_frame(64);
@@ -92,9 +97,6 @@
   endtask
 
   // REGISTERS
-  localparam logic [1:0] RING_READ = 2'b00;
-  localparam logic [1:0] RING_WRITE = 2'b01;
-
   localparam logic [1:0] STATUS_DONE = 2'b00;
   localparam logic [1:0] STATUS_ERROR = 2'b01;
   localparam logic [1:0] STATUS_UNMAPPED = 2'b10;

@@ -20,6 +20,10 @@
   int          connections_made = 0;
   bit          set_used [512] = '{default: 1'b0};
 
+  // Runs name their connections by index into this pool.
+  connection_t connections [1024];
+  int          connection_count = 0;
+
   function automatic logic [199:0] tcp_word(connection_t connection, bit from_server, logic [7:0] flags,
                                             logic [15:0] length);
     metadata_t word;
@@ -45,14 +49,18 @@
     return word;
   endfunction
 
-  function automatic logic [8:0] connection_set(connection_t connection);
+  function automatic logic [8:0] key_set(connection_t connection);
     return packet_set(metadata_t'(tcp_word(connection, 1'b0, 8'd0, 16'd0)));
+  endfunction
+
+  function automatic logic [8:0] connection_set(int id);
+    return key_set(connections[id]);
   endfunction
 
   function automatic connection_t random_connection();
     connection_t connection;
     connections_made++;
-    connection.client_address = {8'd10, 8'(connections_made >> 8), 8'(connections_made), 8'($urandom)};
+    connection.client_address = {8'd10, 8'(connections_made >> 16), 8'(connections_made >> 8), 8'(connections_made)};
     connection.server_address = {8'd172, 8'd16, 8'($urandom), 8'($urandom)};
     connection.client_port = 16'(32768 + ($urandom % 28000));
     connection.server_port = ($urandom % 2 == 1) ? 16'd443 : 16'd502;
@@ -62,59 +70,63 @@
     return connection;
   endfunction
 
-  // A connection in a set that no other connection of the run has used,
-  // under the seed that the model holds now.
-  function automatic connection_t connection_in_free_set();
-    connection_t connection;
-    do
-      connection = random_connection();
-    while (set_used[connection_set(connection)]);
-    set_used[connection_set(connection)] = 1'b1;
-    return connection;
+  function automatic int add_connection(connection_t connection);
+    connections[connection_count] = connection;
+    set_used[key_set(connection)] = 1'b1;
+    connection_count++;
+    return connection_count - 1;
   endfunction
 
-  function automatic connection_t connection_in_set(logic [8:0] set);
+  // A connection in a set that no other connection of the run has used,
+  // under the seed that the model holds now.
+  function automatic int connection_in_free_set();
     connection_t connection;
     do
       connection = random_connection();
-    while (connection_set(connection) != set);
-    set_used[set] = 1'b1;
-    return connection;
+    while (set_used[key_set(connection)]);
+    return add_connection(connection);
+  endfunction
+
+  function automatic int connection_in_set(logic [8:0] set);
+    connection_t connection;
+    do
+      connection = random_connection();
+    while (key_set(connection) != set);
+    return add_connection(connection);
   endfunction
 
   // SEGMENTS
-  task automatic send_segment(inout connection_t connection, input bit from_server, input logic [7:0] flags,
-                              input logic [15:0] length, input int delay = 0);
+  task automatic send_segment(int id, bit from_server, logic [7:0] flags, logic [15:0] length, int delay = 0);
     logic [31:0] advance;
     advance = 32'(length) + 32'(flags[1]) + 32'(flags[0]);
-    drive_packet(tcp_word(connection, from_server, flags, length), delay);
+    drive_packet(tcp_word(connections[id], from_server, flags, length), delay);
     if (from_server)
-      connection.server_sequence += advance;
+      connections[id].server_sequence += advance;
     else
-      connection.client_sequence += advance;
+      connections[id].client_sequence += advance;
   endtask
 
-  task automatic open_connection(inout connection_t connection);
-    send_segment(connection, 1'b0, FLAGS_SYN, 16'd0);
-    send_segment(connection, 1'b1, FLAGS_SYN_ACK, 16'd0);
-    send_segment(connection, 1'b0, FLAGS_ACK, 16'd0);
+  task automatic open_connection(int id);
+    send_segment(id, 1'b0, FLAGS_SYN, 16'd0);
+    send_segment(id, 1'b1, FLAGS_SYN_ACK, 16'd0);
+    send_segment(id, 1'b0, FLAGS_ACK, 16'd0);
   endtask
 
-  task automatic exchange_data(inout connection_t connection, input int rounds);
+  task automatic exchange_data(int id, int rounds);
     for (int i = 0; i < rounds; i++) begin
-      send_segment(connection, 1'b0, FLAGS_DATA, 16'(40 + $urandom % 200));
-      send_segment(connection, 1'b1, FLAGS_DATA, 16'(100 + $urandom % 1300));
+      send_segment(id, 1'b0, FLAGS_DATA, 16'(40 + $urandom % 200));
+      send_segment(id, 1'b1, FLAGS_DATA, 16'(100 + $urandom % 1300));
     end
   endtask
 
-  task automatic close_connection(inout connection_t connection);
-    send_segment(connection, 1'b0, FLAGS_FIN, 16'd0);
-    send_segment(connection, 1'b1, FLAGS_FIN, 16'd0);
-    send_segment(connection, 1'b0, FLAGS_ACK, 16'd0);
+  task automatic close_connection(int id);
+    send_segment(id, 1'b0, FLAGS_FIN, 16'd0);
+    send_segment(id, 1'b1, FLAGS_FIN, 16'd0);
+    send_segment(id, 1'b0, FLAGS_ACK, 16'd0);
   endtask
 
-  task automatic reset_connection(inout connection_t connection);
-    send_segment(connection, 1'b1, FLAGS_RST, 16'd0);
+  task automatic reset_connection(int id);
+    send_segment(id, 1'b1, FLAGS_RST, 16'd0);
   endtask
 
   task automatic udp_packet();

@@ -181,6 +181,8 @@ module flow_tracker_tb;
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("%s: %0d packets taken, %0d annotations and %0d export records checked", test_name,
+             packets_accepted, annotations_seen, records_received);
     if (errors == 0)
       $display("BENCH PASS");
     else
