@@ -30,10 +30,15 @@ Clocks and resets
 The three clocks are asynchronous to each other. Each domain has an active-low
 reset (``core_rst_n``, ``exp_rst_n``, ``ring_rst_n``) that is asserted
 asynchronously and released synchronously inside the block. A reset must be
-held low for at least two cycles of its own clock. No port accepts a transfer
-while the logic behind it is in reset: ``meta_ready`` is low while the core
-domain is in reset, ``exp_tvalid`` is low while the export domain is in reset,
-and the ring node ignores ``ring_in_valid`` while the ring domain is in reset.
+held low for at least two cycles of its own clock. The logic of a domain
+leaves reset on the second rising edge of its clock after its reset input
+rises, and its first transfer is sampled on the third. No port accepts a
+transfer while the logic behind it is in reset: ``meta_ready`` is low while
+the core domain is in reset, ``exp_tvalid`` is low while the export domain is
+in reset, and the ring node ignores ``ring_in_valid`` while the ring domain is
+in reset. Since the ring has no handshake, a ring master starts its first frame
+after a ring reset no earlier than the cycle that ends with the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Ports
 -----
