@@ -87,8 +87,13 @@
     fork
       begin
         for (int round = 0; round < 25; round++)
-          for (int i = 0; i < 16; i++)
+          for (int i = 0; i < 16; i++) begin
             exchange_data(flows[i], 1);
+            if ((round + i) % 7 == 0)
+              retransmit(flows[i]);
+            if ((round + i) % 11 == 0)
+              skip_ahead(flows[i]);
+          end
         traffic_done = 1'b1;
       end
       begin

@@ -13,7 +13,12 @@
     int i;
     i = 0;
     while (traffic_running) begin
-      send_segment(live_connections[i % count], i[0], FLAGS_DATA, 16'(64 + i % 500), i % 3);
+      if (i % 13 == 5)
+        retransmit(live_connections[i % count]);
+      else if (i % 17 == 9)
+        skip_ahead(live_connections[i % count]);
+      else
+        send_segment(live_connections[i % count], i[0], FLAGS_DATA, 16'(64 + i % 500), i % 3);
       i++;
     end
   endtask

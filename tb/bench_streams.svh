@@ -9,7 +9,7 @@
   longint              accept_cycles [$];
   logic [15:0]         case_annotations [0:8191];
 
-  bit     use_model = 1'b0;          // expected annotations from the model, else from the case file
+  bit     use_model = 1'b0;   // expected annotations from the model, else from the case file
   bit     latency_checked = 1'b1;
   int     packets_accepted = 0;
   int     annotations_seen = 0;

@@ -119,6 +119,17 @@
     end
   endtask
 
+  // A segment behind the next expected sequence, then one beyond it.
+  task automatic retransmit(int id);
+    connections[id].client_sequence -= 32'd100;
+    send_segment(id, 1'b0, FLAGS_DATA, 16'd100);
+  endtask
+
+  task automatic skip_ahead(int id);
+    connections[id].server_sequence += 32'd1460;
+    send_segment(id, 1'b1, FLAGS_DATA, 16'd536);
+  endtask
+
   task automatic close_connection(int id);
     send_segment(id, 1'b0, FLAGS_FIN, 16'd0);
     send_segment(id, 1'b1, FLAGS_FIN, 16'd0);

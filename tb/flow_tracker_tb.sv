@@ -157,7 +157,7 @@ module flow_tracker_tb;
 
   // WATCHDOG
   initial begin
-    #2_500_000;
+    #1_000_000;
     mismatch($sformatf("watchdog: run %s still going at %0t", test_name, $time));
     $display("BENCH FAIL");
     $finish;
