@@ -80,7 +80,7 @@ proc check_endpoints {} {
   set problems {}
   foreach line [split $text "\n"] {
     set name [string trim $line]
-    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name] || [string match {\[INFO *} $name]} {
       continue
     }
     set bterm [[ord::get_db_block] findBTerm $name]

@@ -44,7 +44,7 @@ $(eval $(call layout_stage,spare_cells,$(LAYOUT_DIR)/detail_place/flow_tracker.o
 $(eval $(call layout_stage,clock_tree,$(LAYOUT_DIR)/spare_cells/flow_tracker.odb))
 $(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/clock_tree/flow_tracker.odb))
 $(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/flow_tracker.odb))
-$(eval $(call layout_stage,eco,$(LAYOUT_DIR)/detail_route/flow_tracker.odb))
+$(eval $(call layout_stage,eco,$(LAYOUT_DIR)/detail_route/flow_tracker.odb $(MODE_SDCS)))
 
 floorplan: layout-power_grid
 

@@ -133,6 +133,7 @@ set register_clock_spread 0.3
 set macro_clock_spread 0.5
 
 # REPAIR
+set timing_modes {func shift capture mbist}
 set setup_margin 0.05
 # Hold into the SRAMs needs about 0.1 ns beyond the fast corner's check.
 set hold_margin 0.1
@@ -154,17 +155,19 @@ set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # METAL FILL
 # Layer, GDS layer number, fill square, least gap between squares and space
-# to other metal in um, and the density aimed at over the die in percent.
-# The kit allows squares up to 5 um on Metal1 to Metal5 and 10 um on the top
-# metals, at 0.42 um and 3 um from other metal, and a density of 35 to 60%
-# (25 to 70% on the top metals).
+# to other metal in um, the density aimed at over the die in percent, and
+# whether fill may lie over the macros. The kit allows squares up to 5 um on
+# Metal1 to Metal5 and 10 um on the top metals, at 0.42 um and 3 um from other
+# metal, and a density of 35 to 60% (25 to 70% on the top metals). Small
+# squares reach into the gaps between routes. Metal1 to Metal4 keep off the
+# macros, whose arrays use them.
 set metal_fill {
-  Metal1 8 2.0 0.6 0.8 45
-  Metal2 10 2.0 0.6 0.8 45
-  Metal3 30 2.0 0.6 0.8 45
-  Metal4 50 2.0 0.6 0.8 45
-  Metal5 67 2.0 0.6 0.8 45
-  TopMetal1 126 5.0 3.0 3.0 45
-  TopMetal2 134 5.0 3.0 3.0 45
+  Metal1 8 1.0 0.5 0.5 45 0
+  Metal2 10 1.0 0.5 0.5 45 0
+  Metal3 30 1.0 0.5 0.5 45 0
+  Metal4 50 1.0 0.5 0.5 45 0
+  Metal5 67 1.0 0.5 0.5 45 1
+  TopMetal1 126 5.0 3.0 3.0 45 1
+  TopMetal2 134 5.0 3.0 3.0 45 1
 }
 set fill_datatype 22

@@ -55,9 +55,17 @@ def check_spares(report, design, cells, settings):
                  f"{nearest[worst]:.1f} um from a group centre, limit {limit:.0f} um, sampled every {step:.0f} um")
 
 
+def spacer_cells(lef_path):
+    with open(lef_path) as lef:
+        text = lef.read()
+    return {name for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M)
+            if re.search(r"CLASS CORE SPACER", body)}
+
+
 def check_fill(report, design, cells, settings):
+    # Any spacer cell but the decaps counts as plain filler, listed or not.
     decaps = set(tcl_list(settings["decap_cells"]))
-    fillers = set(tcl_list(settings["filler_cells"]))
+    fillers = spacer_cells(settings["cell_lef"]) - decaps
     site = float(settings["site_width"])
     smallest_decap = min(round(cells[name]["width"] / site) for name in decaps)
 
