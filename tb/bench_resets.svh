@@ -165,6 +165,13 @@
   endtask
 
   // RING RESET ALONE
+  // The ring has no handshake, so the first frame after a ring reset has its
+  // first byte sampled on the third rising edge after the release, the
+  // earliest that the master may start.
+  task automatic first_frame_wait();
+    repeat (2) @(posedge ring_clk);
+  endtask
+
   task automatic ring_reset_sequence();
     logic [31:0] value;
     int waited;
@@ -181,6 +188,7 @@
     join
     if (ring_frames.size() != 0)
       mismatch("a request cut by ring reset was answered");
+    first_frame_wait();
     expect_register(REG_IDLE_TIMEOUT, 32'h0004_3210, "IDLE_TIMEOUT after a request cut by ring reset");
 
     // while a response leaves
@@ -196,6 +204,7 @@
     hold_ring_reset(4);
     if (ring_frames.size() != 0)
       mismatch("a response caught by ring reset left whole");
+    first_frame_wait();
     expect_register(REG_ID, ID_VALUE, "ID after a response cut by ring reset");
 
     // just after the last byte of a write, with the core access under way

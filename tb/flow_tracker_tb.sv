@@ -1,6 +1,8 @@
 // Self-checking testbench of the flow tracker, driven and observed at its ports only.
 `timescale 1ns / 1ps
 
+`include "tb/flow_tracker_model.svh"
+
 module flow_tracker_tb;
   import flow_tracker_model::*;
 
@@ -111,13 +113,13 @@ module flow_tracker_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  `include "bench_streams.svh"
-  `include "bench_ring.svh"
-  `include "bench_cases.svh"
-  `include "bench_traffic.svh"
-  `include "bench_resets.svh"
-  `include "bench_directed.svh"
-  `include "bench_load.svh"
+  `include "tb/bench_streams.svh"
+  `include "tb/bench_ring.svh"
+  `include "tb/bench_cases.svh"
+  `include "tb/bench_traffic.svh"
+  `include "tb/bench_resets.svh"
+  `include "tb/bench_directed.svh"
+  `include "tb/bench_load.svh"
 
   // RESETS
   // Each reset is asserted and released away from its clock edges, as the block must allow.
