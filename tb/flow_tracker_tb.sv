@@ -169,7 +169,6 @@ module flow_tracker_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    flow_tracker_model::reset_core();
     reset_all();
     case (test_name)
       "workload", "synflood", "tcp_states", "collisions": run_case(test_name);
