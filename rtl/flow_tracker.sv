@@ -724,6 +724,7 @@ module flow_tracker (
   port_stats u_port_stats (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
     .event_valid (event_valid),
     .event_port  (event_port),
     .event_bytes (event_bytes),

@@ -2,6 +2,7 @@
 module port_stats (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        event_valid,
   input  logic [4:0]  event_port,
   input  logic [15:0] event_bytes,
@@ -35,19 +36,34 @@ module port_stats (
   // EVENT REGISTER
   // A read takes the counter mux for its cycle and the event waits one cycle.
   // Events come at most every second cycle and reads never on consecutive cycles, so one entry is enough.
+  logic event_clock;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_valid),
+    .test_enable (test_mode),
+    .gated_clk   (event_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
+    end else if (event_valid) begin
+      pending_valid <= 1'b1;
+    end else if (!stats_read) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge event_clock or negedge rst_n) begin
+    if (!rst_n) begin
       pending_port <= '0;
       pending_bytes <= '0;
       pending_new <= 1'b0;
-    end else if (event_valid) begin
-      pending_valid <= 1'b1;
+    end else begin
       pending_port <= event_port;
       pending_bytes <= event_bytes;
       pending_new <= event_new;
-    end else if (!stats_read) begin
-      pending_valid <= 1'b0;
     end
   end
 
@@ -68,35 +84,67 @@ module port_stats (
   end
 
   // COUNTER UPDATE
+  // Each port's counters have a clock gate of their own, so a port without
+  // traffic, and every port in idle, sees no clock edge.
   assign update = pending_valid && !stats_read && (pending_port < 5'(PORTS));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic port_clock;
+
+    clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (update && pending_port == 5'(p)),
+      .test_enable (test_mode),
+      .gated_clk   (port_clock)
+    );
+
+    always_ff @(posedge port_clock or negedge rst_n) begin
+      if (!rst_n) begin
         packets[p] <= '0;
         bytes[p] <= '0;
         new_flows[p] <= '0;
+      end else begin
+        packets[p] <= select_packets + 32'd1;
+        bytes[p] <= select_bytes + 40'(pending_bytes);
+        new_flows[p] <= select_new_flows + 24'(pending_new);
       end
-    end else if (update) begin
-      packets[pending_port] <= select_packets + 32'd1;
-      bytes[pending_port] <= select_bytes + 40'(pending_bytes);
-      new_flows[pending_port] <= select_new_flows + 24'(pending_new);
     end
   end
 
   // READ
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clock;
+  logic snapshot_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stats_read),
+    .test_enable (test_mode),
+    .gated_clk   (read_clock)
+  );
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (stats_read && stats_field == 2'd0),
+    .test_enable (test_mode),
+    .gated_clk   (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_bytes <= '0;
       snapshot_new_flows <= '0;
+    end else begin
+      snapshot_bytes <= select_bytes;
+      snapshot_new_flows <= select_new_flows;
+    end
+  end
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       stats_data <= '0;
-    end else if (stats_read) begin
+    end else begin
       case (stats_field)
-        2'd0: begin
-          snapshot_bytes <= select_bytes;
-          snapshot_new_flows <= select_new_flows;
-          stats_data <= select_packets;
-        end
+        2'd0: stats_data <= select_packets;
         2'd1: stats_data <= snapshot_bytes[31:0];
         2'd2: stats_data <= 32'(snapshot_bytes[39:32]);
         default: stats_data <= 32'(snapshot_new_flows);
