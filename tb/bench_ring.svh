@@ -162,7 +162,6 @@
     expect_register(base + 16'd3, {8'b0, new_flows}, $sformatf("PORT_NEW_FLOWS[%0d]", port));
   endtask
 
-  // Counters and the ports that saw packets, against the model.
   task automatic check_model_counters(bit exported_checked);
     expect_register(REG_PACKETS, flow_tracker_model::packets_count, "PACKETS");
     expect_register(REG_UNTRACKED, flow_tracker_model::untracked_count, "UNTRACKED");
