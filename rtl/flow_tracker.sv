@@ -325,12 +325,13 @@ module flow_tracker (
   ) u_key_compare (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
+    .capture_clk          (capture_clock),
+    .compare_clk          (compare_clock),
     .read_slot            (read_slot),
     .issue_valid          (issue_valid),
     .issue_aging          (issue_aging),
     .issue_set            (issue_set),
-    .read_valid           (read_valid),
-    .capture_valid        (capture_valid),
     .compare_valid        (compare_valid),
     .packet_valid         (packet_valid),
     .packet               (packet),
@@ -363,6 +364,8 @@ module flow_tracker (
   record_update u_record_update (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
+    .update_clk           (update_clock),
     .read_slot            (read_slot),
     .compare_valid        (compare_valid),
     .compare_packet_valid (compare_packet_valid),
@@ -406,6 +409,7 @@ module flow_tracker (
   staging_control u_staging_control (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
     .read_slot     (read_slot),
     .capture_valid (capture_valid),
     .export_push   (export_push),
@@ -427,6 +431,7 @@ module flow_tracker (
   ) u_slice0 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -478,6 +483,7 @@ module flow_tracker (
   ) u_slice1 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -529,6 +535,7 @@ module flow_tracker (
   ) u_slice2 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -580,6 +587,7 @@ module flow_tracker (
   ) u_slice3 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -631,6 +639,7 @@ module flow_tracker (
   ) u_slice4 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),

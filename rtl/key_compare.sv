@@ -6,12 +6,13 @@ module key_compare
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
+  input  logic                              capture_clk,
+  input  logic                              compare_clk,
   input  logic                              read_slot,
   input  logic                              issue_valid,
   input  logic                              issue_aging,
   input  logic [8:0]                        issue_set,
-  input  logic                              read_valid,
-  input  logic                              capture_valid,
   input  logic                              compare_valid,
   input  logic                              packet_valid,
   input  packet_t                           packet,
@@ -57,17 +58,33 @@ module key_compare
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!read_slot && packet_valid) begin
-      slot_packet <= packet;
-    end
-    if (!read_slot && issue_valid) begin
-      op_aging <= issue_aging;
-      op_set <= issue_set;
-      op_after <= issue_aging ? aging_after : packet.evict_after;
-      op_until <= issue_aging ? aging_until : packet.evict_until;
-      op_wraps <= issue_aging ? aging_wraps : packet.evict_wraps;
-    end
+  logic slot_clock;
+  logic operation_clock;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (!read_slot && packet_valid),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clock)
+  );
+
+  clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (!read_slot && issue_valid),
+    .test_enable (test_mode),
+    .gated_clk   (operation_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    slot_packet <= packet;
+  end
+
+  always_ff @(posedge operation_clock) begin
+    op_aging <= issue_aging;
+    op_set <= issue_set;
+    op_after <= issue_aging ? aging_after : packet.evict_after;
+    op_until <= issue_aging ? aging_until : packet.evict_until;
+    op_wraps <= issue_aging ? aging_wraps : packet.evict_wraps;
   end
 
   // WINDOW TAGS
@@ -103,16 +120,34 @@ module key_compare
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_slot) begin
-      tag_set[0] <= next_set[0];
-      tag_way[0] <= next_way[0];
-    end else begin
-      for (int entry = 1; entry < FORWARD_DEPTH; entry++) begin
+  // A tag's set and way load only with a valid entry, since nothing reads
+  // them behind an invalid one.
+  for (genvar entry = 0; entry < FORWARD_DEPTH; entry++) begin : g_tag
+    logic tag_clock;
+    logic tag_load;
+
+    if (entry == 0) begin : g_first
+      assign tag_load = read_slot && next_valid[0];
+
+      always_ff @(posedge tag_clock) begin
+        tag_set[0] <= next_set[0];
+        tag_way[0] <= next_way[0];
+      end
+    end else begin : g_later
+      assign tag_load = !read_slot && tag_valid[entry-1];
+
+      always_ff @(posedge tag_clock) begin
         tag_set[entry] <= tag_set[entry-1];
         tag_way[entry] <= tag_way[entry-1];
       end
     end
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load),
+      .test_enable (test_mode),
+      .gated_clk   (tag_clock)
+    );
   end
 
   assign write_valid = tag_valid[FORWARD_DEPTH-2];
@@ -143,10 +178,8 @@ module key_compare
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_slot && read_valid) begin
-      forward_select <= select_next;
-    end
+  always_ff @(posedge capture_clk) begin
+    forward_select <= select_next;
   end
 
   // WAY FIELDS
@@ -224,19 +257,27 @@ module key_compare
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!read_slot && slot_packet_valid) begin
-      compare_packet <= slot_packet;
-    end
-    if (!read_slot && capture_valid) begin
-      compare_aging <= op_aging;
-      compare_hit <= hit;
-      compare_victim <= !hit && way_valid[0] && way_valid[1];
-      compare_write <= op_aging ? aging_write : packet_write;
-      compare_way <= select_way;
-      compare_has_entry <= entry_free;
-      compare_set <= op_set;
-    end
+  logic compare_packet_clock;
+
+  clock_gate u_compare_packet_gate (
+    .clk         (clk),
+    .enable      (!read_slot && slot_packet_valid),
+    .test_enable (test_mode),
+    .gated_clk   (compare_packet_clock)
+  );
+
+  always_ff @(posedge compare_packet_clock) begin
+    compare_packet <= slot_packet;
+  end
+
+  always_ff @(posedge compare_clk) begin
+    compare_aging <= op_aging;
+    compare_hit <= hit;
+    compare_victim <= !hit && way_valid[0] && way_valid[1];
+    compare_write <= op_aging ? aging_write : packet_write;
+    compare_way <= select_way;
+    compare_has_entry <= entry_free;
+    compare_set <= op_set;
   end
 
 endmodule

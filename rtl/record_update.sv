@@ -4,6 +4,8 @@ module record_update
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        update_clk,
   input  logic        read_slot,
   input  logic        compare_valid,
   input  logic        compare_packet_valid,
@@ -279,16 +281,26 @@ module record_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_slot && compare_packet_valid) begin
-      event_port <= compare_packet.port;
-      event_bytes <= compare_packet.length;
-      event_new <= flow_new;
-    end
-    if (read_slot && export_next) begin
-      export_from_update <= export_from_update_next;
-      export_reason <= export_reason_next;
-    end
+  logic event_clock;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (annotation_push),
+    .test_enable (test_mode),
+    .gated_clk   (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    event_port <= compare_packet.port;
+    event_bytes <= compare_packet.length;
+    event_new <= flow_new;
+  end
+
+  // Loaded at every update, so the export request's deep logic stays off the
+  // gate enable. The staging write reads them only after an export request.
+  always_ff @(posedge update_clk) begin
+    export_from_update <= export_from_update_next;
+    export_reason <= export_reason_next;
   end
 
 endmodule

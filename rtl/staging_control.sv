@@ -2,6 +2,7 @@
 module staging_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       read_slot,
   input  logic       capture_valid,
   input  logic       export_push,
@@ -23,12 +24,26 @@ module staging_control (
   logic       reserve;
   logic       release_entry;
   logic [2:0] fifo_count;
+  logic [2:0] chain_count;
+
+  // ACTIVITY GATE
+  // Every count and pointer here moves only through a reservation, a
+  // handback, a staging write or the chain, so with none of them under way
+  // the whole unit is left unclocked.
+  logic staging_clock;
+
+  clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (capture_valid || reserved || export_push || fifo_count != 3'd0 || chain_count != 3'd0),
+    .test_enable (test_mode),
+    .gated_clk   (staging_clock)
+  );
 
   assign release_entry = !read_slot && reserved && !export_push;
   assign entry_free = occupied != 3'd4 || release_entry;
   assign reserve = !read_slot && capture_valid && entry_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       occupied <= '0;
       reserved <= 1'b0;
@@ -41,7 +56,7 @@ module staging_control (
   end
 
   // STAGING WORDS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
       write_index <= '0;
@@ -58,12 +73,10 @@ module staging_control (
   end
 
   // EXPORT CHAIN
-  logic [2:0] chain_count;
-
   assign chain_load = chain_count <= 3'd1 && fifo_count != 3'd0 && queue_room;
   assign chain_shift = chain_count > 3'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       chain_count <= '0;
     end else begin

@@ -7,6 +7,7 @@ module table_slice
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          capture_clk,
   input  logic                          compare_clk,
   input  logic                          update_clk,
@@ -269,19 +270,33 @@ module table_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (staging_write) begin
-      staging[staging_write_index] <= export_word;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_staging
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (staging_write && staging_write_index == 2'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      staging[entry] <= export_word;
     end
   end
 
   // EXPORT CHAIN STAGE
-  always_ff @(posedge clk) begin
-    if (chain_load) begin
-      chain_out <= staging[staging_read_index];
-    end else if (chain_shift) begin
-      chain_out <= chain_in;
-    end
+  logic chain_clock;
+
+  clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (chain_load || chain_shift),
+    .test_enable (test_mode),
+    .gated_clk   (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
+    chain_out <= chain_load ? staging[staging_read_index] : chain_in;
   end
 
   // MBIST COMPARE
