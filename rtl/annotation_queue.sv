@@ -4,6 +4,7 @@ module annotation_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        accepted,
   input  logic        push,
   input  logic [15:0] push_data,
@@ -22,12 +23,13 @@ module annotation_queue #(
   // while a credit is free can never overflow.
   logic [INDEX_WIDTH+1:0] pending;
   logic                   pop;
+  logic                   control_clock;
 
   assign pop = annot_valid && annot_ready;
   assign room = {1'b0, pending} + {{(INDEX_WIDTH+1){1'b0}}, accepted} < (INDEX_WIDTH+3)'(DEPTH + 1);
   assign idle = pending == '0 && !accepted;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
@@ -45,12 +47,22 @@ module annotation_queue #(
   logic                   bypass;
   logic                   store;
 
+  // CONTROL GATE
+  // Credits, pointers and the output flag move only with a packet taken or in
+  // flight, or an annotation waiting.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (accepted || push || annot_valid || count != '0),
+    .test_enable (test_mode),
+    .gated_clk   (control_clock)
+  );
+
   assign output_free = !annot_valid || pop;
   assign from_storage = output_free && count != '0;
   assign bypass = output_free && count == '0 && push;
   assign store = push && !bypass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       annot_valid <= 1'b0;
       write_index <= '0;
@@ -70,15 +82,35 @@ module annotation_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      storage[write_index] <= push_data;
+  // An entry is written at every push, also one that bypasses the queue: the
+  // entry at the write index is free then and the next store overwrites it.
+  // This keeps the handshake at the output off the entry gates.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_index == INDEX_WIDTH'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      storage[entry] <= push_data;
     end
-    if (from_storage) begin
-      annot_data <= storage[read_index];
-    end else if (bypass) begin
-      annot_data <= push_data;
-    end
+  end
+
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (from_storage || bypass),
+    .test_enable (test_mode),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    annot_data <= from_storage ? storage[read_index] : push_data;
   end
 
 endmodule

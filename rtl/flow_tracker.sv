@@ -244,6 +244,7 @@ module flow_tracker (
   meta_ingress u_meta_ingress (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .meta_valid      (meta_valid),
     .meta_ready      (meta_ready),
     .meta_data       (meta_data),
@@ -263,6 +264,7 @@ module flow_tracker (
   aging_scanner u_aging_scanner (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .track_enable   (track_enable),
     .scan_interval  (scan_interval),
     .tick_cycles    (tick_cycles),
@@ -283,6 +285,7 @@ module flow_tracker (
   slot_scheduler u_slot_scheduler (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .mbist_mode      (mbist_mode),
     .seed_write      (seed_write),
     .packet_valid    (packet_valid),
@@ -689,6 +692,7 @@ module flow_tracker (
   annotation_queue u_annotation_queue (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
     .accepted    (accepted),
     .push        (annotation_push),
     .push_data   (annotation_word),

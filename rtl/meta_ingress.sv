@@ -4,6 +4,7 @@ module meta_ingress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         meta_valid,
   output logic         meta_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -52,22 +53,29 @@ module meta_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (meta_valid && meta_ready) begin
-      source_address <= meta_data[199:168];
-      destination_address <= meta_data[167:136];
-      source_port <= meta_data[135:120];
-      destination_port <= meta_data[119:104];
-      protocol <= meta_data[103:96];
-      fin <= meta_data[88];
-      syn <= meta_data[89];
-      rst <= meta_data[90];
-      ack <= meta_data[92];
-      sequence_number <= meta_data[87:56];
-      length <= meta_data[55:40];
-      ingress_port <= meta_data[39:35];
-      timestamp <= meta_data[31:0];
-    end
+  logic input_clock;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (meta_valid && meta_ready),
+    .test_enable (test_mode),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    source_address <= meta_data[199:168];
+    destination_address <= meta_data[167:136];
+    source_port <= meta_data[135:120];
+    destination_port <= meta_data[119:104];
+    protocol <= meta_data[103:96];
+    fin <= meta_data[88];
+    syn <= meta_data[89];
+    rst <= meta_data[90];
+    ack <= meta_data[92];
+    sequence_number <= meta_data[87:56];
+    length <= meta_data[55:40];
+    ingress_port <= meta_data[39:35];
+    timestamp <= meta_data[31:0];
   end
 
   assign accepted = input_valid;
@@ -122,26 +130,33 @@ module meta_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!read_slot && input_valid) begin
-      packet.key <= key;
-      packet.direction <= !source_is_lower;
-      packet.set <= set;
-      packet.timestamp <= timestamp;
-      packet.sequence_number <= sequence_number;
-      packet.sequence_end <= sequence_number + {16'b0, length} + {31'b0, syn} + {31'b0, fin};
-      packet.length <= length;
-      packet.has_segment <= length != 16'd0 || syn || fin;
-      packet.syn <= syn;
-      packet.fin <= fin;
-      packet.rst <= rst;
-      packet.ack <= ack;
-      packet.port <= ingress_port;
-      packet.evict_after <= {evict_after, 1'b0};
-      packet.evict_until <= {evict_until, 1'b1};
-      packet.evict_wraps <= evict_wraps;
-      packet.tracked <= track_enable && protocol == 8'd6;
-    end
+  logic packet_clock;
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (!read_slot && input_valid),
+    .test_enable (test_mode),
+    .gated_clk   (packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    packet.key <= key;
+    packet.direction <= !source_is_lower;
+    packet.set <= set;
+    packet.timestamp <= timestamp;
+    packet.sequence_number <= sequence_number;
+    packet.sequence_end <= sequence_number + {16'b0, length} + {31'b0, syn} + {31'b0, fin};
+    packet.length <= length;
+    packet.has_segment <= length != 16'd0 || syn || fin;
+    packet.syn <= syn;
+    packet.fin <= fin;
+    packet.rst <= rst;
+    packet.ack <= ack;
+    packet.port <= ingress_port;
+    packet.evict_after <= {evict_after, 1'b0};
+    packet.evict_until <= {evict_until, 1'b1};
+    packet.evict_wraps <= evict_wraps;
+    packet.tracked <= track_enable && protocol == 8'd6;
   end
 
 endmodule

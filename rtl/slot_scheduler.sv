@@ -2,6 +2,7 @@
 module slot_scheduler (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic            mbist_mode,
   input  logic            seed_write,
   input  logic            packet_valid,
@@ -52,11 +53,14 @@ module slot_scheduler (
   // INIT SWEEP
   logic       sweep_request;
   logic       sweep_start;
+  logic       sweep_step;
+  logic       sweep_clock;
   logic [8:0] sweep_set;
 
   assign pipeline_idle = ingress_idle && annotation_idle && !issue_valid && !read_valid
                       && !capture_valid && !compare_valid && !window_busy;
   assign sweep_start = sweep_request && !mbist_mode && pipeline_idle;
+  assign sweep_step = sweep_running && !read_slot;
   assign window_clear = sweep_start;
   assign write_clear = sweep_running;
   assign accept_hold = sweep_request || sweep_running || mbist_mode;
@@ -65,7 +69,6 @@ module slot_scheduler (
     if (!rst_n) begin
       sweep_request <= 1'b1;
       sweep_running <= 1'b0;
-      sweep_set <= '0;
       tracker_ready <= 1'b0;
     end else begin
       if (seed_write || mbist_mode) begin
@@ -76,12 +79,8 @@ module slot_scheduler (
 
       if (sweep_start) begin
         sweep_running <= 1'b1;
-        sweep_set <= '0;
-      end else if (sweep_running && !read_slot) begin
-        sweep_set <= sweep_set + 9'd1;
-        if (sweep_set == 9'd511) begin
-          sweep_running <= 1'b0;
-        end
+      end else if (sweep_step && sweep_set == 9'd511) begin
+        sweep_running <= 1'b0;
       end
 
       if (sweep_start || mbist_mode) begin
@@ -89,6 +88,23 @@ module slot_scheduler (
       end else if (sweep_running && !read_slot && sweep_set == 9'd511) begin
         tracker_ready <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_start || sweep_step),
+    .test_enable (test_mode),
+    .gated_clk   (sweep_clock)
+  );
+
+  always_ff @(posedge sweep_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_set <= '0;
+    end else if (sweep_start) begin
+      sweep_set <= '0;
+    end else begin
+      sweep_set <= sweep_set + 9'd1;
     end
   end
 
@@ -102,7 +118,18 @@ module slot_scheduler (
 
   // STAGE VALIDS
   // Each flag loads on the edge parity of its stage and holds for a whole slot.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no operation issued or in flight they are all low and stay so.
+  logic valid_clock;
+  logic issue_clock;
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (issue_next || issue_valid || read_valid || capture_valid || compare_valid),
+    .test_enable (test_mode),
+    .gated_clk   (valid_clock)
+  );
+
+  always_ff @(posedge valid_clock or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_aging <= 1'b0;
@@ -119,10 +146,15 @@ module slot_scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_slot && issue_next) begin
-      issue_set <= issue_packet ? packet_set : aging_set;
-    end
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (read_slot && issue_next),
+    .test_enable (test_mode),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_set <= issue_packet ? packet_set : aging_set;
   end
 
   // STAGE CLOCK ENABLES
@@ -134,11 +166,31 @@ module slot_scheduler (
   // MACRO ADDRESS AND ENABLES
   // No asynchronous reset here: a reset arriving mid-cycle must not move an
   // address or data pin while the macro may still see its enable.
+  // The enables load with every address and once more to fall back low, and
+  // stand still while every macro rests.
   logic [8:0] write_address;
+  logic       address_load;
+  logic       address_clock;
+  logic       enable_clock;
 
   assign write_address = sweep_running ? sweep_set : write_set;
+  assign address_load = read_slot ? issue_next : write_valid || sweep_running;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (test_mode),
+    .gated_clk   (address_clock)
+  );
+
+  clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (address_load || |macro_enable),
+    .test_enable (test_mode),
+    .gated_clk   (enable_clock)
+  );
+
+  always_ff @(posedge enable_clock) begin
     for (int slice = 0; slice < 5; slice++) begin
       for (int way = 0; way < 2; way++) begin
         if (!rst_n) begin
@@ -151,13 +203,13 @@ module slot_scheduler (
           macro_enable[2*slice+way] <= sweep_running || (write_valid && write_way == way[0]);
           macro_write[2*slice+way] <= sweep_running || (write_valid && write_way == way[0]);
         end
-
-        if (read_slot && issue_next) begin
-          macro_address[2*slice+way] <= issue_packet ? packet_set : aging_set;
-        end else if (!read_slot && (write_valid || sweep_running)) begin
-          macro_address[2*slice+way] <= write_address;
-        end
       end
+    end
+  end
+
+  always_ff @(posedge address_clock) begin
+    for (int macro = 0; macro < 10; macro++) begin
+      macro_address[macro] <= read_slot ? (issue_packet ? packet_set : aging_set) : write_address;
     end
   end
 
