@@ -7,6 +7,7 @@ module export_queue (
   input  logic        exp_clk,
   input  logic        exp_rst_n,
   input  logic        test_mode,
+  input  logic        mbist_clk,
 
   // export chain, core domain
   input  logic        chain_valid,
@@ -179,12 +180,24 @@ module export_queue (
   // No reset. The port A flops and their counters see the chain and the
   // reset state only through these, so a reset that arrives between two
   // edges can disturb one of these flops but never a macro address.
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (chain_valid),
+    .test_enable (test_mode),
+    .gated_clk   (held_clock)
+  );
+
   always_ff @(posedge clk) begin
     chain_valid_held <= chain_valid;
-    chain_data_held <= chain_data;
     dropping <= flush || !export_running;
     export_stopped <= !export_running;
     export_stopped_before <= export_stopped;
+  end
+
+  always_ff @(posedge held_clock) begin
+    chain_data_held <= chain_data;
   end
 
   // ROOM
@@ -203,20 +216,42 @@ module export_queue (
   assign word_kept = !dropping && (word_count == 3'd0 || record_keep);
   assign last_word = word_count == 3'd4;
 
-  always_ff @(posedge clk) begin
+  // The word counter and the slot move only with a chain word held, and are
+  // cleared while writes stop.
+  logic slot_step;
+  logic word_clock;
+  logic slot_clock;
+
+  assign slot_step = chain_valid_held && last_word && word_kept;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (chain_valid_held || !write_allow),
+    .test_enable (test_mode),
+    .gated_clk   (word_clock)
+  );
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_step || !write_allow || export_stopped),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     if (!write_allow) begin
       word_count <= '0;
       record_keep <= 1'b0;
-    end else if (chain_valid_held) begin
+    end else begin
       word_count <= last_word ? 3'd0 : word_count + 3'd1;
       record_keep <= word_kept;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clock) begin
     if (!write_allow || export_stopped) begin
       write_slot <= '0;
-    end else if (chain_valid_held && last_word && word_kept) begin
+    end else begin
       write_slot <= write_slot + 7'd1;
     end
   end
@@ -224,19 +259,42 @@ module export_queue (
   // PORT A REGISTERS
   // No reset: an asynchronous core reset must not move the address or the
   // enable of a write under way, or a stored record could be overwritten.
+  // Address and data load with every held chain word, the only time that
+  // the enable can rise behind them.
+  logic port_clock;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (chain_valid_held),
+    .test_enable (test_mode),
+    .gated_clk   (port_clock)
+  );
+
   always_ff @(posedge clk) begin
     port_a_enable <= chain_valid_held && word_kept && write_allow;
+    publish <= slot_step && write_allow;
+  end
+
+  always_ff @(posedge port_clock) begin
     port_a_address <= {write_slot[5:0], 3'd4 - word_count};
     port_a_data <= chain_data_held;
-    publish <= chain_valid_held && last_word && word_kept && write_allow;
   end
 
   // PUBLISHED WRITE POINTER
   // Moves when the last word of a record is written into the macros.
-  always_ff @(posedge clk or negedge queue_reset_n) begin
+  logic publish_clock;
+
+  clock_gate u_publish_gate (
+    .clk         (clk),
+    .enable      (publish),
+    .test_enable (test_mode),
+    .gated_clk   (publish_clock)
+  );
+
+  always_ff @(posedge publish_clock or negedge queue_reset_n) begin
     if (!queue_reset_n) begin
       write_gray <= '0;
-    end else if (publish) begin
+    end else begin
       write_gray <= to_gray(from_gray(write_gray) + 7'd1);
     end
   end
@@ -246,7 +304,17 @@ module export_queue (
   // a cycle, between the drops of offered records. read_confirmed follows
   // the read view one record at a time, so it keeps its value when the
   // reset clears the view.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic confirm_clock;
+  logic backlog_clock;
+
+  clock_gate u_confirm_gate (
+    .clk         (clk),
+    .enable      (flush || export_stopped || read_view != read_confirmed),
+    .test_enable (test_mode),
+    .gated_clk   (confirm_clock)
+  );
+
+  always_ff @(posedge confirm_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_confirmed <= '0;
     end else if (flush || export_stopped) begin
@@ -258,7 +326,14 @@ module export_queue (
 
   assign offered_drop = chain_valid_held && last_word && !word_kept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_backlog_gate (
+    .clk         (clk),
+    .enable      ((export_stopped && !export_stopped_before) || drop_backlog != 7'd0),
+    .test_enable (test_mode),
+    .gated_clk   (backlog_clock)
+  );
+
+  always_ff @(posedge backlog_clock or negedge rst_n) begin
     if (!rst_n) begin
       drop_backlog <= '0;
     end else if (export_stopped && !export_stopped_before) begin
@@ -273,7 +348,7 @@ module export_queue (
       record_written <= 1'b0;
       record_dropped <= 1'b0;
     end else begin
-      record_written <= chain_valid_held && last_word && word_kept;
+      record_written <= slot_step;
       record_dropped <= offered_drop || drop_backlog != 7'd0;
     end
   end
@@ -336,15 +411,13 @@ module export_queue (
   // SELF-TEST COMPARE
   // Port A is read only by the self-test. Port B data is captured in the
   // stream register, which in MBIST mode runs on the core clock.
-  always_ff @(posedge clk) begin
-    if (mbist_enable) begin
-      port_a_capture <= port_a_read_data;
-    end
+  always_ff @(posedge mbist_clk) begin
+    port_a_capture <= port_a_read_data;
   end
 
   assign compare_data = mbist_port ? exp_tdata : port_a_capture;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mbist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_fail <= '0;
     end else if (mbist_clear) begin
@@ -400,7 +473,16 @@ module export_queue (
   assign issue_word = sending ? issue_beat : 3'd0;
   assign issue_last = issue_word == 3'd4;
 
-  always_ff @(posedge exp_clk or negedge exp_rst_n) begin
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (exp_clk),
+    .enable      (sending || record_ready || flush_seen),
+    .test_enable (test_mode),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge exp_rst_n) begin
     if (!exp_rst_n) begin
       sending <= 1'b0;
       issue_beat <= '0;
@@ -446,7 +528,19 @@ module export_queue (
     end
   end
 
-  always_ff @(posedge exp_clk or negedge exp_rst_n) begin
+  // Data and last change only with a word, so they rest while the stream
+  // is idle.
+  logic stream_clock;
+  logic hold_clock;
+
+  clock_gate u_stream_gate (
+    .clk         (exp_clk),
+    .enable      (mbist_enable || exp_tvalid || hold_valid || read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock or negedge exp_rst_n) begin
     if (!exp_rst_n) begin
       exp_tvalid <= 1'b0;
       exp_tdata <= '0;
@@ -462,19 +556,26 @@ module export_queue (
         hold_valid <= read_pending;
       end else begin
         exp_tvalid <= read_pending;
-        exp_tdata <= port_b_read_data;
-        exp_tlast <= pending_last;
+        if (read_pending) begin
+          exp_tdata <= port_b_read_data;
+          exp_tlast <= pending_last;
+        end
       end
     end else if (read_pending) begin
       hold_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge exp_clk) begin
-    if (read_pending) begin
-      hold_data <= port_b_read_data;
-      hold_last <= pending_last;
-    end
+  clock_gate u_hold_gate (
+    .clk         (exp_clk),
+    .enable      (read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_data <= port_b_read_data;
+    hold_last <= pending_last;
   end
 
 endmodule

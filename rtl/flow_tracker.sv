@@ -200,9 +200,22 @@ module flow_tracker (
   logic        mbist_clear;
   logic        mbist_done;
   logic        mbist_running;
+  logic        mbist_active;
   logic        mbist_pass;
   logic [11:0] mbist_fail;
   logic [1:0]  queue_fail;
+
+  // SELF-TEST CLOCK GATE
+  // The controller and the self-test compare flops run only in MBIST mode,
+  // and until a test that has started is finished.
+  logic mbist_clock;
+
+  clock_gate u_mbist_gate (
+    .clk         (core_clk),
+    .enable      (mbist_mode || mbist_active),
+    .test_enable (test_mode),
+    .gated_clk   (mbist_clock)
+  );
 
   // STAGE CLOCK GATES
   // One gate per pipeline stage near the root, so an idle pipeline leaves the
@@ -435,6 +448,7 @@ module flow_tracker (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .test_mode            (test_mode),
+    .mbist_clk            (mbist_clock),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -487,6 +501,7 @@ module flow_tracker (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .test_mode            (test_mode),
+    .mbist_clk            (mbist_clock),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -539,6 +554,7 @@ module flow_tracker (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .test_mode            (test_mode),
+    .mbist_clk            (mbist_clock),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -591,6 +607,7 @@ module flow_tracker (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .test_mode            (test_mode),
+    .mbist_clk            (mbist_clock),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -643,6 +660,7 @@ module flow_tracker (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .test_mode            (test_mode),
+    .mbist_clk            (mbist_clock),
     .capture_clk          (capture_clock),
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
@@ -710,6 +728,7 @@ module flow_tracker (
     .exp_clk             (export_clock),
     .exp_rst_n           (export_reset_n),
     .test_mode           (test_mode),
+    .mbist_clk           (mbist_clock),
     .chain_valid         (chain_valid),
     .chain_data          (chain_word[5]),
     .queue_room          (queue_room),
@@ -761,6 +780,7 @@ module flow_tracker (
   register_file u_register_file (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_mode         (test_mode),
     .request_valid     (request_valid),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -819,7 +839,7 @@ module flow_tracker (
 
   // MEMORY SELF-TEST
   mbist_controller u_mbist_controller (
-    .clk                 (core_clk),
+    .clk                 (mbist_clock),
     .rst_n               (core_reset_n),
     .mbist_mode          (mbist_mode),
     .start               (mbist_start),
@@ -836,7 +856,7 @@ module flow_tracker (
     .mbist_check         (mbist_check),
     .mbist_expect        (mbist_expect),
     .mbist_clear         (mbist_clear),
-    .mbist_active        (),
+    .mbist_active        (mbist_active),
     .mbist_done          (mbist_done),
     .mbist_running       (mbist_running),
     .mbist_pass          (mbist_pass),

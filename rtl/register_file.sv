@@ -2,6 +2,7 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // ring node, held by the ring domain while request_valid is high
   input  logic        request_valid,
@@ -167,12 +168,19 @@ module register_file (
 
   // CAPTURED REQUEST
   // The ring side holds these fields while its request is high.
-  always_ff @(posedge clk) begin
-    if (state == ACCESS_IDLE && request_seen) begin
-      access_write <= request_write;
-      access_address <= request_address;
-      access_data <= request_data;
-    end
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (state == ACCESS_IDLE && request_seen),
+    .test_enable (test_mode),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    access_write <= request_write;
+    access_address <= request_address;
+    access_data <= request_data;
   end
 
   // DECODE
@@ -220,37 +228,113 @@ module register_file (
 
   assign write_accepted = state == ACCESS_DECODE && access_write && known_address && !refused;
 
-  always_ff @(posedge clk) begin
-    if (state == ACCESS_DECODE) begin
-      if (!known_address) begin
-        answer_status <= STATUS_UNMAPPED;
-      end else if (refused) begin
-        answer_status <= STATUS_ERROR;
-      end else begin
-        answer_status <= STATUS_DONE;
-      end
+  logic decode_clock;
+
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (state == ACCESS_DECODE),
+    .test_enable (test_mode),
+    .gated_clk   (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
+    if (!known_address) begin
+      answer_status <= STATUS_UNMAPPED;
+    end else if (refused) begin
+      answer_status <= STATUS_ERROR;
+    end else begin
+      answer_status <= STATUS_DONE;
     end
   end
 
   // CONFIGURATION
+  // A gate for each register, opened only by an accepted write to it.
+  logic seed_clock;
+  logic timeout_clock;
+  logic evict_age_clock;
+  logic interval_clock;
+  logic tick_clock;
+
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (write_accepted && access_address == ADDRESS_HASH_SEED),
+    .test_enable (test_mode),
+    .gated_clk   (seed_clock)
+  );
+
+  clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (write_accepted && access_address == ADDRESS_IDLE_TIMEOUT),
+    .test_enable (test_mode),
+    .gated_clk   (timeout_clock)
+  );
+
+  clock_gate u_evict_age_gate (
+    .clk         (clk),
+    .enable      (write_accepted && access_address == ADDRESS_MIN_EVICT_AGE),
+    .test_enable (test_mode),
+    .gated_clk   (evict_age_clock)
+  );
+
+  clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (write_accepted && access_address == ADDRESS_SCAN_INTERVAL),
+    .test_enable (test_mode),
+    .gated_clk   (interval_clock)
+  );
+
+  clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (write_accepted && access_address == ADDRESS_TICK_CYCLES),
+    .test_enable (test_mode),
+    .gated_clk   (tick_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_enable <= 1'b0;
+    end else if (write_accepted && access_address == ADDRESS_CONTROL) begin
+      track_enable <= access_data[0];
+    end
+  end
+
+  always_ff @(posedge seed_clock or negedge rst_n) begin
+    if (!rst_n) begin
       hash_seed <= '0;
+    end else begin
+      hash_seed <= access_data;
+    end
+  end
+
+  always_ff @(posedge timeout_clock or negedge rst_n) begin
+    if (!rst_n) begin
       idle_timeout <= RESET_IDLE_TIMEOUT;
+    end else begin
+      idle_timeout <= access_data;
+    end
+  end
+
+  always_ff @(posedge evict_age_clock or negedge rst_n) begin
+    if (!rst_n) begin
       min_evict_age <= RESET_MIN_EVICT_AGE;
+    end else begin
+      min_evict_age <= access_data;
+    end
+  end
+
+  always_ff @(posedge interval_clock or negedge rst_n) begin
+    if (!rst_n) begin
       scan_interval <= RESET_SCAN_INTERVAL;
+    end else begin
+      scan_interval <= access_data[15:0];
+    end
+  end
+
+  always_ff @(posedge tick_clock or negedge rst_n) begin
+    if (!rst_n) begin
       tick_cycles <= RESET_TICK_CYCLES;
-    end else if (write_accepted) begin
-      case (access_address)
-        ADDRESS_CONTROL:       track_enable <= access_data[0];
-        ADDRESS_HASH_SEED:     hash_seed <= access_data;
-        ADDRESS_IDLE_TIMEOUT:  idle_timeout <= access_data;
-        ADDRESS_MIN_EVICT_AGE: min_evict_age <= access_data;
-        ADDRESS_SCAN_INTERVAL: scan_interval <= access_data[15:0];
-        ADDRESS_TICK_CYCLES:   tick_cycles <= access_data[7:0];
-        default: ;
-      endcase
+    end else begin
+      tick_cycles <= access_data[7:0];
     end
   end
 
@@ -271,21 +355,101 @@ module register_file (
   assign stats_field = access_address[1:0];
 
   // EVENT COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each counter is clocked only in the cycles of its own events.
+  logic packets_clock;
+  logic untracked_clock;
+  logic exported_clock;
+  logic drops_clock;
+  logic deferred_clock;
+  logic inserts_clock;
+
+  clock_gate u_packets_gate (
+    .clk         (clk),
+    .enable      (count_packet),
+    .test_enable (test_mode),
+    .gated_clk   (packets_clock)
+  );
+
+  clock_gate u_untracked_gate (
+    .clk         (clk),
+    .enable      (count_untracked),
+    .test_enable (test_mode),
+    .gated_clk   (untracked_clock)
+  );
+
+  clock_gate u_exported_gate (
+    .clk         (clk),
+    .enable      (count_exported),
+    .test_enable (test_mode),
+    .gated_clk   (exported_clock)
+  );
+
+  clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      (count_evict_drop || count_flush_drop),
+    .test_enable (test_mode),
+    .gated_clk   (drops_clock)
+  );
+
+  clock_gate u_deferred_gate (
+    .clk         (clk),
+    .enable      (count_deferred),
+    .test_enable (test_mode),
+    .gated_clk   (deferred_clock)
+  );
+
+  clock_gate u_inserts_gate (
+    .clk         (clk),
+    .enable      (count_insert),
+    .test_enable (test_mode),
+    .gated_clk   (inserts_clock)
+  );
+
+  always_ff @(posedge packets_clock or negedge rst_n) begin
     if (!rst_n) begin
       packets <= '0;
+    end else begin
+      packets <= packets + 32'd1;
+    end
+  end
+
+  always_ff @(posedge untracked_clock or negedge rst_n) begin
+    if (!rst_n) begin
       untracked <= '0;
+    end else begin
+      untracked <= untracked + 32'd1;
+    end
+  end
+
+  always_ff @(posedge exported_clock or negedge rst_n) begin
+    if (!rst_n) begin
       exported <= '0;
+    end else begin
+      exported <= exported + 32'd1;
+    end
+  end
+
+  always_ff @(posedge drops_clock or negedge rst_n) begin
+    if (!rst_n) begin
       export_drops <= '0;
+    end else begin
+      export_drops <= export_drops + 32'(count_evict_drop) + 32'(count_flush_drop);
+    end
+  end
+
+  always_ff @(posedge deferred_clock or negedge rst_n) begin
+    if (!rst_n) begin
       deferred <= '0;
+    end else begin
+      deferred <= deferred + 32'd1;
+    end
+  end
+
+  always_ff @(posedge inserts_clock or negedge rst_n) begin
+    if (!rst_n) begin
       inserts <= '0;
     end else begin
-      packets <= packets + 32'(count_packet);
-      untracked <= untracked + 32'(count_untracked);
-      exported <= exported + 32'(count_exported);
-      export_drops <= export_drops + 32'(count_evict_drop) + 32'(count_flush_drop);
-      deferred <= deferred + 32'(count_deferred);
-      inserts <= inserts + 32'(count_insert);
+      inserts <= inserts + 32'd1;
     end
   end
 
@@ -314,11 +478,18 @@ module register_file (
   // RESPONSE REGISTER
   // Without reset: the ring side samples it while the acknowledge is high,
   // and a core reset at that moment must not change it under the sample.
-  always_ff @(posedge clk) begin
-    if (state == ACCESS_ANSWER) begin
-      response_status <= answer_status;
-      response_data <= access_write ? access_data : read_value;
-    end
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (state == ACCESS_ANSWER),
+    .test_enable (test_mode),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_status <= answer_status;
+    response_data <= access_write ? access_data : read_value;
   end
 
 endmodule

@@ -95,7 +95,16 @@ module ring_node (
 
   // Reset to the count of an over-long frame, so that the rest of a frame
   // cut by the ring reset is ignored and the next frame starts after a gap.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic position_clock;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (ring_in_valid || byte_count != 4'd0),
+    .test_enable (test_mode),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= 4'd8;
     end else if (!ring_in_valid) begin
@@ -105,7 +114,7 @@ module ring_node (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_kind <= FRAME_DISCARD;
     end else if (frame_start) begin
@@ -124,7 +133,16 @@ module ring_node (
   // domain takes them. Only a frame for this node loads them.
   assign take_frame = state == NODE_IDLE && byte0_op[1] == 1'b0 && byte0_hop == 6'd0;
 
-  always_ff @(posedge clk) begin
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      ((frame_start && take_frame) || (ring_in_valid && frame_kind == FRAME_CONSUME)),
+    .test_enable (test_mode),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
     if (frame_start && take_frame) begin
       request_write <= byte0_op[0];
     end
@@ -142,13 +160,21 @@ module ring_node (
   end
 
   // ACCESS SEQUENCE
+  // The state and request flag run on the ring clock. The answer registers
+  // move only outside idle.
+  logic answer_clock;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (state != NODE_IDLE),
+    .test_enable (test_mode),
+    .gated_clk   (answer_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= NODE_IDLE;
       request_valid <= 1'b0;
-      answer_status <= '0;
-      answer_data <= '0;
-      answer_index <= '0;
     end else begin
       case (state)
         NODE_IDLE: begin
@@ -162,9 +188,6 @@ module ring_node (
         // it has seen the request low since its own reset.
         NODE_ISSUE: begin
           if (!core_alive) begin
-            answer_status <= STATUS_ERROR;
-            answer_data <= request_data;
-            answer_index <= '0;
             state <= NODE_RESPOND;
           end else if (ready_seen && !ack_seen) begin
             request_valid <= 1'b1;
@@ -173,23 +196,13 @@ module ring_node (
         end
 
         NODE_REQUEST: begin
-          if (!core_alive) begin
+          if (!core_alive || ack_seen) begin
             request_valid <= 1'b0;
-            answer_status <= STATUS_ERROR;
-            answer_data <= request_data;
-            answer_index <= '0;
-            state <= NODE_RESPOND;
-          end else if (ack_seen) begin
-            request_valid <= 1'b0;
-            answer_status <= response_status;
-            answer_data <= response_data;
-            answer_index <= '0;
             state <= NODE_RESPOND;
           end
         end
 
         NODE_RESPOND: begin
-          answer_index <= answer_index + 3'd1;
           if (answer_index == 3'd6) begin
             state <= NODE_IDLE;
           end
@@ -197,6 +210,24 @@ module ring_node (
 
         default: state <= NODE_IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_status <= '0;
+      answer_data <= '0;
+      answer_index <= '0;
+    end else if (state == NODE_RESPOND) begin
+      answer_index <= answer_index + 3'd1;
+    end else if (!core_alive) begin
+      answer_status <= STATUS_ERROR;
+      answer_data <= request_data;
+      answer_index <= '0;
+    end else if (state == NODE_REQUEST && ack_seen) begin
+      answer_status <= response_status;
+      answer_data <= response_data;
+      answer_index <= '0;
     end
   end
 
@@ -214,7 +245,16 @@ module ring_node (
   end
 
   // RING OUTPUT
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (state == NODE_RESPOND || ring_in_valid || ring_out_valid),
+    .test_enable (test_mode),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;

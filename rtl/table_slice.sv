@@ -8,6 +8,7 @@ module table_slice
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          test_mode,
+  input  logic                          mbist_clk,
   input  logic                          capture_clk,
   input  logic                          compare_clk,
   input  logic                          update_clk,
@@ -300,7 +301,7 @@ module table_slice
   end
 
   // MBIST COMPARE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mbist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_fail <= '0;
     end else if (mbist_clear) begin
