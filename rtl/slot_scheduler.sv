@@ -4,6 +4,7 @@ module slot_scheduler (
   input  logic            rst_n,
   input  logic            test_mode,
   input  logic            mbist_mode,
+  input  logic            mbist_active,
   input  logic            seed_write,
   input  logic            packet_valid,
   input  logic            packet_tracked,
@@ -59,11 +60,11 @@ module slot_scheduler (
 
   assign pipeline_idle = ingress_idle && annotation_idle && !issue_valid && !read_valid
                       && !capture_valid && !compare_valid && !window_busy;
-  assign sweep_start = sweep_request && !mbist_mode && pipeline_idle;
+  assign sweep_start = sweep_request && !mbist_mode && !mbist_active && pipeline_idle;
   assign sweep_step = sweep_running && !read_slot;
   assign window_clear = sweep_start;
   assign write_clear = sweep_running;
-  assign accept_hold = sweep_request || sweep_running || mbist_mode;
+  assign accept_hold = sweep_request || sweep_running || mbist_mode || mbist_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

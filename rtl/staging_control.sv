@@ -4,6 +4,7 @@ module staging_control (
   input  logic       rst_n,
   input  logic       test_mode,
   input  logic       read_slot,
+  input  logic       mbist_active,
   input  logic       capture_valid,
   input  logic       export_push,
   input  logic       queue_room,
@@ -73,7 +74,8 @@ module staging_control (
   end
 
   // EXPORT CHAIN
-  assign chain_load = chain_count <= 3'd1 && fifo_count != 3'd0 && queue_room;
+  // No record starts into the queue while the self-test owns its macros.
+  assign chain_load = chain_count <= 3'd1 && fifo_count != 3'd0 && queue_room && !mbist_active;
   assign chain_shift = chain_count > 3'd1;
 
   always_ff @(posedge staging_clock or negedge rst_n) begin
