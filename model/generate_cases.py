@@ -331,7 +331,7 @@ def workload():
 
 # SYN FLOOD
 def synflood():
-    case = Case("synflood", 0x5EED0002, 0, line_rate=True, exports_checked=False)
+    case = Case("synflood", 0x5EED0002, 0, line_rate=True, throughput=True, exports_checked=False)
     rng = case.rng
     server = (0xC0A8000A, 502)
     used = set()
