@@ -40,7 +40,7 @@ module aging_scanner (
 
   clock_gate u_time_gate (
     .clk         (clk),
-    .enable      (time_load || tick),
+    .enable      (time_load || tick || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (time_clock)
   );
@@ -83,7 +83,7 @@ module aging_scanner (
 
   clock_gate u_set_gate (
     .clk         (clk),
-    .enable      (grant),
+    .enable      (grant || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (set_clock)
   );

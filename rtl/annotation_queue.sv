@@ -52,7 +52,7 @@ module annotation_queue #(
   // flight, or an annotation waiting.
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (accepted || push || annot_valid || count != '0),
+    .enable      (accepted || push || annot_valid || count != '0 || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (control_clock)
   );

@@ -1,4 +1,7 @@
 // Latch-based clock gate, forced open in scan test.
+// A gate in front of flops with an asynchronous reset is also opened by that
+// reset, because a simulation that starts with the reset already low sees no
+// edge on it and loads the reset values only on clock edges.
 module clock_gate (
   input  logic clk,
   input  logic enable,

@@ -286,7 +286,7 @@ module export_queue (
 
   clock_gate u_publish_gate (
     .clk         (clk),
-    .enable      (publish),
+    .enable      (publish || !queue_reset_n),
     .test_enable (test_mode),
     .gated_clk   (publish_clock)
   );
@@ -309,7 +309,7 @@ module export_queue (
 
   clock_gate u_confirm_gate (
     .clk         (clk),
-    .enable      (flush || export_stopped || read_view != read_confirmed),
+    .enable      (flush || export_stopped || read_view != read_confirmed || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (confirm_clock)
   );
@@ -328,7 +328,7 @@ module export_queue (
 
   clock_gate u_backlog_gate (
     .clk         (clk),
-    .enable      ((export_stopped && !export_stopped_before) || drop_backlog != 7'd0),
+    .enable      ((export_stopped && !export_stopped_before) || drop_backlog != 7'd0 || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (backlog_clock)
   );
@@ -477,7 +477,7 @@ module export_queue (
 
   clock_gate u_read_gate (
     .clk         (exp_clk),
-    .enable      (sending || record_ready || flush_seen),
+    .enable      (sending || record_ready || flush_seen || !exp_rst_n),
     .test_enable (test_mode),
     .gated_clk   (read_clock)
   );
@@ -535,7 +535,7 @@ module export_queue (
 
   clock_gate u_stream_gate (
     .clk         (exp_clk),
-    .enable      (mbist_enable || exp_tvalid || hold_valid || read_pending),
+    .enable      (mbist_enable || exp_tvalid || hold_valid || read_pending || !exp_rst_n),
     .test_enable (test_mode),
     .gated_clk   (stream_clock)
   );

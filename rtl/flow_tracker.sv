@@ -212,7 +212,7 @@ module flow_tracker (
 
   clock_gate u_mbist_gate (
     .clk         (core_clk),
-    .enable      (mbist_mode || mbist_active),
+    .enable      (mbist_mode || mbist_active || !core_reset_n),
     .test_enable (test_mode),
     .gated_clk   (mbist_clock)
   );

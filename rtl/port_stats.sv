@@ -40,7 +40,7 @@ module port_stats (
 
   clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (event_valid),
+    .enable      (event_valid || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (event_clock)
   );
@@ -93,7 +93,7 @@ module port_stats (
 
     clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (update && pending_port == 5'(p)),
+      .enable      ((update && pending_port == 5'(p)) || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (port_clock)
     );
@@ -117,14 +117,14 @@ module port_stats (
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (stats_read),
+    .enable      (stats_read || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (read_clock)
   );
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (stats_read && stats_field == 2'd0),
+    .enable      ((stats_read && stats_field == 2'd0) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (snapshot_clock)
   );

@@ -257,35 +257,35 @@ module register_file (
 
   clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (write_accepted && access_address == ADDRESS_HASH_SEED),
+    .enable      ((write_accepted && access_address == ADDRESS_HASH_SEED) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (seed_clock)
   );
 
   clock_gate u_timeout_gate (
     .clk         (clk),
-    .enable      (write_accepted && access_address == ADDRESS_IDLE_TIMEOUT),
+    .enable      ((write_accepted && access_address == ADDRESS_IDLE_TIMEOUT) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (timeout_clock)
   );
 
   clock_gate u_evict_age_gate (
     .clk         (clk),
-    .enable      (write_accepted && access_address == ADDRESS_MIN_EVICT_AGE),
+    .enable      ((write_accepted && access_address == ADDRESS_MIN_EVICT_AGE) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (evict_age_clock)
   );
 
   clock_gate u_interval_gate (
     .clk         (clk),
-    .enable      (write_accepted && access_address == ADDRESS_SCAN_INTERVAL),
+    .enable      ((write_accepted && access_address == ADDRESS_SCAN_INTERVAL) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (interval_clock)
   );
 
   clock_gate u_tick_gate (
     .clk         (clk),
-    .enable      (write_accepted && access_address == ADDRESS_TICK_CYCLES),
+    .enable      ((write_accepted && access_address == ADDRESS_TICK_CYCLES) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (tick_clock)
   );
@@ -365,42 +365,42 @@ module register_file (
 
   clock_gate u_packets_gate (
     .clk         (clk),
-    .enable      (count_packet),
+    .enable      (count_packet || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (packets_clock)
   );
 
   clock_gate u_untracked_gate (
     .clk         (clk),
-    .enable      (count_untracked),
+    .enable      (count_untracked || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (untracked_clock)
   );
 
   clock_gate u_exported_gate (
     .clk         (clk),
-    .enable      (count_exported),
+    .enable      (count_exported || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (exported_clock)
   );
 
   clock_gate u_drops_gate (
     .clk         (clk),
-    .enable      (count_evict_drop || count_flush_drop),
+    .enable      (count_evict_drop || count_flush_drop || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (drops_clock)
   );
 
   clock_gate u_deferred_gate (
     .clk         (clk),
-    .enable      (count_deferred),
+    .enable      (count_deferred || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (deferred_clock)
   );
 
   clock_gate u_inserts_gate (
     .clk         (clk),
-    .enable      (count_insert),
+    .enable      (count_insert || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (inserts_clock)
   );

@@ -99,7 +99,7 @@ module ring_node (
 
   clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (ring_in_valid || byte_count != 4'd0),
+    .enable      (ring_in_valid || byte_count != 4'd0 || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (position_clock)
   );
@@ -166,7 +166,7 @@ module ring_node (
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (state != NODE_IDLE),
+    .enable      (state != NODE_IDLE || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (answer_clock)
   );
@@ -249,7 +249,7 @@ module ring_node (
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (state == NODE_RESPOND || ring_in_valid || ring_out_valid),
+    .enable      (state == NODE_RESPOND || ring_in_valid || ring_out_valid || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (output_clock)
   );

@@ -94,7 +94,7 @@ module slot_scheduler (
 
   clock_gate u_sweep_gate (
     .clk         (clk),
-    .enable      (sweep_start || sweep_step),
+    .enable      (sweep_start || sweep_step || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (sweep_clock)
   );
@@ -125,7 +125,7 @@ module slot_scheduler (
 
   clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (issue_next || issue_valid || read_valid || capture_valid || compare_valid),
+    .enable      (issue_next || issue_valid || read_valid || capture_valid || compare_valid || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (valid_clock)
   );
@@ -186,7 +186,7 @@ module slot_scheduler (
 
   clock_gate u_enable_gate (
     .clk         (clk),
-    .enable      (address_load || |macro_enable),
+    .enable      (address_load || |macro_enable || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (enable_clock)
   );

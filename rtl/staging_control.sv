@@ -35,7 +35,7 @@ module staging_control (
 
   clock_gate u_staging_gate (
     .clk         (clk),
-    .enable      (capture_valid || reserved || export_push || fifo_count != 3'd0 || chain_count != 3'd0),
+    .enable      (capture_valid || reserved || export_push || fifo_count != 3'd0 || chain_count != 3'd0 || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (staging_clock)
   );
