@@ -93,8 +93,9 @@ module ring_node (
   assign byte0_op = ring_in_data[7:6];
   assign byte0_hop = ring_in_data[5:0];
 
-  // Reset to the count of an over-long frame, so that the rest of a frame
-  // cut by the ring reset is ignored and the next frame starts after a gap.
+  // The count leaves reset at zero, so a frame that starts in the first
+  // sampled cycle is served. The tail of a frame cut by the ring reset is
+  // shorter than seven bytes and is discarded as a cut frame.
   logic position_clock;
 
   clock_gate u_position_gate (
@@ -106,7 +107,7 @@ module ring_node (
 
   always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
-      byte_count <= 4'd8;
+      byte_count <= '0;
     end else if (!ring_in_valid) begin
       byte_count <= '0;
     end else if (byte_count != 4'd8) begin
