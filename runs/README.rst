@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack
+at the slow corner with 5% derate and the constraints' uncertainty, in the
+functional mode unless the record says otherwise. Hold is the worst hold
+slack, with ideal clocks before the clock tree. Overflow is the global
+placement overflow, or the global route's edges over capacity where the stage
+reached routing. Area is standard-cell area without macros. Each run's record
+holds the report lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis <001_first_synthesis.rst>`_
+     - 36,076 cells
+     - synthesis
+     - -1.116 (no layout)
+     - -66.5
+     -
+     -
+     -
+     - 653,086
+   * - `Placement trials <002_placement_trials.rst>`_
+     - 36,076 cells
+     - detailed placement
+     - +0.694
+     - 0
+     - -0.680
+     - 0.099
+     -
+     - 653,086 + scan
+   * - `Clock gating throughout <003_clock_gating.rst>`_
+     - 22,845 cells
+     - detailed placement
+     - +0.247
+     - 0
+     -
+     -
+     -
+     - 539,113
