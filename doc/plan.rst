@@ -191,9 +191,13 @@ Units
        ``sync_bits``, ``reset_sync``
      - 300
 
-The estimate adds up to about 27,000 synthesized cells. Hold buffers into the
-macros and the clock tree take the layout to about 31,000. The first
-synthesis replaces these figures with counts, in the run records.
+The estimate adds up to about 27,000 synthesized cells. The first synthesis
+gave 36,076 cells and 653,086 um2, because most enabled register banks were
+built with a hold multiplexer per bit. With a clock gate on every enabled bank
+the netlist has 22,845 cells, 8,097 registers and 108 clock gates in
+539,113 um2 (run records, clock gating throughout). The planned size of the
+block is therefore about 23,000 synthesized cells, not 30,000, before scan,
+hold buffers and the clock tree.
 
 Record and export path
 ----------------------
