@@ -50,3 +50,9 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 		status=$$?; grep -E 'Verdict|diagnosis' run.log | cut -c1-400; \
 		echo "equivalence of $(EQ_NETLIST): exit $$status"; test $$status -eq 0
 	touch $@
+
+# SIMULATION
+# Netlists run with the kit's cell models, without their timing paths and checks.
+SIMULATE = $(SIMULATOR) sim --threads 4
+SIMULATION_TOP = --top
+SIMULATION_GATE_OPTIONS = -nospecify
