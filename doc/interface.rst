@@ -195,12 +195,14 @@ Metadata word
    * - 31:0
      - timestamp in microseconds, wrapping
 
-The block takes at most one word every two core cycles. After a transfer,
-``meta_ready`` is low for at least one cycle. With ``meta_valid`` held high and
+The block takes at most one word every two core cycles. ``meta_ready`` is
+high at most in every other cycle, on a fixed phase that lines a packet up with
+a read slot, so a packet never waits inside the block for its slot. With ``meta_valid`` held high and
 nothing else holding it back, a word is taken every second cycle, which is
-59 Mpps at 118 MHz. ``meta_ready`` is also low during core reset, during every
-init sweep, in MBIST mode, and when the annotation queue could not hold the
-annotation of one more packet.
+59 Mpps at 118 MHz. ``meta_ready`` is also low during core reset, from an
+accepted ``HASH_SEED`` write until its init sweep ends, during every init sweep,
+in MBIST mode, and when the annotation queue could not hold the annotation of
+one more packet.
 
 Annotation word
 ---------------
@@ -484,8 +486,13 @@ bits, and leave on the stream, five beats a record with ``exp_tlast`` on the
 fifth. A staging entry is reserved when the packet or aging op is compared. A
 close or saturation that finds no free entry leaves the record in the table
 with its reason set, to be exported by the aging scanner later. A saturated
-record then keeps its counters, this packet's counts are lost, and ``DEFERRED``
-counts the packet. Only evictions are dropped, and they are counted. A record
+record then keeps its counters and takes this packet's last seen, state,
+sequence numbers and known bits. Only this packet's counts are lost, and
+``DEFERRED`` counts the packet. A close and a saturation on one packet with no
+free entry leave the record with the counters of before the packet, closed and
+waiting with reason closed, counted once. A saturation export clears an earlier
+waiting reason, so the record written back waits only if this packet closes
+it. Only evictions are dropped, and they are counted. A record
 enters the stream only when all five of its words are in the queue.
 ``EXPORTED`` counts records written into the queue.
 
@@ -509,7 +516,12 @@ changes at most one way, way 0 first:
 * A closed record with reason 0 idle for at least ``IDLE_TIMEOUT`` is
   invalidated without export.
 
-A way that qualifies but finds no staging entry is left for the next visit.
+A visit stops at the first way that qualifies. If that way needs a staging
+entry and none is free, the visit changes nothing, even when the other way
+could be invalidated without an export, and the way is left for the next
+visit. An invalidated way is written all zero. Visits do not accumulate: the
+interval restarts when it expires, and the set pointer starts at 0 after
+reset. ``TICK_CYCLES`` of 0 acts as 1.
 
 Init sweep
 ----------
@@ -519,7 +531,10 @@ cycles (1,024 cycles). It runs after every core reset and after every write of
 ``HASH_SEED``. Before a sweep the pipeline drains, and when it starts every
 entry of the forwarding window is invalidated, so no record of before the sweep
 can reach a later packet. ``meta_ready`` and ``tracker_ready`` are low during
-the sweep.
+the sweep. After a seed write the sweep starts once every packet taken before
+the write has been annotated and the annotation taken, and ``tracker_ready``
+falls when the sweep starts. No aging visit runs from the seed write until the
+sweep ends. In MBIST mode a sweep that is due waits until the mode ends.
 
 Register ring
 -------------

@@ -136,8 +136,9 @@ stage replaces stale way data from a forwarding window of the last
 entry first. The write at R+5 needs a depth of 2, and we use 2. A depth of 3
 or 4 would only follow another register on the write path. Because the update
 takes one cycle, a packet one slot behind its flow's previous packet finds
-that packet's result registered when it compares. The table pipeline model in
-the protocol model notes checks this schedule at depth 2.
+that packet's result registered when it compares. The table pipeline model
+checks this schedule at depth 2, and rejects a one-entry window, and a write
+at R+7 with two entries, with a compare that sees a stale record.
 
 Before an init sweep the pipeline drains, and the sweep's first cycle
 invalidates every window entry, so a record from before the sweep cannot be
