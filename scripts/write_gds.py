@@ -34,7 +34,7 @@ def check_cells(layout, top):
     return abstract
 
 
-def fill_layer(layout, top, store, number, square, least_gap, space, target, datatype, area):
+def fill_layer(layout, top, store, number, width, height, least_gap, space, target, datatype, area):
     dbu = layout.dbu
     shapes = db.Region()
     for index in layout.layer_indexes():
@@ -50,18 +50,28 @@ def fill_layer(layout, top, store, number, square, least_gap, space, target, dat
     wanted = target / 100.0 * die - existing
     if wanted <= 0 or free.is_empty():
         return 0, 100.0 * existing / die
-    share = min(wanted / free.area(), (square / (square + least_gap)) ** 2)
-    gap = max(least_gap, square / share ** 0.5 - square)
+    # Both gaps grow alike, which is close enough for bars as for squares.
+    share = min(wanted / free.area(), width * height / ((width + least_gap) * (height + least_gap)))
+    gap = least_gap
+    while width * height / ((width + gap) * (height + gap)) > share:
+        gap += 0.01
     free = (area - shapes.sized(int(round((space - gap / 2) / dbu)))).flatten()
 
     cell = layout.create_cell(f"FILL_{number}_{datatype}")
-    size = int(round(square / dbu))
-    cell.shapes(layout.layer(number, datatype)).insert(db.Box(0, 0, size, size))
+    size_x = int(round(width / dbu))
+    size_y = int(round(height / dbu))
+    cell.shapes(layout.layer(number, datatype)).insert(db.Box(0, 0, size_x, size_y))
     half_gap = int(round(gap / 2 / dbu))
-    footprint = db.Box(-half_gap, -half_gap, size + half_gap, size + half_gap)
-    top.fill_region(free, cell.cell_index(), footprint, area.bbox().p1)
+    footprint = db.Box(-half_gap, -half_gap, size_x + half_gap, size_y + half_gap)
+
+    # Each polygon of free space gets a grid of its own, and a second pass
+    # fills what the first left over.
+    for attempt in range(2):
+        remaining = db.Region()
+        top.fill_region(free, cell.cell_index(), footprint, None, remaining, db.Vector(0, 0))
+        free = remaining
     added = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-    return added, 100.0 * (existing + added * size * size) / die
+    return added, 100.0 * (existing + added * size_x * size_y) / die
 
 
 def main():
@@ -85,8 +95,8 @@ def main():
     print(f"read {args.def_file}: {top.child_instances()} instances in {time.time() - start:.0f} s")
 
     # METAL FILL
-    # Fill keeps off the macros, whose own metal the kit's rules already
-    # cover, and stays inside the die.
+    # Fill stays inside the die, and off the macros on the layers that the
+    # settings keep for their arrays.
     dbu = layout.dbu
     die = db.Region(top.bbox())
     macros = db.Region()
@@ -99,11 +109,11 @@ def main():
     store = db.DeepShapeStore()
     store.threads = 4
     words = tcl_list(settings["metal_fill"])
-    print(f"{'layer':<10} {'fill squares':>12} {'density %':>10}")
-    for offset in range(0, len(words), 6):
-        name, number, square, gap, space, target = words[offset:offset + 6]
-        added, density = fill_layer(layout, top, store, int(number), float(square), float(gap), float(space),
-                                    float(target), datatype, area)
+    print(f"{'layer':<10} {'fill shapes':>12} {'density %':>10}")
+    for offset in range(0, len(words), 8):
+        name, number, width, height, gap, space, target, over_macros = words[offset:offset + 8]
+        added, density = fill_layer(layout, top, store, int(number), float(width), float(height), float(gap),
+                                    float(space), float(target), datatype, die if over_macros == "1" else area)
         print(f"{name:<10} {added:>12} {density:>10.1f}")
 
     layout.write(args.gds_file)
