@@ -229,35 +229,74 @@ placement, from the flops' placed positions:
   only between core and export or core and ring, whose crossings the
   constraints bound. A lockup latch (``sg13g2_dllrq_1``, reset tied high,
   enabled on the low phase of the sending flop's clock) sits at each change.
-* No chain ends on the first stage of a synchronizer. First stages are found
-  from the netlist: a flop whose data comes from another domain or from a
-  constant.
+* The stages of each synchronizer stay together in stage order, with no
+  lockup latch or chain end between them, so that every stage but the last
+  feeds only the next flop. First stages are found from the netlist (a flop
+  whose data comes from another domain or from a constant), and the stages
+  that follow from the single data load of each stage. No chain starts or
+  ends on a first stage. The 23 synchronizers of the trial netlist have two or
+  three stages, and the stage fails if the walk of a chain finds one split.
+* The clock gates that synthesis infers come with their test enable tied
+  low. The scan swap joins it to ``test_mode``, as the instantiated gates
+  have it, and fails on any gate left tied (36 of the 40 gates).
 * ``scan_out[k]`` is driven through a buffer from the last flop, and
   ``scan_in[k]`` feeds the first flop's scan data pin.
 * The scan enable tree takes the flops in eights along the same serpentine,
   a buffer at each group's centre, level by level up to the port, with strips
   three times taller at each level.
 
-Spare-cell pitch
-----------------
+Spare cells
+-----------
 
-The plan (Test and layout checklist) spaces the spare groups 231 um along a table macro and 204 um along a
-queue macro, from half the macro height across. The nearest rows, however, lie
-beyond the 10 um halo, so the distance across is 95.7 + 10 = 105.7 um for a
-table macro and 109.9 + 10 = 119.9 um for a queue macro. With
-(p/2)^2 + 105.7^2 <= 150^2 and (p/2)^2 + 119.9^2 <= 150^2 the pitch is at most
-212 um along a table macro and 180 um along a queue macro.
+The plan (Test and layout checklist) spaces the spare groups 231 um along a
+table macro and 204 um along a queue macro, from half the macro height
+across. The nearest rows, however, lie beyond the 10 um halo, so the distance
+across is 95.7 + 10 = 105.7 um for a table macro and 109.9 + 10 = 119.9 um for
+a queue macro. With (p/2)^2 + 105.7^2 <= 150^2 and (p/2)^2 + 119.9^2 <= 150^2
+the pitch is at most 212 um along a table macro and 180 um along a queue
+macro.
+
+The spare stage places the groups after detailed placement. Each group holds
+two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, a
+``sg13g2_mux2_1`` and a ``sg13g2_sdfrbpq_1``, with four tie cells (eight loads
+at most each). The flop hangs on ``core_clk``, its reset tied high, so that the
+tree reaches it and a patch can use it. Every cell but the flop is dont_touch,
+since a dont_touch flop stops the tree builder. Groups start on a 180 um grid,
+each snapped to the nearest row segment that holds it, and more are added at
+the core point farthest from any group until every sample point (10 um apart)
+lies within 140 um of one. The 10 um under the limit is left for
+legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - spare groups
+     - 182 of 8 cells and 4 ties
+     - routed
+   * - farthest point of the core from a group centre
+     - 140.5 um at (2165, 1276) um, limit 150 um
+     - routed
+
+``scripts/check_layout.py spares`` measures the distance from every point of
+the core, macros included, on a 5 um grid, to the centre of the nearest
+complete group. It failed as it should on a copy of the routed DEF with 20
+groups renamed (461.8 um).
 
 Placement runs
 --------------
 
 All runs use the first synthesis of the full RTL, with the functional
 constraints, the slow corner, 5% derate and the constraints' uncertainty. The
-run with the functional constraints alone stops at scan stitching, because the
-eight scan data pins that the scan inputs drive have no input delay and count
-as unconstrained endpoints. The scan-input run adds an input delay of 4.2 ns
-on ``scan_in`` to a copy of those constraints and goes on to detailed
-placement.
+first run with the functional constraints alone stopped at scan stitching,
+because the eight scan data pins that the scan inputs drive had no input delay
+and counted as unconstrained endpoints. The scan-input run added an input
+delay of 4.2 ns on ``scan_in`` to a copy of those constraints and went on to
+detailed placement; the functional constraints now give ``scan_in`` that
+delay. The routed run is the flow as committed, from synthesis to the ECO, on
+the same netlist.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +378,34 @@ changes, each judged at placement:
      - +0.694 ns
      - kept
 
+Each mode is timed after detailed placement with its own constraints
+(``make mode-timing``), at the slow corner with ideal clocks. The flow repairs
+with the functional constraints alone, and every mode stays within the trial
+netlist's target of -0.42 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup slack (ns)
+     - TNS (ns)
+   * - func
+     - +0.635
+     - 0
+   * - shift
+     - +7.645
+     - 0
+   * - capture
+     - +7.645
+     - 0
+   * - mbist
+     - +0.268
+     - 0
+
+These are the figures of the routed run's placement, after the port buffers
+that sign-off asks for at every switching port were added. Without them MBIST
+read +0.431 ns.
+
 What is left sits in the channel between the slice 1 and 4 pairs, where the
 export chain from slice 4 to the queue runs north. The slice logic stays in its strips without regions,
 so we set none.
@@ -348,12 +415,324 @@ so we set none.
    Detailed placement of the scan-input run, with the TopMetal2 edge buses and
    their taps. Made by ``scripts/layout_picture.tcl``.
 
+Clock tree
+----------
+
+The tree is built on ``core_clk`` after the spare groups are placed. The
+builder traces the clock through the root muxes, so the export and ring
+domains hang on the same tree below their muxes, and balances the stage gates
+near the root, the inferred gates and the 12 macro clock pins against the free
+registers. Leaves take eight sinks at most, the kit's fanout limit, within a
+60 um diameter, and the skew bound is 150 ps. ``exp_clk`` and ``ring_clk``
+enter at their muxes, which stand near their pins.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+constraints are read again once the tree stands, and setup and hold are then
+repaired at the slow and fast corners with the macros' Liberty of both. Hold
+is repaired to 0.1 ns, which the SRAM inputs need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - clock buffers
+     - 2,421
+     - routed
+   * - core_clk latency, tree builder
+     - 1.94 to 2.08 ns, skew 142 ps, slew at registers 84 ps
+     - routed
+   * - hold buffers after the tree
+     - 1,292
+     - routed
+   * - worst setup / hold slack after the tree, placement parasitics
+     - +0.730 / +0.094 ns
+     - routed
+
+On the extracted routed layout ``scripts/check_clock_tree.tcl`` reports the
+latency of every register and macro clock pin, as the mean of its early and
+late arrival, so that the 5% derates do not count as skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow: min / mean / max (ns)
+     - Slow skew (ns)
+     - Fast: min / mean / max (ns)
+     - Fast skew (ns)
+   * - core_clk, registers
+     - 7,986
+     - 1.813 / 1.942 / 2.144
+     - 0.331
+     - 0.801 / 0.849 / 0.917
+     - 0.116
+   * - core_clk, macros
+     - 12
+     - 1.831 / 1.889 / 1.946
+     - 0.115
+     - 0.815 / 0.836 / 0.859
+     - 0.044
+   * - exp_clk, registers
+     - 181
+     - 0.758 / 0.769 / 0.783
+     - 0.025
+     - 0.315 / 0.326 / 0.336
+     - 0.021
+   * - exp_clk, macros
+     - 2
+     - 0.747 / 0.752 / 0.757
+     - 0.009
+     - 0.319 / 0.320 / 0.321
+     - 0.002
+   * - ring_clk, registers
+     - 114
+     - 0.693 / 0.708 / 0.718
+     - 0.025
+     - 0.297 / 0.304 / 0.308
+     - 0.011
+
+The check holds every register to 300 ps of its clock's mean register
+arrival and every macro to 500 ps, the bounds of the sign-off clocks check, and
+every net of the clock network to a fanout of 8 (1,867 nets, widest 8). It
+failed as it should on the database before the tree, where ``core_clk`` drives
+6,248 pins.
+
+Routing
+-------
+
+Global routing runs on Metal2 to Metal5, on tracks of 0.48 um across and
+0.42 um up Metal1 to Metal5 that the floorplan lays on the cells' grid. The
+kit's notes propose capacity adjustments of 0.65, 0.5 and 0.15 above. We
+judged each setting by the gcell edges whose use exceeds the adjusted
+capacity, and read the congestion report for where they lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2 / Metal3 / Metal4 / Metal5
+     - Edges over (tracks)
+     - Where
+     - Run
+   * - 0.65 / 0.5 / 0.15 / 0.15
+     - 1,174 (1,477)
+     - vertical in the channel between the columns, horizontal at the west
+       mouth of the slice 1 strip
+     - routed, first trial
+   * - 0.5 / 0.4 / 0.15 / 0.15
+     - 200 (209)
+     - mostly the slice 1 strip mouth
+     - routed, second trial
+   * - 0.5 / 0.3 / 0.15 / 0.15
+     - 485 (523)
+     - the channel again: more Metal3 sends more traffic to it
+     - routed, third trial
+   * - 0.4 / 0.4 / 0.15 / 0.15
+     - 138 (156)
+     - slice 1 strip mouth
+     - global route probe
+   * - 0.4 / 0.4 / 0.05 / 0.05
+     - 15 (16)
+     - slice 1 strip mouth
+     - global route probe
+   * - 0.4 / 0.4 / 0 / 0
+     - 3 (4)
+     - slice 1 strip mouth
+     - global route probe
+
+The north-south traffic between the columns has only the 100 um channel on
+Metal2 and Metal4, and over the macros only Metal5 carries signals. Metal4 and
+Metal5 hold no cell pins, and their straps are drawn shapes that the router
+already counts, so a reservation there only takes capacity from the channel
+and from the routes over the macros. We keep 40% of Metal2 and Metal3 for pin
+access and none of Metal4 and Metal5. A region adjustment at the strip mouths
+only cuts capacity further in this router, so it was not kept. In the flow,
+after the repairs, 5 edges exceed the adjusted capacity by 6 tracks, and all
+of them have free tracks.
+
+After global routing the stage repairs design rules, setup and hold on the
+routes, inserts antenna diodes (one net) and fills the rows. The filler placer
+takes the widest cell that fits first, so every gap of four sites or more gets
+``sg13g2_decap_8`` or ``sg13g2_decap_4`` and plain ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` take what is left. Decap placed before detailed routing
+keeps the kit's rule M1.b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - worst setup / hold slack on global routes
+     - +0.731 / +0.103 ns
+     - routed
+   * - decap / plain filler cells
+     - 124,781 / 25,432
+     - routed
+   * - runs of plain filler that hold a decap
+     - 0
+     - routed
+   * - detailed route
+     - 0 markers, 0 antenna violations, 0 wiring faults, 69 s on 8 threads
+     - routed
+   * - wire length
+     - 4.08 m (Metal2 0.95, Metal3 1.38, Metal4 0.82, Metal5 0.89)
+     - routed
+   * - standard cells, placed
+     - 51,477 and 150,213 fill and decap cells
+     - routed
+   * - cell and macro area, utilization
+     - 2,718,970 um2, 59%
+     - routed
+
+``scripts/check_layout.py fill`` walks every row of the DEF and fails on a gap
+that holds no cell and on a run of plain filler four sites wide or more. It
+failed as it should on a copy of the routed DEF with 20 ``sg13g2_decap_4``
+turned into ``sg13g2_fill_4``.
+
+ECO
+---
+
+The ECO stage reads the routed database with the constraints of all four
+modes in one session, a scene for each mode and corner, extracts it and
+writes the SPEF that the timer reads. If the router left no marker and every
+scene meets setup and hold, the routed database goes on unchanged. Otherwise
+it repairs what fails, legalizes, puts decap back into the rows, removes the
+wires of every net whose cells were added, resized or moved, and routes them
+again.
+
+The flow repairs with the functional constraints, and MBIST puts the export
+registers on ``core_clk``, 8.474 ns instead of 10 ns. On the routed layout the
+path from the queue's read data to ``exp_tdata[58]`` missed by 0.341 ns at the
+slow corner. The ECO resized and buffered that logic and rerouted 8 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow setup / hold (ns), before
+     - Slow setup / hold (ns), after
+     - Fast setup / hold (ns), after
+   * - func
+     - +0.722 / +0.059
+     - +0.722 / +0.063
+     - +2.879 / +0.068
+   * - shift
+     - +8.028 / +0.059
+     - +8.028 / +0.063
+     - +8.301 / +0.068
+   * - capture
+     - +8.028 / +0.059
+     - +8.028 / +0.063
+     - +8.301 / +0.068
+   * - mbist
+     - -0.341 / +0.059
+     - +0.181 / +0.063
+     - +2.239 / +0.068
+
+The "before" column comes from the ECO's session with all modes; the others
+from ``make mode-timing`` on the ECO's database, one mode and corner to a
+session, as sign-off times them. TNS is 0 in every mode after the ECO.
+
+Two faults of the first ECO runs shaped the stage. Extraction alone does not
+annotate the timer in this tool, so the first run timed ideal wires, read a
+hold miss of 0.729 ns and resized 2,152 cells for nothing; the stage now reads
+the SPEF back. Fillers placed after routing keep decap off the standing wires,
+which left 8 runs of plain filler that hold a decap; decap now goes in before
+the ECO's routing, and such runs get it with their neighbours' nets rerouted.
+
+Fill and GDS
+------------
+
+``scripts/write_gds.py`` reads the routed DEF with the kit's LEF and layer
+map, takes every cell from the kit's cell and SRAM GDS, fails if any cell is
+left as an abstract, and adds metal fill before it writes the GDS. Fill shapes
+go on datatype 22, at least 0.45 um from other metal on Metal1 to Metal5 (the
+kit asks 0.42 um) and 3 um on the top metals, spread so that each layer
+reaches 45% over the die where room allows. Each polygon of free space gets a
+grid of its own, and a second pass fills what the first left. The map puts
+pins on datatype 2, which the kit's DRC reads, so no pin shapes are copied.
+
+Metal1 and Metal4 fill keeps off the macros. Metal2 is the crowded layer:
+between the routes it reached only 34.1% with 0.8 um squares 0.42 um apart and
+32.6% with 0.4 x 2 um bars along the routes, against the kit's minimum of
+35%. Metal2 and Metal3 fill therefore also goes between the macros' own
+shapes, at the same space from them; Metal5 and the top metals cross the
+macros anyway.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shapes
+     - Density over the die, with fill (%)
+     - Kit's range (%)
+   * - Metal1
+     - 197,483
+     - 40.9
+     - 35 to 60
+   * - Metal2
+     - 1,104,732
+     - 34.4
+     - 35 to 60
+   * - Metal3
+     - 982,844
+     - 35.8
+     - 35 to 60
+   * - Metal4
+     - 1,294,919
+     - 39.8
+     - 35 to 60
+   * - Metal5
+     - 1,374,361
+     - 38.8
+     - 35 to 60
+   * - TopMetal1
+     - 45,875
+     - 40.2
+     - 25 to 70
+   * - TopMetal2
+     - 58,031
+     - 40.3
+     - 25 to 70
+
+These are the fill script's own counts for the routed run; the GDS took 25
+minutes on one core. Metal2 still misses the kit's minimum by 0.6 points even
+with fill between the macros' shapes. The routes on Metal2 lie on a 0.48 um
+pitch, and a shape 0.45 um from each neighbour needs two free tracks side by
+side, which the crowded layer seldom leaves. Shapes under 0.4 um wide set on
+the tracks between routes, at the kit's 0.42 um, are the next step.
+
+Activ and GatPoly get no fill: the rows are full of cells and decap, and the
+routed GDS read 36.3% Activ and 24.1% GatPoly over the die before fill,
+against the kit's minimum of 35% and 15%.
+
+Hand-off views
+--------------
+
+``make views`` writes into ``build/views``: the filled GDS, an abstract LEF,
+the final netlist, the SPEF of the routed layout, a Liberty model at each
+corner (slow, typical and fast, each in a session of its own, from the
+functional constraints without the driving cells that name the slow library)
+and the constraints of each mode as the routed layout resolves them.
+
+.. figure:: layout_routed.png
+
+   The routed layout of the routed run, Metal4 (vertical) and Metal5
+   (horizontal) only. Made by ``scripts/layout_picture.tcl``.
+
 Not done or not checked here
 ----------------------------
 
-* The functional constraints give ``scan_in`` no input delay, so scan
-  stitching fails its endpoint check in the flow as committed. An input delay
-  on ``scan_in`` closes it.
 * The drop figures are hand estimates from the kit's sheet resistances. The
   static IR runs under the SYN flood and under MBIST belong to sign-off.
-* The spare groups, the clock tree and routing are placed by later stages.
+* Timing here uses the flow's extraction rules and a single SPEF for both
+  corners. Sign-off extracts its own parasitics with maximum RC at the slow
+  corner and minimum RC at the fast one.
+* Metal2 density in the filled GDS is 34.4%, under the kit's 35%.
+* The density of the filled GDS is the fill script's own count. DRC, density
+  and LVS of the GDS are judged by sign-off, which was not run on it here:
+  the command stopped before any check because the project holds two lists
+  of open items.
