@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/flow_tracker.v"
-def = "build/layout/detail_place/flow_tracker.def"
+def = "build/layout/eco/flow_tracker.def"
+gds = "build/views/flow_tracker.gds"
 
 # MODES
 [[mode]]
