@@ -48,3 +48,12 @@ holds the report lines, the cause and the fix.
      -
      -
      - 539,113
+   * - `First route <004_first_route.rst>`_
+     - 36,076 cells
+     - ECO, fill, views
+     - +0.181 (mbist, slow, after ECO)
+     - 0
+     - +0.063
+     - 5 edges, 6 tracks
+     - 0 router markers
+     - 2,718,970 with macros
