@@ -225,7 +225,7 @@
     expect_register(REG_STATUS, 32'h1, "STATUS after leaving MBIST mode");
   endtask
 
-  task automatic run_march();
+  task automatic run_march(output logic [31:0] result);
     logic [1:0] status;
     logic [31:0] value;
     bit running_seen;
@@ -249,8 +249,14 @@
     end while (!value[0] && polls < 400);
     if (!running_seen)
       mismatch("MBIST_STATUS never showed the test running");
-    if (value !== 32'h5)
-      mismatch($sformatf("MBIST_STATUS %h at the end of the test, expected done and pass", value));
+    result = value;
+  endtask
+
+  task automatic expect_march_pass();
+    logic [31:0] result;
+    run_march(result);
+    if (result !== 32'h5)
+      mismatch($sformatf("MBIST_STATUS %h at the end of the test, expected done and pass", result));
   endtask
 
   // Entry during the sweep that follows a reset, and again in mid-traffic.
@@ -259,7 +265,7 @@
     if (tracker_ready)
       mismatch("tracker_ready high during the first init sweep");
     enter_mbist();
-    run_march();
+    expect_march_pass();
     leave_mbist();
 
     start_tracking();
@@ -273,9 +279,31 @@
         traffic_running = 1'b0;
       end
     join
-    run_march();
+    expect_march_pass();
     leave_mbist();
 
     expect_write_status(REG_MBIST_CONTROL, 32'h1, STATUS_ERROR, "MBIST_CONTROL in functional mode");
     expect_register(REG_MBIST_STATUS, 32'd0, "MBIST_STATUS after a refused START");
+  endtask
+
+  // The macro models hold the cell that +sram_fault names, and +fault_macro
+  // gives that macro's number in MBIST_STATUS, whose fail flag must be the
+  // only one set.
+  task automatic run_mbist_fault();
+    int macro;
+    logic [31:0] expected;
+    logic [31:0] result;
+
+    if (!$value$plusargs("fault_macro=%d", macro) || macro < 0 || macro > 11) begin
+      mismatch("run mbist_fault needs +fault_macro=N, with N from 0 to 11");
+      return;
+    end
+    expected = 32'h1 | (32'h1 << (16 + macro));
+
+    wait_tracker_ready(4000);
+    enter_mbist();
+    run_march(result);
+    if (result !== expected)
+      mismatch($sformatf("MBIST_STATUS %h with a fault in macro %0d, expected %h", result, macro, expected));
+    leave_mbist();
   endtask

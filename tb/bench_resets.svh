@@ -23,6 +23,47 @@
     end
   endtask
 
+  // PORT COUNTERS ACROSS A CORE RESET
+  // Every port takes traffic until a core reset meets it. Afterwards the
+  // counters hold only what was taken since the reset, so the ports that
+  // stay quiet read zero.
+  task automatic check_ports_after_reset();
+    int flows [PORTS];
+    int late [3];
+    bit sending;
+
+    start_tracking();
+    for (int port = 0; port < PORTS; port++) begin
+      flows[port] = connection_in_free_set();
+      connections[flows[port]].ingress_port = 5'(port);
+      open_connection(flows[port]);
+    end
+
+    sending = 1'b1;
+    fork
+      for (int i = 0; sending; i++)
+        exchange_data(flows[i % PORTS], 1);
+      begin
+        core_cycles(200);
+        sending = 1'b0;
+        hold_core_reset(4);
+      end
+    join
+    finish_traffic();
+
+    start_tracking();
+    for (int i = 0; i < 3; i++) begin
+      late[i] = connection_in_free_set();
+      connections[late[i]].ingress_port = 5'(11 * i);
+      open_connection(late[i]);
+      exchange_data(late[i], 2);
+    end
+    finish_traffic();
+    for (int port = 0; port < PORTS; port++)
+      check_port(port, flow_tracker_model::port_packets[port], flow_tracker_model::port_bytes[port],
+                 flow_tracker_model::port_new_flows[port]);
+  endtask
+
   // CORE RESET ALONE
   // The reset follows a FIN close and an RST close by a swept number of
   // cycles, so that it meets their records on the way into the queue and on
@@ -102,6 +143,7 @@
       close_connection(flows[i]);
     finish_traffic();
     check_model_counters(1'b1);
+    check_ports_after_reset();
   endtask
 
   // EXPORT RESET ALONE

@@ -178,6 +178,7 @@ module flow_tracker_tb;
       "ring": run_ring();
       "aging": run_aging();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       "backpressure": run_backpressure();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
