@@ -51,6 +51,10 @@ UDP_PORTS = (2222, 34964, 319, 161)
 SEGMENT = 1460
 LARGEST_PAYLOAD = 65535
 
+# The SYN flood enters on three ingress ports, so that their packet and
+# new-flow counters pass 512.
+FLOOD_INGRESS_PORTS = (4, 13, 21)
+
 
 @dataclass
 class Step:
@@ -339,7 +343,8 @@ def synflood():
     def attacker(set_index=None):
         while True:
             client = (rng.getrandbits(32), rng.randrange(1024, 65536))
-            connection = Connection(client, server, (rng.randrange(24), 0), (rng.getrandbits(32), 0))
+            ingress = (rng.choice(FLOOD_INGRESS_PORTS), 0)
+            connection = Connection(client, server, ingress, (rng.getrandbits(32), 0))
             key = connection.key()
             if key in used:
                 continue
