@@ -61,11 +61,14 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 # MACROS
+# Own simulation models, which can hold one cell of a chosen macro faulty for the self-test run.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 # SCAN
 [[inserted]]
