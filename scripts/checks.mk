@@ -1,0 +1,64 @@
+.PHONY: scan-shift reset-x own-checks
+
+# NETLIST UNDER CHECK
+# The checks read the layout of CHECK_STAGE as it stands and fail when a file
+# is missing; they never start the layout. CHECK_STAGE=eco takes the routed
+# netlist with its extracted parasitics.
+CHECK_STAGE ?= detail_place
+CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.v
+CHECK_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.def
+CHECK_SPEF ?= $(if $(filter eco,$(CHECK_STAGE)),$(ROUTED_SPEF))
+STITCH_REPORT ?= $(LAYOUT_DIR)/scan_stitch/scan_stitch.log
+CHECKS_DIR ?= build/own_checks
+RESET_RTL_FILES ?= $(RTL_FILES)
+
+CELL_MODELS = $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+MACRO_MODELS = $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+define require_files
+@for file in $(1); do \
+	test -s $$file || { echo "$(2) FAIL: $$file is missing"; exit 1; }; \
+done
+endef
+
+# $(call simulate,RUN,TOP,SOURCES,OPTIONS,VERDICT) runs one bench and passes
+# only when the simulator exits cleanly and the bench printed VERDICT PASS.
+define simulate
+@mkdir -p $(CHECKS_DIR)
+@printf '%s\n' -DFUNCTIONAL +incdir+. $(CELL_MODELS) $(MACRO_MODELS) $(3) > $(CHECKS_DIR)/$(1).f
+@status=0; \
+	$(SIMULATE) $(SIMULATION_GATE_OPTIONS) -f $(CHECKS_DIR)/$(1).f $(4) $(SIMULATION_TOP) $(2) \
+		> $(CHECKS_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(chain |window |[0-9.]+ ns: )|$(5) (PASS|FAIL)|^ERROR' $(CHECKS_DIR)/$(1).log | head -40 | sed 's|^|$(1): |'; \
+	if [ $$status -ne 0 ] || ! grep -q '$(5) PASS' $(CHECKS_DIR)/$(1).log; then \
+		echo "$(5) FAIL: $(1) on $(firstword $(3)), simulator exit $$status, log $(CHECKS_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+# SCAN SHIFT
+# The chain lengths come from the stitch report, held against the netlist's
+# scan flops, and each chain must return its pattern after exactly that many
+# shift cycles.
+$(CHECKS_DIR)/chains.args: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_chain_lengths.py $(STITCH_REPORT) $(CHECK_NETLIST) --plusargs $@
+
+scan-shift: $(CHECKS_DIR)/chains.args
+	$(call require_files,$(CELL_MODELS) $(MACRO_MODELS),SCAN SHIFT)
+	$(call simulate,scan_shift,scan_shift_tb,$(CHECK_NETLIST) tests/scan/scan_shift_tb.sv,-f $<,SCAN SHIFT)
+
+# FOUR-STATE RESET
+reset-x: $(CHECKS_DIR)/chains.args
+	$(call require_files,$(RESET_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS),RESET X)
+	$(call simulate,reset_x_rtl,reset_x_tb,$(RESET_RTL_FILES) tests/reset/reset_x_tb.sv,+flush_cycles=0,RESET X)
+	$(call simulate,reset_x_netlist,reset_x_tb,$(CHECK_NETLIST) tests/reset/reset_x_tb.sv,-f $<,RESET X)
+
+own-checks:
+	@failed=0; \
+	for check in scan-shift reset-x; do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
