@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-x own-checks
+.PHONY: scan-shift reset-x idle-power own-checks
 
 # NETLIST UNDER CHECK
 # The checks read the layout of CHECK_STAGE as it stands and fail when a file
@@ -11,6 +11,11 @@ CHECK_SPEF ?= $(if $(filter eco,$(CHECK_STAGE)),$(ROUTED_SPEF))
 STITCH_REPORT ?= $(LAYOUT_DIR)/scan_stitch/scan_stitch.log
 CHECKS_DIR ?= build/own_checks
 RESET_RTL_FILES ?= $(RTL_FILES)
+
+# The plan's limit (Idle power) on idle standard-cell power against full load
+IDLE_POWER_LIMIT_PCT = 15
+POWER_WINDOW_CYCLES ?= 4096
+IDLE_BENCH_OPTIONS ?=
 
 CELL_MODELS = $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 MACRO_MODELS = $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -55,9 +60,28 @@ reset-x: $(CHECKS_DIR)/chains.args
 	$(call simulate,reset_x_rtl,reset_x_tb,$(RESET_RTL_FILES) tests/reset/reset_x_tb.sv,+flush_cycles=0,RESET X)
 	$(call simulate,reset_x_netlist,reset_x_tb,$(CHECK_NETLIST) tests/reset/reset_x_tb.sv,-f $<,RESET X)
 
+# IDLE POWER
+# Both workloads write the activity of one window of POWER_WINDOW_CYCLES core
+# cycles; the power session reads each in turn at the slow and typical corners.
+POWER_DIR = $(CHECKS_DIR)/power
+
+idle-power:
+	$(call require_files,$(CHECK_NETLIST) $(CHECK_DEF) $(SYNTH_SDC) $(CHECK_SPEF),IDLE POWER)
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call simulate,power/full,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv,+workload=full +vcd=$(POWER_DIR)/full.vcd +window_cycles=$(POWER_WINDOW_CYCLES),POWER BENCH)
+	$(call simulate,power/idle,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv,+workload=idle +vcd=$(POWER_DIR)/idle.vcd +window_cycles=$(POWER_WINDOW_CYCLES) $(IDLE_BENCH_OPTIONS),POWER BENCH)
+	@POWER_REPORT_DIR=$(POWER_DIR) POWER_DEF=$(CHECK_DEF) POWER_SDC=$(SYNTH_SDC) POWER_SPEF=$(CHECK_SPEF) \
+		POWER_SCOPE=power_tb/dut POWER_VCD_FULL=$(POWER_DIR)/full.vcd POWER_VCD_IDLE=$(POWER_DIR)/idle.vcd \
+		$(OPENROAD) -no_splash -exit scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1 \
+		|| { tail -5 $(POWER_DIR)/power.log; echo "IDLE POWER FAIL: the power session stopped"; exit 1; }
+	@grep -E '^parasitics:' $(POWER_DIR)/power.log
+	@echo "netlist: $(CHECK_NETLIST)"
+	python3 scripts/idle_power_ratio.py $(POWER_DIR) --limit-pct $(IDLE_POWER_LIMIT_PCT) $(if $(CHECK_SPEF),,--estimate)
+	@rm -f $(POWER_DIR)/full.vcd $(POWER_DIR)/idle.vcd
+
 own-checks:
 	@failed=0; \
-	for check in scan-shift reset-x; do \
+	for check in scan-shift reset-x idle-power; do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
