@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-x idle-power own-checks
+.PHONY: scan-shift reset-x idle-power own-checks own-checks-faults
 
 # NETLIST UNDER CHECK
 # The checks read the layout of CHECK_STAGE as it stands and fail when a file
@@ -75,7 +75,7 @@ idle-power:
 		$(OPENROAD) -no_splash -exit scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1 \
 		|| { tail -5 $(POWER_DIR)/power.log; echo "IDLE POWER FAIL: the power session stopped"; exit 1; }
 	@grep -E '^parasitics:' $(POWER_DIR)/power.log
-	@echo "netlist: $(CHECK_NETLIST)"
+	@echo "netlist: $(CHECK_NETLIST), sha256 $$(sha256sum $(CHECK_NETLIST) | cut -c1-16)"
 	python3 scripts/idle_power_ratio.py $(POWER_DIR) --limit-pct $(IDLE_POWER_LIMIT_PCT) $(if $(CHECK_SPEF),,--estimate)
 	@rm -f $(POWER_DIR)/full.vcd $(POWER_DIR)/idle.vcd
 
@@ -86,3 +86,32 @@ own-checks:
 		$(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# FAULTS
+# Each check runs once on a bad input and must fail there with its own verdict:
+# a netlist with two scan connections swapped, a netlist whose meta_ready
+# register has its reset tied off, an RTL copy whose annot_valid register has
+# no reset, and an idle bench that keeps offering packets.
+FAULTS_DIR = $(CHECKS_DIR)/faults
+
+define expect_failure
+@mkdir -p $(FAULTS_DIR)
+@$(MAKE) --no-print-directory $(1) CHECKS_DIR=$(FAULTS_DIR)/$(2) $(3) > $(FAULTS_DIR)/$(2).log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q '$(4) FAIL' $(FAULTS_DIR)/$(2).log; then \
+		grep -E '$(4) FAIL|^chain .*wrong|ns: ' $(FAULTS_DIR)/$(2).log | head -4; echo "$(2): failed as it must"; \
+	else \
+		echo "$(2): the check did not fail on a bad input"; exit 1; \
+	fi
+endef
+
+own-checks-faults:
+	@mkdir -p $(FAULTS_DIR)/rtl
+	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(FAULTS_DIR)/scan_swapped.v --fault swap-scan
+	$(call expect_failure,scan-shift,scan_swapped,CHECK_NETLIST=$(FAULTS_DIR)/scan_swapped.v,SCAN SHIFT)
+	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(FAULTS_DIR)/reset_tied.v --fault tie-reset --port meta_ready
+	$(call expect_failure,reset-x,reset_tied,CHECK_NETLIST=$(FAULTS_DIR)/reset_tied.v,RESET X)
+	cp $(RTL_FILES) $(FAULTS_DIR)/rtl/
+	sed -i '/^      annot_valid <= 1.b0;$$/d' $(FAULTS_DIR)/rtl/annotation_queue.sv
+	! cmp -s rtl/annotation_queue.sv $(FAULTS_DIR)/rtl/annotation_queue.sv
+	$(call expect_failure,reset-x,reset_unreset,RESET_RTL_FILES="$(addprefix $(FAULTS_DIR)/rtl/,$(notdir $(RTL_FILES)))",RESET X)
+	$(call expect_failure,idle-power,idle_offers,IDLE_BENCH_OPTIONS=+idle_offers,IDLE POWER)

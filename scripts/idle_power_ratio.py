@@ -87,7 +87,7 @@ def main():
     if args.estimate:
         print("These figures are estimates: placed netlist, wire loads estimated from the placement, ideal clocks without a tree.")
     if failures:
-        print(f"IDLE POWER FAIL: idle above {args.limit_pct:.0f}% of full load at the {', '.join(failures)}")
+        print(f"IDLE POWER FAIL: idle above {args.limit_pct:.0f}% of full load ({', '.join(failures)})")
         sys.exit(1)
     print(f"IDLE POWER PASS: idle standard-cell power within {args.limit_pct:.0f}% of full load at every corner")
 
