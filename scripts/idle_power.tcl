@@ -21,10 +21,16 @@ read_sdc $::env(POWER_SDC)
 
 # PARASITICS
 # Extracted parasitics with the built clock tree when a SPEF is given, else
-# wire loads estimated from the placement with ideal clocks.
+# wire loads estimated from the placement with ideal clocks. A SPEF net that
+# the layout lacks is only a warning, so any warning stops the session.
 if {$::env(POWER_SPEF) ne ""} {
   foreach corner $corners {
+    utl::teeStringBegin
     read_spef -corner $corner $::env(POWER_SPEF)
+    set messages [utl::teeStringEnd]
+    if {[regexp {WARNING|ERROR} $messages]} {
+      error "the parasitics do not match the layout: [lindex [split [string trim $messages] \n] 0]"
+    }
   }
   set_propagated_clock [all_clocks]
   puts "parasitics: extracted from $::env(POWER_SPEF)"
