@@ -88,7 +88,8 @@ own-checks:
 	test $$failed -eq 0
 
 # FAULTS
-# Each check runs once on a bad input and must fail there with its own verdict:
+# Each check runs once on a bad input and must fail there with the verdict of
+# its own measure, not of a missing file:
 # a netlist with two scan connections swapped, a netlist whose meta_ready
 # register has its reset tied off, an RTL copy whose annot_valid register has
 # no reset, and an idle bench that keeps offering packets.
@@ -97,8 +98,8 @@ FAULTS_DIR = $(CHECKS_DIR)/faults
 define expect_failure
 @mkdir -p $(FAULTS_DIR)
 @$(MAKE) --no-print-directory $(1) CHECKS_DIR=$(FAULTS_DIR)/$(2) $(3) > $(FAULTS_DIR)/$(2).log 2>&1; \
-	if [ $$? -ne 0 ] && grep -q '$(4) FAIL' $(FAULTS_DIR)/$(2).log; then \
-		grep -E '$(4) FAIL|^chain .*wrong|ns: ' $(FAULTS_DIR)/$(2).log | head -4; echo "$(2): failed as it must"; \
+	if [ $$? -ne 0 ] && grep -q -E '$(4)' $(FAULTS_DIR)/$(2).log; then \
+		grep -E '$(4)|chain .*wrong|ns: ' $(FAULTS_DIR)/$(2).log | head -4; echo "$(2): failed as it must"; \
 	else \
 		echo "$(2): the check did not fail on a bad input"; exit 1; \
 	fi
@@ -107,11 +108,11 @@ endef
 own-checks-faults:
 	@mkdir -p $(FAULTS_DIR)/rtl
 	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(FAULTS_DIR)/scan_swapped.v --fault swap-scan
-	$(call expect_failure,scan-shift,scan_swapped,CHECK_NETLIST=$(FAULTS_DIR)/scan_swapped.v,SCAN SHIFT)
+	$(call expect_failure,scan-shift,scan_swapped,CHECK_NETLIST=$(FAULTS_DIR)/scan_swapped.v,SCAN SHIFT FAIL: [0-9]+ of)
 	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(FAULTS_DIR)/reset_tied.v --fault tie-reset --port meta_ready
-	$(call expect_failure,reset-x,reset_tied,CHECK_NETLIST=$(FAULTS_DIR)/reset_tied.v,RESET X)
+	$(call expect_failure,reset-x,reset_tied,CHECK_NETLIST=$(FAULTS_DIR)/reset_tied.v,RESET X FAIL: [0-9]+ unknown)
 	cp $(RTL_FILES) $(FAULTS_DIR)/rtl/
 	sed -i '/^      annot_valid <= 1.b0;$$/d' $(FAULTS_DIR)/rtl/annotation_queue.sv
 	! cmp -s rtl/annotation_queue.sv $(FAULTS_DIR)/rtl/annotation_queue.sv
-	$(call expect_failure,reset-x,reset_unreset,RESET_RTL_FILES="$(addprefix $(FAULTS_DIR)/rtl/,$(notdir $(RTL_FILES)))",RESET X)
-	$(call expect_failure,idle-power,idle_offers,IDLE_BENCH_OPTIONS=+idle_offers,IDLE POWER)
+	$(call expect_failure,reset-x,reset_unreset,RESET_RTL_FILES="$(addprefix $(FAULTS_DIR)/rtl/,$(notdir $(RTL_FILES)))",RESET X FAIL: [0-9]+ unknown)
+	$(call expect_failure,idle-power,idle_offers,IDLE_BENCH_OPTIONS=+idle_offers,IDLE POWER FAIL: idle above)

@@ -1,3 +1,5 @@
+// Ports, register ring and metadata helpers shared by the reset and power benches.
+
   // PORTS
   // Every input starts unknown; the bench gives each one a value after time 0.
   logic         core_rst_n;

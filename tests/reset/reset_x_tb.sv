@@ -209,11 +209,11 @@ module reset_x_tb;
     reset_domains();
     traffic();
     shift_phase(flush_cycles);
-    if (annotations == 0 || beats == 0 || ring_bytes == 0)
+    if (failures != 0)
+      $error("RESET X FAIL: %0d unknown samples of control outputs, or of data under a valid", failures);
+    else if (annotations == 0 || beats == 0 || ring_bytes == 0)
       $error("RESET X FAIL: the run saw %0d annotations, %0d stream beats and %0d ring bytes; each must appear",
              annotations, beats, ring_bytes);
-    else if (failures != 0)
-      $error("RESET X FAIL: %0d unknown samples of control outputs, or of data under a valid", failures);
     else
       $display("RESET X PASS: no unknown control output after reset; %0d annotations, %0d stream beats, %0d ring bytes known",
                annotations, beats, ring_bytes);
