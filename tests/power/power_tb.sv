@@ -29,7 +29,6 @@ module power_tb;
   `include "tests/reset/port_driver.svh"
 
   // RANDOM NUMBERS
-  // A fixed xorshift sequence, so that every run offers the same traffic.
   logic [31:0] random_state = 32'h5eed1d1e;
 
   function automatic logic [31:0] random_word();

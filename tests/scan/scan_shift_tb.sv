@@ -100,8 +100,6 @@ module scan_shift_tb;
   end
 
   // PATTERN
-  // Each chain gets its own 16-bit LFSR sequence, which holds runs of both
-  // values and single-bit transitions, and no two chains carry the same bits.
   logic sent [CHAINS][$];
   logic seen [CHAINS][$];
 
@@ -110,8 +108,6 @@ module scan_shift_tb;
   endfunction
 
   // SHIFT
-  // Bits are driven and scan_out sampled at the falling edge, half a cycle
-  // away from the shift edge.
   logic [15:0] lfsr [CHAINS];
   int cycles;
 
