@@ -192,6 +192,7 @@ module power_tb;
     string vcd;
     int warmup_packets;
     logic [31:0] status;
+    logic [31:0] interval;
     if (!$value$plusargs("workload=%s", workload) || !(workload inside {"full", "idle"})) begin
       $display("POWER BENCH FAIL: +workload=full or +workload=idle is required");
       $fatal(1);
@@ -222,6 +223,11 @@ module power_tb;
     read_register(STATUS, status);
     if (tracker_ready !== 1'b1 || status[0] !== 1'b1) begin
       $display("POWER BENCH FAIL: tracker not ready after reset and the CONTROL write");
+      $fatal(1);
+    end
+    read_register(SCAN_INTERVAL, interval);
+    if (interval !== 32'd256) begin
+      $display("POWER BENCH FAIL: SCAN_INTERVAL reads %0d, not its default of 256", interval);
       $fatal(1);
     end
 

@@ -72,6 +72,7 @@
   // Frames of seven bytes leave at falling edges of ring_clk; the response is
   // collected from ring_out_* byte by byte.
   localparam logic [15:0] CONTROL = 16'h0001;
+  localparam logic [15:0] SCAN_INTERVAL = 16'h0005;
   localparam logic [15:0] STATUS = 16'h0008;
   localparam logic [15:0] PACKETS = 16'h0010;
 
