@@ -26,80 +26,114 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   assign A_DOUT = read_data;
 
-  // FAULT
-  // +sram_fault=PATH,ADDRESS,BIT,VALUE holds one cell at VALUE in every macro
-  // whose instance path contains PATH. A fifth field names the port, which on
-  // this macro can only be A.
-  reg        fault_on = 1'b0;
-  reg [8:0]  fault_address = 9'd0;
-  reg [63:0] fault_mask = 64'd0;
-  reg        fault_value = 1'b0;
+  // FAULTS
+  // Two plusargs place a fault in every macro whose instance path contains
+  // PATH. PORT can only be A on this macro.
+  //   +sram_fault=PATH,WORD,BIT,VALUE[,PORT]
+  //     the cell holds VALUE
+  //   +sram_decoder_fault=PATH,WORD,OTHER[,PORT]
+  //     every write to WORD also writes OTHER
+  reg        stuck_on = 1'b0;
+  reg [8:0]  stuck_address = 9'd0;
+  reg [63:0] stuck_mask = 64'd0;
+  reg        stuck_value = 1'b0;
+  reg        decoder_on = 1'b0;
+  reg [8:0]  decoder_address = 9'd0;
+  reg [8:0]  decoder_other = 9'd0;
 
-  string fault_text;
-  string fault_path;
-  string fault_port;
   string scope;
   string own_path;
-  int    fault_word;
-  int    fault_bit;
-  int    fault_level;
-  int    commas;
-  int    fields;
+  string fault_port;
+  int    fault_number [3];
+
+  // Reads PATH,NUMBER,...[,PORT] from plusarg NAME and tells whether PATH is
+  // part of this macro's instance path.
+  function automatic bit fault_here(input string name, input int count, output int number [3],
+                                    output string port);
+    string text;
+    string fields [$];
+    string field;
+    bit    readable;
+
+    number = '{0, 0, 0};
+    port = "";
+    fault_here = 1'b0;
+    if (!$value$plusargs({name, "=%s"}, text))
+      return 1'b0;
+
+    field = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, text.substr(i, i)};
+      end
+    end
+    fields.push_back(field);
+
+    readable = fields.size() == count + 1 || fields.size() == count + 2;
+    if (readable)
+      readable = fields[0].len() > 0;
+    for (int k = 1; readable && k <= count; k++) begin
+      readable = fields[k].len() > 0;
+      for (int i = 0; i < fields[k].len(); i++)
+        if (fields[k][i] < "0" || fields[k][i] > "9")
+          readable = 1'b0;
+      number[k - 1] = fields[k].atoi();
+    end
+    if (readable && fields.size() == count + 2)
+      port = fields[count + 1];
+    if (!readable) begin
+      $error("cannot read +%s=%s", name, text);
+      return 1'b0;
+    end
+
+    for (int i = 0; i + fields[0].len() <= own_path.len(); i++)
+      if (own_path.substr(i, i + fields[0].len() - 1) == fields[0])
+        fault_here = 1'b1;
+  endfunction
 
   initial begin
-    if ($value$plusargs("sram_fault=%s", fault_text)) begin
-      fault_path = "";
-      commas = 0;
-      for (int i = 0; i < fault_text.len(); i++) begin
-        if (fault_text[i] == ",") begin
-          if (commas == 0)
-            fault_path = fault_text.substr(0, i - 1);
-          commas++;
-        end
+    // Netlists escape the flattened instance names.
+    scope = $sformatf("%m");
+    own_path = "";
+    for (int i = 0; i < scope.len(); i++)
+      if (scope[i] != "\\" && scope[i] != " ")
+        own_path = {own_path, scope.substr(i, i)};
+
+    if (fault_here("sram_fault", 3, fault_number, fault_port)) begin
+      if (fault_number[0] > 511 || fault_number[1] > 63 || fault_number[2] > 1 ||
+          !(fault_port == "" || fault_port == "A")) begin
+        $error("+sram_fault names no cell of %s", scope);
+      end else begin
+        stuck_on = 1'b1;
+        stuck_address = 9'(fault_number[0]);
+        stuck_mask = 64'd1 << fault_number[1];
+        stuck_value = fault_number[2] != 0;
+        $display("%s: bit %0d of word %0d stuck at %0d", scope, fault_number[1], fault_number[0],
+                 fault_number[2]);
       end
+    end
 
-      fault_port = "";
-      fields = 0;
-      if (commas == 3)
-        fields = $sscanf(fault_text.substr(fault_path.len() + 1, fault_text.len() - 1), "%d,%d,%d",
-                         fault_word, fault_bit, fault_level);
-      else if (commas == 4)
-        fields = $sscanf(fault_text.substr(fault_path.len() + 1, fault_text.len() - 1), "%d,%d,%d,%s",
-                         fault_word, fault_bit, fault_level, fault_port) - 1;
-      if (fault_path.len() == 0 || fields != 3)
-        $error("cannot read +sram_fault=%s, expected PATH,ADDRESS,BIT,VALUE[,PORT]", fault_text);
-
-      // Netlists escape the flattened instance names.
-      scope = $sformatf("%m");
-      own_path = "";
-      for (int i = 0; i < scope.len(); i++)
-        if (scope[i] != "\\" && scope[i] != " ")
-          own_path = {own_path, scope.substr(i, i)};
-      if (fields == 3)
-        for (int i = 0; i + fault_path.len() <= own_path.len(); i++)
-          if (own_path.substr(i, i + fault_path.len() - 1) == fault_path)
-            fault_on = 1'b1;
-
-      if (fault_on && (fault_word < 0 || fault_word > 511 || fault_bit < 0 || fault_bit > 63 ||
-                       fault_level < 0 || fault_level > 1 ||
-                       !(fault_port == "" || fault_port == "A"))) begin
-        $error("+sram_fault=%s names no cell of this macro", fault_text);
-        fault_on = 1'b0;
-      end
-      if (fault_on) begin
-        fault_address = 9'(fault_word);
-        fault_mask = 64'd1 << fault_bit;
-        fault_value = fault_level[0];
-        $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_word, fault_level);
+    if (fault_here("sram_decoder_fault", 2, fault_number, fault_port)) begin
+      if (fault_number[0] > 511 || fault_number[1] > 511 || fault_number[0] == fault_number[1] ||
+          !(fault_port == "" || fault_port == "A")) begin
+        $error("+sram_decoder_fault names no word of %s", scope);
+      end else begin
+        decoder_on = 1'b1;
+        decoder_address = 9'(fault_number[0]);
+        decoder_other = 9'(fault_number[1]);
+        $display("%s: writes to word %0d also write word %0d", scope, fault_number[0], fault_number[1]);
       end
     end
   end
 
-  function automatic [63:0] faulty(input [8:0] word_address, input [63:0] word);
-    if (fault_on && word_address == fault_address)
-      faulty = fault_value ? (word | fault_mask) : (word & ~fault_mask);
+  function automatic [63:0] stuck(input [8:0] word_address, input [63:0] word);
+    if (stuck_on && word_address == stuck_address)
+      stuck = stuck_value ? (word | stuck_mask) : (word & ~stuck_mask);
     else
-      faulty = word;
+      stuck = word;
   endfunction
 
   // ACCESS
@@ -117,12 +151,14 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   always @(posedge clock) begin : access
     reg [63:0] word;
     if (enable && write) begin
-      word = faulty(address, (memory[address] & ~mask) | (data & mask));
+      word = stuck(address, (memory[address] & ~mask) | (data & mask));
       memory[address] <= word;
+      if (decoder_on && address == decoder_address)
+        memory[decoder_other] <= stuck(decoder_other, (memory[decoder_other] & ~mask) | (data & mask));
       if (read)
         read_data <= word;
     end else if (enable && read) begin
-      read_data <= faulty(address, memory[address]);
+      read_data <= stuck(address, memory[address]);
     end
   end
 

@@ -45,91 +45,132 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign A_DOUT = a_read_data;
   assign B_DOUT = b_read_data;
 
-  // FAULT
-  // +sram_fault=PATH,ADDRESS,BIT,VALUE holds one cell at VALUE in every macro
-  // whose instance path contains PATH. A fifth field A or B puts the fault in
-  // that port's access to the cell instead, so that only reads through that
-  // port see VALUE.
-  reg        fault_on = 1'b0;
-  reg        fault_cell = 1'b0;
-  reg        fault_port_a = 1'b0;
-  reg        fault_port_b = 1'b0;
-  reg [8:0]  fault_address = 9'd0;
-  reg [31:0] fault_mask = 32'd0;
-  reg        fault_value = 1'b0;
+  // FAULTS
+  // Two plusargs place a fault in every macro whose instance path contains
+  // PATH. With PORT, A or B, the fault lies in that port's own access path.
+  //   +sram_fault=PATH,WORD,BIT,VALUE[,PORT]
+  //     the cell holds VALUE, or with PORT, reads through PORT see VALUE
+  //   +sram_decoder_fault=PATH,WORD,OTHER[,PORT]
+  //     every write to WORD, through PORT or either port, also writes OTHER
+  reg        stuck_on = 1'b0;
+  reg [8:0]  stuck_address = 9'd0;
+  reg [31:0] stuck_mask = 32'd0;
+  reg        stuck_value = 1'b0;
+  reg        stuck_cell = 1'b0;
+  reg        stuck_port_a = 1'b0;
+  reg        stuck_port_b = 1'b0;
+  reg        decoder_on = 1'b0;
+  reg [8:0]  decoder_address = 9'd0;
+  reg [8:0]  decoder_other = 9'd0;
+  reg        decoder_port_a = 1'b0;
+  reg        decoder_port_b = 1'b0;
 
-  string fault_text;
-  string fault_path;
-  string fault_port;
   string scope;
   string own_path;
-  int    fault_word;
-  int    fault_bit;
-  int    fault_level;
-  int    commas;
-  int    fields;
+  string fault_port;
+  int    fault_number [3];
+
+  // Reads PATH,NUMBER,...[,PORT] from plusarg NAME and tells whether PATH is
+  // part of this macro's instance path.
+  function automatic bit fault_here(input string name, input int count, output int number [3],
+                                    output string port);
+    string text;
+    string fields [$];
+    string field;
+    bit    readable;
+
+    number = '{0, 0, 0};
+    port = "";
+    fault_here = 1'b0;
+    if (!$value$plusargs({name, "=%s"}, text))
+      return 1'b0;
+
+    field = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, text.substr(i, i)};
+      end
+    end
+    fields.push_back(field);
+
+    readable = fields.size() == count + 1 || fields.size() == count + 2;
+    if (readable)
+      readable = fields[0].len() > 0;
+    for (int k = 1; readable && k <= count; k++) begin
+      readable = fields[k].len() > 0;
+      for (int i = 0; i < fields[k].len(); i++)
+        if (fields[k][i] < "0" || fields[k][i] > "9")
+          readable = 1'b0;
+      number[k - 1] = fields[k].atoi();
+    end
+    if (readable && fields.size() == count + 2)
+      port = fields[count + 1];
+    if (!readable) begin
+      $error("cannot read +%s=%s", name, text);
+      return 1'b0;
+    end
+
+    for (int i = 0; i + fields[0].len() <= own_path.len(); i++)
+      if (own_path.substr(i, i + fields[0].len() - 1) == fields[0])
+        fault_here = 1'b1;
+  endfunction
 
   initial begin
-    if ($value$plusargs("sram_fault=%s", fault_text)) begin
-      fault_path = "";
-      commas = 0;
-      for (int i = 0; i < fault_text.len(); i++) begin
-        if (fault_text[i] == ",") begin
-          if (commas == 0)
-            fault_path = fault_text.substr(0, i - 1);
-          commas++;
-        end
-      end
+    // Netlists escape the flattened instance names.
+    scope = $sformatf("%m");
+    own_path = "";
+    for (int i = 0; i < scope.len(); i++)
+      if (scope[i] != "\\" && scope[i] != " ")
+        own_path = {own_path, scope.substr(i, i)};
 
-      fault_port = "";
-      fields = 0;
-      if (commas == 3)
-        fields = $sscanf(fault_text.substr(fault_path.len() + 1, fault_text.len() - 1), "%d,%d,%d",
-                         fault_word, fault_bit, fault_level);
-      else if (commas == 4)
-        fields = $sscanf(fault_text.substr(fault_path.len() + 1, fault_text.len() - 1), "%d,%d,%d,%s",
-                         fault_word, fault_bit, fault_level, fault_port) - 1;
-      if (fault_path.len() == 0 || fields != 3)
-        $error("cannot read +sram_fault=%s, expected PATH,ADDRESS,BIT,VALUE[,PORT]", fault_text);
-
-      // Netlists escape the flattened instance names.
-      scope = $sformatf("%m");
-      own_path = "";
-      for (int i = 0; i < scope.len(); i++)
-        if (scope[i] != "\\" && scope[i] != " ")
-          own_path = {own_path, scope.substr(i, i)};
-      if (fields == 3)
-        for (int i = 0; i + fault_path.len() <= own_path.len(); i++)
-          if (own_path.substr(i, i + fault_path.len() - 1) == fault_path)
-            fault_on = 1'b1;
-
-      if (fault_on && (fault_word < 0 || fault_word > 511 || fault_bit < 0 || fault_bit > 31 ||
-                       fault_level < 0 || fault_level > 1 ||
-                       !(fault_port == "" || fault_port == "A" || fault_port == "B"))) begin
-        $error("+sram_fault=%s names no cell of this macro", fault_text);
-        fault_on = 1'b0;
-      end
-      if (fault_on) begin
-        fault_address = 9'(fault_word);
-        fault_mask = 32'd1 << fault_bit;
-        fault_value = fault_level[0];
-        fault_cell = fault_port == "";
-        fault_port_a = fault_port != "B";
-        fault_port_b = fault_port != "A";
-        if (fault_cell)
-          $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_word, fault_level);
+    if (fault_here("sram_fault", 3, fault_number, fault_port)) begin
+      if (fault_number[0] > 511 || fault_number[1] > 31 || fault_number[2] > 1 ||
+          !(fault_port == "" || fault_port == "A" || fault_port == "B")) begin
+        $error("+sram_fault names no cell of %s", scope);
+      end else begin
+        stuck_on = 1'b1;
+        stuck_address = 9'(fault_number[0]);
+        stuck_mask = 32'd1 << fault_number[1];
+        stuck_value = fault_number[2] != 0;
+        stuck_cell = fault_port == "";
+        stuck_port_a = fault_port != "B";
+        stuck_port_b = fault_port != "A";
+        if (stuck_cell)
+          $display("%s: bit %0d of word %0d stuck at %0d", scope, fault_number[1], fault_number[0],
+                   fault_number[2]);
         else
-          $display("%m: bit %0d of word %0d reads %0d through port %s", fault_bit, fault_word, fault_level,
-                   fault_port);
+          $display("%s: bit %0d of word %0d reads %0d through port %s", scope, fault_number[1],
+                   fault_number[0], fault_number[2], fault_port);
+      end
+    end
+
+    if (fault_here("sram_decoder_fault", 2, fault_number, fault_port)) begin
+      if (fault_number[0] > 511 || fault_number[1] > 511 || fault_number[0] == fault_number[1] ||
+          !(fault_port == "" || fault_port == "A" || fault_port == "B")) begin
+        $error("+sram_decoder_fault names no word of %s", scope);
+      end else begin
+        decoder_on = 1'b1;
+        decoder_address = 9'(fault_number[0]);
+        decoder_other = 9'(fault_number[1]);
+        decoder_port_a = fault_port != "B";
+        decoder_port_b = fault_port != "A";
+        if (fault_port == "")
+          $display("%s: writes to word %0d also write word %0d", scope, fault_number[0], fault_number[1]);
+        else
+          $display("%s: writes to word %0d through port %s also write word %0d", scope, fault_number[0],
+                   fault_port, fault_number[1]);
       end
     end
   end
 
-  function automatic [31:0] faulty(input bit applies, input [8:0] word_address, input [31:0] word);
-    if (fault_on && applies && word_address == fault_address)
-      faulty = fault_value ? (word | fault_mask) : (word & ~fault_mask);
+  function automatic [31:0] stuck(input bit applies, input [8:0] word_address, input [31:0] word);
+    if (stuck_on && applies && word_address == stuck_address)
+      stuck = stuck_value ? (word | stuck_mask) : (word & ~stuck_mask);
     else
-      faulty = word;
+      stuck = word;
   endfunction
 
   // PORT A
@@ -147,12 +188,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge a_clock) begin : a_access
     reg [31:0] word;
     if (a_enable && a_write) begin
-      word = faulty(fault_cell, a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
+      word = stuck(stuck_cell, a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
       memory[a_address] <= word;
+      if (decoder_on && decoder_port_a && a_address == decoder_address)
+        memory[decoder_other] <= stuck(stuck_cell, decoder_other,
+                                       (memory[decoder_other] & ~a_mask) | (a_data & a_mask));
       if (a_read)
-        a_read_data <= faulty(fault_port_a, a_address, word);
+        a_read_data <= stuck(stuck_port_a, a_address, word);
     end else if (a_enable && a_read) begin
-      a_read_data <= faulty(fault_port_a, a_address, memory[a_address]);
+      a_read_data <= stuck(stuck_port_a, a_address, memory[a_address]);
     end
   end
 
@@ -169,12 +213,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge b_clock) begin : b_access
     reg [31:0] word;
     if (b_enable && b_write) begin
-      word = faulty(fault_cell, b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
+      word = stuck(stuck_cell, b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
       memory[b_address] <= word;
+      if (decoder_on && decoder_port_b && b_address == decoder_address)
+        memory[decoder_other] <= stuck(stuck_cell, decoder_other,
+                                       (memory[decoder_other] & ~b_mask) | (b_data & b_mask));
       if (b_read)
-        b_read_data <= faulty(fault_port_b, b_address, word);
+        b_read_data <= stuck(stuck_port_b, b_address, word);
     end else if (b_enable && b_read) begin
-      b_read_data <= faulty(fault_port_b, b_address, memory[b_address]);
+      b_read_data <= stuck(stuck_port_b, b_address, memory[b_address]);
     end
   end
 
