@@ -286,24 +286,40 @@
     expect_register(REG_MBIST_STATUS, 32'd0, "MBIST_STATUS after a refused START");
   endtask
 
-  // The macro models hold the cell that +sram_fault names, and +fault_macro
-  // gives that macro's number in MBIST_STATUS, whose fail flag must be the
-  // only one set.
+  // The macro models place the faults that +sram_fault and
+  // +sram_decoder_fault name, and +fault_macros lists the numbers of the
+  // faulty macros in MBIST_STATUS. Their fail flags must be the only ones set.
   task automatic run_mbist_fault();
+    string list;
     int macro;
+    bit readable;
     logic [31:0] expected;
     logic [31:0] result;
 
-    if (!$value$plusargs("fault_macro=%d", macro) || macro < 0 || macro > 11) begin
-      mismatch("run mbist_fault needs +fault_macro=N, with N from 0 to 11");
+    expected = 32'h1;
+    readable = $value$plusargs("fault_macros=%s", list) && list.len() > 0;
+    macro = 0;
+    for (int i = 0; readable && i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        readable = macro <= 11 && i > 0 && list[i - 1] != ",";
+        if (readable)
+          expected[16 + macro] = 1'b1;
+        macro = 0;
+      end else if (list[i] >= "0" && list[i] <= "9") begin
+        macro = 10 * macro + int'(list[i] - "0");
+      end else begin
+        readable = 1'b0;
+      end
+    end
+    if (!readable) begin
+      mismatch("run mbist_fault needs +fault_macros=N[,N...], each N from 0 to 11");
       return;
     end
-    expected = 32'h1 | (32'h1 << (16 + macro));
 
     wait_tracker_ready(4000);
     enter_mbist();
     run_march(result);
     if (result !== expected)
-      mismatch($sformatf("MBIST_STATUS %h with a fault in macro %0d, expected %h", result, macro, expected));
+      mismatch($sformatf("MBIST_STATUS %h with faults in macros %s, expected %h", result, list, expected));
     leave_mbist();
   endtask
