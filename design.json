@@ -80,7 +80,8 @@
       "+test=ring",
       "+test=aging",
       "+test=mbist",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=mbist_fault +sram_fault=u_slice3.u_way1,300,40,0 +sram_decoder_fault=u_queue_high,400,300,B +fault_macros=7,11"
     ]
   },
   "spec": "doc/interface.rst",
