@@ -684,6 +684,23 @@ def collisions():
     annotation = case.packet(newcomer.packet(CLIENT, SYN), NEW, 1)
     assert annotation >> 6 & 1 == 1
     case.packet(steady.packet(CLIENT, ACK), NONE)
+
+    # Window depth: A, B and A in consecutive slots, the third read before
+    # the first insert is written.
+    wait(30)
+    first, second = flows(2)
+    annotation = case.packet(first.packet(CLIENT, ACK | PSH, 64), NEW)
+    case.packet(second.packet(CLIENT, SYN), NEW, delay=0)
+    assert case.packet(first.packet(SERVER, ACK | PSH, 300), NONE, delay=0) >> 6 == annotation >> 6
+    case.packet(first.packet(CLIENT, RST | ACK), CLOSED, 1)
+
+    # A write moved to R+7: A and B in consecutive slots, one empty slot, and A again.
+    wait(30)
+    first, second = flows(2)
+    annotation = case.packet(first.packet(CLIENT, ACK | PSH, 64), NEW)
+    case.packet(second.packet(CLIENT, SYN), NEW, delay=0)
+    assert case.packet(first.packet(CLIENT, ACK | PSH, 80), NONE, delay=2) >> 6 == annotation >> 6
+    case.packet(first.packet(SERVER, RST | ACK), CLOSED, 1)
     return case
 
 
