@@ -64,6 +64,172 @@
                  flow_tracker_model::port_new_flows[port]);
   endtask
 
+  // RING WRITE MET BY A SHORT CORE RESET
+  task automatic expect_error_response(string access);
+    wait_ring_frame(64);
+    if (ring_frames.size() == 0)
+      mismatch($sformatf("no ring response to the %s", access));
+    else if (ring_frames[0][49:48] !== STATUS_ERROR)
+      mismatch($sformatf("%s: status %b, expected error", access, ring_frames[0][49:48]));
+    clear_ring_frames();
+  endtask
+
+  // The core sees request_valid through two flops, and the response reaches
+  // the ring node no earlier than two ring edges (9.4 core cycles) after the
+  // last byte is sampled. A reset 0 to 8 core cycles after that edge
+  // therefore meets the request before it is served, and covers one core
+  // cycle after request_valid rises whether it rises on that edge or the next.
+  task automatic reset_after_request();
+    for (int offset = 0; offset <= 8; offset++) begin
+      clear_ring_frames();
+      fork
+        ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, 32'h0bad_0000 + 32'(offset)}, 7);
+        begin
+          ring_bytes_driven = -1;
+          wait (ring_bytes_driven == 6);
+          @(posedge ring_clk);
+          repeat (offset) @(posedge core_clk);
+          hold_core_reset(2);
+        end
+      join
+      expect_error_response($sformatf("write %0d core cycles before a core reset", offset));
+      repeat (10) @(negedge ring_clk);
+      expect_register(REG_IDLE_TIMEOUT, DEFAULT_IDLE_TIMEOUT, "IDLE_TIMEOUT after a write met by core reset");
+    end
+  endtask
+
+  // The last byte is driven 20 ns before the edge that samples it. A reset
+  // asserted 11 to 21 ns after the byte is driven and held for two core
+  // cycles spans that edge.
+  task automatic reset_during_last_byte();
+    for (int delay = 8; delay <= 18; delay += 2) begin
+      clear_ring_frames();
+      fork
+        ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, 32'h0bad_1000 + 32'(delay)}, 7);
+        begin
+          ring_bytes_driven = -1;
+          wait (ring_bytes_driven == 6);
+          #(1.0 * delay);
+          hold_core_reset(2);
+        end
+      join
+      expect_error_response($sformatf("write whose last byte meets a core reset %0d ns in", delay));
+      repeat (10) @(negedge ring_clk);
+      expect_register(REG_IDLE_TIMEOUT, DEFAULT_IDLE_TIMEOUT, "IDLE_TIMEOUT after a write cut by core reset");
+    end
+  endtask
+
+  // CORE RESET UNDER THE QUEUE
+  // The reset meets each beat of the only record on the stream in turn. The
+  // record has begun to leave, so it finishes whole, and nothing follows it
+  // until new records are offered.
+  task automatic reset_during_only_record();
+    int flow;
+    int received;
+    int waited;
+
+    for (int beat = 0; beat < 5; beat++) begin
+      start_tracking();
+      flow = connection_in_free_set();
+      send_segment(flow, 1'b0, FLAGS_SYN, 16'd0);
+      reset_connection(flow);
+      idle_metadata();
+      received = records_received;
+      waited = 0;
+      do begin
+        @(negedge exp_clk);
+        waited++;
+      end while (!(exp_tvalid && beat_index == beat) && waited < 2000);
+      if (waited == 2000) begin
+        mismatch("the only record never reached the stream");
+        continue;
+      end
+      hold_core_reset(2);
+
+      waited = 0;
+      while (!tracker_ready && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      repeat (50) @(negedge exp_clk);
+      if (records_received != received + 1 || beat_index != 0)
+        mismatch($sformatf("core reset at beat %0d of the only record: %0d records and %0d beats left after it",
+                           beat, records_received - received, beat_index));
+      start_tracking();
+      repeat (20) @(negedge exp_clk);
+      if (records_received != received + 1 || beat_index != 0)
+        mismatch($sformatf("beats on the stream after a core reset at beat %0d with no record offered", beat));
+
+      send_segment(flow, 1'b0, FLAGS_SYN, 16'd0);
+      reset_connection(flow);
+      finish_traffic();
+    end
+  endtask
+
+  // Three records wait behind the stalled stream while a fourth is written
+  // into the queue. Its close is taken 4 to 15 core cycles before the reset,
+  // so that one offset meets the third of its five words.
+  task automatic reset_during_queue_write();
+    int flows [4];
+
+    for (int offset = 3; offset <= 14; offset++) begin
+      start_tracking();
+      for (int i = 0; i < 4; i++) begin
+        flows[i] = connection_in_free_set();
+        open_connection(flows[i]);
+      end
+      finish_traffic();
+      @(negedge exp_clk);
+      exp_tready = 1'b0;
+      for (int i = 0; i < 3; i++)
+        send_segment(flows[i], 1'b1, FLAGS_RST, 16'd0, 12);
+      send_segment(flows[3], 1'b1, FLAGS_RST, 16'd0, 30);
+      core_cycles(offset);
+      hold_core_reset(2);
+      @(negedge exp_clk);
+      exp_tready = 1'b1;
+      finish_traffic();
+    end
+  endtask
+
+  // Each hold of exp_clk falls 2 to 6 export cycles after the first core
+  // reset, which covers the cycle in which the export side acknowledges the
+  // flush: the flag crosses two flops and the acknowledge follows on the next
+  // edge. The records offered before the clock restarts may be dropped.
+  task automatic core_resets_with_export_clock_held();
+    int flow;
+
+    for (int hold = 2; hold <= 6; hold++) begin
+      fork
+        hold_core_reset(2);
+        begin
+          wait (!core_rst_n);
+          repeat (hold) @(posedge exp_clk);
+          exp_clock_held = 1'b1;
+        end
+      join
+      flow_tracker_model::exports_optional = 1'b1;
+      for (int reset = 0; reset < 2; reset++) begin
+        start_tracking();
+        flow = connection_in_free_set();
+        send_segment(flow, 1'b0, FLAGS_SYN, 16'd0);
+        reset_connection(flow);
+        idle_metadata();
+        wait_annotations(200);
+        core_cycles(40);
+        if (reset == 0)
+          hold_core_reset(2);
+      end
+      exp_clock_held = 1'b0;
+      flow_tracker_model::exports_optional = 1'b0;
+      wait_export_idle(64);
+
+      send_segment(flow, 1'b0, FLAGS_SYN, 16'd0);
+      reset_connection(flow);
+      finish_traffic();
+    end
+  endtask
+
   // CORE RESET ALONE
   // The reset follows a FIN close and an RST close by a swept number of
   // cycles, so that it meets their records on the way into the queue and on
@@ -144,6 +310,12 @@
     finish_traffic();
     check_model_counters(1'b1);
     check_ports_after_reset();
+
+    reset_after_request();
+    reset_during_last_byte();
+    reset_during_only_record();
+    reset_during_queue_write();
+    core_resets_with_export_clock_held();
   endtask
 
   // EXPORT RESET ALONE

@@ -10,16 +10,21 @@
   logic [15:0]         case_annotations [0:8191];
 
   bit     use_model = 1'b0;   // expected annotations from the model, else from the case file
+  bit     annotations_unpredicted = 1'b0;   // the run checks them from seen_annotations
   bit     latency_checked = 1'b1;
   int     packets_accepted = 0;
   int     annotations_seen = 0;
   longint max_latency = 0;
 
+  logic [15:0] seen_annotations [int];
+
   function automatic void accept_packet(logic [199:0] word);
     pending_annotation_t entry;
     entry.index = packets_accepted;
     entry.cycle = core_cycle;
-    if (use_model)
+    if (annotations_unpredicted)
+      entry.expected = 'x;
+    else if (use_model)
       entry.expected = process_packet(metadata_t'(word), packets_accepted);
     else
       entry.expected = case_annotations[packets_accepted];
@@ -103,7 +108,8 @@
     end
     entry = pending_annotations.pop_front();
     annotations_seen++;
-    if (seen !== entry.expected)
+    seen_annotations[entry.index] = seen;
+    if (!$isunknown(entry.expected) && seen !== entry.expected)
       mismatch($sformatf("annotation of packet %0d: expected %h, seen %h", entry.index, entry.expected, seen));
     latency = core_cycle - entry.cycle;
     if (latency_checked) begin
@@ -141,6 +147,7 @@
   bit exports_ordered = 1'b1;
   bit exports_counted_only = 1'b0;
   int records_received = 0;
+  record_words_t received_records [$];
 
   record_words_t beat_words = '0;
   int            beat_index = 0;
@@ -170,6 +177,7 @@
     int found;
     int missing;
     records_received++;
+    received_records.push_back(words);
     if (exports_counted_only)
       return;
     found = -1;

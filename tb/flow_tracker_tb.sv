@@ -20,9 +20,16 @@ module flow_tracker_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // A held clock stops low.
+  bit exp_clock_held = 1'b0;
+
   initial begin
     #3.7;
-    forever #5.0 exp_clk = ~exp_clk;
+    forever begin
+      #5.0;
+      if (!exp_clock_held || exp_clk)
+        exp_clk = ~exp_clk;
+    end
   end
 
   initial begin
