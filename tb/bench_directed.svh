@@ -189,6 +189,65 @@
     finish_traffic();
   endtask
 
+  // A seed write with meta_valid held high, so that a packet waits in every
+  // slot. None may be taken from the response's first byte until the sweep
+  // ends, and afterwards every flow of before is new.
+  task automatic check_seed_drain();
+    int flows [8];
+    bit sending;
+    bit blocked;
+    bit swept;
+    int waited;
+
+    for (int i = 0; i < 8; i++) begin
+      flows[i] = connection_in_free_set();
+      open_connection(flows[i]);
+    end
+    finish_traffic();
+    write_register(REG_CONTROL, 32'd0);
+
+    sending = 1'b1;
+    blocked = 1'b0;
+    swept = 1'b0;
+    fork
+      for (int i = 0; sending; i++)
+        exchange_data(flows[i % 8], 1);
+      while (!swept) begin
+        @(posedge core_clk);
+        if (blocked && meta_valid && meta_ready)
+          mismatch("packet taken between a seed write and the end of its sweep");
+      end
+      begin
+        core_cycles(10);
+        fork
+          write_register(REG_HASH_SEED, 32'h7f4a_7c15);
+          begin
+            @(posedge ring_clk iff ring_out_valid);
+            blocked = 1'b1;
+          end
+        join
+        waited = 0;
+        while (tracker_ready && waited < 1000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (tracker_ready)
+          mismatch("tracker_ready never fell after a seed write in traffic");
+        wait_tracker_ready(4000);
+        blocked = 1'b0;
+        core_cycles(2);
+        swept = 1'b1;
+        sending = 1'b0;
+      end
+    join
+    finish_traffic();
+
+    write_register(REG_CONTROL, 32'd1);
+    for (int i = 0; i < 8; i++)
+      exchange_data(flows[i], 1);
+    finish_traffic();
+  endtask
+
   task automatic run_ring();
     use_model = 1'b1;
     wait_tracker_ready(4000);
@@ -198,6 +257,7 @@
     check_frames();
     check_port_snapshots();
     check_seed_change();
+    check_seed_drain();
     check_model_counters(1'b1);
     expect_register(REG_DEFERRED, 32'd0, "DEFERRED");
   endtask

@@ -435,6 +435,53 @@
       mismatch($sformatf("MIN_EVICT_AGE %h after a write caught by ring reset", value));
   endtask
 
+  // request_valid is not seen at the ports, so the ring resets start 28 to
+  // 138 ns after the edge that samples the last byte, in steps of 10 ns. The
+  // early ones withdraw the request before the core side takes it and the
+  // late ones come after, so one falls three core cycles after it rises.
+  // Each lasts two ring cycles, and the next frame starts at once after the
+  // release.
+  task automatic ring_reset_after_request();
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [1:0] status;
+    int completed;
+
+    completed = 0;
+    for (int step = 0; step < 12; step++) begin
+      written = 32'h0002_0000 + 32'(step);
+      clear_ring_frames();
+      fork
+        ring_send({RING_WRITE, 6'd0, REG_IDLE_TIMEOUT, written}, 7);
+        begin
+          ring_bytes_driven = -1;
+          wait (ring_bytes_driven == 6);
+          @(posedge ring_clk);
+          #(20.0 + 10.0 * step);
+          hold_ring_reset(2);
+        end
+      join
+      first_frame_wait();
+      if (ring_frames.size() != 0)
+        mismatch($sformatf("a write withdrawn by ring reset %0d was answered", step));
+      ring_access(RING_WRITE, REG_MIN_EVICT_AGE, 32'h0000_0500 + 32'(step), status, value);
+      if (status !== STATUS_DONE)
+        mismatch($sformatf("write just after ring reset %0d: status %b", step, status));
+      else
+        note_register_write(REG_MIN_EVICT_AGE, 32'h0000_0500 + 32'(step));
+      expect_register(REG_MIN_EVICT_AGE, 32'h0000_0500 + 32'(step), "MIN_EVICT_AGE written just after a ring reset");
+      read_register(REG_IDLE_TIMEOUT, value);
+      if (value === written)
+        completed++;
+      else if (value !== 32'h0004_3210)
+        mismatch($sformatf("IDLE_TIMEOUT %h after a write withdrawn by ring reset, expected %h or %h", value,
+                           written, 32'h0004_3210));
+      write_register(REG_IDLE_TIMEOUT, 32'h0004_3210);
+    end
+    if (completed == 0)
+      mismatch("no write met by a ring reset up to 138 ns after its last byte completed");
+  endtask
+
   task automatic run_reset_ring();
     start_tracking();
     write_register(REG_IDLE_TIMEOUT, 32'h0004_3210);
@@ -444,6 +491,7 @@
       background_traffic(8);
       begin
         ring_reset_sequence();
+        ring_reset_after_request();
         traffic_running = 1'b0;
       end
     join
