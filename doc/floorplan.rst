@@ -259,9 +259,14 @@ macro.
 The spare stage places the groups after detailed placement. Each group holds
 two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, a
 ``sg13g2_mux2_1`` and a ``sg13g2_sdfrbpq_1``, with four tie cells (eight loads
-at most each). The flop hangs on ``core_clk``, its reset tied high, so that the
-tree reaches it and a patch can use it. Every cell but the flop is dont_touch,
-since a dont_touch flop stops the tree builder. Groups start on a 180 um grid,
+at most each). The flop hangs on the branch of the self-test clock gate
+(``u_mbist_gate``), which is closed in functional operation, with its reset
+tied high, so that the tree reaches it and a patch can use it, but it takes
+no clock power in idle. A patch that uses the flop moves its clock pin to the
+branch that it needs. Every cell but the flop is dont_touch, since a
+dont_touch flop stops the tree builder. The tie nets are named
+``spare_N_tied_M``, apart from the tie cells (``spare_N_tie_M``), because a
+net and an instance of one name stop the parasitics from being read. Groups start on a 180 um grid,
 each snapped to the nearest row segment that holds it, and more are added at
 the core point farthest from any group until every sample point (10 um apart)
 lies within 140 um of one. The 10 um under the limit is left for
@@ -420,11 +425,22 @@ Clock tree
 
 The tree is built on ``core_clk`` after the spare groups are placed. The
 builder traces the clock through the root muxes, so the export and ring
-domains hang on the same tree below their muxes, and balances the stage gates
-near the root, the inferred gates and the 12 macro clock pins against the free
-registers. Leaves take eight sinks at most, the kit's fanout limit, within a
-60 um diameter, and the skew bound is 150 ps. ``exp_clk`` and ``ring_clk``
-enter at their muxes, which stand near their pins.
+domains hang on the same tree below their muxes, and balances the gated
+branches and the 12 macro clock pins against the free registers. Leaves take
+eight sinks at most, the kit's fanout limit, within a 60 um diameter, and the
+skew bound is 150 ps. ``exp_clk`` and ``ring_clk`` enter at their muxes, which
+stand near their pins.
+
+Before the tree is built, every clock gate is moved beside the source of its
+clock, the ``core_clk`` pin or its domain's root mux, legalized into the
+nearest free sites and fixed there, since the builder would otherwise move it
+back towards its registers. Each gated branch then carries its own
+distribution, and the part of the tree that runs in idle reaches only the
+gates and the free sinks (129 registers and the 28 macro clock pins). The
+clock now reaches the gates up to 2.07 ns before the last register, against
+1.21 ns when the builder placed them, so the enable paths lose that time.
+They start at -3.05 ns after the tree and are repaired to positive slack in
+the same stage.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 constraints are read again once the tree stands, and setup and hold are then
@@ -499,6 +515,90 @@ arrival and every macro to 500 ps, the bounds of the sign-off clocks check, and
 every net of the clock network to a fanout of 8 (1,867 nets, widest 8). It
 failed as it should on the database before the tree, where ``core_clk`` drives
 6,248 pins.
+
+Idle power
+^^^^^^^^^^
+
+The plan (Idle power) limits idle standard-cell power to 15% of full load.
+With the builder free to place the gates, 490 buffers above the 108 gates
+and the 182 spare flops ran on every edge in idle, since the gates sat 400 to
+2,400 um from the clock pin at depths of 8 to 15 cells. With the gates at
+the root and the spare flops on the self-test branch, 171 buffers run in
+idle, most of them delay cells between the pin and the gates that balance
+the gated branches. We measured with ``make idle-power`` (slow and typical
+corners). The figures after the tree and after global routing rest on wire
+estimates from the placement, and the routed ones on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Gates placed by the builder
+     - Gates at the root
+   * - idle / full load after the tree, slow and typical
+     - 19.1% / 19.6% (estimate)
+     - 10.7% / 10.8% (estimate)
+   * - idle / full load after global routing, slow and typical
+     - not measured
+     - 10.6% / 10.6% (estimate)
+   * - idle / full load routed, slow and typical
+     - 21.8% / 22.3%
+     - 11.7% / 11.7%
+   * - idle / full standard-cell power routed, slow
+     - 5.52 / 25.3 mW
+     - 2.69 / 23.06 mW
+   * - buffers that run in idle
+     - 490, and 182 spare flops
+     - 171
+   * - core_clk latency and skew, tree builder
+     - 2.15 to 2.36 ns, 215 ps
+     - 2.32 to 2.49 ns, 171 ps
+   * - core_clk registers, extracted, slow: min / mean / max, skew
+     - 1.955 / 2.141 / 2.364 ns, 410 ps
+     - 2.217 / 2.420 / 2.626 ns, 409 ps
+   * - core_clk registers, extracted, fast: min / mean / max, skew
+     - 0.888 / 0.962 / 1.050 ns, 162 ps
+     - 0.964 / 1.056 / 1.145 ns, 181 ps
+   * - core_clk macros, extracted, slow: min / mean / max
+     - 1.941 / 2.078 / 2.150 ns
+     - 2.333 / 2.389 / 2.448 ns
+   * - edges over capacity after global routing
+     - 355 by 656 tracks
+     - 492 by 1,204 tracks
+   * - router markers
+     - 0
+     - 0
+
+The ECO stage's four-mode report on the extracted routed layout, worst setup
+and hold slack in ns, found nothing to repair in either run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Gates placed by the builder, slow / fast
+     - Gates at the root, slow / fast
+   * - func
+     - +0.859 / +0.161, +2.929 / +0.061
+     - +0.643 / +0.134, +2.935 / +0.054
+   * - shift
+     - +7.717 / +0.161, +8.183 / +0.061
+     - +7.740 / +0.134, +8.191 / +0.034
+   * - capture
+     - +7.717 / +0.161, +8.183 / +0.061
+     - +7.740 / +0.134, +8.191 / +0.034
+   * - mbist
+     - +0.236 / +0.161, +2.284 / +0.061
+     - +0.154 / +0.134, +2.251 / +0.054
+
+Every register stays within 206 ps of its clock's mean arrival and every
+macro within 87 ps, inside the 300 and 500 ps of the clocks check, and the
+spare spacing (141.0 um) and decap checks pass. The routed ratio of the gates
+placed by the builder is that of the earlier routed run. We did not measure
+it again, because the power script stops on that layout's parasitics (the
+timer finds no pins for nets such as ``spare_48_tie_1``, which share the name
+of a tie cell). What still runs in idle is the gates' own clock pins, the
+delay cells above them, the free registers and the macros' clock tree.
 
 Routing
 -------

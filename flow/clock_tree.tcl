@@ -4,6 +4,44 @@ load_stage spare_cells {slow fast}
 read_constraints
 set_routing_layers -signal $signal_layers
 tool_session_settings
+
+# GATES AT THE ROOT
+# Each clock gate moves beside the source of its clock (the clock pin or the
+# root mux), so that the branch below it carries its own distribution and the
+# part of the tree that runs in idle reaches only the gates and the free
+# sinks. Legalization puts the gates into the nearest free sites.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set ports [$net getBTerms]
+  if {[llength $ports] > 0} {
+    lassign [[lindex $ports 0] getFirstPinLocation] found x y
+  } else {
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend gates $inst
+}
+puts "[llength $gates] clock gates moved to the sources of their clocks"
+detailed_placement
+
+# The tree builder would move the gates back towards their registers.
+foreach inst $gates {
+  $inst setPlacementStatus FIRM
+}
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement: $message"
+}
 estimate_parasitics -placement
 
 # TREE

@@ -116,7 +116,9 @@ set spare_ties {
   {sg13g2_tielo L_LO *}
 }
 set spare_tie_fanout 8
-set spare_clock_port core_clk
+# The spare flops hang on the self-test gate's branch, which is closed in
+# functional operation, so that they take no clock power in idle.
+set spare_clock_gate u_mbist_gate.u_cell
 set spare_pitch 180
 set spare_reach 140
 set spare_limit 150

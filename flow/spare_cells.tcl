@@ -89,9 +89,9 @@ puts [format "%d spare groups, farthest sample point %.1f um from a group" [llen
 
 # GROUPS
 # Inputs are tied through tie cells of at most the fanout limit each. The
-# flop hangs on the core clock, so that the tree reaches it and a patch can
+# flop hangs on a gated branch, so that the tree reaches it and a patch can
 # use it, and stays free of dont_touch, which would stop the tree builder.
-set spare_clock [[$block findBTerm $spare_clock_port] getNet]
+set spare_clock [[[$block findInst $spare_clock_gate] findITerm GCLK] getNet]
 proc new_inst {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -121,7 +121,7 @@ foreach spot $spots {
     lassign $tie master pin pattern
     set tie_inst [new_inst $master "${spare_prefix}_${group}_tie_$tie_index" $x $y]
     incr x [[$tie_inst getMaster] getWidth]
-    set net [odb::dbNet_create $block "${spare_prefix}_${group}_tie_$tie_index"]
+    set net [odb::dbNet_create $block "${spare_prefix}_${group}_tied_$tie_index"]
     [$tie_inst findITerm $pin] connect $net
     set loads 0
     foreach iterm $inputs {
