@@ -61,6 +61,97 @@
     end
     finish_traffic();
     check_model_counters(1'b1);
+    scanner_between_packets();
+  endtask
+
+  // SCANNER VISIT BETWEEN TWO PACKETS OF ONE FLOW
+  // With SCAN_INTERVAL at 1 a visit waits for every free slot. Each trial
+  // sends a packet of a new flow, the same flow again, and its RST in the
+  // next slot, with one empty slot before each of the first two. The visits
+  // advance two sets a trial and the flows one set, so over 512 trials in
+  // consecutive sets one empty slot between the two packets of a flow
+  // carries the visit of its set. With IDLE_TIMEOUT at 0 that visit exports
+  // the flow as aged with one packet, and the second packet is new. The RSTs
+  // leave every other flow closed, so that visits elsewhere invalidate it
+  // without an export and staging keeps a free entry.
+  task automatic scanner_between_packets();
+    connection_t trials [512];
+    bit found [512];
+    int first_index [512];
+    int left;
+    int visited;
+    bit aged;
+    logic [95:0] key;
+    logic direction;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] closing;
+    logic [1:0] reason;
+    logic [16:0] packets;
+
+    // the flows of before age first
+    exports_counted_only = 1'b1;
+    write_register(REG_IDLE_TIMEOUT, 32'd0);
+    write_register(REG_SCAN_INTERVAL, 32'd1);
+    core_cycles(1500);
+    finish_traffic();
+    annotations_unpredicted = 1'b1;
+    received_records.delete();
+
+    left = SETS;
+    while (left > 0) begin
+      connection_t candidate;
+      candidate = random_connection();
+      if (!found[key_set(candidate)]) begin
+        found[key_set(candidate)] = 1'b1;
+        trials[key_set(candidate)] = candidate;
+        left--;
+      end
+    end
+
+    for (int set = 0; set < SETS; set++) begin
+      first_index[set] = packets_accepted;
+      drive_packet(tcp_word(trials[set], 1'b0, FLAGS_DATA, 16'd60), 2);
+      trials[set].client_sequence += 32'd60;
+      drive_packet(tcp_word(trials[set], 1'b0, FLAGS_DATA, 16'd60), 2);
+      trials[set].client_sequence += 32'd60;
+      drive_packet(tcp_word(trials[set], 1'b0, FLAGS_RST, 16'd0), 0);
+    end
+    idle_metadata();
+    wait_annotations(200);
+    write_register(REG_SCAN_INTERVAL, 32'd0);
+    wait_export_idle(64);
+
+    visited = 0;
+    for (int set = 0; set < SETS; set++) begin
+      first = seen_annotations[first_index[set]];
+      second = seen_annotations[first_index[set] + 1];
+      closing = seen_annotations[first_index[set] + 2];
+      if (first[4:0] !== 5'b10000 || first[15:7] !== 9'(set) || second[15:6] !== first[15:6]
+          || closing[15:6] !== first[15:6] || closing[1] !== 1'b1)
+        mismatch($sformatf("flow in set %0d: annotations %h, %h and %h", set, first, second, closing));
+      if (second[4])
+        visited++;
+      aged = 1'b0;
+      canonical_key(metadata_t'(tcp_word(trials[set], 1'b0, 8'd0, 16'd0)), key, direction);
+      foreach (received_records[r])
+        if (received_records[r][0] == key[95:32] && received_records[r][1][31:0] == key[31:0]) begin
+          reason = received_records[r][2][59:58];
+          packets = 17'(received_records[r][2][23:8]) + 17'(received_records[r][4][23:8]);
+          if (reason == REASON_AGED)
+            aged = 1'b1;
+          if (reason == REASON_AGED ? !second[4] || packets != 17'd1
+                                    : reason != REASON_CLOSED || packets != (second[4] ? 17'd2 : 17'd3))
+            mismatch($sformatf("flow in set %0d, second packet %s: record left with reason %0d and %0d packets",
+                               set, second[4] ? "new" : "not new", reason, packets));
+        end
+      if (second[4] && !aged)
+        mismatch($sformatf("flow in set %0d: second packet new, but no aged record left", set));
+    end
+    $display("aging: %0d of %0d visits fell between the two packets of a flow", visited, SETS);
+    if (visited == 0)
+      mismatch("no scanner visit fell between the two packets of a flow");
+    annotations_unpredicted = 1'b0;
   endtask
 
   // BACKPRESSURE RUN
