@@ -288,9 +288,77 @@
       mismatch("the stalled stream never filled the queue");
   endtask
 
+  // STAGING RESERVED AT THE COMPARE
+  // With the stream stalled, 64 records fill the queue and the rest wait in
+  // the four staging entries. RSTs of A and B then follow in consecutive
+  // slots. With 66, 67 and 68 records ahead, A and B meet two, one and no
+  // free entries, so one round leaves exactly one free: A's compare reserves
+  // it, and B must find none although A's record is not yet loaded. B waits
+  // in the table with reason closed until a scanner visit sends it.
+  task automatic staging_reservation();
+    int fillers [68];
+    int pair [2];
+    int index [2];
+    bit left [2];
+    logic [31:0] deferred_before;
+    logic [31:0] deferred;
+    int single_rounds;
+
+    single_rounds = 0;
+    for (int ahead = 66; ahead <= 68; ahead++) begin
+      for (int i = 0; i < ahead; i++) begin
+        fillers[i] = connection_in_free_set();
+        open_connection(fillers[i]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        pair[k] = connection_in_free_set();
+        open_connection(pair[k]);
+      end
+      finish_traffic();
+      read_register(REG_DEFERRED, deferred_before);
+
+      @(negedge exp_clk);
+      exp_tready = 1'b0;
+      for (int i = 0; i < ahead; i++)
+        send_segment(fillers[i], 1'b1, FLAGS_RST, 16'd0, 12);
+      core_cycles(40);
+      for (int k = 0; k < 2; k++) begin
+        index[k] = expected_exports.size();
+        send_segment(pair[k], 1'b0, FLAGS_RST, 16'd0);
+      end
+      idle_metadata();
+      wait_annotations(200);
+      core_cycles(20);
+      read_register(REG_DEFERRED, deferred);
+      @(negedge exp_clk);
+      exp_tready = 1'b1;
+      wait_export_idle(64);
+
+      for (int k = 0; k < 2; k++)
+        left[k] = expected_exports[index[k]].seen;
+      if (deferred - deferred_before != 32'(!left[0]) + 32'(!left[1]))
+        mismatch($sformatf("%0d records ahead: DEFERRED rose by %0d, A %s and B %s", ahead,
+                           deferred - deferred_before, left[0] ? "left" : "waits", left[1] ? "left" : "waits"));
+      if (deferred - deferred_before == 32'd1) begin
+        single_rounds++;
+        if (!left[0] || left[1])
+          mismatch($sformatf("%0d records ahead: with one free entry A %s and B %s", ahead,
+                             left[0] ? "left" : "waits", left[1] ? "left" : "waits"));
+      end
+
+      write_register(REG_SCAN_INTERVAL, 32'd2);
+      core_cycles(1200);
+      write_register(REG_SCAN_INTERVAL, 32'd0);
+      finish_traffic();
+    end
+    if (single_rounds == 0)
+      mismatch("no round left exactly one staging entry free for the RSTs of A and B");
+  endtask
+
   task automatic run_backpressure();
     start_tracking();
     annotation_backpressure();
     export_backpressure();
+    staging_reservation();
     check_model_counters(1'b0);
   endtask
