@@ -120,6 +120,23 @@ $(VIEWS_DIR)/flow_tracker_%.sdc: $(ROUTED_SPEF) constraints/flow_tracker_%.sdc c
 	VIEW=sdc VIEW_FILE=$@ VIEW_SDC=constraints/flow_tracker_$*.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
 		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
+# DENSITY
+# The kit's own density deck on the filled GDS, global and windowed limits on
+# every layer. The deck's runner exits 1 on any marker.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_GDS ?= $(VIEWS_DIR)/flow_tracker.gds
+DENSITY_DIR ?= build/density
+DENSITY_THREADS ?= 4
+
+.PHONY: density
+density: $(DENSITY_GDS)
+	rm -rf $(DENSITY_DIR)
+	@mkdir -p $(DENSITY_DIR)
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout python3 $(KIT_DRC) --path=$(abspath $<) \
+		--topcell=flow_tracker --run_dir=$(DENSITY_DIR) --density_only --density_thr=$(DENSITY_THREADS) \
+		> $(DENSITY_DIR)/density.log 2>&1; status=$$?; \
+		grep -E 'Density % =|Violated rules' $(DENSITY_DIR)/density.log | sed 's/^.* : //'; exit $$status
+
 # MODE TIMING
 # Each mode is timed at one corner in a session of its own, with the mode's
 # own constraints, on the database of TIMING_STAGE.

@@ -156,21 +156,21 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # METAL FILL
-# Layer, GDS layer number, fill shape width and height, least gap between
-# shapes and space to other metal in um, the density aimed at over the die in
-# percent, and whether fill may lie over the macros. The kit allows fill up
-# to 5 um wide on Metal1 to Metal5 and 10 um on the top metals, at 0.42 um and
-# 3 um from other metal, and a density of 35 to 60% (25 to 70% on the top
-# metals). Between the routes Metal2 reached only 34.1% with 0.8 um squares
-# and 32.6% with bars along the routes, so Metal2 and Metal3 fill also goes
-# between the macros' own shapes, at the same space from them.
+# Layer, GDS layer number, least and largest fill width, least gap between
+# fill shapes and space to other metal in um, the density aimed at over the
+# die in percent, and whether fill may lie over the macros. The kit's fill on
+# Metal1 to Metal5 is 1 to 5 um wide, 0.42 um from other fill and from metal;
+# on the top metals it is 5 to 10 um wide and 3 um apart. Its density rules
+# ask 35 to 60% over the die on Metal1 to Metal5 (25 to 70% on the top
+# metals) and 25 to 75% in every 800 um window. Free space is filled whole, so
+# Metal1 to Metal4 reach the aim without fill inside the macros.
 set metal_fill {
-  Metal1 8 0.8 0.8 0.42 0.45 45 0
-  Metal2 10 0.8 0.8 0.42 0.45 45 1
-  Metal3 30 0.8 0.8 0.42 0.45 45 1
-  Metal4 50 0.8 0.8 0.42 0.45 45 0
-  Metal5 67 1.0 1.0 0.5 0.5 45 1
-  TopMetal1 126 5.0 5.0 3.0 3.0 45 1
-  TopMetal2 134 5.0 5.0 3.0 3.0 45 1
+  Metal1 8 1.0 5.0 0.42 0.45 45 0
+  Metal2 10 1.0 5.0 0.42 0.45 45 0
+  Metal3 30 1.0 5.0 0.42 0.45 45 0
+  Metal4 50 1.0 5.0 0.42 0.45 45 0
+  Metal5 67 1.0 5.0 0.42 0.45 45 1
+  TopMetal1 126 5.0 10.0 3.0 3.0 45 1
+  TopMetal2 134 5.0 10.0 3.0 3.0 45 1
 }
 set fill_datatype 22

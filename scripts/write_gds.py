@@ -34,44 +34,73 @@ def check_cells(layout, top):
     return abstract
 
 
-def fill_layer(layout, top, store, number, width, height, least_gap, space, target, datatype, area):
-    dbu = layout.dbu
-    shapes = db.Region()
+def read_metal(layout, top, number, datatype):
+    metal = db.Region()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.layer == number and info.datatype != datatype:
-            shapes += db.Region(top.begin_shapes_rec(index), store)
-    die = top.bbox().area()
-    existing = shapes.area()
+            metal += db.Region(top.begin_shapes_rec(index))
+    return metal
 
-    # The squares are spread so that the layer reaches its aim over the die,
-    # never closer than the least gap.
-    free = (area - shapes.sized(int(round((space - least_gap / 2) / dbu)))).flatten()
-    wanted = target / 100.0 * die - existing
-    if wanted <= 0 or free.is_empty():
-        return 0, 100.0 * existing / die
-    # Both gaps grow alike, which is close enough for bars as for squares.
-    share = min(wanted / free.area(), width * height / ((width + least_gap) * (height + least_gap)))
+
+def fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads):
+    # Free space is cut into cells of the largest allowed size on a grid whose
+    # gaps are the fill spacing, and every part narrower than the least fill
+    # width is opened away. Opening can leave two parts of a cell closer than
+    # the gap where the free space narrows for a short length, and such parts
+    # are dropped. Tiles are whole multiples of the grid with their edges
+    # inside the gaps, so no piece is split between tiles.
+    pitch = int(round((largest + gap) / dbu))
+    size = int(round(largest / dbu))
+    offset = int(round(gap / 2 / dbu))
+    cells = db.Region()
+    for x in range(die.left, die.right, pitch):
+        for y in range(die.bottom, die.top, pitch):
+            cells.insert(db.Box(x + offset, y + offset, x + offset + size, y + offset + size))
+    tile = 20 * pitch
+    half = int(round(width / 2 / dbu)) - 1
+    keep = int(round(space / dbu))
+    apart = int(round(gap / dbu))
+
+    pieces = db.Region()
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.tile_size(tile * dbu, tile * dbu)
+    processor.tiles(-(-die.width() // tile), -(-die.height() // tile))
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tile_border(space + 1.0, space + 1.0)
+    processor.input("metal", metal)
+    processor.input("area", area)
+    processor.input("cells", cells)
+    processor.output("fill", pieces)
+    processor.queue(f"var free = (area & cells & _tile) - metal.sized({keep}); "
+                    f"var pieces = free.sized(-{half}).sized({half}); "
+                    f"_output(fill, pieces.not_interacting(pieces.space_check({apart}).edges()))")
+    processor.execute("metal fill")
+    return pieces
+
+
+def fill_layer(layout, top, number, width, largest, least_gap, space, target, datatype, area, threads):
+    dbu = layout.dbu
+    die = top.bbox()
+    metal = read_metal(layout, top, number, datatype)
+    existing = metal.area()
+    wanted = target / 100.0 * die.area() - existing
+    if wanted <= 0:
+        return 0, 100.0 * existing / die.area()
+
+    # Where the free space offers more than the aim, the gaps grow so that
+    # the density falls to the aim and not towards the kit's maximum.
     gap = least_gap
-    while width * height / ((width + gap) * (height + gap)) > share:
-        gap += 0.01
-    free = (area - shapes.sized(int(round((space - gap / 2) / dbu)))).flatten()
-
-    cell = layout.create_cell(f"FILL_{number}_{datatype}")
-    size_x = int(round(width / dbu))
-    size_y = int(round(height / dbu))
-    cell.shapes(layout.layer(number, datatype)).insert(db.Box(0, 0, size_x, size_y))
-    half_gap = int(round(gap / 2 / dbu))
-    footprint = db.Box(-half_gap, -half_gap, size_x + half_gap, size_y + half_gap)
-
-    # Each polygon of free space gets a grid of its own, and a second pass
-    # fills what the first left over.
-    for attempt in range(2):
-        remaining = db.Region()
-        top.fill_region(free, cell.cell_index(), footprint, None, remaining, db.Vector(0, 0))
-        free = remaining
-    added = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-    return added, 100.0 * (existing + added * size_x * size_y) / die
+    pieces = fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads)
+    if pieces.area() > wanted:
+        share = wanted / pieces.area() * (largest / (largest + gap)) ** 2
+        while (largest / (largest + gap)) ** 2 > share:
+            gap += 0.01
+        pieces = fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads)
+    top.shapes(layout.layer(number, datatype)).insert(pieces)
+    return pieces.count(), 100.0 * (existing + pieces.area()) / die.area()
 
 
 def main():
@@ -97,7 +126,6 @@ def main():
     # METAL FILL
     # Fill stays inside the die, and off the macros on the layers that the
     # settings keep for their arrays.
-    dbu = layout.dbu
     die = db.Region(top.bbox())
     macros = db.Region()
     macro_names = {name for name in (os.path.splitext(os.path.basename(path))[0] for path in tcl_list(settings["macro_gds"]))}
@@ -106,14 +134,14 @@ def main():
             macros.insert(instance.bbox())
     area = die - macros
     datatype = int(settings["fill_datatype"])
-    store = db.DeepShapeStore()
-    store.threads = 4
+    threads = int(settings["thread_count"])
     words = tcl_list(settings["metal_fill"])
     print(f"{'layer':<10} {'fill shapes':>12} {'density %':>10}")
     for offset in range(0, len(words), 8):
-        name, number, width, height, gap, space, target, over_macros = words[offset:offset + 8]
-        added, density = fill_layer(layout, top, store, int(number), float(width), float(height), float(gap),
-                                    float(space), float(target), datatype, die if over_macros == "1" else area)
+        name, number, width, largest, gap, space, target, over_macros = words[offset:offset + 8]
+        added, density = fill_layer(layout, top, int(number), float(width), float(largest), float(gap),
+                                    float(space), float(target), datatype, die if over_macros == "1" else area,
+                                    threads)
         print(f"{name:<10} {added:>12} {density:>10.1f}")
 
     layout.write(args.gds_file)
