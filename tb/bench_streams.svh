@@ -3,6 +3,7 @@
     logic [15:0] expected;
     longint      cycle;
     int          index;
+    bit          predicted;
   } pending_annotation_t;
 
   pending_annotation_t pending_annotations [$];
@@ -22,8 +23,9 @@
     pending_annotation_t entry;
     entry.index = packets_accepted;
     entry.cycle = core_cycle;
+    entry.predicted = !annotations_unpredicted;
     if (annotations_unpredicted)
-      entry.expected = 'x;
+      entry.expected = '0;
     else if (use_model)
       entry.expected = process_packet(metadata_t'(word), packets_accepted);
     else
@@ -109,7 +111,7 @@
     entry = pending_annotations.pop_front();
     annotations_seen++;
     seen_annotations[entry.index] = seen;
-    if (!$isunknown(entry.expected) && seen !== entry.expected)
+    if (entry.predicted && seen !== entry.expected)
       mismatch($sformatf("annotation of packet %0d: expected %h, seen %h", entry.index, entry.expected, seen));
     latency = core_cycle - entry.cycle;
     if (latency_checked) begin
