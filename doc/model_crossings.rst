@@ -293,5 +293,9 @@ What was run
   fault forced into the high-word macro. It found the two RTL faults now
   fixed (a frame cut by a ring reset, and chain words taken before the word
   counter ran after a core reset). The same bench also runs in Verilator.
-* Not run: the bench cases above as top-level tests, which belong to the
-  testbench, and any gate-level simulation.
+* The bench cases above run in the top-level testbench: ``RING_RESET_HOLD`` in
+  the ``reset_ring`` run and the other five in the ``reset_core`` run. All pass.
+  Where a case names an inner moment, the bench sweeps the timing from the
+  ports and checks that the sweep reached the case.
+* Not run: a gate-level simulation of these cases outside sign-off's own
+  gate-level runs of the bench.

@@ -232,5 +232,10 @@ What was run
 ------------
 
 * The default and two-set runs and the five variants, with the results above.
+* The bench cases above run in the top-level testbench: window depth and the
+  write at R+7 in the ``collisions`` case, scanner writes in the ``aging`` run,
+  the drain in the ``ring`` run and the reservation in the ``backpressure``
+  run. All pass. No mutant run has shown that each case catches the fault it
+  guards against.
 * Not run: a passing run at R+7 with three window entries, which passed the
-  five-minute limit, and the bench cases above, which belong to the testbench.
+  five-minute limit.
