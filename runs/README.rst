@@ -57,3 +57,12 @@ holds the report lines, the cause and the fix.
      - 5 edges, 6 tracks
      - 0 router markers
      - 2,718,970 with macros
+   * - `Idle power and the clock tree <005_idle_power.rst>`_
+     - 22,784 cells
+     - ECO, views
+     - +0.154 (mbist, slow)
+     - 0
+     - +0.034 (fast)
+     - 492 edges, all with free tracks
+     - 0 router markers
+     - 829,120 (placed, with spares, fill excluded)
