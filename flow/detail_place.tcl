@@ -9,6 +9,33 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 estimate_parasitics -placement
 buffer_ports
+
+# PORT BUFFERS
+# Later timing repair took the buffers off the export and ring reset inputs,
+# which then drove their synchronizers directly. Every input but a clock gets
+# a buffer here, and the buffers behind the inputs are kept from repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *_clk [$bterm getName]]} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_$name -net_name port_$name
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 repair_design
 detailed_placement
 optimize_mirroring
