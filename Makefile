@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence signoff-design signoff-function signoff-early model-test cases-check macro-inputs-check model ci FORCE
+.PHONY: all synth equivalence signoff-design signoff-function signoff-early signoff signoff-run own-checks-routed model-test cases-check macro-inputs-check model ci FORCE
 
 all: synth
 
@@ -59,6 +59,31 @@ signoff-function:
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+# WHOLE SIGN-OFF
+# From a clean checkout: synthesis, the layout to the ECO, the hand-off views,
+# the sign-off command on every check, then the own checks on the routed
+# netlist. Every step runs, and the closing line counts the failures.
+SIGNOFF_STEPS = signoff-run own-checks-routed macro-inputs-check
+
+signoff-run: synth route views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+own-checks-routed: route views
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=eco
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # REFERENCE MODEL
 model-test:
