@@ -748,62 +748,60 @@ Fill and GDS
 
 ``scripts/write_gds.py`` reads the routed DEF with the kit's LEF and layer
 map, takes every cell from the kit's cell and SRAM GDS, fails if any cell is
-left as an abstract, and adds metal fill before it writes the GDS. Fill shapes
-go on datatype 22, at least 0.45 um from other metal on Metal1 to Metal5 (the
-kit asks 0.42 um) and 3 um on the top metals, spread so that each layer
-reaches 45% over the die where room allows. Each polygon of free space gets a
-grid of its own, and a second pass fills what the first left. The map puts
-pins on datatype 2, which the kit's DRC reads, so no pin shapes are copied.
+left as an abstract, and adds metal fill before it writes the GDS. The map
+puts pins on datatype 2, which the kit's DRC reads, so no pin shapes are
+copied.
 
-Metal1 and Metal4 fill keeps off the macros. Metal2 is the crowded layer:
-between the routes it reached only 34.1% with 0.8 um squares 0.42 um apart and
-32.6% with 0.4 x 2 um bars along the routes, against the kit's minimum of
-35%. Metal2 and Metal3 fill therefore also goes between the macros' own
-shapes, at the same space from them; Metal5 and the top metals cross the
-macros anyway.
+Fill goes on datatype 22 and is cut from the free space itself. Metal within
+0.45 um (3 um on the top metals) is kept clear, the rest is cut into cells of
+the kit's largest fill size (5 um, 10 um on the top metals) with a 0.42 um gap
+(3 um on the top metals), and any part narrower than the kit's least fill
+width (1 um, 5 um on the top metals) is dropped. On layers with more room than
+needed the gap grows, so each layer lands near 45%. Metal1 to Metal4 need no
+fill inside the macros. The first fill, 0.8 um squares 0.42 um apart, broke
+the kit's least fill width on Metal1 to Metal4 and could cover at most 43% of
+the free space, which left Metal2 at 34.4% against the minimum of 35%.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Fill shapes
-     - Density over the die, with fill (%)
+     - Density, first fill (%)
+     - Density, cut fill (%)
      - Kit's range (%)
    * - Metal1
-     - 197,483
-     - 40.9
+     - 40.91
+     - 43.78
      - 35 to 60
    * - Metal2
-     - 1,104,732
-     - 34.4
+     - 34.39
+     - 44.83
      - 35 to 60
    * - Metal3
-     - 982,844
-     - 35.8
+     - 35.79
+     - 44.95
      - 35 to 60
    * - Metal4
-     - 1,294,919
-     - 39.8
+     - 39.79
+     - 41.40
      - 35 to 60
    * - Metal5
-     - 1,374,361
-     - 38.8
+     - 38.75
+     - 42.07
      - 35 to 60
    * - TopMetal1
-     - 45,875
-     - 40.2
+     - 40.23
+     - 45.25
      - 25 to 70
    * - TopMetal2
-     - 58,031
-     - 40.3
+     - 40.29
+     - 45.80
      - 25 to 70
 
-These are the fill script's own counts for the routed run; the GDS took 25
-minutes on one core. Metal2 still misses the kit's minimum by 0.6 points even
-with fill between the macros' shapes. The routes on Metal2 lie on a 0.48 um
-pitch, and a shape 0.45 um from each neighbour needs two free tracks side by
-side, which the crowded layer seldom leaves. Shapes under 0.4 um wide set on
-the tracks between routes, at the kit's 0.42 um, are the next step.
+Both columns come from the kit's density deck (``make density``) on the first
+routed gated layout, before and after the change. The deck found one marker
+(Metal2 global density) before and none after, windowed rules included. The
+GDS step takes about 7.5 minutes on four threads.
 
 Activ and GatPoly get no fill: the rows are full of cells and decap, and the
 routed GDS read 36.3% Activ and 24.1% GatPoly over the die before fill,
