@@ -66,3 +66,12 @@ holds the report lines, the cause and the fix.
      - 492 edges, all with free tracks
      - 0 router markers
      - 829,120 (placed, with spares, fill excluded)
+   * - `Whole sign-off <006_whole_signoff.rst>`_
+     - 22,784 cells
+     - GDS with fill, every check
+     - +0.002 (mbist, slow)
+     - 0
+     - +0.046 (fast)
+     - 492 edges, all with free tracks
+     - 0 router markers, 1,513 fill-width markers
+     - 830,616 (placed, with spares)
