@@ -294,7 +294,9 @@
   // slots. With 66, 67 and 68 records ahead, A and B meet two, one and no
   // free entries, so one round leaves exactly one free: A's compare reserves
   // it, and B must find none although A's record is not yet loaded. B waits
-  // in the table with reason closed until a scanner visit sends it.
+  // in the table with reason closed until a scanner visit sends it. A record
+  // that waits leaves as a scanner export, in the scanner's set order, so it
+  // keeps no order with the other waiting record.
   task automatic staging_reservation();
     int fillers [68];
     int pair [2];
@@ -334,8 +336,11 @@
       exp_tready = 1'b1;
       wait_export_idle(64);
 
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < 2; k++) begin
         left[k] = expected_exports[index[k]].seen;
+        if (!left[k])
+          expected_exports[index[k]].kind = EXPORT_SCAN;
+      end
       if (deferred - deferred_before != 32'(!left[0]) + 32'(!left[1]))
         mismatch($sformatf("%0d records ahead: DEFERRED rose by %0d, A %s and B %s", ahead,
                            deferred - deferred_before, left[0] ? "left" : "waits", left[1] ? "left" : "waits"));
