@@ -64,3 +64,24 @@ Causes, as far as read:
 The own checks ran on the same routed netlist: the scan shift through all
 eight chains, the four-state reset simulation of the RTL and the netlist, and
 the idle power ratio (11.7% at slow and at typical, limit 15%) all passed.
+
+The gate-level failure was traced to the bench. Both RSTs found no free
+staging entry, both records waited in the table, and the scanner sent them in
+set order from wherever its pointer stood, which the specification allows
+(Export staging and the queue; Aging). The bench still held them to packet
+order because it had labelled them as closes. It now judges a record that did
+not leave at its close as a scanner export, still exactly once and word for
+word. With that change the backpressure run passes from seeds 1 to 10, and
+sign-off's gate-level check alone, rerun on the same two netlists, passed all
+twelve runs from every start:
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed, 79 s
+         fail pending/*: nothing fails under the pending row flow_tracker:gatesim: remove the row
+
+The row is gone. Still seen: with a random initial state in the RTL
+simulation, an output whose reset synchronizer starts asserted keeps its start
+value until the first clock edge, since the internal reset then never falls
+and no reset event reaches the output register. In silicon the reset acts on
+its level. Sign-off's gate-level runs from random starts do not show it.
