@@ -61,7 +61,7 @@ report_clock_skew -digits 3
 report_stage_timing clock_tree_built
 
 # REPAIR
-repair_design
+repair_design_with_test_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

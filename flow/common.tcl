@@ -71,6 +71,20 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Sign-off judges slew, capacitance and fanout on the test pins' nets in every
+# mode, while the functional constraints hold those pins constant, which
+# hides their nets from repair: test_mode alone reaches every clock gate's
+# test enable. Repair runs with the constants lifted and sets them again.
+proc repair_design_with_test_nets {} {
+  foreach port $::test_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach port $::test_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
 # Once the tree is built the timer lists the input ports that drive nothing
 # as unconstrained endpoints; those are the metadata bits that no rule reads.
 proc check_endpoints {} {

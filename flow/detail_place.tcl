@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-repair_design
+repair_design_with_test_nets
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

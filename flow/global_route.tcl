@@ -18,7 +18,7 @@ report_stage_timing global_route_first
 
 # REPAIR
 global_route -start_incremental
-repair_design
+repair_design_with_test_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -28,6 +28,8 @@ set thread_count 4
 
 # TIMING
 set timing_derate 0.05
+# Ports that the functional constraints hold at 0.
+set test_ports {test_mode scan_en mbist_mode}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
