@@ -59,6 +59,7 @@ def fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads):
             cells.insert(db.Box(x + offset, y + offset, x + offset + size, y + offset + size))
     tile = 20 * pitch
     half = int(round(width / 2 / dbu)) - 1
+    wide = int(round(width / dbu))
     keep = int(round(space / dbu))
     apart = int(round(gap / dbu))
 
@@ -74,9 +75,13 @@ def fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads):
     processor.input("area", area)
     processor.input("cells", cells)
     processor.output("fill", pieces)
+    # Opening leaves necks where two parts of a piece meet only across a
+    # corner of the free space, narrower than the least width measured
+    # corner to corner; pieces with such a neck are dropped too.
     processor.queue(f"var free = (area & cells & _tile) - metal.sized({keep}); "
                     f"var pieces = free.sized(-{half}).sized({half}); "
-                    f"_output(fill, pieces.not_interacting(pieces.space_check({apart}).edges()))")
+                    f"var spaced = pieces.not_interacting(pieces.space_check({apart}).edges()); "
+                    f"_output(fill, spaced.not_interacting(spaced.width_check({wide}).edges()))")
     processor.execute("metal fill")
     return pieces
 
