@@ -60,7 +60,8 @@ foreach {column_x column} [list $west_x $west_column $east_x $east_column] {
     set top [dict get $pairs $pair top]
     set bottom_y [snap $y $row_height $core_y]
     place_macro -macro_name [$bottom getName] -location [list $column_x $bottom_y] -orientation MX -exact
-    set top_y [snap [expr {$bottom_y + [lindex [macro_size $bottom] 1] + $strip_height}] $row_height $core_y]
+    set strip [expr {$pair eq "u_export_queue" ? $queue_strip_height : $strip_height}]
+    set top_y [snap [expr {$bottom_y + [lindex [macro_size $bottom] 1] + $strip}] $row_height $core_y]
     place_macro -macro_name [$top getName] -location [list $column_x $top_y] -orientation R0 -exact
     set y [expr {$top_y + [lindex [macro_size $top] 1] + $band_height}]
   }

@@ -152,8 +152,10 @@ mode-timing: $(LAYOUT_DIR)/$(TIMING_STAGE)/flow_tracker.odb
 		grep -E '^(worst slack|tns)|Error' $(MODE_TIMING_DIR)/$$mode.log | sed "s/^/$$mode: /"; \
 	done; exit $$status
 
-floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+FLOORPLAN_DEF = $(LAYOUT_DIR)/floorplan/flow_tracker.def
+
+floorplan-check: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOORPLAN_DEF)
 
 routed-picture: $(ROUTED_DEF)
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/layout_routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_LAYERS="Metal4 Metal5" \

@@ -36,15 +36,17 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_width 2620.80
-set core_height 1750.14
+set core_width 2550.24
+set core_height 1701.00
 set core_margin 10.08
 set target_utilization 54
 set utilization_band 4
 set macro_halo 10
-set west_band_width 900
+set west_band_width 860
 set column_channel 100
 set strip_height 120
+# The queue pair's strip holds the export logic alone.
+set queue_strip_height 80
 set band_height 40
 # Pairs of each column from south to north. The export chain runs 0, 1, 2 down
 # the west column and 3, 4 up the east one into the queue, so every hop joins

@@ -159,7 +159,7 @@ def macro_pairs(components, cells):
     return pairs
 
 
-def check_outline(report, design, cells, settings):
+def check_outline(report, design, start, cells, settings):
     die = design["die"]
     margin = float(settings["core_margin"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
@@ -169,22 +169,28 @@ def check_outline(report, design, cells, settings):
                  f"core {width:.2f} x {height:.2f} um, settings {settings['core_width']} x {settings['core_height']}")
     report.check("aspect", 1.35 <= width / height <= 1.65, f"width over height {width / height:.3f}, about 3:2")
 
-    cell_area = macro_area = 0.0
-    for component in design["components"].values():
-        cell = cells.get(component["master"])
-        if cell is None:
-            report.check("views", False, f"no LEF view of {component['master']}")
-            continue
-        area = cell["width"] * cell["height"]
-        if cell["block"]:
-            macro_area += area
-        else:
-            cell_area += area
-    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    # The target holds for the starting utilization: the synthesized netlist
+    # as the floorplan reads it, before scan, repair and the clock trees.
+    areas = {}
+    for name, layout in (("start", start), ("placed", design)):
+        cell_area = macro_area = 0.0
+        for component in layout["components"].values():
+            cell = cells.get(component["master"])
+            if cell is None:
+                report.check("views", False, f"no LEF view of {component['master']}")
+                continue
+            area = cell["width"] * cell["height"]
+            if cell["block"]:
+                macro_area += area
+            else:
+                cell_area += area
+        areas[name] = (cell_area, macro_area, 100.0 * (cell_area + macro_area) / (width * height))
+    cell_area, macro_area, utilization = areas["start"]
     target = float(settings["target_utilization"])
     band = float(settings["utilization_band"])
-    report.check("utilization", abs(utilization - target) <= band,
-                 f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), target {target:.0f} +/- {band:.0f}")
+    report.check("utilization", abs(utilization - target) <= band and cell_area > 0,
+                 f"starting {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
+                 f"target {target:.0f} +/- {band:.0f}; placed {areas['placed'][2]:.1f}% (cells {areas['placed'][0]:.0f} um2)")
     return core
 
 
@@ -195,7 +201,6 @@ def check_macros(report, design, cells, settings, core):
                  and all(len(pair) == 2 for pair in pairs.values()),
                  f"pairs {sorted(pairs)}")
     halo = float(settings["macro_halo"])
-    strip = float(settings["strip_height"])
     row = float(settings["row_height"])
     boxes = {}
     for pair, ways in pairs.items():
@@ -208,6 +213,7 @@ def check_macros(report, design, cells, settings, core):
         report.check(f"{pair} facing", top["orient"] == "N" and bottom["orient"] == "FS",
                      f"top {top['orient']} (N, pins down), bottom {bottom['orient']} (FS, pins up)")
         gap = boxes[ways["top"]][1] - boxes[ways["bottom"]][3]
+        strip = float(settings["queue_strip_height" if pair == "u_export_queue" else "strip_height"])
         report.check(f"{pair} strip", strip - 0.01 <= gap <= strip + row + 0.01 and top["x"] == bottom["x"],
                      f"{gap:.2f} um between the pin edges, x {top['x']:.2f} and {bottom['x']:.2f}")
 
@@ -398,7 +404,8 @@ def check_chains(report, design, cells, settings):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="placed design")
+    parser.add_argument("start_def", help="the floorplan with the synthesized netlist")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     args = parser.parse_args()
 
@@ -408,11 +415,12 @@ def main():
         lefs = [settings["tech_lef"], settings["cell_lef"]] + tcl_list(settings["macro_lefs"])
         cells = read_lef_cells(lefs[1:])
         design = read_def(args.def_file)
+        start = read_def(args.start_def)
     except (OSError, RuntimeError, AttributeError, KeyError) as error:
         print(f"FAIL inputs: {error}")
         return 1
 
-    core = check_outline(report, design, cells, settings)
+    core = check_outline(report, design, start, cells, settings)
     columns = check_macros(report, design, cells, settings, core)
     check_pins(report, design, settings, columns)
     check_layers(report, design, settings)
