@@ -66,8 +66,10 @@ signoff-early: $(PLACED_DEF)
 # netlist. Every step runs, and the closing line counts the failures.
 SIGNOFF_STEPS = signoff-run own-checks-routed macro-inputs-check
 
+SIGNOFF_RUN_OPTIONS ?=
+
 signoff-run: synth route views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS) --out build/signoff
 
 own-checks-routed: route views
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=eco

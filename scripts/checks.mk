@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-x idle-power own-checks own-checks-faults
+.PHONY: scan-shift reset-x idle-power mbist-ir own-checks own-checks-faults
 
 # NETLIST UNDER CHECK
 # The checks read the layout of CHECK_STAGE as it stands and fail when a file
@@ -79,9 +79,36 @@ idle-power:
 	python3 scripts/idle_power_ratio.py $(POWER_DIR) --limit-pct $(IDLE_POWER_LIMIT_PCT) $(if $(CHECK_SPEF),,--estimate)
 	@rm -f $(POWER_DIR)/full.vcd $(POWER_DIR)/idle.vcd
 
+# SELF-TEST DROP
+# Design review R12: the static drop of VDD and VSS at the power of the
+# memory self-test, at most 2% of the supply, on the routed layout with its
+# extracted parasitics, at the typical corner where sign-off takes its own
+# drop. The window opens after START and must end while March C- still runs.
+MBIST_IR_LIMIT_PCT = 2
+MBIST_WINDOW_CYCLES ?= 4096
+IR_CORNER = typical
+IR_SUPPLY_VOLTS = 1.2
+IR_DIR = $(CHECKS_DIR)/mbist_ir
+IR_DROP_OPTIONS ?=
+
+mbist-ir:
+	@test -n "$(CHECK_SPEF)" || { echo "MBIST IR FAIL: needs the routed layout (CHECK_STAGE=eco)"; exit 1; }
+	$(call require_files,$(CHECK_NETLIST) $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.odb $(CHECK_SPEF),MBIST IR)
+	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	$(call simulate,mbist_ir/mbist,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv,+workload=mbist +vcd=$(IR_DIR)/mbist.vcd +window_cycles=$(MBIST_WINDOW_CYCLES),POWER BENCH)
+	@IR_REPORT_DIR=$(IR_DIR) IR_STAGE=$(CHECK_STAGE) IR_CORNER=$(IR_CORNER) IR_SDC=constraints/flow_tracker_mbist.sdc \
+		IR_SPEF=$(CHECK_SPEF) IR_SCOPE=power_tb/dut IR_VCD=$(IR_DIR)/mbist.vcd IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) \
+		LAYOUT_DIR=$(LAYOUT_DIR) $(IR_DROP_OPTIONS) $(LAYOUT_RUN) scripts/mbist_ir.tcl > $(IR_DIR)/ir.log 2>&1 \
+		|| { tail -5 $(IR_DIR)/ir.log; echo "MBIST IR FAIL: the drop session stopped"; exit 1; }
+	@grep -E '^sources ' $(IR_DIR)/ir.log
+	@grep -E '^Total' $(IR_DIR)/power.txt | sed 's/^/power, self-test window: /'
+	@echo "netlist: $(CHECK_NETLIST), sha256 $$(sha256sum $(CHECK_NETLIST) | cut -c1-16)"
+	python3 scripts/ir_drop.py $(IR_DIR) --supply $(IR_SUPPLY_VOLTS) --limit-pct $(MBIST_IR_LIMIT_PCT) --label "MBIST IR"
+	@rm -f $(IR_DIR)/mbist.vcd
+
 own-checks:
 	@failed=0; \
-	for check in scan-shift reset-x idle-power; do \
+	for check in scan-shift reset-x idle-power mbist-ir; do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
@@ -92,7 +119,8 @@ own-checks:
 # its own measure, not of a missing file:
 # a netlist with two scan connections swapped, a netlist whose meta_ready
 # register has its reset tied off, an RTL copy whose annot_valid register has
-# no reset, and an idle bench that keeps offering packets.
+# no reset, an idle bench that keeps offering packets, and supply nets fed at
+# one tap of their ten.
 FAULTS_DIR = $(CHECKS_DIR)/faults
 
 define expect_failure
@@ -116,3 +144,4 @@ own-checks-faults:
 	! cmp -s rtl/annotation_queue.sv $(FAULTS_DIR)/rtl/annotation_queue.sv
 	$(call expect_failure,reset-x,reset_unreset,RESET_RTL_FILES="$(addprefix $(FAULTS_DIR)/rtl/,$(notdir $(RTL_FILES)))",RESET X FAIL: [0-9]+ unknown)
 	$(call expect_failure,idle-power,idle_offers,IDLE_BENCH_OPTIONS=+idle_offers,IDLE POWER FAIL: idle above)
+	$(call expect_failure,mbist-ir,ir_one_tap,IR_DROP_OPTIONS=IR_TAP_COUNT=1,MBIST IR FAIL: drop above)

@@ -1,4 +1,5 @@
-// Activity of the netlist under full load or idle, written as a VCD over one measured window.
+// Activity of the netlist under full load, idle or the memory self-test, written as a VCD over one
+// measured window.
 `timescale 1ns / 1ps
 
 module power_tb;
@@ -182,6 +183,50 @@ module power_tb;
              packets_taken - taken_before, annotations - annotations_before, beats - beats_before);
   endtask
 
+  // MEMORY SELF-TEST
+  // The self-test mode is entered with mbist_mode set while the core reset is
+  // held (Memory self-test in the specification). START then runs March C- on
+  // all twelve macros at once; the window opens once START is written and must
+  // end while the test still runs, so that every cycle in it accesses every
+  // macro. The test must then end with pass, or the activity was not a test.
+  localparam logic [15:0] MBIST_CONTROL = 16'h0020;
+  localparam logic [15:0] MBIST_STATUS = 16'h0021;
+
+  task automatic run_self_test(string vcd);
+    logic [31:0] value;
+    int polls;
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    mbist_mode = 1'b1;
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int waited = 0; waited < 4000; waited++) begin
+      read_register(STATUS, value);
+      if (value === 32'h4)
+        break;
+    end
+    if (value !== 32'h4) begin
+      $display("POWER BENCH FAIL: STATUS reads %h in self-test mode, expected 4", value);
+      $fatal(1);
+    end
+    write_register(MBIST_CONTROL, 32'h1);
+    measure("mbist", vcd);
+    read_register(MBIST_STATUS, value);
+    if (value !== 32'h2) begin
+      $display("POWER BENCH FAIL: MBIST_STATUS reads %h after the window, expected 2 (running)", value);
+      $fatal(1);
+    end
+    polls = 0;
+    do begin
+      read_register(MBIST_STATUS, value);
+      polls++;
+    end while (value[0] !== 1'b1 && polls < 400);
+    if (value !== 32'h5) begin
+      $display("POWER BENCH FAIL: MBIST_STATUS reads %h at the end of the test, expected 5 (done, pass)", value);
+      $fatal(1);
+    end
+  endtask
+
   // SEQUENCE
   // Full load offers packets through the window. Idle fills the table with a
   // first burst, lets the pipeline and the export queue drain, and then offers
@@ -193,8 +238,8 @@ module power_tb;
     int warmup_packets;
     logic [31:0] status;
     logic [31:0] interval;
-    if (!$value$plusargs("workload=%s", workload) || !(workload inside {"full", "idle"})) begin
-      $display("POWER BENCH FAIL: +workload=full or +workload=idle is required");
+    if (!$value$plusargs("workload=%s", workload) || !(workload inside {"full", "idle", "mbist"})) begin
+      $display("POWER BENCH FAIL: +workload=full, idle or mbist is required");
       $fatal(1);
     end
     if (!$value$plusargs("vcd=%s", vcd)) begin
@@ -232,6 +277,11 @@ module power_tb;
     end
 
     @(negedge core_clk);
+    if (workload == "mbist") begin
+      run_self_test(vcd);
+      $display("POWER BENCH PASS: mbist workload ran to its end, the self-test passed");
+      $finish;
+    end
     offer_packets(warmup_packets);
     if (workload == "full") begin
       fork

@@ -1,0 +1,73 @@
+# Static drop of the supply nets at the power of the memory self-test
+# (design review R12): the routed layout, its extracted parasitics and the
+# activity of a window in which March C- accesses every macro each cycle.
+# Each net is fed at its block pins, the taps of the edge buses, as sign-off
+# feeds it. The voltage of every instance pin goes to a CSV file, which
+# scripts/ir_drop.py holds to the limit.
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set report_dir $::env(IR_REPORT_DIR)
+set corner $::env(IR_CORNER)
+file mkdir $report_dir
+
+load_stage $::env(IR_STAGE) $corner
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(IR_SDC)
+read_spef $::env(IR_SPEF)
+set messages [utl::teeStringEnd]
+foreach line [split $messages "\n"] {
+  if {[regexp {WARNING|ERROR} $line] && ![string match {*STA-3582*} $line]} {
+    error "constraints or parasitics: $line"
+  }
+}
+set_propagated_clock [all_clocks]
+
+# ACTIVITY
+read_vcd -scope $::env(IR_SCOPE) $::env(IR_VCD)
+sta::redirect_file_begin $report_dir/annotation.txt
+report_activity_annotation
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/power.txt
+report_power -digits 6
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/power_macros.txt
+report_power -instances [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -digits 6
+sta::redirect_file_end
+
+# SOURCES AND DROP
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set supplies [dict create VDD $::env(IR_SUPPLY_VOLTS) VSS 0.0]
+dict for {net_name volts} $supplies {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "no supply net $net_name"
+  }
+  set sources [open $report_dir/$net_name.vsrc w]
+  set count 0
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        # A bad input for the check: the net fed at fewer taps.
+        if {[info exists ::env(IR_TAP_COUNT)] && $count >= $::env(IR_TAP_COUNT)} {
+          break
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set size [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
+        puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
+        incr count
+      }
+    }
+  }
+  close $sources
+  if {$count == 0} {
+    error "net $net_name has no block pins to feed it"
+  }
+  puts "sources $net_name: $count taps"
+  set_pdnsim_net_voltage -net $net_name -voltage $volts
+  analyze_power_grid -net $net_name -vsrc $report_dir/$net_name.vsrc \
+    -voltage_file $report_dir/$net_name.voltage.csv -error_file $report_dir/$net_name.errors.txt
+}
+puts "drop reports written to $report_dir"
