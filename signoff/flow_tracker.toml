@@ -89,6 +89,16 @@ names = ["meta_data[32]", "meta_data[33]", "meta_data[34]", "meta_data[91]", "me
 reason = "the reserved bits and the PSH, URG, ECE and CWR flags of the metadata word, which no rule of the specification reads"
 
 # CROSSINGS
+# The flop at the end of each chain depends on the placement, so any of them may drive scan_out.
+# This entry comes first, so that it takes every crossing into scan_out before the entries of the
+# data that such a flop holds.
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["*"]
+to = ["scan_out"]
+reason = "ends of the scan chains; scan_out is read by the tester only in shift, where every flop runs on core_clk"
+
 # In capture, test_mode holds every reset synchronizer output high, so a raw reset reaches only the
 # two synchronizer flops and nothing reads them. The tester holds the reset pins high in scan test.
 [[crossing]]
@@ -127,11 +137,3 @@ scheme = "static"
 modes = ["func"]
 from = ["u_mbist_controller.mbist_enable", "u_mbist_controller.mbist_memory_enable", "u_mbist_controller.mbist_write", "u_mbist_controller.mbist_read", "u_mbist_controller.mbist_address", "u_mbist_controller.mbist_data", "u_mbist_controller.pass", "u_export_queue.exp_tdata"]
 reason = "self-test bus and queue read-data compare, idle while mbist_mode is low"
-
-# The flop at the end of each chain depends on the placement, so any of them may drive scan_out.
-[[crossing]]
-scheme = "other"
-modes = ["func", "mbist"]
-from = ["*"]
-to = ["scan_out"]
-reason = "ends of the scan chains; scan_out is read by the tester only in shift, where every flop runs on core_clk"
