@@ -107,7 +107,7 @@ First review
      - low
      - MBIST activity gets its own static drop run with the same limit, and the
        straps over the macros are sized from it.
-     - own drop run on MBIST activity
+     - own drop run on MBIST activity (``make mbist-ir``, in ``make signoff``)
 
 Second review
 -------------

@@ -35,14 +35,20 @@ cell area. The macro area is fixed:
      - 12
      - 1,802,330
 
-At 54% the core needs (1,802,330 + 653,086) / 0.54 = 4.55 mm2, or about
-2,612 x 1,741 um at 3:2. The macro columns below need 1,738 um of height,
-so we round the core up to whole rows and sites: 2,620.80 x 1,750.14 um
-(5,460 sites of 0.48 um, 463 rows of 3.78 um), inside a die with a 10.08 um
-margin. The synthesized netlist fills 53.5% of that core. Scan flops, the
-placement repairs and the scan enable tree take the placed design to 57.5%.
-The floorplan check accepts 54 +/- 4%, so a netlist that grows by more than
-about 15,000 um2 of cells fails it before it crowds the strips.
+The outline is fixed at RTL freeze for the frozen netlist, at 54% starting
+utilization: the synthesized cells and the macros over the core, before scan,
+repair and the clock trees. The frozen netlist has 538,784 um2 of cells by
+their LEF outlines (22,784 cells with clock gating throughout), so the core
+needs (1,802,324 + 538,784) / 0.54 = 4.335 mm2, or 2,550 x 1,700 um at 3:2.
+Rounded to whole sites and rows it is 2,550.24 x 1,701.00 um (5,313 sites of
+0.48 um, 450 rows of 3.78 um), inside a die of 2,570.40 x 1,721.16 um with a
+10.08 um margin. The floorplan stage reports 54.0% for it. The floorplan check
+holds this starting figure to 54 +/- 4% and prints the placed figure beside
+it; scan flops, repair, spares and the clock trees add about 190,000 um2.
+
+The first outline, 2,620.80 x 1,750.14 um, was derived from the first
+synthesis (36,076 cells, 653,086 um2 of cells) at 53.5%; the gated netlist
+filled 51.0% of it, and the runs up to "Whole sign-off" used it.
 
 Macro pairs and columns
 -----------------------
@@ -104,14 +110,16 @@ The column heights follow from these:
      - 1,668.0
      - 1,682.9
    * - east
-     - 40 + 2 x (2 x 191.34 + 120 + 40) + (2 x 219.77 + 120 + 40)
-     - 1,724.9
-     - 1,737.8
+     - 40 + 2 x (2 x 191.34 + 120 + 40) + (2 x 219.77 + 80 + 40)
+     - 1,684.9
+     - 1,700.0
 
-The plan (Floorplan) gives 1,685 um for the east column with an 80 um queue strip. We keep
-the full 120 um strip for the export logic, which still fits in the 1,750 um
-core. Across the core, 900 + 784.48 + 100 + 784.48 = 2,569 um, which leaves a
-band of 51.8 um along the east edge for the test pins.
+The east column takes the plan's 80 um queue strip (Floorplan), which leaves
+60 um of rows between the halos for the export logic; with the 120 um strip of
+the first outline it needed 1,724.9 um, more than the 1,701 um core. Across
+the core, 860 + 784.48 + 100 + 784.48 = 2,529 um, which leaves a band of
+21.3 um along the east edge for the test pins and their buffers. The west band
+is 40 um narrower than in the first outline.
 
 Pins
 ----
@@ -130,11 +138,11 @@ Pins
      - Metal3
    * - ``exp_t*``, ``exp_clk``, ``exp_rst_n``
      - north
-     - over the channel, 1,705 to 1,785 um
+     - over the channel, 1,665 to 1,745 um
      - Metal2
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
      - south
-     - under the west band, 0 to 900 um
+     - under the west band, 0 to 860 um
      - Metal2
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_mode``
      - east
@@ -199,7 +207,10 @@ fed at both ends, with 0.021 ohm a square on TopMetal1 and 34.7 straps a rail
 across the core. The via stacks count 20 ohm a cut on Via1 to Via4 and 4 ohm on
 TopVia1. The total of 5.6 mV leaves a factor of 3.4 for uneven current.
 TopMetal2 straps of 4 um at a 151.2 um pitch tie the TopMetal1 straps together
-between the buses.
+between the buses. These are estimates for the first outline, 1,750 um tall;
+the frozen outline is 2.8% shorter and has 33.7 straps a rail, which lowers
+the strap drop. Sign-off and the own self-test run below measure the routed
+grid.
 
 An at-speed March C- draws about 8.8 mW, 7.3 mA, in each table macro. Each macro
 takes its current through six or seven VDD and VSS Metal5 straps (2 um wide, at a
@@ -284,6 +295,18 @@ legalization.
    * - farthest point of the core from a group centre
      - 140.5 um at (2165, 1276) um, limit 150 um
      - routed
+   * - spare groups
+     - 176 of 8 cells and 4 ties
+     - frozen outline
+   * - farthest point of the core from a group centre
+     - 147.4 um at (2560.1, 426.3) um, limit 150 um
+     - frozen outline
+
+At the frozen outline the farthest point lies on the east core edge beside
+the slice 3 pairs, in the 21 um east band. The stage placed the groups for
+140 um on its 10 um samples, so legalization and the finer 5 um grid of the
+check took 7.4 um of the 10 um left for them; we did not trace which group
+moved.
 
 ``scripts/check_layout.py spares`` measures the distance from every point of
 the core, macros included, on a 5 um grid, to the centre of the nearest
@@ -417,8 +440,9 @@ so we set none.
 
 .. figure:: layout_placed.png
 
-   Detailed placement of the scan-input run, with the TopMetal2 edge buses and
-   their taps. Made by ``scripts/layout_picture.tcl``.
+   Detailed placement at the frozen outline (run record "Frozen outline"),
+   with the TopMetal2 edge buses and their taps. Made by
+   ``scripts/layout_picture.tcl``.
 
 Clock tree
 ----------
@@ -652,6 +676,13 @@ only cuts capacity further in this router, so it was not kept. In the flow,
 after the repairs, 5 edges exceed the adjusted capacity by 6 tracks, and all
 of them have free tracks.
 
+Design-rule repair, at detailed placement, after the tree and on the global
+routes, lifts the constants that the functional constraints put on
+``test_mode``, ``scan_en`` and ``mbist_mode`` and sets them again after, since
+sign-off judges slew on those nets too. ``test_mode`` reaches the test enable
+of all 108 clock gates; before the change one inverter drove six of them
+across 1,670 um, 10 ps over the slew limit at sign-off.
+
 After global routing the stage repairs design rules, setup and hold on the
 routes, inserts antenna diodes (one net) and fills the rows. The filler placer
 takes the widest cell that fits first, so every gap of four sites or more gets
@@ -803,6 +834,16 @@ routed gated layout, before and after the change. The deck found one marker
 (Metal2 global density) before and none after, windowed rules included. The
 GDS step takes about 7.5 minutes on four threads.
 
+The cut left pieces whose two parts meet only across a corner of the free
+space, and sign-off's deck, which measures width corner to corner, found
+1,513 of them under 1 um in the run "Whole sign-off". Every piece that fails a
+width check at the least fill width is now dropped as well. At the frozen
+outline the GDS step wrote 43.7, 45.0, 44.9, 41.7 and 41.7% on Metal1 to
+Metal5 and 45.5 and 46.2% on the top metals, in 339 s, and sign-off's decks
+found no marker, density included (run record "Frozen outline"). The kit's
+own filler table (``run_drc.py --table=metalnfiller``) had passed the earlier
+GDS with the 1,513 pieces, so it could not stand in for the check.
+
 Activ and GatPoly get no fill: the rows are full of cells and decap, and the
 routed GDS read 36.3% Activ and 24.1% GatPoly over the die before fill,
 against the kit's minimum of 35% and 15%.
@@ -818,8 +859,9 @@ and the constraints of each mode as the routed layout resolves them.
 
 .. figure:: layout_routed.png
 
-   The routed layout of the routed run, Metal4 (vertical) and Metal5
-   (horizontal) only. Made by ``scripts/layout_picture.tcl``.
+   The routed layout at the frozen outline (run record "Frozen outline"),
+   Metal4 (vertical) and Metal5 (horizontal) only. Made by
+   ``scripts/layout_picture.tcl``.
 
 Not done or not checked here
 ----------------------------

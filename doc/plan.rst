@@ -265,7 +265,9 @@ the data flow, with the figures of the placement runs. In short:
 
 * Macro area is 10 x 784.48 x 191.34 + 2 x 685.49 x 219.77 = 1,802,300 um2.
   With about 0.66 mm2 of cells at 54% utilization, the core is about 4.56 mm2,
-  about 2,620 by 1,750 um at 3:2.
+  about 2,620 by 1,750 um at 3:2. The outline fixed at RTL freeze rests on the
+  frozen netlist's 0.54 mm2 of cells: 2,550.24 x 1,701.00 um (floorplan notes,
+  Outline).
 * Each slice pair faces itself: way 0 on top with its pins down, way 1 below
   with its pins up, and a strip of about 120 um between them holds that slice's
   capture registers, window data, muxes, update datapath and write register.

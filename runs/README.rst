@@ -75,3 +75,12 @@ holds the report lines, the cause and the fix.
      - 492 edges, all with free tracks
      - 0 router markers, 1,513 fill-width markers
      - 830,616 (placed, with spares)
+   * - `Frozen outline <007_frozen_outline.rst>`_
+     - 22,784 cells
+     - GDS with fill, every check
+     - +0.066 (mbist, slow)
+     - 0
+     - +0.043 (fast)
+     - 296 edges, all with free tracks
+     - 0 router markers, 0 DRC markers
+     - 831,739 (placed, with spares)
