@@ -63,8 +63,10 @@ signoff-early: $(PLACED_DEF)
 # WHOLE SIGN-OFF
 # From a clean checkout: synthesis, the layout to the ECO, the hand-off views,
 # the sign-off command on every check, then the own checks on the routed
-# netlist. Every step runs, and the closing line counts the failures.
-SIGNOFF_STEPS = signoff-run own-checks-routed macro-inputs-check
+# netlist and layout (decap in the gaps, spare spacing, clock tree spread) and
+# the floorplan targets. Every step runs, and the closing line counts the
+# failures.
+SIGNOFF_STEPS = signoff-run own-checks-routed layout-checks floorplan-check macro-inputs-check
 
 SIGNOFF_RUN_OPTIONS ?=
 
