@@ -88,7 +88,23 @@ Chain 7 now ends on a ring-side request data register, and the entry for that
 data, which stood before the scan-out entry, took the crossing into
 ``scan_out[7]``. The scan-out entry now stands first (commit 9293b7a), and
 ``--only crossings,electrical`` then passed 13 of 13 and 37 of 37. The two
-rows with nothing under them are gone.
+rows with nothing under them are gone. The whole sign-off, run again at
+commit 9293b7a on the same layout (``make signoff-run
+SIGNOFF_RUN_OPTIONS=--record``, which wrote ``runs/signoff.csv``), ended:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed, 144 s
+   PASS  electrical   37 of 37 items passed, 171 s
+   PASS  slack        78 of 78 items passed, 204 s
+   PASS  gatesim      24 of 24 items passed, 242 s
+   PASS  ir           2 of 2 items passed, 658 s
+   PASS  lvs          11 of 11 items passed, 778 s
+   PASS  routing      6 of 6 items passed, 1011 s
+   PASS  drc          3 of 3 items passed, 2033 s
+   SIGNOFF PASS flow_tracker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal the first run's, which the table gives.
 
 The own checks ran on the same routed netlist in ``make signoff``: the scan
 shift through all eight chains (1,013 and seven of 1,012 flops), the
