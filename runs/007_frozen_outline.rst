@@ -106,6 +106,23 @@ SIGNOFF_RUN_OPTIONS=--record``, which wrote ``runs/signoff.csv``), ended:
 
 Its figures equal the first run's, which the table gives.
 
+``make signoff`` on a clean clone of commit d43a2be rebuilt the same layout
+(the routed netlist and DEF had the same SHA-256 as this run's) and ended
+with every step passed in 43 min 41 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS flow_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   === signoff-run passed
+   === own-checks-routed passed
+   === layout-checks passed
+   === floorplan-check passed
+   === macro-inputs-check passed
+   5 passed, 0 failed
+
+There the record check compared the figures with ``runs/signoff.csv`` and
+passed.
+
 The own checks ran on the same routed netlist in ``make signoff``: the scan
 shift through all eight chains (1,013 and seven of 1,012 flops), the
 four-state reset of the RTL and the netlist, the idle power ratio (12.4% slow,
