@@ -400,14 +400,26 @@ Hit on an open record (valid, key equal, not closed)
    index, the direction, and the retransmission, out-of-order and closed flags
    of the update.
 
-Hit on a closed record without SYN, or with RST
+Hit on a closed record without SYN, or with ACK or RST
    Nothing is written. The annotation has the flow index, the direction and the
    closed flag.
 
-Hit on a closed record with SYN and without RST
+Hit on a closed record with SYN and without ACK or RST
    The flow restarts: the record is written as for an insert by this packet,
    and the annotation has the flow index, the direction and the new flag. A record that still waited to leave is
    exported first, as for an eviction.
+
+Only an opening SYN restarts a closed record. A SYN-ACK answers a SYN, so
+on a closed record it belongs to a handshake that has already ended (a
+scanner's repeated SYN draws two SYN-ACKs, and the RST that answers the first
+closes the record before the second arrives). Release 1.0 restarts the flow on
+any SYN without RST, SYN-ACK included: such a SYN-ACK is counted and annotated
+as new, and the restarted flow is exported a second time, closed or aged. The
+rule has a cost where a connection's SYN was never taken (offered while
+``meta_ready`` was low and dropped by the switch) and its key hits a closed
+record: its SYN-ACK no longer restarts the record, so the connection's packets
+hit the closed record and are annotated closed until the aging
+scanner removes it after ``IDLE_TIMEOUT``.
 
 Miss with RST
    Nothing is inserted. The annotation is untracked, and ``UNTRACKED`` counts
