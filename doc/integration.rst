@@ -858,10 +858,18 @@ builds them as well.
        propagated clocks, for use with the netlist and SPEF
 
 The Liberty models describe the functional mode only, with the clock latency
-inside their arcs. Their clock-to-output arcs carry no derate, while their
-setup and hold arcs include the block's. Chip timing must therefore apply the
-5% cell derate (0.95 early, 1.05 late) to the block's instance. The test modes
-are timed with their constraints on the netlist and SPEF.
+inside their arcs. Every arc carries the block's 5% derate (0.95 early, 1.05
+late): the setup and hold arcs are written from the derated timing, and the
+clock-to-output and clock tree arcs, which the model writer leaves without
+derate, are scaled by those factors after writing. Chip timing must therefore
+apply no derate to the block's instance. Where the chip sets a design-wide
+derate, the instance gets its own factor of 1.0, early and late
+(``set_timing_derate -late -cell_delay 1.0`` on the instance, and the same
+with ``-early``). Read in this way, each corner's model gives every port the
+slack of the derated routed netlist within 3.6 ps at slow, 2.2 ps at typical
+and 2.6 ps at fast (``make views views-check`` with ``ROUTED_DIR`` set to a
+copy of the release 1.0 routed database). The test modes are timed with their
+constraints on the netlist and SPEF.
 
 The mode SDC files name internal registers, since each domain's port delays
 take a register clock pin as their reference. They serve with the netlist and
@@ -873,9 +881,6 @@ Open points
 * LVS and DRC take the SRAM macros as black boxes, as the kit gives them.
 * No metal-only ECO script exists. The spare groups are placed and tied, and
   appear in LVS.
-* The timing models' clock-to-output arcs carry no derate, so chip timing
-  must apply the block's 5% cell derate to the instance (Constraints and
-  hand-off views).
 * The ``core_clk`` registers spread 286 ps at the slow corner and 154 ps at
   the fast corner, above the 230 and 100 ps that the floorplan notes derive
   as targets (Clocks). The block's own timing passes in every mode.

@@ -79,30 +79,54 @@ layout-checks: $(ROUTED_SPEF)
 	done
 
 # HAND-OFF VIEWS
+# Views of the layout's own routed stage follow its rules. A routed folder
+# outside the layout's build (a second layout's, say) is taken as given, with
+# the GDS that its own stage writes into the views: its files are only checked
+# and their contents stamped, so that no layout stage runs for it.
 VIEWS_DIR = build/views
 VIEW_CORNERS = slow typical fast
 VIEW_FILES = $(VIEWS_DIR)/flow_tracker.gds $(VIEWS_DIR)/flow_tracker.lef $(VIEWS_DIR)/flow_tracker.v \
 	$(VIEWS_DIR)/flow_tracker.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flow_tracker_$(corner).lib) \
 	$(foreach mode,$(TIMING_MODES),$(VIEWS_DIR)/flow_tracker_$(mode).sdc)
+ROUTED_FILES = $(addprefix $(ROUTED_DIR)/flow_tracker.,odb def v spef)
 
 views: $(VIEW_FILES)
+
+ifneq ($(filter $(abspath $(LAYOUT_DIR))/%,$(abspath $(ROUTED_DIR))),)
+VIEW_ODB_SOURCE = $(ROUTED_DIR)/flow_tracker.odb
+VIEW_NETLIST_SOURCE = $(ROUTED_DIR)/flow_tracker.v
+VIEW_SPEF_SOURCE = $(ROUTED_SPEF)
 
 $(VIEWS_DIR)/flow_tracker.gds: $(ROUTED_DEF) scripts/write_gds.py flow/settings.tcl
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/write_gds.py $(ROUTED_DEF) $@ > $(VIEWS_DIR)/gds.log 2>&1 || { tail -5 $(VIEWS_DIR)/gds.log; rm -f $@; exit 1; }
 	@sed -n '/^layer/,/^wrote/p' $(VIEWS_DIR)/gds.log
+else
+VIEW_ODB_SOURCE = $(VIEWS_DIR)/routed.sha256
+VIEW_NETLIST_SOURCE = $(VIEWS_DIR)/routed.sha256
+VIEW_SPEF_SOURCE = $(VIEWS_DIR)/routed.sha256
 
-$(VIEWS_DIR)/flow_tracker.v: $(ROUTED_DIR)/flow_tracker.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/routed.sha256: FORCE
+	@for file in $(ROUTED_FILES); do \
+		test -s $$file || { echo "VIEWS FAIL: $$file is missing, and a routed folder outside $(LAYOUT_DIR) is not built here"; exit 1; }; \
+	done
+	$(call content_stamp,$@,$(ROUTED_FILES),)
 
-$(VIEWS_DIR)/flow_tracker.spef: $(ROUTED_SPEF)
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/flow_tracker.gds:
+	@echo "VIEWS FAIL: $@ is missing; the GDS of a layout outside $(LAYOUT_DIR) is written by its own stage"; exit 1
+endif
 
-$(VIEWS_DIR)/flow_tracker.lef: $(ROUTED_DIR)/flow_tracker.odb flow/views.tcl
+$(VIEWS_DIR)/flow_tracker.v: $(VIEW_NETLIST_SOURCE)
 	@mkdir -p $(@D)
-	VIEW=lef VIEW_FILE=$@ LAYOUT_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
+	cp $(ROUTED_DIR)/flow_tracker.v $@
+
+$(VIEWS_DIR)/flow_tracker.spef: $(VIEW_SPEF_SOURCE)
+	@mkdir -p $(@D)
+	cp $(ROUTED_SPEF) $@
+
+$(VIEWS_DIR)/flow_tracker.lef: $(VIEW_ODB_SOURCE) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=lef VIEW_FILE=$@ ROUTED_DIR=$(ROUTED_DIR) LAYOUT_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 		|| { tail -5 $(VIEWS_DIR)/lef.log; exit 1; }
 
 # Each corner's model is written in a session of its own from constraints
@@ -111,13 +135,13 @@ $(VIEWS_DIR)/model.sdc: $(SYNTH_SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/flow_tracker_%.lib: $(ROUTED_SPEF) $(VIEWS_DIR)/model.sdc flow/views.tcl
-	VIEW=liberty VIEW_CORNER=$* VIEW_FILE=$@ VIEW_SDC=$(VIEWS_DIR)/model.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+$(VIEWS_DIR)/flow_tracker_%.lib: $(VIEW_SPEF_SOURCE) $(VIEWS_DIR)/model.sdc flow/views.tcl
+	VIEW=liberty VIEW_CORNER=$* VIEW_FILE=$@ VIEW_SDC=$(VIEWS_DIR)/model.sdc ROUTED_DIR=$(ROUTED_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
 
-$(VIEWS_DIR)/flow_tracker_%.sdc: $(ROUTED_SPEF) constraints/flow_tracker_%.sdc constraints/flow_tracker_ports.sdc flow/views.tcl
+$(VIEWS_DIR)/flow_tracker_%.sdc: $(VIEW_SPEF_SOURCE) constraints/flow_tracker_%.sdc constraints/flow_tracker_ports.sdc flow/views.tcl
 	@mkdir -p $(@D)
-	VIEW=sdc VIEW_FILE=$@ VIEW_SDC=constraints/flow_tracker_$*.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	VIEW=sdc VIEW_FILE=$@ VIEW_SDC=constraints/flow_tracker_$*.sdc ROUTED_DIR=$(ROUTED_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
 # DENSITY

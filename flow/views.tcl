@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] common.tcl]
 set view $::env(VIEW)
 set output $::env(VIEW_FILE)
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
-load_stage eco $corner
+set routed_dir $::env(ROUTED_DIR)
+read_views $corner
+read_db [file join $routed_dir $design_name.odb]
 set ::clock_tree_built 1
 
 switch $view {
@@ -39,14 +41,22 @@ switch $view {
     read_sdc $::env(VIEW_SDC)
     source $rc_script
     set_propagated_clock [all_clocks]
-    read_spef [stage_file eco spef]
-    write_timing_model -library_name ${design_name}_$corner $output
+    read_spef [file join $routed_dir $design_name.spef]
+    write_timing_model -library_name ${design_name}_$corner $output.written
+
+    # DERATES
+    # The writer derates the checks but not the delay arcs (clock to output,
+    # clock tree), so these are scaled by the constraints' own derates. Chip
+    # timing then applies no derate to the instance.
+    puts [exec python3 [file join [file dirname [info script]] .. scripts derate_model.py] $output.written $output \
+      --sdc $::env(VIEW_SDC)]
+    file delete $output.written
   }
   sdc {
     read_sdc $::env(VIEW_SDC)
     source $rc_script
     set_propagated_clock [all_clocks]
-    read_spef [stage_file eco spef]
+    read_spef [file join $routed_dir $design_name.spef]
     write_sdc -no_timestamp $output
   }
   default {
