@@ -8,6 +8,7 @@ CHECK_STAGE ?= detail_place
 CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.v
 CHECK_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.def
 CHECK_SPEF ?= $(if $(filter eco,$(CHECK_STAGE)),$(ROUTED_SPEF))
+CHECK_LAYOUT_DIR ?= $(LAYOUT_DIR)
 STITCH_REPORT ?= $(LAYOUT_DIR)/scan_stitch/scan_stitch.log
 CHECKS_DIR ?= build/own_checks
 RESET_RTL_FILES ?= $(RTL_FILES)
@@ -97,10 +98,13 @@ MACRO_LIBS_TYPICAL = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_
 MACRO_POWER_DIR = $(CHECKS_DIR)/macro_power
 MACRO_POWER_ANALYSIS ?=
 MACRO_POWER_CONFIG ?=
+POWER_CONFIG ?= signoff/flow_tracker.common.toml
+SIGNOFF_OUT ?= build/signoff
+BENCH_FILE ?= tb/flow_tracker_tb.sv
 
 macro-power:
 	@rm -rf $(MACRO_POWER_DIR) && mkdir -p $(MACRO_POWER_DIR)
-	$(call simulate,macro_power/synflood,flow_tracker_tb,$(RTL_FILES) tb/flow_tracker_tb.sv tests/power/macro_access_counter.sv,+test=synflood +period_ns=8.474,BENCH)
+	$(call simulate,macro_power/synflood,flow_tracker_tb,$(RTL_FILES) $(BENCH_FILE) tests/power/macro_access_counter.sv,+test=synflood +period_ns=8.474,BENCH)
 	python3 scripts/macro_power.py $(MACRO_POWER_DIR)/synflood.log $(addprefix --liberty ,$(MACRO_LIBS_TYPICAL)) --instances 12 \
 		$(if $(MACRO_POWER_ANALYSIS),--analysis $(MACRO_POWER_ANALYSIS)) $(if $(MACRO_POWER_CONFIG),--config $(MACRO_POWER_CONFIG))
 
@@ -108,13 +112,13 @@ macro-power:
 # against a copy whose table macro power is a quarter too low, where it must
 # fail.
 macro-power-signoff:
-	$(MAKE) --no-print-directory macro-power MACRO_POWER_ANALYSIS=build/signoff/power/instances.tsv MACRO_POWER_CONFIG=$(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory macro-power MACRO_POWER_ANALYSIS=$(SIGNOFF_OUT)/power/instances.tsv MACRO_POWER_CONFIG=$(POWER_CONFIG)
 
 macro-power-faults:
 	@mkdir -p $(FAULTS_DIR)
-	sed 's/^macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = .*/macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.58/' $(SIGNOFF_CONFIG) > $(FAULTS_DIR)/macro_mw_low.toml
-	! cmp -s $(SIGNOFF_CONFIG) $(FAULTS_DIR)/macro_mw_low.toml
-	$(call expect_failure,macro-power,macro_mw_low,MACRO_POWER_ANALYSIS=build/signoff/power/instances.tsv MACRO_POWER_CONFIG=$(FAULTS_DIR)/macro_mw_low.toml,MACRO POWER FAIL: power.macro_mw differs)
+	sed 's/^macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = .*/macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.58/' $(POWER_CONFIG) > $(FAULTS_DIR)/macro_mw_low.toml
+	! cmp -s $(POWER_CONFIG) $(FAULTS_DIR)/macro_mw_low.toml
+	$(call expect_failure,macro-power,macro_mw_low,MACRO_POWER_ANALYSIS=$(SIGNOFF_OUT)/power/instances.tsv MACRO_POWER_CONFIG=$(FAULTS_DIR)/macro_mw_low.toml,MACRO POWER FAIL: power.macro_mw differs)
 
 # SELF-TEST DROP
 # Design review R12: the static drop of VDD and VSS at the power of the
@@ -130,7 +134,7 @@ IR_DROP_OPTIONS ?=
 
 mbist-ir:
 	@test -n "$(CHECK_SPEF)" || { echo "MBIST IR FAIL: needs the routed layout (CHECK_STAGE=eco)"; exit 1; }
-	$(call require_files,$(CHECK_NETLIST) $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.odb $(CHECK_SPEF),MBIST IR)
+	$(call require_files,$(CHECK_NETLIST) $(CHECK_LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.odb $(CHECK_SPEF),MBIST IR)
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(call simulate,mbist_ir/mbist,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv tests/power/macro_access_counter.sv,+workload=mbist +vcd=$(IR_DIR)/mbist.vcd +window_cycles=$(MBIST_WINDOW_CYCLES),POWER BENCH)
 	python3 scripts/macro_power.py $(IR_DIR)/mbist.log $(addprefix --liberty ,$(MACRO_LIBS_TYPICAL)) --instances 12 \
@@ -140,7 +144,7 @@ mbist-ir:
 	@IR_REPORT_DIR=$(IR_DIR) IR_STAGE=$(CHECK_STAGE) IR_CORNER=$(IR_CORNER) IR_SDC=constraints/flow_tracker_mbist.sdc \
 		IR_SPEF=$(CHECK_SPEF) IR_SCOPE=power_tb/dut IR_VCD=$(IR_DIR)/mbist.window.vcd IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) \
 		IR_MACRO_ACCESS=$(IR_DIR)/macro_access.tsv \
-		LAYOUT_DIR=$(LAYOUT_DIR) $(IR_DROP_OPTIONS) $(LAYOUT_RUN) scripts/mbist_ir.tcl > $(IR_DIR)/ir.log 2>&1 \
+		LAYOUT_DIR=$(CHECK_LAYOUT_DIR) $(IR_DROP_OPTIONS) $(LAYOUT_RUN) scripts/mbist_ir.tcl > $(IR_DIR)/ir.log 2>&1 \
 		|| { tail -5 $(IR_DIR)/ir.log; echo "MBIST IR FAIL: the drop session stopped"; exit 1; }
 	@grep -E '^sources ' $(IR_DIR)/ir.log
 	@grep -E '^Total' $(IR_DIR)/power.txt | sed 's/^/power, self-test window, analysis alone: /'

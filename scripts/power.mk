@@ -58,7 +58,7 @@ power-table-runs: $(foreach workload,$(POWER_WORKLOADS),$(POWER_TABLE_DIR)/$(wor
 # it to the netlist run, whose wrapper dumps only that window. The netlist
 # run must then print the same window.
 $(POWER_TABLE_DIR)/synflood.args:
-	$(call simulate,power_table/synflood_rtl,flow_tracker_tb,$(RTL_FILES) tb/flow_tracker_tb.sv tests/power/macro_access_counter.sv,+test=$(POWER_FLOOD_TEST),BENCH)
+	$(call simulate,power_table/synflood_rtl,flow_tracker_tb,$(RTL_FILES) $(BENCH_FILE) tests/power/macro_access_counter.sv,+test=$(POWER_FLOOD_TEST),BENCH)
 	@log=$(POWER_TABLE_DIR)/synflood_rtl.log; \
 		start=$$(sed -n 's/^FIGURE full_rate_start_ns //p' $$log); end=$$(sed -n 's/^FIGURE full_rate_end_ns //p' $$log); \
 		if [ -z "$$start" ] || [ -z "$$end" ]; then echo "POWER TABLE FAIL: no full-rate window in $$log"; exit 1; fi; \
@@ -66,7 +66,7 @@ $(POWER_TABLE_DIR)/synflood.args:
 	@sed 's/^/synflood window: /' $@
 
 $(POWER_TABLE_DIR)/synflood.vcd: $(POWER_TABLE_DIR)/synflood.args
-	$(call simulate,power_table/synflood,synflood_power,$(POWER_TABLE_NETLIST) tb/flow_tracker_tb.sv tests/power/synflood_power.sv tests/power/macro_access_counter.sv,+test=$(POWER_FLOOD_TEST) +vcd=$@ -f $<,BENCH)
+	$(call simulate,power_table/synflood,synflood_power,$(POWER_TABLE_NETLIST) $(BENCH_FILE) tests/power/synflood_power.sv tests/power/macro_access_counter.sv,+test=$(POWER_FLOOD_TEST) +vcd=$@ -f $<,BENCH)
 	@diff <(grep '^FIGURE full_rate' $(POWER_TABLE_DIR)/synflood_rtl.log) <(grep '^FIGURE full_rate' $(POWER_TABLE_DIR)/synflood.log) \
 		|| { echo "POWER TABLE FAIL: the netlist's full-rate window differs from the RTL's"; exit 1; }
 

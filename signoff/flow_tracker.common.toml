@@ -1,0 +1,149 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/flow_tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flow_tracker_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flow_tracker_mbist.sdc"]
+
+# Scan capture puts every domain on core_clk, so paths between domains that the functional modes
+# bound as crossings are timed here as ordinary paths.
+[[mode]]
+name = "capture"
+sdc = ["constraints/flow_tracker_capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# POWER
+# The SYN flood's power is that of its full-rate phase: the window of the measured packet rate,
+# from the 17th accepted packet to the 17th before the last, leaves out reset, the init sweep,
+# the register set-up and the drain, which take three quarters of the run.
+# The analysis weighs the states of a macro's enable, write and read pins at the clock pin by the
+# product of their duty cycles, as if the pins were independent. They move together, so it misses
+# most of the access energy. `make macro-power` counts every macro access in the same window of the
+# same run (the RTL bench with a counter bound to each macro port) and prices it at the typical
+# Liberty's clock-pin energy (table macro: read 68.90 pJ, write 80.02 pJ; queue macro: write
+# 42.32 pJ on port A, read 36.01 pJ on port B): 6.43 mW a table macro (6.11 to 6.75) and 4.16 mW a
+# queue macro, 72.6 mW in all. The analysis gives 4.32 and 2.10 mW. The difference, averaged over
+# the instances of each macro (1.98 to 2.23 and 2.05 to 2.07 mW), is added to each instance.
+[power]
+from_ns = "full_rate_start_ns"
+to_ns = "full_rate_end_ns"
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 2.105
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.060
+
+# PORT BUDGETS
+# tracker_ready leaves from a register beside the annotation port and goes to the same switch logic.
+[[timing.port]]
+name = "tracker_ready"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# The scan ports reach the first and last flop of each chain in every mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In the test modes the functional ports keep at least their functional budgets, against core_clk
+# wherever the root muxes put their domain on it, and the scan ports get the ring's share of the
+# 25 MHz test clock.
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture", "mbist"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# MACROS
+# Own simulation models, which can hold one cell of a chosen macro faulty for the self-test run.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["meta_data[32]", "meta_data[33]", "meta_data[34]", "meta_data[91]", "meta_data[93]", "meta_data[94]", "meta_data[95]"]
+reason = "the reserved bits and the PSH, URG, ECE and CWR flags of the metadata word, which no rule of the specification reads"
+
+# CROSSINGS
+# The flop at the end of each chain depends on the placement, so any of them may drive scan_out.
+# This entry comes first, so that it takes every crossing into scan_out before the entries of the
+# data that such a flop holds.
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["*"]
+to = ["scan_out"]
+reason = "ends of the scan chains; scan_out is read by the tester only in shift, where every flop runs on core_clk"
+
+# In capture, test_mode holds every reset synchronizer output high, so a raw reset reaches only the
+# two synchronizer flops and nothing reads them. The tester holds the reset pins high in scan test.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "exp_rst_n", "ring_rst_n"]
+reason = "reset pins held inactive in scan test, with the synchronizer outputs forced inactive by test_mode"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["core_rst_n", "exp_rst_n", "ring_rst_n"]
+reason = "each domain reset is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["u_core_reset.second", "u_export_reset.second"]
+reason = "the export and ring sides see a core reset, and the core side an export reset, through a reset_sync of their own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_export_queue.write_gray", "u_export_queue.read_gray", "u_export_queue.flush", "u_export_queue.flush_ack", "u_ring_node.request_valid", "u_register_file.request_ready", "u_register_file.response_valid"]
+reason = "queue pointers in Gray code, the flush request and acknowledge, and the ring request, ready and response handshake, each through sync_bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data", "u_register_file.response_status", "u_register_file.response_data"]
+reason = "held from before the handshake rises until it is acknowledged; the receiver loads them only once its synchronizer shows the handshake"
+
+# The self-test bus and the compare of queue read data work only in MBIST mode, where the export side
+# runs on core_clk. With mbist_mode static and low, the controller never leaves idle, so the bus into
+# the queue macros' B-side BIST pins and the export registers never moves, and the compare never loads.
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["u_mbist_controller.mbist_enable", "u_mbist_controller.mbist_memory_enable", "u_mbist_controller.mbist_write", "u_mbist_controller.mbist_read", "u_mbist_controller.mbist_address", "u_mbist_controller.mbist_data", "u_mbist_controller.pass", "u_export_queue.exp_tdata"]
+reason = "self-test bus and queue read-data compare, idle while mbist_mode is low"
