@@ -38,6 +38,7 @@ include tools/tools.mk
 -include scripts/views.mk
 -include scripts/irmap.mk
 -include scripts/power.mk
+-include eco/eco.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
