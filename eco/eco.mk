@@ -202,4 +202,33 @@ eco-macro-power-signoff: eco-tree
 	$(ECO_SUB) macro-power-signoff SIGNOFF_OUT=build/signoff-eco1 CHECKS_DIR=$(ECO_DIR)/own_checks \
 		RTL_LIST=$(ECO_TREE)/rtl/flow_tracker.f BENCH_FILE=$(ECO_TREE)/tb/flow_tracker_tb.sv
 
+# FAULTS
+# Each ECO script runs once on a bad input and must fail there with its own
+# verdict: the plan on two equal netlists, the splice on an edited layout with
+# a moved cell and on one with another net's wiring changed, and the timing
+# table on an after run with one negative slack.
+ECO_FAULTS = $(ECO_DIR)/faults
+
+define eco_expect_failure
+@if $(2) > $(ECO_FAULTS)/$(1).log 2>&1; then \
+	echo "$(1): the check passed a bad input"; exit 1; \
+fi; \
+grep -q -E '$(3)' $(ECO_FAULTS)/$(1).log || { echo "$(1): failed without its verdict"; tail -3 $(ECO_FAULTS)/$(1).log; exit 1; }; \
+grep -m1 -E '$(3)' $(ECO_FAULTS)/$(1).log; echo "$(1): failed as it must"
+endef
+
+eco-faults: $(ECO_ROUTED)/flow_tracker.odb $(ECO_WORK)/timing_after.txt
+	@rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	$(call eco_expect_failure,plan_unchanged,python3 scripts/eco_plan.py $(subst --patched-synth $(ECO_SYNTH_NETLIST),--patched-synth $(SYNTH_NETLIST),$(ECO_PLAN_OPTIONS)) --output $(ECO_FAULTS)/plan.json --tcl $(ECO_FAULTS)/plan.tcl,ECO PLAN FAIL: this plan handles one changed register, found 0)
+	awk '/^COMPONENTS/{inside=1} inside && /^ *- / && !done && /PLACED \(/ {sub(/PLACED \( [0-9]+/, "PLACED ( 480"); done=1} {print}' \
+		$(ECO_WORK)/edited.def > $(ECO_FAULTS)/moved_cell.def
+	! cmp -s $(ECO_WORK)/edited.def $(ECO_FAULTS)/moved_cell.def
+	$(call eco_expect_failure,splice_moved_cell,python3 scripts/eco_splice.py --base $(ECO_BASE_DEF) --edited $(ECO_FAULTS)/moved_cell.def --routed $(ECO_WORK)/routed.def --plan $(ECO_WORK)/plan.json --output $(ECO_FAULTS)/spliced.def,ECO SPLICE FAIL: COMPONENTS differ)
+	awk '/^NETS/{inside=1} inside && /\+ ROUTED Metal2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ && !done {sub(/\+ ROUTED Metal2 \( [0-9]+/, "+ ROUTED Metal2 ( 480"); done=1} {print}' \
+		$(ECO_WORK)/edited.def > $(ECO_FAULTS)/other_net.def
+	! cmp -s $(ECO_WORK)/edited.def $(ECO_FAULTS)/other_net.def
+	$(call eco_expect_failure,splice_other_net,python3 scripts/eco_splice.py --base $(ECO_BASE_DEF) --edited $(ECO_FAULTS)/other_net.def --routed $(ECO_WORK)/routed.def --plan $(ECO_WORK)/plan.json --output $(ECO_FAULTS)/spliced.def,ECO SPLICE FAIL: net .* differs from the base layout but is not in the plan)
+	awk '/^pin / && !done {$$(NF-2) = "-0.010"; done=1} {print}' $(ECO_WORK)/timing_after.txt > $(ECO_FAULTS)/timing_after.txt
+	$(call eco_expect_failure,timing_negative,python3 scripts/eco_timing_table.py $(ECO_WORK)/timing_before.txt $(ECO_FAULTS)/timing_after.txt,ECO TIMING FAIL: negative slack)
+
 endif

@@ -70,13 +70,17 @@ if {$::env(ECO_TIMING_NAME) eq "after"} {
   source $::env(ECO_PLAN_TCL)
   set endpoints {}
   foreach name $eco_rerouted {
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == output"] {
-      foreach endpoint [all_fanout -from $pin -endpoints_only -flat] {
-        lappend endpoints [get_full_name $endpoint]
-      }
+    foreach endpoint [get_fanout -from [get_nets $name] -endpoints_only -flat] {
+      lappend endpoints [get_full_name $endpoint]
     }
   }
+  # The new paths themselves, through the spare's output and the loads that
+  # it took over; the base layout has no path there.
   set endpoints [lsort -unique $endpoints]
+  lappend endpoints "$eco_spare/[lindex $eco_output 0]"
+  foreach load $eco_redirect {
+    lappend endpoints [join $load /]
+  }
   if {[llength $endpoints] == 0} {
     error "the rerouted nets reach no endpoint"
   }
