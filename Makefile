@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence signoff-design signoff-function signoff-early signoff signoff-run own-checks-routed model-test cases-check macro-inputs-check model ci FORCE
+.PHONY: all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check macro-inputs-check model ci FORCE
 
 all: synth
 
@@ -13,11 +13,12 @@ SIGNOFF_CONFIG = signoff/flow_tracker.toml
 
 # A stage is redone when the names or contents of its inputs change, not their dates: its stamp is
 # rewritten only when the digest of those inputs differs from the one it holds.
+# The digest goes to a file of the shell's own, so that two makes that check
+# the same stage at once do not write into each other's.
 define content_stamp
 @mkdir -p $(dir $(1))
-@sha256sum $(2) > $(1).new
-@echo "$(3)" >> $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@{ sha256sum $(2) && echo "$(3)"; } > $(1).new.$$$$ && \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # SYNTHESIS
@@ -70,9 +71,15 @@ signoff-early: $(PLACED_DEF)
 # adds against the counted accesses, then the own checks on the routed netlist
 # and layout (decap in the gaps, spare spacing, clock tree spread), the
 # floorplan targets, the views against the layout, the hand-off power table
-# and the drop maps. Every step runs, and the closing line counts the failures.
+# and the drop maps. Release 1.1 then takes the patched tree through the
+# metal-only ECO on that layout, its sign-off, its timing before and after,
+# its equivalence with the patched RTL and the same own checks. Once the 1.0
+# layout and views stand, the two lists run side by side; every step runs,
+# and the closing line counts the failures.
 SIGNOFF_STEPS = signoff-run macro-power-signoff own-checks-routed layout-checks floorplan-check macro-inputs-check \
 	views-check power-table ir-maps
+ECO_SIGNOFF_STEPS = eco-signoff-run eco-timing eco-equivalence eco-macro-power-signoff eco-own-checks \
+	eco-layout-checks eco-views-check eco-power-table eco-ir-maps
 
 SIGNOFF_RUN_OPTIONS ?=
 
@@ -82,18 +89,30 @@ signoff-run: synth route views
 own-checks-routed: route views
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=eco
 
+define run_steps
+passed=0; failed=0; \
+for step in $(2); do \
+	echo "=== $(1) $$step"; \
+	if $(MAKE) --no-print-directory $$step; then \
+		passed=$$((passed + 1)); echo "=== $(1) $$step passed"; \
+	else \
+		failed=$$((failed + 1)); echo "=== $(1) $$step FAILED"; \
+	fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "=== $$step passed"; \
-		else \
-			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-		fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p build
+	@$(MAKE) --no-print-directory synth route views eco-synth eco-route eco-views \
+		|| { echo "the 1.0 layout, its views or the ECO failed"; exit 1; }
+	@( $(call run_steps,1.0,$(SIGNOFF_STEPS)) ) > build/signoff_steps_1.0.log 2>&1 & base=$$!; \
+	( $(call run_steps,1.1,$(ECO_SIGNOFF_STEPS)) ) > build/signoff_steps_1.1.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	cat build/signoff_steps_1.0.log build/signoff_steps_1.1.log; \
+	grep -h -E '^1\.[01]: [0-9]+ passed' build/signoff_steps_1.0.log build/signoff_steps_1.1.log; \
+	test $$status -eq 0
 
 # REFERENCE MODEL
 model-test:
@@ -115,7 +134,12 @@ macro-inputs-check: $(SYNTH_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after an earlier one failed, so that one run shows all that is broken.
-CI_STEPS = model-test cases-check signoff-function synth macro-inputs-check place equivalence signoff-early floorplan-check
+CI_STEPS = model-test cases-check eco-model-test eco-cases-check function-checks synth macro-inputs-check place \
+	equivalence signoff-early floorplan-check
+
+# The function checks of 1.0 and of the patched tree run side by side.
+function-checks:
+	@$(MAKE) --no-print-directory -j 2 signoff-function eco-function
 
 ci:
 	@passed=0; failed=0; \
