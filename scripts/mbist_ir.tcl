@@ -11,6 +11,10 @@ set corner $::env(IR_CORNER)
 file mkdir $report_dir
 
 load_stage $::env(IR_STAGE) $corner
+# The grid takes the resistances of the platform's RC script, as every layout
+# session sets them; a database read from a DEF would otherwise keep the
+# technology file's own, and give another drop for the same grid.
+source $rc_script
 set ::clock_tree_built 1
 utl::teeStringBegin
 read_sdc $::env(IR_SDC)
