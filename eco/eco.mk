@@ -4,7 +4,7 @@
 # stays as it is and rebuilds as before.
 .PHONY: eco-tree eco-synth eco-route eco-timing eco-views eco-equivalence eco-equivalence-base eco-signoff-run \
 	eco-own-checks eco-layout-checks eco-views-check eco-macro-power-signoff eco-function eco-faults \
-	eco-model-test eco-cases-check eco-power-table eco-ir-maps
+	eco-model-test eco-cases-check eco-power-table eco-ir-maps eco-bench-base eco-picture
 
 # The sub-makes that build the patched tree's netlist and the ECO layout's
 # views and checks read this file again with ECO_SUBMAKE set, and then see
@@ -201,6 +201,32 @@ eco-layout-checks: $(ECO_ROUTED)/flow_tracker.spef
 eco-macro-power-signoff: eco-tree
 	$(ECO_SUB) macro-power-signoff SIGNOFF_OUT=build/signoff-eco1 CHECKS_DIR=$(ECO_DIR)/own_checks \
 		RTL_LIST=$(ECO_TREE)/rtl/flow_tracker.f BENCH_FILE=$(ECO_TREE)/tb/flow_tracker_tb.sv
+
+# THE PATCHED BENCH ON THE 1.0 RTL
+# The new directed cases must fail on the frozen key compare; the run stops
+# at the first mismatch, in the generated flows of tcp_states.
+ECO_RTL_FILES = $(shell grep -v -E '^\s*(#|//|$$)' $(ECO_TREE)/rtl/flow_tracker.f 2>/dev/null)
+
+eco-bench-base: eco-tree
+	@mkdir -p $(ECO_DIR)/bench_base
+	@printf '%s\n' -DFUNCTIONAL +incdir+. $(CELL_MODELS) $(MACRO_MODELS) \
+		$(patsubst $(ECO_TREE)/rtl/key_compare.sv,rtl/key_compare.sv,$(ECO_RTL_FILES)) \
+		$(ECO_TREE)/tb/flow_tracker_tb.sv > $(ECO_DIR)/bench_base/files.f
+	@grep -q '^rtl/key_compare.sv$$' $(ECO_DIR)/bench_base/files.f || { echo "ECO BENCH FAIL: no 1.0 key compare in the list"; exit 1; }
+	@if $(SIMULATE) -f $(ECO_DIR)/bench_base/files.f $(SIMULATION_TOP) flow_tracker_tb +test=tcp_states +period_ns=8.474 \
+		> $(ECO_DIR)/bench_base/tcp_states.log 2>&1 && grep -q 'BENCH PASS' $(ECO_DIR)/bench_base/tcp_states.log; then \
+		echo "ECO BENCH FAIL: the patched bench passes on the 1.0 RTL"; exit 1; \
+	fi
+	@grep -E 'expected|closed record' $(ECO_DIR)/bench_base/tcp_states.log | sed -n '1p;/closed record/{p;q}' | grep . \
+		|| { echo "ECO BENCH FAIL: the run failed without a mismatch, log $(ECO_DIR)/bench_base/tcp_states.log"; exit 1; }
+	@echo "the patched bench fails on the 1.0 RTL, as it must"
+
+# PICTURE
+# The changed region for the run record: wiring added and removed, and the
+# spare used, over the unchanged Metal1 to Metal3.
+eco-picture: $(ECO_ROUTED)/flow_tracker.def
+	$(PYTHON_EXE) scripts/eco_picture.py --base-def $(ECO_BASE_DEF) --eco-def $(ECO_ROUTED)/flow_tracker.def \
+		--plan $(ECO_WORK)/plan.json --output runs/012_eco_region.png --width 1000
 
 # FAULTS
 # Each ECO script runs once on a bad input and must fail there with its own
