@@ -18,6 +18,9 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads 4
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export LAYOUT_SESSION = set_signoff_parts -noise_cures 0; set_extraction_rules_file -flow $$::rcx_rules
 export LAYOUT_CTS_SKEW_OPTION = -max_skew
+# The router's message for a pin that it cannot reach, on which the ECO tries
+# the next spare.
+LAYOUT_NO_PIN_ACCESS = DRT-0073
 
 TOOL_VERSIONS = $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(EQUIVALENCE) --version 2>&1 | head -1)
 
