@@ -81,10 +81,10 @@ $(ECO_ROUTED)/flow_tracker.odb: $(ECO_WORK)/inputs.sha256
 			grep -E '^(registers|cone differs \(reads|entry gate|cofactor|old node|spare|nets to)' $(ECO_WORK)/plan.log; \
 			break; \
 		fi; \
-		if ! grep -q 'DRT-0073' $(ECO_WORK)/route.log; then \
+		if ! grep -q '$(LAYOUT_NO_PIN_ACCESS)' $(ECO_WORK)/route.log; then \
 			grep -E 'ERROR|Error' $(ECO_WORK)/route.log | head -5; exit 1; \
 		fi; \
-		echo "spare of rank $$rank: $$(grep -o 'No access point for [^ ]*' $(ECO_WORK)/route.log | head -1)"; \
+		echo "spare of rank $$rank: no router access to a pin: $$(grep -m1 '$(LAYOUT_NO_PIN_ACCESS)' $(ECO_WORK)/route.log | cut -c1-100)"; \
 		rm -f $(ECO_WORK)/plan.json; \
 	done; \
 	test -s $(ECO_WORK)/plan.json || { echo "ECO FAIL: no spare of ranks $(ECO_SPARE_RANKS) could be routed"; exit 1; }
