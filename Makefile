@@ -76,7 +76,7 @@ signoff-early: $(PLACED_DEF)
 # its equivalence with the patched RTL and the same own checks. Once the 1.0
 # layout and views stand, the two lists run side by side; every step runs,
 # and the closing line counts the failures.
-SIGNOFF_STEPS = signoff-run macro-power-signoff own-checks-routed layout-checks floorplan-check macro-inputs-check \
+SIGNOFF_STEPS = release-1.0-check signoff-run macro-power-signoff own-checks-routed layout-checks floorplan-check macro-inputs-check \
 	views-check power-table ir-maps
 ECO_SIGNOFF_STEPS = eco-signoff-run eco-timing eco-equivalence eco-macro-power-signoff eco-own-checks \
 	eco-layout-checks eco-views-check eco-power-table eco-ir-maps

@@ -2,7 +2,7 @@
 # The change goes onto a copy of the frozen tree as a patch, and into the
 # routed 1.0 layout as a metal-only ECO on spare cells. Everything of 1.0
 # stays as it is and rebuilds as before.
-.PHONY: eco-tree eco-synth eco-route eco-timing eco-views eco-equivalence eco-equivalence-base eco-signoff-run \
+.PHONY: release-1.0-check eco-tree eco-synth eco-route eco-timing eco-views eco-equivalence eco-equivalence-base eco-signoff-run \
 	eco-own-checks eco-layout-checks eco-views-check eco-macro-power-signoff eco-function eco-faults \
 	eco-model-test eco-cases-check eco-power-table eco-ir-maps eco-bench-base eco-picture
 
@@ -30,6 +30,12 @@ ECO_SPARE_RANKS = 0 1 2 3 4 5 6 7 8 9
 ECO_TREE_SOURCES = $(sort $(wildcard rtl/* tb/*.sv tb/*.svh tb/models/* model/*.py tests/cases/*/* tests/cases/README.rst) design.json)
 ECO_PLAN_OPTIONS = --base-synth $(SYNTH_NETLIST) --patched-synth $(ECO_SYNTH_NETLIST) \
 	--routed-netlist $(ECO_BASE_NETLIST) --routed-def $(ECO_BASE_DEF) $(addprefix --liberty ,$(SLOW_LIBS))
+
+# THE 1.0 LAYOUT
+# The ECO starts from the 1.0 routed layout as released; the rebuilt netlist
+# and DEF must carry the digests that release 1.0 recorded.
+release-1.0-check:
+	sha256sum --check eco/release_1_0.sha256
 
 # PATCHED TREE
 # Paths in the copy that name the project's root are made to name the copy.

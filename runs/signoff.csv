@@ -16,3 +16,20 @@ flow_tracker,setup_slack_ns,0.356501
 flow_tracker,synth_cells,22784
 flow_tracker,timed_endpoints,79098
 flow_tracker,wire_length_um,3.80316e+06
+flow_tracker-eco1,bench_annotation_latency_cycles,7
+flow_tracker-eco1,bench_full_rate_end_ns,51637.6
+flow_tracker-eco1,bench_full_rate_start_ns,18300.9
+flow_tracker-eco1,bench_throughput_mpps,59.004
+flow_tracker-eco1,cell_area_um2,800343
+flow_tracker-eco1,core_area_um2,4.33796e+06
+flow_tracker-eco1,die_area_um2,4.42407e+06
+flow_tracker-eco1,excepted_endpoints,768
+flow_tracker-eco1,exceptions,26
+flow_tracker-eco1,hold_slack_ns,0.030558
+flow_tracker-eco1,max_delays_ns,8.474
+flow_tracker-eco1,period_ns,8.474
+flow_tracker-eco1,power_mw,99.3266
+flow_tracker-eco1,setup_slack_ns,0.356485
+flow_tracker-eco1,synth_cells,22871
+flow_tracker-eco1,timed_endpoints,79098
+flow_tracker-eco1,wire_length_um,3.80396e+06
