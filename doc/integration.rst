@@ -12,7 +12,9 @@ the ports and in the registers is given in the interface specification, and we
 cite its sections here rather than repeat them.
 
 Layout figures come from the routed layout of the run record "Closure". Its
-DEF, LEF and GDS are the ones described below.
+DEF, LEF and GDS are the ones described below. Release 1.1 is that layout with
+a metal-only ECO (Release 1.1 below): pins, blockages, cells, the clock tree
+and every layer from Via3 up are those of release 1.0.
 
 Outline and pins
 ----------------
@@ -767,9 +769,34 @@ operation, so it costs no clock power in idle.
 A metal-only ECO uses a group by moving the pins of a spare cell off its tie
 net and onto the nets of the patch, with new wires and vias only. A patch
 that uses the flop also moves its clock pin to the branch it needs. The
-layout's own ECO stage is not metal-only. It repairs timing on the routed
-database by adding, resizing and moving cells, puts decap back and reroutes
-the nets it touched. The repository holds no metal-only ECO script.
+layout's own ECO stage, which ends the 1.0 flow, is not metal-only: it
+repairs timing on the routed database by adding, resizing and moving cells.
+The metal-only ECO of release 1.1 (``eco/eco.mk``) edits nets only, routes
+the changed nets on Metal2 and Metal3 with every other wire held, and fills
+again only the layers whose wiring changed. It uses the multiplexer of group
+47, so 175 groups remain complete, and group 47 keeps its other seven cells.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule at the ports. A SYN with ACK that hits a closed
+record no longer restarts the flow (interface specification, Packet
+processing). Its annotation has the flow index, the direction and the closed
+flag, where release 1.0 gave the new flag. Nothing is written, so
+``INSERTS`` and the port's new-flow count do not rise and the record is not
+exported a second time. A SYN without ACK still restarts a closed record, and
+a miss with SYN and ACK is still inserted. Nothing else changes at the ports,
+in the registers or in the timing budgets.
+
+The layout of 1.1 is the 1.0 layout with one spare multiplexer
+(``spare_47_mux2``) joined to the ACK bit and to the key compare's write
+logic, and four nets rerouted. The masks that change are Metal1, Via1,
+Metal2, Via2 and Metal3, with the metal fill of Metal2 and Metal3 (run
+record "Release 1.1: metal-only ECO", which lists the area of each). The base
+layers, Via3, Metal4, Metal5, TopMetal1, TopMetal2 and their vias and fill are
+those of 1.0. The abstract of 1.1 has the pins and blockages of 1.0
+(``make eco-views-check``), and the views of 1.1 are built into
+``build/eco1/views`` by ``make eco-views``.
 
 Constraints and hand-off views
 ------------------------------
@@ -879,8 +906,6 @@ Open points
 -----------
 
 * LVS and DRC take the SRAM macros as black boxes, as the kit gives them.
-* No metal-only ECO script exists. The spare groups are placed and tied, and
-  appear in LVS.
 * The ``core_clk`` registers spread 286 ps at the slow corner and 154 ps at
   the fast corner, above the 230 and 100 ps that the floorplan notes derive
   as targets (Clocks). The block's own timing passes in every mode.

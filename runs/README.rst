@@ -120,3 +120,12 @@ holds the report lines, the cause and the fix.
      - 287 edges by 603 tracks, all with free tracks
      - 0 router markers, 0 DRC markers
      - 800,343 (placed, with spares)
+   * - `Release 1.1: metal-only ECO <012_release_1_1.rst>`_
+     - 22,784 cells and one spare multiplexer
+     - ECO on the 1.0 layout, GDS with fill, every check, release bars
+     - +0.356 (func and mbist, slow)
+     - 0
+     - +0.031 (fast)
+     - 4 nets rerouted on Metal2 and Metal3, no overflow
+     - 0 router markers, 0 DRC markers
+     - 800,343 (placed, with spares, unchanged)
