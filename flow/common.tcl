@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set layout_dir $::env(LAYOUT_DIR)
 set stage_failures {}
@@ -79,8 +80,107 @@ proc read_constraints {} {
   }
   set_timing_derate -late [expr {1.0 + $::timing_derate}]
   set_timing_derate -early [expr {1.0 - $::timing_derate}]
-  source $::rc_script
+  parasitic_rules
   set_dont_use $::dont_use_cells
+}
+
+# The platform's RC script, and with a setting of parasitic_cuts technology
+# the technology file's via cuts after it (flow/parasitics.tcl).
+proc parasitic_rules {} {
+  if {[info exists ::parasitic_cuts] && $::parasitic_cuts eq "technology"} {
+    set_parasitic_rules
+  } else {
+    uplevel #0 [list source $::rc_script]
+  }
+}
+
+# TIMING SCENES
+# With timing_scenes set, the stages from the clock tree on time every mode
+# at both corners in one session, each mode from its own constraint file, so
+# that a repair for one mode is judged in all of them. The first scene of a
+# mode, its slow corner, answers the commands that name none.
+proc timing_scenes {} {
+  return [expr {[info exists ::timing_scenes] && $::timing_scenes}]
+}
+
+proc read_mode_constraints {} {
+  foreach mode $::timing_modes {
+    utl::teeStringBegin
+    read_sdc -mode $mode $::sdc_dir/${::design_name}_$mode.sdc
+    foreach line [split [utl::teeStringEnd] "\n"] {
+      # Until the scenes are defined the timer warns that a mode is untimed,
+      # that the first mode drops what the session had, and that a mode has
+      # several scenes; any other warning fails the stage.
+      if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-(3373|3451|1556)} $line]} {
+        stage_fail "constraints of $mode: $line"
+      }
+    }
+  }
+  if {![info exists ::scene_names]} {
+    set ::scene_names {}
+    foreach mode $::timing_modes {
+      foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+        lappend ::scene_names ${mode}_$corner
+      }
+    }
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode $::timing_modes {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+}
+
+proc load_stage_scenes {stage} {
+  set_thread_count $::thread_count
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach corner {slow fast} {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty $lib
+    }
+  }
+  read_db [stage_file $stage odb]
+  read_mode_constraints
+  parasitic_rules
+  set_dont_use $::dont_use_cells
+}
+
+# A stage that times its repairs: one functional session at two corners, or
+# every mode's scenes.
+proc load_timed_stage {stage} {
+  if {[timing_scenes]} {
+    load_stage_scenes $stage
+  } else {
+    load_stage $stage {slow fast}
+    read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+}
+
+proc repair_electrical {} {
+  if {[timing_scenes]} {
+    repair_design
+  } else {
+    repair_design_with_test_nets
+  }
+}
+
+proc report_scenes {label} {
+  if {![info exists ::scene_names]} {
+    return
+  }
+  foreach scene $::scene_names {
+    puts [format "%s %-14s setup %7.3f  hold %7.3f" $label $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
 }
 
 # Sign-off judges slew, capacitance and fanout on the test pins' nets in every
@@ -199,6 +299,7 @@ proc check_supplies {grid_check} {
 }
 
 proc report_stage_timing {stage} {
+  report_scenes "SCENE $stage"
   puts "TIMING $stage: slow corner, derate [expr {int($::timing_derate * 100)}]%"
   report_worst_slack -max -digits 3
   report_tns -digits 3

@@ -1,9 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage global_route {slow fast}
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_timed_stage global_route
 tool_session_settings
 set_thread_count $route_thread_count
 set_routing_layers -signal $signal_layers

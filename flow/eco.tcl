@@ -27,7 +27,7 @@ foreach mode $timing_modes {
     }
   }
 }
-source $rc_script
+parasitic_rules
 set_dont_use $dont_use_cells
 tool_session_settings
 set_routing_layers -signal $signal_layers
@@ -42,11 +42,22 @@ close $report
 file mkdir [file join $layout_dir eco]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [stage_file eco before.spef]
-read_spef -name routed [stage_file eco before.spef]
+# With corner_capacitance set, each corner reads the extraction with its
+# capacitance scaled as sign-off scales it; else both read it as written.
+set corner_spef [dict create slow routed fast routed]
+if {[info exists corner_capacitance]} {
+  dict for {corner scale} $corner_capacitance {
+    corner_scaled_spef [stage_file eco before.spef] [stage_file eco before_$corner.spef] $scale
+    read_spef -name $corner [stage_file eco before_$corner.spef]
+    dict set corner_spef $corner $corner
+  }
+} else {
+  read_spef -name routed [stage_file eco before.spef]
+}
 set scenes {}
 foreach mode $timing_modes {
   foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef routed
+    define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef [dict get $corner_spef $corner]
     lappend scenes ${mode}_$corner
   }
 }
@@ -78,9 +89,16 @@ set electrical [expr {min($slew_share, $load_share) < $electrical_margin / 100.0
 puts [format "before ECO: least slew slack %.1f%% of its limit, least capacitance slack %.1f%%, margin %d%%" \
   [expr {$slew_share * 100}] [expr {$load_share * 100}] $electrical_margin]
 
+# A grade may ask this repair to keep setup and hold slack in hand on the
+# extracted layout: below eco_setup_floor and eco_hold_floor it repairs up to
+# those floors; without them it repairs misses only.
+set setup_floor [expr {[info exists eco_setup_floor] ? $eco_setup_floor : 0}]
+set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0}]
+set eco_setup_margin [expr {[info exists eco_setup_floor] ? $eco_setup_floor : $setup_margin}]
+
 # The routed database goes on unchanged when nothing is to be fixed. It is
 # copied, since extraction has dropped the router's patches in this session.
-if {$markers == 0 && $setup >= 0 && $hold >= 0 && !$electrical} {
+if {$markers == 0 && $setup >= $setup_floor && $hold >= $hold_floor && !$electrical} {
   puts "ECO not needed"
   foreach extension {odb def v} {
     file copy -force [stage_file detail_route $extension] [stage_file eco $extension]
@@ -101,14 +119,14 @@ global_route -start_incremental
 if {$electrical} {
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }
-if {$setup < 0} {
+if {$setup < $setup_floor} {
   # A grade may let this last repair spend more area on what is left.
   if {[info exists eco_setup_effort] && $eco_setup_effort} {
     uplevel #0 $::env(LAYOUT_ECO_SETUP_EFFORT)
   }
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {$hold < 0} {
+if {$hold < $hold_floor} {
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement

@@ -1,9 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage clock_tree {slow fast}
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_timed_stage clock_tree
 tool_session_settings
 set_thread_count $route_thread_count
 set_routing_layers -signal $signal_layers
@@ -18,7 +16,7 @@ report_stage_timing global_route_first
 
 # REPAIR
 global_route -start_incremental
-repair_design_with_test_nets
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -26,11 +24,18 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ANTENNAS
-global_route -start_incremental
-repair_antennas $antenna_diode -ratio_margin $antenna_margin
-detailed_placement
-global_route -end_incremental
-set antenna_violations [check_antennas]
+# A grade may allow more rounds where one leaves a net behind.
+set antenna_rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 1}]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  global_route -start_incremental
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  global_route -end_incremental
+  set antenna_violations [check_antennas]
+  if {$antenna_violations == 0} {
+    break
+  }
+}
 if {$antenna_violations > 0} {
   stage_fail "$antenna_violations nets break the antenna rules after repair"
 }
