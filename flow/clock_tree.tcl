@@ -1,9 +1,20 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage spare_cells {slow fast}
-read_constraints
+set split_clocks [expr {[info exists clock_structure] && $clock_structure eq "split"}]
+if {$split_clocks} {
+  source [file join [file dirname [info script]] clock_split.tcl]
+  # The port budgets name the port registers' clock pins, which the ideal
+  # clocks reach at 0 until the tree is built, so they are read once.
+  set ::clock_tree_built 1
+}
+load_timed_stage spare_cells
 set_routing_layers -signal $signal_layers
 tool_session_settings
+if {$split_clocks} {
+  foreach name $clock_gate_copies {
+    split_clone_gate_by_column $name
+  }
+}
 
 # GATES AT THE ROOT
 # Each clock gate moves beside the source of its clock (the clock pin or the
@@ -44,47 +55,51 @@ if {[catch {check_placement -verbose} message]} {
 }
 estimate_parasitics -placement
 
-# CLOCK PLAN
-# A grade that clocks the macros early against the registers that capture
-# their reads gives each macro clock pin, by its name, that much negative
-# latency, which the builder builds as skew and then takes off again.
-set plan_options {}
-if {[info exists macro_clock_advance] && [dict size $macro_clock_advance] > 0} {
-  set planned 0
-  foreach inst [macro_instances] {
-    dict for {name advance} $macro_clock_advance {
-      set pin [get_pins -quiet [$inst getName]/$name]
-      if {[llength $pin] > 0} {
-        set_clock_latency [expr {-$advance}] $pin
-        incr planned
+if {$split_clocks} {
+  source [file join [file dirname [info script]] clock_split_build.tcl]
+} else {
+  # CLOCK PLAN
+  # A grade that clocks the macros early against the registers that capture
+  # their reads gives each macro clock pin, by its name, that much negative
+  # latency, which the builder builds as skew and then takes off again.
+  set plan_options {}
+  if {[info exists macro_clock_advance] && [dict size $macro_clock_advance] > 0} {
+    set planned 0
+    foreach inst [macro_instances] {
+      dict for {name advance} $macro_clock_advance {
+        set pin [get_pins -quiet [$inst getName]/$name]
+        if {[llength $pin] > 0} {
+          set_clock_latency [expr {-$advance}] $pin
+          incr planned
+        }
       }
     }
+    puts "clock plan: $planned macro clock pins planned early: $macro_clock_advance"
+    set plan_options [tool_flag LAYOUT_CTS_PLANNED_SKEW_OPTION]
+    if {$planned == 0 || [llength $plan_options] == 0} {
+      stage_fail "clock plan: $planned macro clock pins, tree option '$plan_options'"
+    }
   }
-  puts "clock plan: $planned macro clock pins planned early: $macro_clock_advance"
-  set plan_options [tool_flag LAYOUT_CTS_PLANNED_SKEW_OPTION]
-  if {$planned == 0 || [llength $plan_options] == 0} {
-    stage_fail "clock plan: $planned macro clock pins, tree option '$plan_options'"
-  }
+
+  # TREE
+  # Every clock gate, root mux and macro clock pin hangs on the tree that the
+  # builder balances, so gated branches and the macros meet the free registers.
+  clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -balance_levels {*}[tool_option LAYOUT_CTS_SKEW_OPTION $clock_skew_limit] {*}$plan_options
+  report_cts
+
+  # Port budgets count from the mean arrival at the port registers, which only
+  # the built tree gives, so the constraints are read again.
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_clock_skew -digits 3
+  report_stage_timing clock_tree_built
 }
 
-# TREE
-# Every clock gate, root mux and macro clock pin hangs on the tree that the
-# builder balances, so gated branches and the macros meet the free registers.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels {*}[tool_option LAYOUT_CTS_SKEW_OPTION $clock_skew_limit] {*}$plan_options
-report_cts
-
-# Port budgets count from the mean arrival at the port registers, which only
-# the built tree gives, so the constraints are read again.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew -digits 3
-report_stage_timing clock_tree_built
-
 # REPAIR
-repair_design_with_test_nets
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

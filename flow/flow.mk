@@ -2,7 +2,7 @@
 LAYOUT_DIR = build/layout
 LAYOUT_STAGES = floorplan pins scan_swap power_grid global_place scan_stitch detail_place spare_cells clock_tree \
 	global_route detail_route eco
-LAYOUT_SCRIPTS = flow/common.tcl flow/settings.tcl $(LAYOUT_GRADE_SETTINGS)
+LAYOUT_SCRIPTS = flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/clock_split.tcl flow/clock_split_build.tcl $(LAYOUT_GRADE_SETTINGS)
 PLACED_DEF = $(LAYOUT_DIR)/detail_place/flow_tracker.def
 PLACED_NETLIST = $(LAYOUT_DIR)/detail_place/flow_tracker.v
 PICTURE_RESOLUTION ?= 3

@@ -2,37 +2,83 @@
 # Read over flow/settings.tcl when the grade is built; the 118 MHz part has
 # none of these.
 
-# CLOCK PLAN
-# Each macro clock pin is built this much earlier than the clock's registers,
-# so that its read reaches the capture registers at 7.5 ns (floorplan notes,
-# Clock plan). Port B of the queue macros takes more, since its read passes
-# the select in front of exp_tdata. Every ns of advance on port A delays the
-# ungated trunk in front of the clock gates, which runs in idle: 0.6 ns on
-# every pin met timing but took idle power to 15.3% of full load, and 0.36
-# and 0.40 ns gave 16.8% and 16.6% on trees that the builder laid out anew.
-set macro_clock_advance {A_CLK 0.33 A_BIST_CLK 0.33 B_CLK 0.65 B_BIST_CLK 0.65}
+# CLOCK STRUCTURE
+# The macros' clocks come early by geometry, not by delay in the tree: port A
+# of every macro hangs on a branch of its own off the core_clk root, ahead of
+# the gates, and port B of the queue macros on one off the export root mux.
+# Every branch gets a tree of its own and the branches of a root are brought
+# to its latest one by buffers below their heads, where they run only while
+# the branch is enabled (floorplan notes, Clock structure of release 2.1).
+# The registers that capture port B's reads are held at least
+# port_b_offset_aim after port B's pins, which puts the whole export root's
+# registers that late.
+set clock_structure split
+set clock_root_muxes {u_export_clock_mux.u_cell u_ring_clock_mux.u_cell}
+# The four gates of the slices' pipeline each clock over 300 registers in
+# both columns; each gets one copy for the east column, at the root.
+set clock_gate_copies {u_capture_gate.u_cell u_compare_gate.u_cell u_update_gate.u_cell u_write_gate.u_cell}
+set macro_port_a_pins {A_CLK A_BIST_CLK}
+set macro_port_b_pins {B_CLK B_BIST_CLK}
+set clock_head_cell sg13g2_buf_16
+# Trees built alone drove their clusters with larger cells than the one tree
+# of release 2.0 and took nearly twice its cell area (84,800 against 45,400
+# um2 at the tree stage); the clusters' drivers are held to the two smallest
+# inverters, as most of 2.0's were (61,700 um2). Sign-off allows 150 ps of
+# clock slew at typical.
+set clock_leaf_cells {sg13g2_inv_1 sg13g2_inv_2}
+set clock_tree_slew 0.11
+# Port A's branch runs on every edge, in idle too; buffers of 16 there took
+# 0.55 mW at full load in the first 2.1 layout and came 0.65 ns early, and
+# buffers of 8 only 0.30 ns. The two long wires from the root keep buffers of
+# 16, the columns and the groups of pins take buffers of 8.
+set macro_branch_cell sg13g2_buf_8
+set macro_branch_group 6
+# A head's way to a far root mux, and the groups under a head with too many
+# registers.
+set clock_chain_step 600
+set clock_group_cell sg13g2_buf_4
+set clock_pad_cell sg13g2_buf_1
+set clock_pad_delay 0.1
+set clock_tree_cell_pattern {^sg13g2_(buf|inv)_[0-9]+$}
+set port_b_offset_aim 0.75
+# The clock tree check holds each macro clock pin at least this far before
+# its clock's register mean at the slow corner; the tree builder reads none.
+set macro_clock_offset {A_CLK 0.4 A_BIST_CLK 0.4 B_CLK 0.7 B_BIST_CLK 0.7}
+
+# TIMING SESSIONS
+# From the tree on, every stage times func, shift, capture and mbist at both
+# corners together.
+set timing_scenes 1
+
+# PARASITICS
+# The platform's RC script sets the via cuts to a tenth of the technology
+# file's resistance; sign-off extracts with the technology file's, so the
+# layout does too (flow/parasitics.tcl). The routed layout's repair reads the
+# extraction with sign-off's capacitance scale at each corner.
+set parasitic_cuts technology
+set corner_capacitance {slow 1.12 fast 0.88}
 
 # REPAIR
-# Sign-off's extraction at the fast corner puts the scan links into the
-# capture registers, whose branch is the deepest of the tree, up to 0.17 ns
-# nearer a hold miss than the layout's own estimate; the margin covers that.
-set hold_margin 0.2
-# The export port paths of the self-test mode, which the earlier repairs do
-# not time, are left to the repair on the routed layout.
+# With the cuts and the corners as sign-off has them, the layout's hold
+# slack on the routed release 2.0 was at most 0.042 ns better than sign-off's
+# at any endpoint under 0.4 ns (run record "Release 2.1", hold cause).
+set hold_margin 0.05
+# The last repair on the routed layout keeps setup and hold slack in hand on
+# the extraction, since the specification's goal for 2.1 asks 0.15 ns of
+# setup at sign-off, and may spend more area on setup.
+set eco_setup_floor 0.2
+set eco_hold_floor $hold_margin
 set eco_setup_effort 1
-
-# GUARD CONSTRAINTS
-# In mbist the export side runs on core_clk, so exp_tready keeps its 4.5 ns
-# budget of a 7.5 ns period: 2.5 ns less than exp_clk leaves it in func. The
-# repairs before the routed layout time func alone, which left 66 paths from
-# exp_tready to exp_tdata 0.32 ns short in mbist. Here they see exp_tready
-# 2.5 ns later, so that those paths close in both modes.
-set guard_constraints {set_input_delay {*}[at_mean_arrival exp_clk] -max 7.0 [get_ports exp_tready]}
 # Sign-off's slow extraction has about 11% more resistance and capacitance
 # than the layout's nominal one, so a slew can read 23% worse there: two
 # self-test address pins of the slice 2 macros read 17% under their limit
 # here and 3% over it at sign-off.
 set electrical_margin 25
+
+# ANTENNAS
+# The first round of diodes left the net of one metadata input of release
+# 2.1's layout over the rule, so repair may run up to three rounds.
+set antenna_rounds 3
 
 # SPARE CELLS
 # Legalization and the repairs moved a group of the first grade layouts far
