@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set stage $::env(CHECK_STAGE)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set min_offset $::env(CLOCK_PLAN_MIN_OFFSET)
 set plan_clock core_clk
 set expected_macros 12
 load_stage $stage $corner
@@ -49,7 +48,8 @@ proc clock_names {pin} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
-proc worst_slack {paths} {
+# Returns the worst slack and its endpoint, both empty without a timed path.
+proc worst_path {paths} {
   set worst ""
   set endpoint ""
   foreach path $paths {
@@ -59,6 +59,11 @@ proc worst_slack {paths} {
       set endpoint [get_full_name [get_property $path endpoint]]
     }
   }
+  return [list $worst $endpoint]
+}
+
+proc worst_slack {paths} {
+  lassign [worst_path $paths] worst endpoint
   if {$worst eq ""} {
     return "no timed path"
   }
@@ -102,6 +107,27 @@ proc read_data_endpoints {pins} {
   return [list $endpoints $macro_pins]
 }
 
+# BOUNDS
+# Each port's offset is judged in the modes where its clock pins are on
+# core_clk by design; the input setup is judged on the ports named.
+set offset_bounds [dict create \
+  A [list $::env(CLOCK_PLAN_PORT_A_OFFSET) $::env(CLOCK_PLAN_PORT_A_MODES)] \
+  B [list $::env(CLOCK_PLAN_PORT_B_OFFSET) $::env(CLOCK_PLAN_PORT_B_MODES)]]
+set input_setup_bound $::env(CLOCK_PLAN_INPUT_SETUP)
+set input_setup_ports $::env(CLOCK_PLAN_INPUT_PORTS)
+set judged [expr {$corner eq "slow"}]
+set bound_text {}
+dict for {port bound} $offset_bounds {
+  lassign $bound value modes
+  lappend bound_text "port $port offset $value ns in [join $modes {, }]"
+}
+lappend bound_text "setup into port [join $input_setup_ports {, }] inputs $input_setup_bound ns"
+
+proc port_judged {port} {
+  return [expr {$::judged && [dict exists $::offset_bounds $port] \
+    && $::mode in [lindex [dict get $::offset_bounds $port] 1]}]
+}
+
 # MACROS AND THEIR CLOCK PINS
 set macro_names [lsort [lmap inst [macro_instances] {$inst getName}]]
 set faults {}
@@ -134,6 +160,8 @@ foreach name $macro_names {
       lappend faults "$name/$pin_name is reached by no clock"
     } elseif {$plan_clock in $clocks} {
       lappend faults "$name/$pin_name is reached by more than one clock ([join $clocks {, }])"
+    } elseif {[port_judged [string index $pin_name 0]]} {
+      lappend faults "$name/$pin_name is on [join $clocks {, }], not $plan_clock, in $mode"
     } else {
       lappend other_pins "$name/$pin_name ([join $clocks {, }])"
     }
@@ -144,6 +172,7 @@ foreach name $macro_names {
 }
 puts "MODE $mode, $stage, $corner corner, [llength $macro_names] macros,\
   [llength $plan_pins] clock pins on $plan_clock"
+puts "bounds at the slow corner: [join $bound_text {; }]"
 foreach item $other_pins {
   puts "not on $plan_clock: $item"
 }
@@ -151,15 +180,12 @@ foreach item $other_pins {
 # OFFSETS
 # Both clock pins of a port launch the same read data, so the walk runs once
 # for each port.
-set judged [expr {$corner eq "slow"}]
 set port_endpoints [dict create]
 set pin_kinds [dict create]
 set other_domain 0
-set count 0
-set below 0
-set least_offset ""
-puts [format "%-36s %-11s %7s %8s %6s %7s %7s %7s %7s %s" \
-  instance pin arrival captures macro least mean greatest offset verdict]
+set port_results [dict create]
+puts [format "%-36s %-11s %7s %8s %6s %7s %7s %7s %7s %6s %s" \
+  instance pin arrival captures macro least mean greatest offset bound verdict]
 foreach item $plan_pins {
   lassign $item name cell pin_name pin
   set port [string index $pin_name 0]
@@ -192,7 +218,11 @@ foreach item $plan_pins {
   }
   set arrival [mean_arrival $pin]
   set arrivals [dict values $captures]
-  incr count
+  set bound [expr {[port_judged $port] ? [lindex [dict get $offset_bounds $port] 0] : ""}]
+  set bound_column -
+  if {$bound ne ""} {
+    set bound_column [format %.3f $bound]
+  }
 
   set problem ""
   if {$arrival eq ""} {
@@ -204,8 +234,9 @@ foreach item $plan_pins {
   }
   if {$problem ne ""} {
     lappend faults $problem
-    puts [format "%-36s %-11s %7s %8d %6d %7s %7s %7s %7s %s" $name $pin_name \
-      [expr {$arrival eq "" ? "-" : [format %.3f $arrival]}] [dict size $captures] $macro_pins - - - - FAIL]
+    puts [format "%-36s %-11s %7s %8d %6d %7s %7s %7s %7s %6s %s" $name $pin_name \
+      [expr {$arrival eq "" ? "-" : [format %.3f $arrival]}] [dict size $captures] $macro_pins - - - - \
+      $bound_column FAIL]
     continue
   }
 
@@ -213,15 +244,13 @@ foreach item $plan_pins {
   set greatest [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set offset [expr {$least - $arrival}]
-  if {$least_offset eq "" || $offset < $least_offset} {
-    set least_offset $offset
+  set verdict "-"
+  if {$bound ne ""} {
+    set verdict [expr {$offset < $bound ? "FAIL" : "PASS"}]
+    dict lappend port_results $port $offset
   }
-  if {$offset < $min_offset} {
-    incr below
-  }
-  set verdict [expr {!$judged ? "-" : ($offset < $min_offset ? "FAIL" : "PASS")}]
-  puts [format "%-36s %-11s %7.3f %8d %6d %7.3f %7.3f %7.3f %7.3f %s" $name $pin_name $arrival \
-    [dict size $captures] $macro_pins $least $mean $greatest $offset $verdict]
+  puts [format "%-36s %-11s %7.3f %8d %6d %7.3f %7.3f %7.3f %7.3f %6s %s" $name $pin_name $arrival \
+    [dict size $captures] $macro_pins $least $mean $greatest $offset $bound_column $verdict]
 }
 puts "read data endpoints by pin: [join [lmap {kind number} $pin_kinds {list $kind $number}] {, }]"
 if {$other_domain > 0} {
@@ -229,9 +258,11 @@ if {$other_domain > 0} {
 }
 
 # SLACK OF THE MACRO PATHS
-# For information only: setup from the read data, or at the fast corner hold
-# from the read data and into the macro inputs. Setup into the macro inputs
-# is shown too, because an earlier macro clock takes its margin from there.
+# Setup from the read data and into the macro inputs at the slow corner, or
+# hold both ways at the fast corner. Only the setup into the inputs of the
+# ports named in the bounds is judged, since an earlier macro clock takes its
+# margin from there.
+set input_results [dict create]
 dict for {name ports} $port_endpoints {
   dict for {port entry} $ports {
     set outputs [lindex $entry 0]
@@ -242,17 +273,42 @@ dict for {name ports} $port_endpoints {
     set inputs [lmap input [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
       {expr {[string match ${port}_* [get_property $input lib_pin_name]] \
         && [get_property $input lib_pin_name] ni $clock_pins ? $input : [continue]}}]
-    if {$corner ne "fast"} {
-      set paths [find_timing_paths -path_delay max -through $outputs -group_path_count 1 -endpoint_path_count 1]
-      puts "setup from $name/${port}_DOUT: [worst_slack $paths]"
-      set paths [find_timing_paths -path_delay max -to $inputs -group_path_count 1 -endpoint_path_count 1]
-      puts "setup into $name/${port} inputs: [worst_slack $paths]"
+    if {$corner eq "fast"} {
+      set paths [find_timing_paths -path_delay min -through $outputs -group_path_count 1 -endpoint_path_count 1]
+      puts "hold from $name/${port}_DOUT: [worst_slack $paths]"
+      set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -endpoint_path_count 1]
+      puts "hold into $name/${port} inputs: [worst_slack $paths]"
       continue
     }
-    set paths [find_timing_paths -path_delay min -through $outputs -group_path_count 1 -endpoint_path_count 1]
-    puts "hold from $name/${port}_DOUT: [worst_slack $paths]"
-    set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -endpoint_path_count 1]
-    puts "hold into $name/${port} inputs: [worst_slack $paths]"
+    set paths [find_timing_paths -path_delay max -through $outputs -group_path_count 1 -endpoint_path_count 1]
+    puts "setup from $name/${port}_DOUT: [worst_slack $paths]"
+    set paths [find_timing_paths -path_delay max -to $inputs -group_path_count 1 -endpoint_path_count 1]
+    if {$judged && $port in $input_setup_ports} {
+      dict set input_results $name $port [worst_path $paths]
+    } else {
+      puts "setup into $name/${port} inputs: [worst_slack $paths]"
+    }
+  }
+}
+
+# INPUT SETUP
+if {$judged} {
+  puts [format "%-36s %-4s %7s %6s %-7s %s" instance port setup bound verdict endpoint]
+  foreach name $macro_names {
+    foreach port $input_setup_ports {
+      if {![dict exists $input_results $name $port]} {
+        lappend faults "setup into $name/$port inputs was not read"
+        continue
+      }
+      lassign [dict get $input_results $name $port] slack endpoint
+      if {$slack eq ""} {
+        lappend faults "no timed path into $name/$port inputs"
+        puts [format "%-36s %-4s %7s %6.3f %-7s %s" $name $port - $input_setup_bound FAIL -]
+        continue
+      }
+      puts [format "%-36s %-4s %7.3f %6.3f %-7s %s" $name $port $slack $input_setup_bound \
+        [expr {$slack < $input_setup_bound ? "FAIL" : "PASS"}] $endpoint]
+    }
   }
 }
 
@@ -261,18 +317,64 @@ foreach fault $faults {
   puts "FAULT $fault"
 }
 if {!$judged} {
-  puts "CLOCK PLAN NOT JUDGED: $corner corner, the offsets are judged at the slow corner only"
+  puts "CLOCK PLAN NOT JUDGED: $corner corner, the bounds are judged at the slow corner only"
   if {[llength $faults] > 0} {
     puts "CLOCK PLAN FAIL: [llength $faults] faults"
     error "clock plan check could not run"
   }
-} elseif {$below > 0 || [llength $faults] > 0} {
-  set verdict "CLOCK PLAN FAIL: $below of $count macro clock pins below $min_offset ns"
-  if {[llength $faults] > 0} {
-    append verdict ", [llength $faults] faults"
-  }
-  puts $verdict
-  error "clock plan check failed"
 } else {
-  puts [format "CLOCK PLAN PASS: %d macro clock pins, least offset %.3f ns" $count $least_offset]
+  set failed {}
+  dict for {port bound} $offset_bounds {
+    lassign $bound value modes
+    set label "CLOCK PLAN PORT $port"
+    if {$mode ni $modes} {
+      puts "$label NOT JUDGED: judged in [join $modes {, }] only"
+      continue
+    }
+    set offsets [expr {[dict exists $port_results $port] ? [dict get $port_results $port] : {}}]
+    if {[llength $offsets] == 0} {
+      puts "$label FAIL: no clock pin of port $port judged"
+      lappend failed "port $port"
+      continue
+    }
+    set below [llength [lmap offset $offsets {expr {$offset < $value ? 1 : [continue]}}]]
+    set least [tcl::mathfunc::min {*}$offsets]
+    if {$below > 0} {
+      puts [format "%s FAIL: %d of %d clock pins below %.3f ns, least offset %.3f ns" \
+        $label $below [llength $offsets] $value $least]
+      lappend failed "port $port"
+    } else {
+      puts [format "%s PASS: %d clock pins at least %.3f ns early, least offset %.3f ns" \
+        $label [llength $offsets] $value $least]
+    }
+  }
+
+  set slacks {}
+  dict for {name ports} $input_results {
+    dict for {port result} $ports {
+      if {[lindex $result 0] ne ""} {
+        lappend slacks [lindex $result 0]
+      }
+    }
+  }
+  set expected_inputs [expr {[llength $macro_names] * [llength $input_setup_ports]}]
+  set below [llength [lmap slack $slacks {expr {$slack < $input_setup_bound ? 1 : [continue]}}]]
+  set worst [expr {[llength $slacks] > 0 ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "-"}]
+  if {$below > 0 || [llength $slacks] < $expected_inputs} {
+    puts [format "CLOCK PLAN INPUT SETUP FAIL: %d of %d macro ports below %.3f ns, %d not timed, worst %s ns" \
+      $below $expected_inputs $input_setup_bound [expr {$expected_inputs - [llength $slacks]}] $worst]
+    lappend failed "input setup"
+  } else {
+    puts [format "CLOCK PLAN INPUT SETUP PASS: %d macro ports at least %.3f ns, worst %s ns" \
+      $expected_inputs $input_setup_bound $worst]
+  }
+
+  if {[llength $faults] > 0} {
+    lappend failed "[llength $faults] faults"
+  }
+  if {[llength $failed] > 0} {
+    puts "CLOCK PLAN FAIL: [join $failed {, }]"
+    error "clock plan check failed"
+  }
+  puts "CLOCK PLAN PASS: $mode mode, every bound met"
 }

@@ -36,17 +36,38 @@ foreach pin [all_registers -clock_pins] {
 
 # SPREAD
 set failures 0
-# A grade's plan gives each macro clock pin, by its name, an advance.
-proc planned_advance {pin} {
-  if {![info exists ::macro_clock_advance]} {
-    return 0.0
-  }
+
+# MACRO WINDOWS
+# macro_clock_offset, which the tree builder does not read, gives each macro
+# clock pin by its name the least offset before its clock's register mean at
+# the slow corner. That offset is the lower edge of a window twice the macro
+# spread wide, because a macro branch takes its offset from geometry and
+# gives the planned amount or more; the clock plan check bounds an early
+# macro by the setup into its inputs. At the fast corner every latency is
+# about half as long, so there the lower edge is that of an unplanned macro.
+# The builder's macro_clock_advance of release 2.0 stays the centre of the
+# window, since the builder aims at it and lands either side.
+proc macro_window {pin} {
   set name [lindex [split $pin /] end]
-  return [expr {[dict exists $::macro_clock_advance $name] ? [dict get $::macro_clock_advance $name] : 0.0}]
+  set spread $::macro_clock_spread
+  if {[info exists ::macro_clock_offset]} {
+    if {[dict exists $::macro_clock_offset $name]} {
+      set offset [dict get $::macro_clock_offset $name]
+      set earliest [expr {$::corner eq "slow" ? $offset : -$spread}]
+      return [list $earliest [expr {$offset + 2.0 * $spread}]]
+    }
+  } elseif {[info exists ::macro_clock_advance] && [dict exists $::macro_clock_advance $name]} {
+    set advance [dict get $::macro_clock_advance $name]
+    return [list [expr {$advance - $spread}] [expr {$advance + $spread}]]
+  }
+  return [list [expr {-$spread}] $spread]
 }
-if {[info exists macro_clock_advance]} {
-  puts "macro clock pins planned early (ns): $macro_clock_advance"
+if {[info exists macro_clock_offset]} {
+  puts "macro clock pins planned early (ns, lower edge of the window): $macro_clock_offset"
+} elseif {[info exists macro_clock_advance]} {
+  puts "macro clock pins planned early (ns, centre of the window): $macro_clock_advance"
 }
+
 puts [format "%-10s %-9s %6s %8s %8s %8s %8s" clock sinks count min mean max skew]
 dict for {clock items} $sinks {
   set registers [lmap item $items {expr {[lindex $item 0] eq "register" ? [lindex $item 1] : [continue]}}]
@@ -63,19 +84,28 @@ dict for {clock items} $sinks {
   }
   foreach item $items {
     lassign $item kind latency name
-    set limit [expr {$kind eq "macro" ? $macro_clock_spread : $register_clock_spread}]
-    # A grade's clock plan builds the macros early by a planned amount, which
-    # the clock plan check holds against their capture registers; here a
-    # macro is held to the registers' mean less that amount.
-    set advance [expr {$kind eq "macro" ? [planned_advance $name] : 0.0}]
-    set aim [expr {$mean - $advance}]
-    if {abs($latency - $aim) > $limit} {
+    if {$kind eq "macro"} {
+      lassign [macro_window $name] earliest latest
+      set offset [expr {$mean - $latency}]
+      if {$offset < $earliest || $offset > $latest} {
+        incr failures
+        if {$failures <= 10} {
+          puts [format "FAIL macro %s at %.3f ns, %.3f before the mean of the registers, window %.3f to %.3f" \
+            $name $latency $offset $earliest $latest]
+        }
+      }
+    } elseif {abs($latency - $mean) > $register_clock_spread} {
       incr failures
       if {$failures <= 10} {
-        puts [format "FAIL %s %s at %.3f ns, %.3f from the mean of the registers less %.3f planned" $kind $name \
-          $latency [expr {$latency - $mean}] $advance]
+        puts [format "FAIL register %s at %.3f ns, %.3f from the mean of the registers" $name \
+          $latency [expr {$latency - $mean}]]
       }
     }
+  }
+  set offsets [lmap item $items {expr {[lindex $item 0] eq "macro" ? $mean - [lindex $item 1] : [continue]}}]
+  if {[llength $offsets] > 0} {
+    puts [format "%-10s macro offsets before the register mean %.3f to %.3f ns" $clock \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
 

@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-x idle-power macro-power macro-power-signoff macro-power-faults mbist-ir own-checks own-checks-faults
+.PHONY: scan-shift reset-x idle-power idle-split macro-power macro-power-signoff macro-power-faults mbist-ir own-checks own-checks-faults
 
 # NETLIST UNDER CHECK
 # The checks read the layout of CHECK_STAGE as it stands and fail when a file
@@ -66,15 +66,21 @@ reset-x: $(CHECKS_DIR)/chains.args
 # cycles; the power session reads each in turn at the slow and typical corners.
 POWER_DIR = $(CHECKS_DIR)/power
 
+# $(call power_windows,FOLDER) runs both workloads into FOLDER under
+# CHECKS_DIR and cuts each dump to its window.
+define power_windows
+$(call simulate,$(1)/full,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv,+workload=full +vcd=$(CHECKS_DIR)/$(1)/full.vcd +window_cycles=$(POWER_WINDOW_CYCLES) +period_ns=$(CORE_PERIOD_NS),POWER BENCH)
+$(call simulate,$(1)/idle,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv,+workload=idle +vcd=$(CHECKS_DIR)/$(1)/idle.vcd +window_cycles=$(POWER_WINDOW_CYCLES) +period_ns=$(CORE_PERIOD_NS) $(IDLE_BENCH_OPTIONS),POWER BENCH)
+@for workload in full idle; do \
+	python3 scripts/vcd_window.py $(CHECKS_DIR)/$(1)/$$workload.log $(CHECKS_DIR)/$(1)/$$workload.vcd $(CHECKS_DIR)/$(1)/$$workload.window.vcd \
+		--from-figure window_start_ns --to-figure window_end_ns || exit 1; \
+done
+endef
+
 idle-power:
 	$(call require_files,$(CHECK_NETLIST) $(CHECK_DEF) $(SYNTH_SDC) $(CHECK_SPEF),IDLE POWER)
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
-	$(call simulate,power/full,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv,+workload=full +vcd=$(POWER_DIR)/full.vcd +window_cycles=$(POWER_WINDOW_CYCLES) +period_ns=$(CORE_PERIOD_NS),POWER BENCH)
-	$(call simulate,power/idle,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv,+workload=idle +vcd=$(POWER_DIR)/idle.vcd +window_cycles=$(POWER_WINDOW_CYCLES) +period_ns=$(CORE_PERIOD_NS) $(IDLE_BENCH_OPTIONS),POWER BENCH)
-	@for workload in full idle; do \
-		python3 scripts/vcd_window.py $(POWER_DIR)/$$workload.log $(POWER_DIR)/$$workload.vcd $(POWER_DIR)/$$workload.window.vcd \
-			--from-figure window_start_ns --to-figure window_end_ns || exit 1; \
-	done
+	$(call power_windows,power)
 	@POWER_REPORT_DIR=$(POWER_DIR) POWER_DEF=$(CHECK_DEF) POWER_SDC=$(SYNTH_SDC) POWER_SPEF=$(CHECK_SPEF) \
 		POWER_SCOPE=power_tb/dut POWER_VCD_FULL=$(POWER_DIR)/full.window.vcd POWER_VCD_IDLE=$(POWER_DIR)/idle.window.vcd \
 		$(LAYOUT_RUN) scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1 \
@@ -83,6 +89,29 @@ idle-power:
 	@echo "netlist: $(CHECK_NETLIST), sha256 $$(sha256sum $(CHECK_NETLIST) | cut -c1-16)"
 	python3 scripts/idle_power_ratio.py $(POWER_DIR) --limit-pct $(IDLE_POWER_LIMIT_PCT) $(if $(CHECK_SPEF),,--estimate)
 	@rm -f $(POWER_DIR)/*.vcd
+
+# IDLE POWER BY PART
+# The idle power of the clock network of each domain, split by part of the
+# tree, from the same windows and power session as the idle power check. The
+# windows are kept, and IDLE_SPLIT_WINDOWS may name a folder that holds both
+# windows of the same netlist, so that the benches need not run again.
+IDLE_SPLIT_DIR = $(CHECKS_DIR)/idle_split
+IDLE_SPLIT_WINDOWS ?=
+split_windows = $(or $(IDLE_SPLIT_WINDOWS),$(IDLE_SPLIT_DIR))
+
+idle-split:
+	$(call require_files,$(CHECK_NETLIST) $(CHECK_DEF) $(SYNTH_SDC) $(CHECK_SPEF),IDLE SPLIT)
+	@rm -rf $(IDLE_SPLIT_DIR)/reports && mkdir -p $(IDLE_SPLIT_DIR)/reports
+	$(if $(IDLE_SPLIT_WINDOWS),,$(call power_windows,idle_split))
+	@rm -f $(IDLE_SPLIT_DIR)/full.vcd $(IDLE_SPLIT_DIR)/idle.vcd
+	$(call require_files,$(split_windows)/full.window.vcd $(split_windows)/idle.window.vcd,IDLE SPLIT)
+	@POWER_REPORT_DIR=$(IDLE_SPLIT_DIR)/reports POWER_DEF=$(CHECK_DEF) POWER_SDC=$(SYNTH_SDC) POWER_SPEF=$(CHECK_SPEF) \
+		POWER_SCOPE=power_tb/dut POWER_VCD_FULL=$(split_windows)/full.window.vcd POWER_VCD_IDLE=$(split_windows)/idle.window.vcd \
+		$(LAYOUT_RUN) scripts/idle_split.tcl > $(IDLE_SPLIT_DIR)/reports/split.log 2>&1 \
+		|| { grep -E '^(\[ERROR|Error)' $(IDLE_SPLIT_DIR)/reports/split.log | tail -3; echo "IDLE SPLIT FAIL: the power session stopped"; exit 1; }
+	@grep -E '^(parasitics|clock roots|clock cells):' $(IDLE_SPLIT_DIR)/reports/split.log
+	@echo "netlist: $(CHECK_NETLIST), sha256 $$(sha256sum $(CHECK_NETLIST) | cut -c1-16)"
+	python3 scripts/idle_split.py $(IDLE_SPLIT_DIR)/reports $(if $(CHECK_SPEF),,--estimate)
 
 # MACRO ACCESS POWER
 # The access power of every macro over the full-rate window of the SYN flood,
