@@ -6,18 +6,18 @@ all: synth
 
 # SOURCES
 # The tree holds the current design, with the function of release 1.1. By
-# default it is built as the 133 MHz grade (release 2.0): core_clk at 7.5 ns,
-# with the grade's constraints and layout settings. The 118 MHz part uses the
-# constraints in constraints/ and no grade settings; releases 1.0 and 1.1 are
-# built by sub-makes that set these variables (releases/release_1_0.mk and
-# eco/eco.mk).
+# default it is built as the 133 MHz grade at the settings of release 2.1:
+# core_clk at 7.5 ns, with the grade's constraints and layout settings. The
+# 118 MHz part uses the constraints in constraints/ and no grade settings;
+# releases 1.0, 1.1 and 2.0 are built by sub-makes or copies
+# (releases/release_1_0.mk, eco/eco.mk and releases/release_2_0.mk).
 RTL_LIST = rtl/flow_tracker.f
 RTL_FILES = $(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST))
 SDC_DIR = constraints/g133
 CORE_PERIOD_NS = 7.5
 FUNC_SDC = $(SDC_DIR)/flow_tracker_func.sdc
 MODE_SDCS = $(wildcard $(SDC_DIR)/*.sdc)
-SIGNOFF_CONFIG = signoff/flow_tracker_g133.toml
+SIGNOFF_CONFIG = signoff/flow_tracker_g133b.toml
 export LAYOUT_GRADE_SETTINGS = flow/g133.tcl
 export SDC_DIR
 # The grade is a drop-in for release 1.1, which kept the pins of 1.0: its
@@ -54,7 +54,9 @@ include tools/tools.mk
 -include scripts/power.mk
 -include scripts/timebase.mk
 -include scripts/clock_plan.mk
+-include scripts/hold.mk
 -include releases/release_1_0.mk
+-include releases/release_2_0.mk
 -include eco/eco.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -83,33 +85,42 @@ signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # WHOLE SIGN-OFF
-# From a clean checkout: release 1.0's layout from its copy of the tree, with
-# its digests; release 1.1's metal-only ECO on it, with the tree synthesized
-# as the 118 MHz part; and the 133 MHz grade (release 2.0) from the tree.
-# Then three step lists side by side, one for each release: the sign-off
-# command on every check, the macro power that its configuration adds
-# against the counted accesses, the own checks on the routed netlist and
-# layout (decap in the gaps, spare spacing, clock tree spread), the floorplan
-# targets, the views against the layout, the hand-off power table and the
-# drop maps; for 1.1 also its timing before and after and its equivalence
-# with the tree's RTL; for the grade also its clock plan and time base.
+# From a clean checkout, `make signoff` builds every release: 1.0 from its
+# copy of the tree, 1.1's metal-only ECO on it with the tree synthesized as
+# the 118 MHz part, 2.0 in its own copy (releases/release_2_0.mk), and 2.1,
+# the 133 MHz grade as it stands, from the tree. It checks the digests of
+# 1.0, 1.1 and 2.0 and signs off 2.1 with the machine to itself. Then two
+# lists run side by side: 2.1's own steps (the macro power that its
+# configuration adds against the counted accesses, the own checks on the
+# routed netlist and layout, the floorplan targets, the views, the abstract
+# against 2.0's, the clock plan, the idle split, the time base, the hand-off
+# power table and the drop maps), and the sign-off runs of 1.0, 1.1 and 2.0,
+# one after another. No two sign-off runs share the machine, since the rtl
+# check of 1.0 ran out of time once beside two others and the own checks
+# (run record "Release 2.0: the 133 MHz grade", release run).
+# `make signoff-earlier` runs the second list alone.
+#
 # Every step runs, and the closing lines count the failures.
-R10_STEPS = release-1.0-check $(addprefix release-1.0-step-,signoff-run macro-power-signoff own-checks-routed \
-	layout-checks floorplan-check macro-inputs-check views-check power-table ir-maps)
-ECO_SIGNOFF_STEPS = eco-signoff-run eco-timing eco-equivalence eco-macro-power-signoff eco-own-checks \
-	eco-layout-checks eco-views-check eco-power-table eco-ir-maps
-GRADE_SIGNOFF_STEPS = signoff-run macro-power-signoff own-checks-routed layout-checks floorplan-check \
-	macro-inputs-check views-check grade-abstract-compare clock-plan-check timebase-check power-table ir-maps
+SIGNOFF_JOBS ?= 12
+EARLIER_SIGNOFF_JOBS ?= 10
+DIGEST_STEPS = release-1.0-check eco-check release-2.0-check
+GRADE_SIGNOFF_STEPS = macro-power-signoff own-checks-routed layout-checks floorplan-check macro-inputs-check \
+	views-check grade-abstract-compare clock-plan-check idle-split timebase-check power-table ir-maps
+EARLIER_SIGNOFF_STEPS = release-1.0-step-signoff-run eco-signoff-run release-2.0-signoff-run
 
 SIGNOFF_RUN_OPTIONS ?=
 
-# The grade is a drop-in: its abstract must give chip routing the pins and
-# blockages of release 1.0's, which release 1.1 kept.
+# 2.1 is a drop-in: its abstract must give chip routing the pins and
+# blockages of release 2.0's, which kept those of 1.0 and 1.1.
 grade-abstract-compare: views
-	$(MAKE) --no-print-directory views-abstract-compare REFERENCE_LEF=$(R10_VIEWS_DIR)/flow_tracker.lef
+	$(MAKE) --no-print-directory views-abstract-compare REFERENCE_LEF=$(R20_VIEWS_DIR)/flow_tracker.lef
 
 signoff-run: synth route views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_OPTIONS) --out $(SIGNOFF_OUT)
+
+# Release 2.0's sign-off runs from the tree's root on the copy's layout.
+release-2.0-signoff-run: release-2.0 release-1.0
+	signoff run signoff/flow_tracker_g133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_OPTIONS) --out build/signoff-2.0
 
 own-checks-routed: route views
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=eco
@@ -118,10 +129,11 @@ define run_steps
 passed=0; failed=0; \
 for step in $(2); do \
 	echo "=== $(1) $$step"; \
+	start=$$(date +%s); \
 	if $(MAKE) --no-print-directory $$step; then \
-		passed=$$((passed + 1)); echo "=== $(1) $$step passed"; \
+		passed=$$((passed + 1)); echo "=== $(1) $$step passed in $$(( $$(date +%s) - start )) s"; \
 	else \
-		failed=$$((failed + 1)); echo "=== $(1) $$step FAILED"; \
+		failed=$$((failed + 1)); echo "=== $(1) $$step FAILED in $$(( $$(date +%s) - start )) s"; \
 	fi; \
 done; \
 echo "$(1): $$passed passed, $$failed failed"; \
@@ -130,14 +142,25 @@ endef
 
 signoff:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory release-1.0 eco-synth eco-route eco-views synth route views \
+	@$(MAKE) --no-print-directory release-1.0 eco-synth eco-route eco-views release-2.0 synth route views \
 		|| { echo "a layout, its views or the ECO failed"; exit 1; }
-	@( $(call run_steps,1.0,$(R10_STEPS)) ) > build/signoff_steps_1.0.log 2>&1 & r10=$$!; \
-	( $(call run_steps,1.1,$(ECO_SIGNOFF_STEPS)) ) > build/signoff_steps_1.1.log 2>&1 & eco=$$!; \
-	( $(call run_steps,2.0,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff_steps_2.0.log 2>&1 & grade=$$!; \
-	status=0; wait $$r10 || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	cat build/signoff_steps_1.0.log build/signoff_steps_1.1.log build/signoff_steps_2.0.log; \
-	grep -h -E '^[12]\.[01]: [0-9]+ passed' build/signoff_steps_1.0.log build/signoff_steps_1.1.log build/signoff_steps_2.0.log; \
+	@status=0; \
+	( $(call run_steps,digests,$(DIGEST_STEPS)) ) > build/signoff_steps_digests.log 2>&1 || status=1; \
+	( $(call run_steps,2.1 sign-off,signoff-run) ) > build/signoff_steps_2.1_run.log 2>&1 || status=1; \
+	( $(call run_steps,2.1,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff_steps_2.1.log 2>&1 & grade=$$!; \
+	( export SIGNOFF_JOBS=$(EARLIER_SIGNOFF_JOBS); $(call run_steps,earlier,$(EARLIER_SIGNOFF_STEPS)) ) \
+		> build/signoff_steps_earlier.log 2>&1 & earlier=$$!; \
+	wait $$grade || status=1; wait $$earlier || status=1; \
+	cat build/signoff_steps_digests.log build/signoff_steps_2.1_run.log build/signoff_steps_2.1.log \
+		build/signoff_steps_earlier.log; \
+	grep -h -E '^(digests|2\.1|2\.1 sign-off|earlier): [0-9]+ passed' build/signoff_steps_digests.log \
+		build/signoff_steps_2.1_run.log build/signoff_steps_2.1.log build/signoff_steps_earlier.log; \
+	test $$status -eq 0
+
+signoff-earlier:
+	@mkdir -p build
+	@( $(call run_steps,earlier,$(EARLIER_SIGNOFF_STEPS)) ) > build/signoff_steps_earlier.log 2>&1; status=$$?; \
+	cat build/signoff_steps_earlier.log; \
 	test $$status -eq 0
 
 # REFERENCE MODEL

@@ -3,7 +3,7 @@
 # layout as a metal-only ECO on spare cells. The ECO takes its patched
 # netlist from the tree, synthesized as the 118 MHz part, and the 1.0 layout
 # from the copy that releases/release_1_0.mk builds.
-.PHONY: eco-synth eco-route eco-timing eco-views eco-equivalence eco-equivalence-base eco-signoff-run \
+.PHONY: eco-check eco-synth eco-route eco-timing eco-views eco-equivalence eco-equivalence-base eco-signoff-run \
 	eco-own-checks eco-layout-checks eco-views-check eco-macro-power-signoff eco-function eco-faults \
 	eco-power-table eco-ir-maps eco-bench-base eco-picture
 
@@ -144,7 +144,11 @@ eco-equivalence-base: $(ECO_ROUTED)/flow_tracker.v release-1.0-tree
 
 # SIGN-OFF OF THE ECO
 eco-signoff-run: eco-synth eco-route eco-views
-	signoff run $(ECO_CONFIG) $(SIGNOFF_RUN_OPTIONS) --out build/signoff-eco1
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_OPTIONS) --out build/signoff-eco1
+
+# The rebuilt ECO netlist must carry the digest that release 1.1 recorded.
+eco-check: eco-route
+	cd $(ECO_ROUTED) && sha256sum --check $(CURDIR)/releases/release_1_1.sha256
 
 eco-function:
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-eco1-function

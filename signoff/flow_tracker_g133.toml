@@ -1,13 +1,17 @@
-# Release 2.0: the 133 MHz speed grade of the tree, a drop-in for release 1.1.
+# Release 2.0: the 133 MHz speed grade as released, a drop-in for release 1.1.
+# Its layout is built in the copy of the tree that releases/release_2_0.mk
+# makes; sign-off runs from the tree's root, so that the lock is checked
+# there, and reads the copy's netlists, layout, views and constraints. The
+# RTL, the bench and the port constraints are the tree's, unchanged since.
 # The locked period is a longest period; the grade's goals bind it to 7.5 ns.
 include = ["signoff/flow_tracker.limits.toml", "signoff/flow_tracker.common.toml"]
 name = "flow_tracker-g133"
 design = "design_g133.json"
 
 [files]
-synth = "build/synth/flow_tracker.v"
-def = "build/layout/eco/flow_tracker.def"
-gds = "build/views/flow_tracker.gds"
+synth = "build/release_2_0/build/synth/flow_tracker.v"
+def = "build/release_2_0/build/layout/eco/flow_tracker.def"
+gds = "build/release_2_0/build/views/flow_tracker.gds"
 
 # GOALS OF THE GRADE
 [[goal]]
@@ -37,21 +41,21 @@ reason = "drop-in for release 1.1: same outline and pins, so the chip swaps the 
 # core_clk at 7.5 ns in func and mbist; the test modes keep 40 ns.
 [[mode]]
 name = "func"
-sdc = ["constraints/g133/flow_tracker_func.sdc"]
+sdc = ["build/release_2_0/tree/constraints/g133/flow_tracker_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/g133/flow_tracker_shift.sdc"]
+sdc = ["build/release_2_0/tree/constraints/g133/flow_tracker_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/g133/flow_tracker_mbist.sdc"]
+sdc = ["build/release_2_0/tree/constraints/g133/flow_tracker_mbist.sdc"]
 
 # Scan capture puts every domain on core_clk, so paths between domains that the functional modes
 # bound as crossings are timed here as ordinary paths.
 [[mode]]
 name = "capture"
-sdc = ["constraints/g133/flow_tracker_capture.sdc"]
+sdc = ["build/release_2_0/tree/constraints/g133/flow_tracker_capture.sdc"]
 
 # POWER
 # The SYN flood's power is that of its full-rate phase, as for the 118 MHz
