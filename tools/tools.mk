@@ -21,6 +21,8 @@ export LAYOUT_CTS_SKEW_OPTION = -max_skew
 # Its tree builder builds a latency set on a clock pin as skew and then takes
 # the latency off, which a grade's clock plan uses to clock the macros early.
 export LAYOUT_CTS_PLANNED_SKEW_OPTION = -latency_as_skew
+# The slew that its tree builder aims at on register clock pins.
+export LAYOUT_CTS_SLEW_OPTION = -max_slew
 # Its repair stops where a step gains less slack than it costs in area; a
 # grade's last repair on the routed layout may set that price lower.
 export LAYOUT_ECO_SETUP_EFFORT = set_opt_config -area_per_period 20
