@@ -241,8 +241,11 @@ Clock skew
      - 0.174
      - 0.100, missed
 
-The targets derived for 7.5 ns are 214 ps at slow and 100 ps at fast
-(floorplan notes, Skew target at 7.5 ns). Both are missed. Two changes were
+The targets derived for 7.5 ns are 225 ps at slow and 100 ps at fast
+(floorplan notes, Skew target at 7.5 ns): the slow one is met and the fast
+one missed. An earlier text of this record gave 214 ps at slow and called
+both missed; the floorplan notes' derivation, from the mean latencies of
+this layout, is the one that stands. Two changes were
 judged at the tree stage and dropped: a skew bound of 80 ps (391 against
 385 ps at fast on placement estimates) and the layout tool's evening-out of
 the built tree, whose round on ``core_clk`` it undid as worse.
@@ -490,3 +493,22 @@ runs were given five cores each (``-j 5``): an earlier trial of the 1.0 and
 1.1 lists beside other runs lost a sign-off run to the machine's memory
 limit. That trial also showed the ECO's own timing and clock tree sessions
 reading the grade's constraints, which commit d56d207 mended.
+
+A second release run of d56d207, with the same command on another clean
+clone with the locked files beside it, took 137 minutes. Every digest held,
+and 1.1 and 2.0 signed off with the figures above (2.0: setup +0.0675 ns,
+hold +0.0712 ns, 111.57 mW), but release 1.0 did not::
+
+    SIGNOFF FAIL flow_tracker (not signed off): 29 passed; failed: rtl
+    1.0: 9 passed, 1 failed
+
+Its rtl check ran about 85 minutes beside the two other sign-off runs and
+the own checks, then read the RTL a second way (its folder
+``read_slang-optimised``). There 2,304 ``u_port_stats`` registers had no
+partner (``u_port_stats.bytes[194]`` against the netlist's
+``u_port_stats.bytes[0][0]``), and 96 ``u_port_stats.snapshot_bytes``
+registers were reported as different. The same check alone on the same build
+(``signoff run signoff/flow_tracker.toml --only rtl -j 5``) passed in 185 s:
+8,092 of 8,097 registers proved, 5 points on random runs. The check was
+starved of time, not wrong about the layout: release 2.1 runs each sign-off
+alone (run record "Release 2.1: power and area recovery", release runs).
