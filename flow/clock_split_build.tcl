@@ -91,9 +91,17 @@ foreach name $made {
 # TREES
 # Every branch gets a tree of its own, so that none is balanced against
 # another by delay above the gates.
+# A grade may hold the trees' inner levels and roots to smaller cells.
+set tree_options {}
+if {[info exists clock_tree_buffers]} {
+  lappend tree_options -buf_list $clock_tree_buffers
+}
+if {[info exists clock_tree_root_buffer]} {
+  lappend tree_options -root_buf $clock_tree_root_buffer
+}
 clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_cells \
-  -balance_levels -no_insertion_delay \
+  -balance_levels -no_insertion_delay {*}$tree_options \
   {*}[tool_option LAYOUT_CTS_SKEW_OPTION $clock_skew_limit] {*}[tool_option LAYOUT_CTS_SLEW_OPTION $clock_tree_slew]
 report_cts
 foreach net $free_nets {

@@ -126,8 +126,9 @@ if {$setup < $setup_floor} {
   }
   repair_timing -setup -setup_margin $eco_setup_margin
 }
+# The last repair keeps the grade's hold floor where it sets one.
 if {$hold < $hold_floor} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin [expr {[info exists eco_hold_floor] ? $eco_hold_floor : $hold_margin}]
 }
 detailed_placement
 # Decap goes back before routing. Beside standing wires the filler placer

@@ -23,10 +23,14 @@ set clock_head_cell sg13g2_buf_16
 # Trees built alone drove their clusters with larger cells than the one tree
 # of release 2.0 and took nearly twice its cell area (84,800 against 45,400
 # um2 at the tree stage); the clusters' drivers are held to the two smallest
-# inverters, as most of 2.0's were (61,700 um2). Sign-off allows 150 ps of
-# clock slew at typical.
+# inverters, as most of 2.0's were (61,700 um2). The levels above them are
+# held to cells of size 8 at most, and the leaves aim at 140 ps at slow:
+# with sizes up to 16 and 110 ps the first routed 2.1 layout had 678 cells
+# of size 16 in its trees and 9.18 mW in them at full load, against 8.09 mW
+# this way (sign-off allows 150 ps of clock slew at typical).
 set clock_leaf_cells {sg13g2_inv_1 sg13g2_inv_2}
-set clock_tree_slew 0.11
+set clock_tree_buffers {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_tree_slew 0.14
 # Port A's branch runs on every edge, in idle too; buffers of 16 there took
 # 0.55 mW at full load in the first 2.1 layout and came 0.65 ns early, and
 # buffers of 8 only 0.30 ns. The two long wires from the root keep buffers of
@@ -59,15 +63,23 @@ set parasitic_cuts technology
 set corner_capacitance {slow 1.12 fast 0.88}
 
 # REPAIR
-# With the cuts and the corners as sign-off has them, the layout's hold
-# slack on the routed release 2.0 was at most 0.042 ns better than sign-off's
-# at any endpoint under 0.4 ns (run record "Release 2.1", hold cause).
-set hold_margin 0.05
+# The repairs before the routed layout time estimated wires, which are not
+# the routed timing, so they repair hold misses only. The routed layout's
+# repair keeps hold_floor in hand on the extraction: with the cuts and the
+# corners as sign-off has them, the first routed 2.1 layout read at most
+# 0.025 ns better than sign-off at any endpoint under 0.2 ns at sign-off in
+# func and shift (floorplan notes, Hold margin).
+set hold_margin 0.0
+set eco_hold_floor 0.05
+# Setup slack beyond 0.12 ns at global route goes back as smaller cells, for
+# power and area, before the wires are laid; a margin of 0.3 ns left the
+# repair nothing to give, and it took its round back.
+set recover_power_percent 100
+set recover_setup_margin 0.12
 # The last repair on the routed layout keeps setup and hold slack in hand on
 # the extraction, since the specification's goal for 2.1 asks 0.15 ns of
 # setup at sign-off, and may spend more area on setup.
 set eco_setup_floor 0.2
-set eco_hold_floor $hold_margin
 set eco_setup_effort 1
 # Sign-off's slow extraction has about 11% more resistance and capacitance
 # than the layout's nominal one, so a slew can read 23% worse there: two

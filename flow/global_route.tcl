@@ -19,6 +19,12 @@ global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# A grade may give the setup slack beyond recover_setup_margin back as
+# smaller cells, for power and area, before the wires are laid.
+if {[info exists recover_power_percent]} {
+  repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+  report_scenes global_route_recovered
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
