@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check model ci FORCE
+.PHONY: signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check model ci FORCE
 
 all: synth
 
@@ -140,9 +140,16 @@ echo "$(1): $$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
+# Release 2.0 builds in its own copy and folder, beside the rest.
+signoff-builds-copy:
+	@$(MAKE) --no-print-directory -j 1 release-2.0
+
+signoff-builds-tree:
+	@$(MAKE) --no-print-directory -j 1 release-1.0 eco-synth eco-route eco-views synth route views
+
 signoff:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory release-1.0 eco-synth eco-route eco-views release-2.0 synth route views \
+	@$(MAKE) --no-print-directory -j 2 signoff-builds-copy signoff-builds-tree \
 		|| { echo "a layout, its views or the ECO failed"; exit 1; }
 	@status=0; \
 	( $(call run_steps,digests,$(DIGEST_STEPS)) ) > build/signoff_steps_digests.log 2>&1 || status=1; \

@@ -11,8 +11,12 @@
 #   platform      extracted here with the platform's RC script, one scene;
 #   technology    the same with the technology file's via cuts put back and
 #                 the capacitance scaled as sign-off scales it at fast.
+# By default they read the 2.0 sign-off run of `make release-2.0-signoff-run`
+# (or `make signoff-earlier`); HOLD_LAYOUT_DIR, HOLD_SIGNOFF_DIR and
+# HOLD_SDC_DIR point them at another routed layout and its sign-off run, as
+# for 2.1.
 HOLD_LAYOUT_DIR ?= build/release_2_0/build/layout
-HOLD_SIGNOFF_DIR ?= build/release_2_0/build/signoff
+HOLD_SIGNOFF_DIR ?= build/signoff-2.0
 HOLD_SDC_DIR ?= build/release_2_0/tree/constraints/g133
 HOLD_DIR ?= build/hold_cause
 HOLD_MODES = shift func mbist
