@@ -44,7 +44,9 @@ set clock_group_cell sg13g2_buf_4
 set clock_pad_cell sg13g2_buf_1
 set clock_pad_delay 0.1
 set clock_tree_cell_pattern {^sg13g2_(buf|inv)_[0-9]+$}
-set port_b_offset_aim 0.75
+# The routed layout reads port B's offset about 0.08 ns under the tree
+# stage's placement estimate: an aim of 0.75 ns gave 0.689 ns there.
+set port_b_offset_aim 0.85
 # The clock tree check holds each macro clock pin at least this far before
 # its clock's register mean at the slow corner; the tree builder reads none.
 set macro_clock_offset {A_CLK 0.4 A_BIST_CLK 0.4 B_CLK 0.7 B_BIST_CLK 0.7}
