@@ -78,10 +78,12 @@ set eco_hold_floor 0.05
 # repair nothing to give, and it took its round back.
 set recover_power_percent 100
 set recover_setup_margin 0.12
-# The last repair on the routed layout keeps setup and hold slack in hand on
-# the extraction, since the specification's goal for 2.1 asks 0.15 ns of
-# setup at sign-off, and may spend more area on setup.
-set eco_setup_floor 0.2
+# The last repair on the routed layout repairs setup misses only, and may
+# spend more area on them. With a floor of 0.2 ns it took 1,640 buffers
+# (18,000 um2) to bring nine paths from +0.055 to +0.112 ns on the
+# extraction; on a trial whose repair added none, sign-off read +0.19 ns,
+# over the goal of 0.15 ns.
+set eco_setup_floor 0.0
 set eco_setup_effort 1
 # Sign-off's slow extraction has about 11% more resistance and capacitance
 # than the layout's nominal one, so a slew can read 23% worse there: two
