@@ -88,24 +88,26 @@ signoff-early: $(PLACED_DEF)
 # From a clean checkout, `make signoff` builds every release: 1.0 from its
 # copy of the tree, 1.1's metal-only ECO on it with the tree synthesized as
 # the 118 MHz part, 2.0 in its own copy (releases/release_2_0.mk), and 2.1,
-# the 133 MHz grade as it stands, from the tree. It checks the digests of
-# 1.0, 1.1 and 2.0 and signs off 2.1 with the machine to itself. Then two
-# lists run side by side: 2.1's own steps (the macro power that its
-# configuration adds against the counted accesses, the own checks on the
-# routed netlist and layout, the floorplan targets, the views, the abstract
-# against 2.0's, the clock plan, the idle split, the time base, the hand-off
-# power table and the drop maps), and the sign-off runs of 1.0, 1.1 and 2.0,
-# one after another. No two sign-off runs share the machine, since the rtl
-# check of 1.0 ran out of time once beside two others and the own checks
-# (run record "Release 2.0: the 133 MHz grade", release run).
-# `make signoff-earlier` runs the second list alone.
+# the 133 MHz grade as it stands, from the tree; the copy builds beside the
+# tree. It checks the digests of 1.0, 1.1 and 2.0. Then 2.1's sign-off runs
+# beside those of its own steps that do not read the sign-off run (the own
+# checks on the routed netlist and layout, the floorplan targets, the views,
+# the abstract against 2.0's, the clock plan, the idle split, the time base
+# and the hand-off power table), which take one layout or simulation job at
+# a time; last come the steps that read it (the macro power that the
+# configuration adds against the counted accesses, and the drop maps).
+# `make signoff-earlier` runs the sign-off runs of 1.0, 1.1 and 2.0, one
+# after another with the machine to themselves. No two sign-off runs share
+# the machine, since the rtl check of 1.0 ran out of time once beside two
+# others and the own checks (run record "Release 2.0: the 133 MHz grade",
+# release run).
 #
 # Every step runs, and the closing lines count the failures.
-SIGNOFF_JOBS ?= 12
-EARLIER_SIGNOFF_JOBS ?= 10
+SIGNOFF_JOBS ?= 11
 DIGEST_STEPS = release-1.0-check eco-check release-2.0-check
-GRADE_SIGNOFF_STEPS = macro-power-signoff own-checks-routed layout-checks floorplan-check macro-inputs-check \
-	views-check grade-abstract-compare clock-plan-check idle-split timebase-check power-table ir-maps
+GRADE_SIGNOFF_STEPS = own-checks-routed layout-checks floorplan-check macro-inputs-check views-check \
+	grade-abstract-compare clock-plan-check idle-split timebase-check power-table
+GRADE_AFTER_SIGNOFF_STEPS = macro-power-signoff ir-maps
 EARLIER_SIGNOFF_STEPS = release-1.0-step-signoff-run eco-signoff-run release-2.0-signoff-run
 
 SIGNOFF_RUN_OPTIONS ?=
@@ -153,15 +155,15 @@ signoff:
 		|| { echo "a layout, its views or the ECO failed"; exit 1; }
 	@status=0; \
 	( $(call run_steps,digests,$(DIGEST_STEPS)) ) > build/signoff_steps_digests.log 2>&1 || status=1; \
-	( $(call run_steps,2.1 sign-off,signoff-run) ) > build/signoff_steps_2.1_run.log 2>&1 || status=1; \
+	( $(call run_steps,2.1 sign-off,signoff-run) ) > build/signoff_steps_2.1_run.log 2>&1 & run=$$!; \
 	( $(call run_steps,2.1,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff_steps_2.1.log 2>&1 & grade=$$!; \
-	( export SIGNOFF_JOBS=$(EARLIER_SIGNOFF_JOBS); $(call run_steps,earlier,$(EARLIER_SIGNOFF_STEPS)) ) \
-		> build/signoff_steps_earlier.log 2>&1 & earlier=$$!; \
-	wait $$grade || status=1; wait $$earlier || status=1; \
+	wait $$run || status=1; wait $$grade || status=1; \
+	( $(call run_steps,2.1 after sign-off,$(GRADE_AFTER_SIGNOFF_STEPS)) ) > build/signoff_steps_2.1_after.log 2>&1 \
+		|| status=1; \
 	cat build/signoff_steps_digests.log build/signoff_steps_2.1_run.log build/signoff_steps_2.1.log \
-		build/signoff_steps_earlier.log; \
-	grep -h -E '^(digests|2\.1|2\.1 sign-off|earlier): [0-9]+ passed' build/signoff_steps_digests.log \
-		build/signoff_steps_2.1_run.log build/signoff_steps_2.1.log build/signoff_steps_earlier.log; \
+		build/signoff_steps_2.1_after.log; \
+	grep -h -E '^(digests|2\.1|2\.1 sign-off|2\.1 after sign-off): [0-9]+ passed' build/signoff_steps_digests.log \
+		build/signoff_steps_2.1_run.log build/signoff_steps_2.1.log build/signoff_steps_2.1_after.log; \
 	test $$status -eq 0
 
 signoff-earlier:
