@@ -138,3 +138,12 @@ holds the report lines, the cause and the fix.
      - 108 edges by 193 tracks, all with free tracks
      - 0 router markers, 0 DRC markers
      - 879,915 (placed, with spares)
+   * - `Release 2.1: power and area recovery <014_release_2_1.rst>`_
+     - 22,968 cells (the tree at 7.5 ns)
+     - GDS with fill, every check, record run
+     - +0.122 (func, slow)
+     - 0
+     - +0.072 (fast)
+     - 275 edges by 553 tracks, all with free tracks
+     - 0 router markers, 0 DRC markers
+     - 840,035 (placed, with spares)

@@ -50,3 +50,20 @@ flow_tracker-g133,setup_slack_ns,0.067511
 flow_tracker-g133,synth_cells,22968
 flow_tracker-g133,timed_endpoints,79098
 flow_tracker-g133,wire_length_um,3.99432e+06
+flow_tracker-g133b,bench_annotation_latency_cycles,7
+flow_tracker-g133b,bench_full_rate_end_ns,45717.6
+flow_tracker-g133b,bench_full_rate_start_ns,16212.5
+flow_tracker-g133b,bench_throughput_mpps,66.667
+flow_tracker-g133b,cell_area_um2,840035
+flow_tracker-g133b,core_area_um2,4.33796e+06
+flow_tracker-g133b,die_area_um2,4.42407e+06
+flow_tracker-g133b,excepted_endpoints,769
+flow_tracker-g133b,exceptions,27
+flow_tracker-g133b,hold_slack_ns,0.071822
+flow_tracker-g133b,max_delays_ns,47.5
+flow_tracker-g133b,period_ns,7.5
+flow_tracker-g133b,power_mw,111.783
+flow_tracker-g133b,setup_slack_ns,0.122097
+flow_tracker-g133b,synth_cells,22968
+flow_tracker-g133b,timed_endpoints,79113
+flow_tracker-g133b,wire_length_um,4.05581e+06
