@@ -245,3 +245,83 @@ macro views and the sign-off command's rules. Nothing was run in the review.
        pipeline model proves.
      - sign-off's bench latency figure (at most 8) on the grade; no register
        was added, so the RTL is that of release 1.1
+
+Review of the power and area recovery (release 2.1)
+---------------------------------------------------
+
+The plan's section on the power and area recovery of the grade was reviewed
+once more in the same way, against the requirements, the plan and the
+records of release 2.0. Nothing was run in the review; the last column names
+what covers each case on the 2.1 layout (run record "Release 2.1: power and
+area recovery").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Port B of the queue macros cannot take its offset from geometry: its
+       capture registers hang below the export root mux with B_CLK, the
+       export registers arrive about 0.77 ns after the ``exp_clk`` pin at
+       slow, and the pin driver and mux take at least 0.22 ns of that, so
+       the offset reaches about 0.56 ns, while the mbist read needs 0.53 ns
+       to pass and 0.70 ns for the 0.15 ns setup goal.
+     - high
+     - B_CLK and B_BIST_CLK on a head of their own at the mux output; the
+       registers that capture B_DOUT brought to at least port B plus
+       0.75 ns by buffers below their gate; port B's own bound of 0.70 ns
+       at slow in mbist; the export port registers held to sign-off's
+       clocks check, hold into them read at fast.
+     - ``make clock-plan-check`` (port B bound, fails on the 2.0 layout at
+       0.600 ns); sign-off's setup in mbist at slow and its clocks check
+   * - H2
+     - The idle goal of 12.5% rested on trunk power from a trial, not the
+       release; removing the advance alone leaves about 13.6%, and no step
+       covered the rest.
+     - high
+     - The balancing delay moves from between the clock pin and the gates
+       to below the gates; the idle goal is 13.0% at slow and typical; the
+       idle clock power of 2.0 is split by part before and after.
+     - ``make idle-power`` and ``make idle-split`` on the 2.0 and 2.1
+       layouts
+   * - H3
+     - A trunk down the channel cannot serve gates at the root, and gates at
+       its taps run 1 to 2 mm of trunk in idle; one gate per column removes
+       only the 91 ps within the capture branch.
+     - medium
+     - Gates stay at the root; branch means evened out by delay below the
+       gates of the short branches; the four pipeline gates get one copy
+       for the east column at the root; no shared trunk; idle before skew.
+     - the clock tree check's skew at slow and fast (``make
+       layout-checks``); the idle power check
+   * - H4
+     - A power goal of 110.5 mW lies below what 1.1 gives scaled to 7.5 ns
+       (about 112 mW), and no step of the plan saves the 1.1 mW more.
+     - medium
+     - The goal is no worse than 2.0: ``power_mw`` at most 111.6.
+     - sign-off's power figure (goal of ``flow_tracker-g133b``)
+   * - H5
+     - The plan named the minimum-RC extraction at fast as the cause of the
+       0.165 ns hold gap, which an 11% change of R and C on some 0.8 ns of
+       fast latency cannot give; with a small margin the same scan links
+       would fail hold at sign-off again.
+     - medium
+     - The 2.0 routed layout timed in the layout tool on sign-off's
+       parasitics and session setup, path by path against sign-off, until
+       the cause is named (the via resistance of the platform's RC script);
+       fixed in the flow, and the margin set from what remains.
+     - ``make hold-cause`` on 2.0 and on the first 2.1 layout; sign-off's
+       hold at fast and its cell area
+   * - H6
+     - One setting of planned macro advances drives both the tree builder
+       and the own tree check's window: kept, it puts the trunk delay back;
+       dropped, the check fails every macro planned early.
+     - low
+     - Two settings: ``macro_clock_offset`` for the checks, none for the
+       builder.
+     - the clock tree check on the 2.1 layout (``make layout-checks``)

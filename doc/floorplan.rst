@@ -1086,10 +1086,12 @@ The earlier repairs time func alone. In mbist the export side runs on
 ``exp_tdata`` 0.32 ns short at sign-off. The grade's layout sessions read
 ``exp_tready`` 2.5 ns later in func (``guard_constraints`` in
 ``flow/g133.tcl``); sign-off reads only the mode files. The hold margin of
-the grade's repairs is 0.2 ns: sign-off's extraction at the fast corner read
-the scan links into the capture registers up to 0.17 ns nearer a miss than
-the layout's own estimate, 86 endpoints missing by up to 61 ps at 0.1 ns of
-margin. For the same reason the repair on the routed layout takes pins
+release 2.0's repairs is 0.2 ns: sign-off read the scan links into the
+capture registers up to 0.17 ns nearer a miss than the layout did, 86
+endpoints missing by up to 61 ps at 0.1 ns of margin. These notes put that
+on sign-off's minimum-RC extraction at fast; the timing of release 2.1 shows
+that the cause was the via resistance that the layout's RC script left out
+(Release 2.1, Hold cause), and the RC corner moves those links by a few ps. For the same reason the repair on the routed layout takes pins
 within 25% of their slew and capacitance limits (15% for the 118 MHz part):
 two self-test address pins of the slice 2 macros read 17% under their limit
 in the layout and 3% over it at sign-off, whose slow extraction has about 11%
@@ -1098,14 +1100,253 @@ in place of 140 um, since the first grade layouts moved a group far enough
 to leave a point 150.3 um from every group. The larger hold margin costs hold
 buffers: 6,627 at the tree stage and 598 more at global route.
 
+Release 2.1: power and area recovery of the grade
+-------------------------------------------------
+
+Release 2.1 is the grade with the same function, ``core_clk`` of 7.5 ns,
+outline, pins and abstract as release 2.0, and its clock and its hold repair
+built anew. Floorplan, macros, pins, grid and spare groups are those of 2.0.
+Figures below are from the run record "Release 2.1: power and area
+recovery", which names the layout each comes from.
+
+Hold cause
+^^^^^^^^^^
+
+Release 2.0 paid 7,226 hold buffers for a hold margin of 0.2 ns, set because
+sign-off read the scan links into ``u_slice4.capture`` up to 0.17 ns nearer
+a miss than the layout did. The floorplan notes of 2.0 put that on
+sign-off's minimum-RC extraction at fast. ``make hold-cause`` timed the 2.0
+routed layout in the layout tool four ways, each at the fast corner and one
+mode a session, against sign-off's own timing of it, endpoint by endpoint:
+
+* on sign-off's own parasitics, the layout tool gives sign-off's figures:
+  ``u_slice4.capture[91]`` (the worst of the links) reads 0.1405 ns in
+  both, and no endpoint under 0.4 ns differs by more than 0.041 ns (shift),
+  so the session setup, one mode and corner a session or every mode's
+  scenes at once, is not the cause;
+* on the layout's own extraction as 2.0 read it, the same link reads
+  0.2210 ns, 0.0805 ns better than sign-off, and endpoints under 0.4 ns up
+  to 0.1415 ns better;
+* with the technology file's via resistance put back and the capacitance
+  scaled by 0.88 as sign-off scales it at fast, 0.1468 ns (+0.0063 ns), and
+  at most 0.042 ns better at any endpoint under 0.4 ns.
+
+The cause is the via resistance. The platform's RC script, which the layout
+sources, sets every via cut to about a tenth of the technology file's value
+(Via1 to Via4 2 ohm against 20, Cont 2.2 against 22), and sign-off extracts
+with the technology file's. The capture gate's branch has long wires with a
+via stack at every cell, so on sign-off's parasitics the capture register of
+that link is clocked 1.159 ns after the clock pin and its launch register
+0.978 ns after it, and the layout had the branch's latency short. The
+minimum-RC corner alone moves that link by 6 ps. The layout now puts the
+technology file's cut resistance back after the platform's script
+(``flow/parasitics.tcl``) and scales capacitance per corner as sign-off
+does, 1.12 at slow and 0.88 at fast, in the routed layout's repair.
+
+Hold margin
+^^^^^^^^^^^
+
+The same comparison on the first routed layout of 2.1, against its own
+sign-off run, gave what remains: among the endpoints under 0.2 ns at
+sign-off, the layout read at most 0.025 ns better than sign-off in func and
+shift (``u_slice1.u_way1.u_macro/A_DIN[60]``), and at most 0.010 ns better
+among those under 0.15 ns. In mbist two timestamp registers of the metadata
+input read 0.079 ns better, at 0.186 ns at sign-off. The routed layout's
+repair keeps 0.05 ns of hold in hand (``eco_hold_floor``), twice the
+difference that remains near the margin; the repairs before it, on
+estimated wires, repair misses only (``hold_margin`` 0), since those
+estimates are not the routed timing. A floor of 0.03 ns saved under 100 of
+some 2,200 buffers of the routed repair on two trial layouts, so it was not
+taken. The worst sign-off hold of the routed 2.1 layouts tried lay 0.02 to
+0.05 ns above the 0.05 ns that their repair kept.
+
+Timing sessions
+^^^^^^^^^^^^^^^
+
+From the clock tree on, every stage times func, shift, capture and mbist at
+the slow and fast corners together (``timing_scenes``), so a repair for one
+mode is judged in all of them. ``exp_tready`` in mbist is repaired with the
+other paths, and the guard constraint that 2.0's layout sessions read in its
+place is gone.
+
+Clock structure
+^^^^^^^^^^^^^^^
+
+``clock_structure split`` (``flow/clock_split.tcl`` and
+``flow/clock_split_build.tcl``) builds the grade's clocks as branches that
+start at their root:
+
+* Port A of all 12 macros (``A_CLK`` with ``A_BIST_CLK``) hangs on a branch
+  laid by hand off the ``core_clk`` root, ahead of every gate: a head at the
+  root, one buffer halfway between the macro columns, one per column and one
+  per group of six pins, so that every pin sees the same cells and about
+  the same wire. The macro pins are out of the register tree. Its offset
+  comes from geometry; no delay cell stands in the trunk for it.
+* Port B of the queue macros (``B_CLK`` with ``B_BIST_CLK``) hangs on its
+  own head at the export root mux's output, with a small tree.
+* Every clock gate stays at its root. The four gates of the slices'
+  pipeline (capture, compare, update, write), which each clock over 300
+  registers in both columns, get one copy for the east column, placed at
+  the root beside the first. Registers without a gate hang on one head
+  buffer per root.
+* Each branch gets a tree of its own (``clock_tree_synthesis -clk_nets``),
+  with inverters of size 1 and 2 driving the clusters and cells of size 8 at
+  most above them, so the builder puts no delay between the clock pin and
+  the gates.
+* The branches of a root are brought to its latest branch by single
+  buffers below their heads, where they run only while the branch is
+  enabled. The export root is balanced in mbist, where ``core_clk`` drives
+  it, to its latest branch, to port B's clock pins plus 0.75 ns
+  (``port_b_offset_aim``), and to the core target, whichever is latest,
+  so that the registers that capture B_DOUT, which drive ``exp_tdata``, are
+  0.70 ns or more after port B.
+* The offsets that the checks hold (port A at least 0.4 ns planned, port B
+  at least 0.70 ns) are ``macro_clock_offset``, which only
+  ``scripts/check_clock_tree.tcl`` reads; the builder gets no planned
+  offset.
+
+Results of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+On the routed 2.1 layout (run record "Release 2.1: power and area
+recovery"), ``make clock-plan-check`` gives each macro's offset before the
+earliest register that captures its reads, at slow in mbist, by the mean of
+early and late arrival; func gives the same for port A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port A (ns)
+     - Least offset, bound 0.25 (ns)
+     - Port B (ns)
+     - Least offset, bound 0.70 (ns)
+   * - ``u_slice0.u_way0``, ``u_way1``
+     - 1.577, 1.570
+     - 0.951, 0.968
+     -
+     -
+   * - ``u_slice1.u_way0``, ``u_way1``
+     - 1.634, 1.646
+     - 0.893, 0.878
+     -
+     -
+   * - ``u_slice2.u_way0``, ``u_way1``
+     - 1.577, 1.583
+     - 0.953, 0.938
+     -
+     -
+   * - ``u_slice3.u_way0``, ``u_way1``
+     - 1.471, 1.472
+     - 0.869, 0.870
+     -
+     -
+   * - ``u_slice4.u_way0``, ``u_way1``
+     - 1.526, 1.508
+     - 0.827, 0.850
+     -
+     -
+   * - ``u_export_queue.u_queue_high``
+     - 1.477
+     - 0.891
+     - 1.511
+     - 0.806
+   * - ``u_export_queue.u_queue_low``
+     - 1.478
+     - 0.893
+     - 1.510
+     - 0.805
+
+Every setup into a port A input keeps at least 1.274 ns at slow (bound
+0.3 ns). Port A's branch gives 0.83 to 0.97 ns, more than the 0.4 ns planned:
+it is four buffers from the root, where the register trees under the gates
+take about 2 ns. A smaller branch (buffers of size 4 or 8 under heads of size
+8) came 0.45 ns later and cost 1,900 hold buffers into the macros' inputs at
+the tree stage, so the branch of size 16 and 8 stays.
+
+Skew target. The derivation of release 2.0 stands: the shortest scan link
+tolerates 0.132 ns of late capture clock at fast after uncertainty and
+derates, and the aim is 100 ps over all ``core_clk`` registers at fast. The
+2.1 tree's mean latency is 2.445 ns at slow and 1.081 ns at fast, a ratio of
+2.26, which gives 226 ps at slow. The routed 2.1 layout spreads 392 ps at
+slow and 261 ps at fast (``make layout-checks``), against 222 and 174 ps in
+2.0: both targets are missed. The branches are brought together on placement
+estimates by buffers of about 0.1 ns at slow; the routed layout moved their
+means by -0.14 to +0.20 ns against those estimates, and branches whose
+registers lie across the die (the free registers, the pipeline gates'
+branches) spread up to 0.16 ns at slow and 0.11 ns at fast within
+themselves. The idle target came first, as the plan asks.
+
+Idle clock power by part (``make idle-split``, share of the standard cells'
+full-load power at slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (``core_clk``)
+     - 2.0
+     - 2.1
+   * - Pin to gates
+     - 3.62% (45 cells, 0.740 mW)
+     - 1.71% (41 cells, 0.349 mW)
+   * - Gate clock pins
+     - 0.74%
+     - 0.74%
+   * - Macro branches
+     - 0.33%
+     - 1.68% (port A's branch, 8 cells)
+   * - Free registers
+     - 1.40%
+     - 1.71%
+   * - Macro and register clock pins on the trunk
+     - 1.24% (8 cells)
+     - 0.00%
+   * - Gated branches, idle
+     - 0.13%
+     - 0.15%
+   * - Idle over full load, slow / typical
+     - 13.52% / 13.86%
+     - 12.00% / 12.30%
+
+Hold buffers: 645 at the tree stage, 1,197 at global route and 2,170 in the
+routed layout's repair, 4,012 in all (2.0: 7,226 on its rebuilt layout).
+
+
+Dropped on the way
+^^^^^^^^^^^^^^^^^^
+
+* A stage after detailed routing that measured every branch on the
+  extraction and added or removed pads at the far end of its pad chain.
+  The pads' worth was foretold within 0.05 ns on most branches, but one pad
+  is worth about 0.1 ns at slow, the spread within the branches stayed, and
+  the registers spread 419 ps at slow against 381 ps without the stage.
+* Trees with cells up to size 16 and leaves aimed at 110 ps: 63,836 um2 and
+  9.18 mW of tree at full load, against 50,916 um2 and 8.09 mW with cells up
+  to size 8 and 140 ps.
+* Leaves aimed at 170 ps with heads of size 8: 111.58 mW at sign-off, but
+  setup -0.039 ns.
+* A port A branch of buffers of size 4 or 8 under heads of size 8: port A
+  came 0.45 ns later, and hold into the macros' inputs took 1,900 more
+  buffers at the tree stage.
+* A hold floor of 0.03 ns on the routed layout: under 100 buffers fewer.
+* A setup floor of 0.2 ns on the routed layout: 1,640 buffers (18,000 um2)
+  to lift nine paths from +0.055 to +0.112 ns on the extraction. The
+  routed repair now repairs setup misses only.
+* The layout tool's own evening-out of a routed tree was not tried again on
+  the split clock.
+
 Not done or not checked here
 ----------------------------
 
 * The drop figures are hand estimates from the kit's sheet resistances. The
   static IR runs under the SYN flood and under MBIST belong to sign-off.
-* Timing here uses the flow's extraction rules and a single SPEF for both
-  corners. Sign-off extracts its own parasitics with maximum RC at the slow
-  corner and minimum RC at the fast one.
+* Timing here uses the flow's extraction rules with the technology file's
+  via resistance, one extraction scaled by sign-off's capacitance factor at
+  each corner in the routed layout's repair. Sign-off extracts its own
+  parasitics with maximum RC at the slow corner and minimum RC at the fast
+  one; on the first 2.1 layout the two read hold within 0.025 ns of each
+  other at every endpoint under 0.2 ns in func and shift (Release 2.1, Hold
+  margin).
 * Metal2 density in the filled GDS is 34.4%, under the kit's 35%.
 * The density of the filled GDS is the fill script's own count. DRC, density
   and LVS of the GDS are judged by sign-off, which was not run on it here:

@@ -18,6 +18,97 @@ cells, the clock tree and every layer from Via3 up are those of release 1.0.
 Release 2.0 is a 133 MHz grade of release 1.1 with a layout of its own and
 the outline, pins and abstract of 1.1 (Release 2.0 below).
 
+Release 2.1: power and area recovery of the grade
+-------------------------------------------------
+
+Release 2.1 is the 133 MHz grade with the function, clocks, constraints and
+time base of release 2.0; its clock and hold repair are built anew inside
+the block (run record "Release 2.1: power and area recovery"). The chip
+swaps the instance of 2.0 (or of 1.1, with the write of 133 into
+``TICK_CYCLES`` that 2.0 asks). What differs for the chip from 2.0:
+
+* **Timing models.** ``make views`` writes new models at the three corners,
+  with the 5% derate on every arc as before. The clock latency inside the
+  block is longer (the registers' mean arrival at slow 2.445 ns against
+  1.94 ns), which the port arcs carry: setup and hold windows of the
+  register ports and clock-to-output times move with it. ``make views-check`` holds each model to the routed netlist at its corner
+  within 20 ps per port, as for 2.0.
+* **Power table.** The block takes 106.01 mW at the typical corner under
+  the SYN flood (2.0: 105.76 mW), 3.44 mW in idle (2.0: 3.83 mW) and
+  123.16 mW in the self-test (2.0: 123.92 mW); the table below
+  replaces 2.0's.
+* **Drop maps.** ``make ir-maps`` writes them anew into ``doc/`` from the
+  2.1 layout and its sign-off run.
+* **Unchanged.** Outline, pins (each pin shape of 1.0, line for line in the
+  DEF, held by sign-off's frozen check against the rebuilt 2.0 layout), the
+  abstract's pins and blockages (``make grade-abstract-compare`` against
+  2.0's abstract), the supply taps, the test pins, the modes, the
+  constraints by mode and the time base write.
+
+.. list-table:: Power of the 2.1 routed netlist (``make power-table``)
+   :header-rows: 1
+
+   * - Workload
+     - Corner
+     - Total mW
+     - Standard cells mW
+     - Clock network mW
+     - Macros mW
+   * - Idle
+     - slow
+     - 2.78
+     - 1.11
+     - 1.34
+     - 0.32
+   * - Idle
+     - typical
+     - 3.44
+     - 1.37
+     - 1.71
+     - 0.36
+   * - Idle
+     - fast
+     - 4.51
+     - 1.90
+     - 2.14
+     - 0.47
+   * - SYN flood, full-rate window
+     - slow
+     - 86.56
+     - 12.41
+     - 7.80
+     - 66.36
+   * - SYN flood, full-rate window
+     - typical
+     - 106.01
+     - 15.01
+     - 9.89
+     - 81.12
+   * - SYN flood, full-rate window
+     - fast
+     - 134.89
+     - 18.66
+     - 12.41
+     - 103.81
+   * - Self-test
+     - slow
+     - 100.87
+     - 4.80
+     - 5.04
+     - 91.03
+   * - Self-test
+     - typical
+     - 123.16
+     - 6.00
+     - 6.39
+     - 110.77
+   * - Self-test
+     - fast
+     - 158.37
+     - 7.58
+     - 8.02
+     - 142.77
+
 Release 2.0: the 133 MHz grade
 ------------------------------
 
