@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check model ci FORCE
+.PHONY: idle-split-routed signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check model ci FORCE
 
 all: synth
 
@@ -106,7 +106,7 @@ signoff-early: $(PLACED_DEF)
 SIGNOFF_JOBS ?= 11
 DIGEST_STEPS = release-1.0-check eco-check release-2.0-check
 GRADE_SIGNOFF_STEPS = own-checks-routed layout-checks floorplan-check macro-inputs-check views-check \
-	grade-abstract-compare clock-plan-check idle-split timebase-check power-table
+	grade-abstract-compare clock-plan-check idle-split-routed timebase-check power-table
 GRADE_AFTER_SIGNOFF_STEPS = macro-power-signoff ir-maps
 EARLIER_SIGNOFF_STEPS = release-1.0-step-signoff-run eco-signoff-run release-2.0-signoff-run
 
@@ -126,6 +126,10 @@ release-2.0-signoff-run: release-2.0 release-1.0
 
 own-checks-routed: route views
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=eco
+
+# The idle split by part judges the routed layout, as the other own checks.
+idle-split-routed: route views
+	$(MAKE) --no-print-directory idle-split CHECK_STAGE=eco
 
 define run_steps
 passed=0; failed=0; \
