@@ -497,7 +497,25 @@ Before and after
 Release run
 -----------
 
-Recorded after the run, below.
+Release 2.1 is commit 68781fc. ``make signoff SIGNOFF_RUN_OPTIONS=--release``
+on a clean clone of it, with the locked files beside it, took 123 minutes (7,353 s): 63 minutes of builds, then 59 minutes for 2.1's sign-off (3,552 s), with its own steps beside it for the first 10 minutes.
+The clone was made at fc933d5 and moved to 68781fc, which adds only
+documents and ``runs/signoff.csv``, while the layouts were being built and
+before any step read either. It rebuilt 1.0, 1.1 and 2.0 with their digests
+(``digests: 3 passed, 0 failed``) and 2.1 with the record run's netlist and
+DEF (sha256 5dcbea4c and f85a1075). Its sign-off of 2.1 with the release
+bars gave::
+
+    SIGNOFF FAIL flow_tracker-g133b (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+that is, the goals that the record run missed, setup, cell area and power,
+and no other failure. 2.1's own steps gave ``2.1: 9 passed, 1 failed``: the
+idle split ran on the placed netlist, which has no clock tree, since the
+step list named it without the routed stage; commit bf09694 runs it on the
+routed layout, where it gives 12.00% and 12.30% (2.1 layout). The steps
+after the sign-off gave ``2.1 after sign-off: 2 passed, 0 failed``. The drop maps need Python's matplotlib, which this machine lacked until it was installed while the sign-off ran, before the step. The sign-off runs of 1.0, 1.1 and 2.0 on
+this clone (``make signoff-earlier``) were not run for this release.
+
 
 
 
