@@ -1,13 +1,16 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage eco
+# The routed stage: the tree's last, or eco where a copy's or the ECO's make
+# names none.
+set stage [expr {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne "" ? $::env(ROUTED_STAGE) : "eco"}]
+load_stage $stage
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $rcx_rules
-write_spef [stage_file eco spef]
-read_spef [stage_file eco spef]
+write_spef [stage_file $stage spef]
+read_spef [stage_file $stage spef]
 
 check_endpoints
 if {[llength $stage_failures] > 0} {

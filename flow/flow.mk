@@ -48,27 +48,37 @@ $(eval $(call layout_stage,clock_tree,$(LAYOUT_DIR)/spare_cells/flow_tracker.odb
 $(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/clock_tree/flow_tracker.odb))
 $(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/flow_tracker.odb))
 $(eval $(call layout_stage,eco,$(LAYOUT_DIR)/detail_route/flow_tracker.odb $(MODE_SDCS)))
+# Release 2.2's stages on release 2.1's routed layout (flow/routed.tcl).
+ROUTED_STAGE_SCRIPTS = flow/routed.tcl flow/g133c.tcl
+.PHONY: layout-gates layout-trim layout-recover layout-final
+$(eval $(call layout_stage,gates,$(LAYOUT_DIR)/eco/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
+$(eval $(call layout_stage,trim,$(LAYOUT_DIR)/gates/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
+$(eval $(call layout_stage,recover,$(LAYOUT_DIR)/trim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/recover/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 
 floorplan: layout-power_grid
 
 place: layout-detail_place
 
-route: layout-eco
+# The tree's routed layout is release 2.2's last stage; the releases built
+# from copies of the tree end at eco, as 2.1's routed layout does.
+ROUTED_STAGE ?= final
+route: layout-$(ROUTED_STAGE)
 
 # EXTRACTION
-ROUTED_DIR = $(LAYOUT_DIR)/eco
+ROUTED_DIR = $(LAYOUT_DIR)/$(ROUTED_STAGE)
 ROUTED_DEF = $(ROUTED_DIR)/flow_tracker.def
 ROUTED_SPEF = $(ROUTED_DIR)/flow_tracker.spef
 
 $(ROUTED_SPEF): $(ROUTED_DIR)/flow_tracker.odb flow/extract.tcl
-	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SYNTH_SDC) $(LAYOUT_RUN) flow/extract.tcl > $(ROUTED_DIR)/extract.log 2>&1 \
+	ROUTED_STAGE=$(ROUTED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SYNTH_SDC) $(LAYOUT_RUN) flow/extract.tcl > $(ROUTED_DIR)/extract.log 2>&1 \
 		|| { grep -E 'STAGE FAIL|Error' $(ROUTED_DIR)/extract.log | head -20; exit 1; }
 	@grep -E '^(worst slack|tns)' $(ROUTED_DIR)/extract.log | sed 's/^/extracted: /'
 
 # LAYOUT CHECKS
 # Decap in every gap that holds one, spare groups over the whole core, and
 # the clock tree's spread and fanout at both corners on extracted wires.
-CLOCK_CHECK_STAGE ?= eco
+CLOCK_CHECK_STAGE ?= $(ROUTED_STAGE)
 
 layout-checks: $(ROUTED_SPEF)
 	python3 scripts/check_layout.py fill $(ROUTED_DEF)

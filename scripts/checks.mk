@@ -2,12 +2,12 @@
 
 # NETLIST UNDER CHECK
 # The checks read the layout of CHECK_STAGE as it stands and fail when a file
-# is missing; they never start the layout. CHECK_STAGE=eco takes the routed
-# netlist with its extracted parasitics.
+# is missing; they never start the layout. CHECK_STAGE=$(ROUTED_STAGE), the
+# routed stage, takes the routed netlist with its extracted parasitics.
 CHECK_STAGE ?= detail_place
 CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.v
 CHECK_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.def
-CHECK_SPEF ?= $(if $(filter eco,$(CHECK_STAGE)),$(ROUTED_SPEF))
+CHECK_SPEF ?= $(if $(filter $(ROUTED_STAGE),$(CHECK_STAGE)),$(ROUTED_SPEF))
 CHECK_LAYOUT_DIR ?= $(LAYOUT_DIR)
 STITCH_REPORT ?= $(LAYOUT_DIR)/scan_stitch/scan_stitch.log
 CHECKS_DIR ?= build/own_checks
@@ -162,7 +162,7 @@ IR_DIR = $(CHECKS_DIR)/mbist_ir
 IR_DROP_OPTIONS ?=
 
 mbist-ir:
-	@test -n "$(CHECK_SPEF)" || { echo "MBIST IR FAIL: needs the routed layout (CHECK_STAGE=eco)"; exit 1; }
+	@test -n "$(CHECK_SPEF)" || { echo "MBIST IR FAIL: needs the routed layout (CHECK_STAGE=$(ROUTED_STAGE))"; exit 1; }
 	$(call require_files,$(CHECK_NETLIST) $(CHECK_LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.odb $(CHECK_SPEF),MBIST IR)
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(call simulate,mbist_ir/mbist,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv tests/power/macro_access_counter.sv,+workload=mbist +vcd=$(IR_DIR)/mbist.vcd +window_cycles=$(MBIST_WINDOW_CYCLES) +period_ns=$(CORE_PERIOD_NS),POWER BENCH)

@@ -31,14 +31,15 @@ CLOCK_PLAN_FAULT_SDC_DIR ?= build/release_2_0/tree/constraints/g133
 CLOCK_PLAN_FAULT_R10_LAYOUT_DIR ?= build/release_1_0/layout
 CLOCK_PLAN_FAULT_R10_SDC_DIR ?= constraints
 
-# $(call clock_plan_session,LAYOUT,SDC FOLDER,MODE,CORNER,LOG,SETTINGS) runs
-# the check once and leaves its exit status in the shell variable status.
+# $(call clock_plan_session,LAYOUT,SDC FOLDER,MODE,CORNER,LOG,SETTINGS,STAGE)
+# runs the check once on the routed STAGE (eco where none is named) and
+# leaves its exit status in the shell variable status.
 define clock_plan_session
-for file in $(1)/eco/flow_tracker.odb $(1)/eco/flow_tracker.spef; do \
+for file in $(1)/$(or $(7),eco)/flow_tracker.odb $(1)/$(or $(7),eco)/flow_tracker.spef; do \
 	test -s $$file || { echo "clock plan: $$file is missing, so the check cannot run"; exit 1; }; \
 done; \
 status=0; \
-$(6) CHECK_STAGE=eco CHECK_MODE=$(3) CHECK_CORNER=$(4) $(CLOCK_PLAN_BOUNDS) \
+$(6) CHECK_STAGE=$(or $(7),eco) CHECK_MODE=$(3) CHECK_CORNER=$(4) $(CLOCK_PLAN_BOUNDS) \
 	LAYOUT_DIR=$(1) SDC_DIR=$(2) $(LAYOUT_RUN) scripts/check_clock_plan.tcl > $(5) 2>&1 || status=$$?; \
 if grep -q '^MODE ' $(5); then sed -n '/^MODE /,$$p' $(5) | grep -v '^\['; else tail -5 $(5); fi
 endef
@@ -49,7 +50,7 @@ clock-plan-check:
 	for run in $(CLOCK_PLAN_RUNS); do \
 		mode=$${run%:*}; corner=$${run#*:}; log=$(CLOCK_PLAN_DIR)/$${mode}_$${corner}.log; \
 		echo "=== clock plan, $$mode mode, $$corner corner"; \
-		$(call clock_plan_session,$(LAYOUT_DIR),$(SDC_DIR),$$mode,$$corner,$$log); \
+		$(call clock_plan_session,$(LAYOUT_DIR),$(SDC_DIR),$$mode,$$corner,$$log,,$(ROUTED_STAGE)); \
 		if [ $$corner = slow ]; then \
 			verdict='^CLOCK PLAN PASS: '; \
 		else \

@@ -1,0 +1,47 @@
+# SETTINGS OF RELEASE 2.2
+# Read by the stages that edit release 2.1's routed layout (flow/routed.tcl);
+# the stages up to 2.1's routed layout read none of these, so that layout
+# stays that of release 2.1.
+
+# ROOT GATES
+# A clock gate at the core_clk root whose enable path keeps less than
+# trim_enable_aim of setup slack at the slow corner in any mode takes padding
+# buffers from below it to above it, so that its clock pin comes later by
+# their delay while its registers keep their arrival (floorplan notes,
+# Release 2.2). The buffers stand beside the gate, some way from the
+# branch's padding, so each moved buffer gained 0.11 to 0.33 ns at sign-off
+# on the first layout that moved them (median 0.16), more than its own
+# delay: the count is planned on trim_enable_gain a buffer. The aim is read
+# on the extraction here, which read these paths 0.07 to 0.15 ns under
+# sign-off on release 2.1's layout.
+set trim_enable_aim 0.25
+set trim_enable_gain 0.15
+
+# BRANCH MEANS
+# Each branch of the core_clk root is brought to one register mean by
+# padding buffers taken out below its head, or put in where it is early. The
+# mean is chosen within this window around the registers' present mean (ns)
+# for the least register spread; within 5 ps of that, the earliest, for the
+# fewest buffers.
+set trim_target_window {-0.10 0.04}
+set trim_pad_cell sg13g2_buf_1
+
+# LAST REPAIR
+# Setup is kept at final_setup_floor on the extraction, which read the worst
+# setup 0.069 ns under sign-off's on release 2.1's layout (+0.053 against
+# +0.122 ns), so the floor stands for about +0.16 ns at sign-off, over the
+# goal of 0.15 ns.
+set final_setup_floor 0.09
+
+# HOLD BUFFERS
+# A hold buffer of these cells goes when the hold slack through it, less its
+# own delay at the fast corner, keeps this much in every mode on the
+# extraction: the routed hold floor of the grade and 0.02 ns for the wire
+# that its input net takes on; the last stage mends what falls under the
+# floor.
+set recover_hold_cells {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1)$}
+set recover_hold_keep 0.07
+
+# HOLD REPAIR
+# Cells tried, smallest delay first, before an endpoint under the hold floor.
+set final_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
