@@ -6,18 +6,20 @@ all: synth
 
 # SOURCES
 # The tree holds the current design, with the function of release 1.1. By
-# default it is built as the 133 MHz grade at the settings of release 2.1:
+# default it is built as the 133 MHz grade at the settings of release 2.2:
 # core_clk at 7.5 ns, with the grade's constraints and layout settings. The
 # 118 MHz part uses the constraints in constraints/ and no grade settings;
 # releases 1.0, 1.1 and 2.0 are built by sub-makes or copies
-# (releases/release_1_0.mk, eco/eco.mk and releases/release_2_0.mk).
+# (releases/release_1_0.mk, eco/eco.mk and releases/release_2_0.mk), and
+# release 2.1 is the tree's routed layout before 2.2's stages
+# (releases/release_2_1.mk).
 RTL_LIST = rtl/flow_tracker.f
 RTL_FILES = $(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST))
 SDC_DIR = constraints/g133
 CORE_PERIOD_NS = 7.5
 FUNC_SDC = $(SDC_DIR)/flow_tracker_func.sdc
 MODE_SDCS = $(wildcard $(SDC_DIR)/*.sdc)
-SIGNOFF_CONFIG = signoff/flow_tracker_g133b.toml
+SIGNOFF_CONFIG = signoff/flow_tracker_g133c.toml
 export LAYOUT_GRADE_SETTINGS = flow/g133.tcl
 export SDC_DIR
 # The grade is a drop-in for release 1.1, which kept the pins of 1.0: its
@@ -57,6 +59,7 @@ include tools/tools.mk
 -include scripts/hold.mk
 -include releases/release_1_0.mk
 -include releases/release_2_0.mk
+-include releases/release_2_1.mk
 -include eco/eco.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -87,16 +90,17 @@ signoff-early: $(PLACED_DEF)
 # WHOLE SIGN-OFF
 # From a clean checkout, `make signoff` builds every release: 1.0 from its
 # copy of the tree, 1.1's metal-only ECO on it with the tree synthesized as
-# the 118 MHz part, 2.0 in its own copy (releases/release_2_0.mk), and 2.1,
-# the 133 MHz grade as it stands, from the tree; the copy builds beside the
-# tree. It checks the digests of 1.0, 1.1 and 2.0. Then 2.1's sign-off runs
-# beside those of its own steps that do not read the sign-off run (the own
-# checks on the routed netlist and layout, the floorplan targets, the views,
-# the abstract against 2.0's, the clock plan, the idle split, the time base
-# and the hand-off power table), which take one layout or simulation job at
-# a time; last come the steps that read it (the macro power that the
+# the 118 MHz part, 2.0 in its own copy (releases/release_2_0.mk), and the
+# 133 MHz grade from the tree: release 2.1's routed layout (its eco stage)
+# and release 2.2's stages on it; the copy builds beside the tree. It checks
+# the digests of 1.0, 1.1, 2.0 and 2.1. Then 2.2's sign-off runs beside
+# those of its own steps that do not read the sign-off run (the own checks on
+# the routed netlist and layout, the floorplan targets, the views, the
+# abstract against 2.1's, the clock plan, the idle split, the time base and
+# the hand-off power table), which take one layout or simulation job at a
+# time; last come the steps that read it (the macro power that the
 # configuration adds against the counted accesses, and the drop maps).
-# `make signoff-earlier` runs the sign-off runs of 1.0, 1.1 and 2.0, one
+# `make signoff-earlier` runs the sign-off runs of 1.0, 1.1, 2.0 and 2.1, one
 # after another with the machine to themselves. No two sign-off runs share
 # the machine, since the rtl check of 1.0 ran out of time once beside two
 # others and the own checks (run record "Release 2.0: the 133 MHz grade",
@@ -104,18 +108,18 @@ signoff-early: $(PLACED_DEF)
 #
 # Every step runs, and the closing lines count the failures.
 SIGNOFF_JOBS ?= 11
-DIGEST_STEPS = release-1.0-check eco-check release-2.0-check
+DIGEST_STEPS = release-1.0-check eco-check release-2.0-check release-2.1-check
 GRADE_SIGNOFF_STEPS = own-checks-routed layout-checks floorplan-check macro-inputs-check views-check \
 	grade-abstract-compare clock-plan-check idle-split-routed timebase-check power-table
 GRADE_AFTER_SIGNOFF_STEPS = macro-power-signoff ir-maps
-EARLIER_SIGNOFF_STEPS = release-1.0-step-signoff-run eco-signoff-run release-2.0-signoff-run
+EARLIER_SIGNOFF_STEPS = release-1.0-step-signoff-run eco-signoff-run release-2.0-signoff-run release-2.1-signoff-run
 
 SIGNOFF_RUN_OPTIONS ?=
 
-# 2.1 is a drop-in: its abstract must give chip routing the pins and
-# blockages of release 2.0's, which kept those of 1.0 and 1.1.
-grade-abstract-compare: views
-	$(MAKE) --no-print-directory views-abstract-compare REFERENCE_LEF=$(R20_VIEWS_DIR)/flow_tracker.lef
+# 2.2 is a drop-in: its abstract must give chip routing the pins and
+# blockages of release 2.1's, which kept those of 2.0, 1.0 and 1.1.
+grade-abstract-compare: views release-2.1-views
+	$(MAKE) --no-print-directory views-abstract-compare REFERENCE_LEF=$(R21_VIEWS_DIR)/flow_tracker.lef
 
 signoff-run: synth route views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_OPTIONS) --out $(SIGNOFF_OUT)
@@ -125,11 +129,11 @@ release-2.0-signoff-run: release-2.0 release-1.0
 	signoff run signoff/flow_tracker_g133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_OPTIONS) --out build/signoff-2.0
 
 own-checks-routed: route views
-	$(MAKE) --no-print-directory own-checks CHECK_STAGE=eco
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(ROUTED_STAGE)
 
 # The idle split by part judges the routed layout, as the other own checks.
 idle-split-routed: route views
-	$(MAKE) --no-print-directory idle-split CHECK_STAGE=eco
+	$(MAKE) --no-print-directory idle-split CHECK_STAGE=$(ROUTED_STAGE)
 
 define run_steps
 passed=0; failed=0; \
@@ -159,15 +163,15 @@ signoff:
 		|| { echo "a layout, its views or the ECO failed"; exit 1; }
 	@status=0; \
 	( $(call run_steps,digests,$(DIGEST_STEPS)) ) > build/signoff_steps_digests.log 2>&1 || status=1; \
-	( $(call run_steps,2.1 sign-off,signoff-run) ) > build/signoff_steps_2.1_run.log 2>&1 & run=$$!; \
-	( $(call run_steps,2.1,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff_steps_2.1.log 2>&1 & grade=$$!; \
+	( $(call run_steps,2.2 sign-off,signoff-run) ) > build/signoff_steps_2.2_run.log 2>&1 & run=$$!; \
+	( $(call run_steps,2.2,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff_steps_2.2.log 2>&1 & grade=$$!; \
 	wait $$run || status=1; wait $$grade || status=1; \
-	( $(call run_steps,2.1 after sign-off,$(GRADE_AFTER_SIGNOFF_STEPS)) ) > build/signoff_steps_2.1_after.log 2>&1 \
+	( $(call run_steps,2.2 after sign-off,$(GRADE_AFTER_SIGNOFF_STEPS)) ) > build/signoff_steps_2.2_after.log 2>&1 \
 		|| status=1; \
-	cat build/signoff_steps_digests.log build/signoff_steps_2.1_run.log build/signoff_steps_2.1.log \
-		build/signoff_steps_2.1_after.log; \
-	grep -h -E '^(digests|2\.1|2\.1 sign-off|2\.1 after sign-off): [0-9]+ passed' build/signoff_steps_digests.log \
-		build/signoff_steps_2.1_run.log build/signoff_steps_2.1.log build/signoff_steps_2.1_after.log; \
+	cat build/signoff_steps_digests.log build/signoff_steps_2.2_run.log build/signoff_steps_2.2.log \
+		build/signoff_steps_2.2_after.log; \
+	grep -h -E '^(digests|2\.2|2\.2 sign-off|2\.2 after sign-off): [0-9]+ passed' build/signoff_steps_digests.log \
+		build/signoff_steps_2.2_run.log build/signoff_steps_2.2.log build/signoff_steps_2.2_after.log; \
 	test $$status -eq 0
 
 signoff-earlier:

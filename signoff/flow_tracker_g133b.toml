@@ -8,7 +8,7 @@ design = "design_g133.json"
 [files]
 synth = "build/synth/flow_tracker.v"
 def = "build/layout/eco/flow_tracker.def"
-gds = "build/views/flow_tracker.gds"
+gds = "build/release_2_1/views/flow_tracker.gds"
 
 # GOALS OF THE GRADE
 [[goal]]
