@@ -118,7 +118,7 @@ SIGNOFF_RUN_OPTIONS ?=
 
 # 2.2 is a drop-in: its abstract must give chip routing the pins and
 # blockages of release 2.1's, which kept those of 2.0, 1.0 and 1.1.
-grade-abstract-compare: views release-2.1-views
+grade-abstract-compare: views $(R21_VIEWS_DIR)/flow_tracker.lef
 	$(MAKE) --no-print-directory views-abstract-compare REFERENCE_LEF=$(R21_VIEWS_DIR)/flow_tracker.lef
 
 signoff-run: synth route views
