@@ -13,6 +13,8 @@ named by the instance and cell names that the flow gives:
   gates           clock gates (sg13g2_slgcp_1)
   hold            hold buffers (hold*, final_hold_*)
   registers       flip-flops and latches (sg13g2_*df*, sg13g2_*dl*)
+  repair          buffers of the repairs (rebuffer*, fanout*, load_slew*,
+                  input*, output*, wire*, split*)
   logic           every other cell with power
 
 The macros' added power of the configuration is not in the table, so the sum
@@ -31,6 +33,7 @@ PARTS = [
     ("gates", lambda i, c: c == "sg13g2_slgcp_1"),
     ("hold", lambda i, c: re.match(r"(hold[0-9]+|final_hold_)", i) is not None),
     ("registers", lambda i, c: re.match(r"sg13g2_(s?df|dl)", c) is not None),
+    ("repair", lambda i, c: re.match(r"(rebuffer|fanout|load_slew|input|output|wire|split)[0-9]+$", i) is not None),
     ("logic", lambda i, c: True),
 ]
 
