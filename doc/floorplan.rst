@@ -1335,6 +1335,113 @@ Dropped on the way
 * The layout tool's own evening-out of a routed tree was not tried again on
   the split clock.
 
+Release 2.2: the grade's recovery closed
+----------------------------------------
+
+Release 2.2 is release 2.1's routed layout, rebuilt by the same flow up to
+its last stage (``eco``), with four stages after it that edit the routed
+database (``flow/routed.tcl``; settings in ``flow/g133c.tcl``): the same
+function, ``core_clk`` of 7.5 ns, outline, pins and abstract. Each stage
+reads the one before, times every mode at both corners on its own
+extraction with the technology file's via cuts and sign-off's capacitance
+scale at each corner, edits the database, legalizes only what it added,
+removed, resized or moved, and lays again only the nets that it touched;
+every other wire stays. Release 2.1's routed netlist and DEF therefore keep
+their digests on the way. Figures below are from the run record "Release
+2.2: the grade's recovery closed", which names the run each comes from.
+
+Root gates
+^^^^^^^^^^
+
+The gates stay at their root, since the idle target wants the part of the
+tree that runs in idle to reach only the gates. The enable paths that
+bound 2.1 end at gates whose clock pin stands near the clock pin (0.35 to
+0.50 ns at slow), while their launch, a register or a port budget that
+counts from the registers' mean arrival, starts near 2.4 to 2.6 ns: such a
+path has about 2 ns less than a register-to-register path. The padding
+buffers below such a gate delay its registers, not its clock pin. The
+``gates`` stage therefore takes, for each root gate whose enable path keeps
+less than 0.25 ns on the extraction (``trim_enable_aim``; the extraction
+read these paths 0.07 to 0.15 ns under sign-off on 2.1), the first of its
+padding buffers from below the gate to above it: the clock's net feeds
+them, the last feeds the gate's clock pin, and the gate drives what the
+last drove. The gate's registers keep their arrival to within the new
+wires, and its clock pin comes later by the buffers' delay and wire. The
+moved buffers stand beside the gate, some way from the branch's padding,
+so each gained 0.11 to 0.33 ns at sign-off on the first layout that moved
+them; the count is planned on 0.15 ns a buffer (``trim_enable_gain``). The
+moved buffers run on every edge, in idle too; the idle split counts them.
+
+Branch means on the routed clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage brings the branch means together on placement estimates,
+which leave out the via stacks at every clock sink; on 2.1's routed layout
+sign-off read the branch means 0.02 to 0.28 ns later than the tree stage
+foretold, one branch against another. The ``trim`` stage measures every
+branch of the ``core_clk`` root (each gate and its copies, and the free
+registers' head) on the routed layout's own extraction: the mean, earliest
+and latest register, and the delay of one of its padding buffers (0.10 to
+0.12 ns at slow). It then chooses one register mean for all, within 0.10 ns
+below and 0.04 ns above the present mean, for the least spread of the
+registers, and the earliest target within 5 ps of that least spread, which
+takes the most buffers out; each branch loses the last buffers of its
+chain, or takes one more, to come nearest that mean. The stage does not
+touch the export and ring roots, whose registers are few and which the tree
+stage already brought within 0.05 ns of their means.
+
+A step of one padding buffer leaves each branch within about half a buffer
+(0.05 ns) of the target, and branches whose registers lie across the die
+keep their own spread (up to 0.13 ns at slow on the routed layout). Finer
+steps were tried on the routed layout and dropped (Dropped on the way).
+
+Hold buffers
+^^^^^^^^^^^^
+
+Release 2.1 put 4,012 hold buffers in: 645 at the tree stage, 1,197 at
+global route and 2,170 in its routed repair. That repair keeps more slack
+than it is asked for: on the trimmed 2.2 layout it put 1,951 buffers in to
+lift 12 endpoints under the 0.05 ns floor to +0.069 ns. The ``recover``
+stage takes out each hold buffer whose path keeps 0.07 ns of hold in every
+mode without it (``recover_hold_keep``: the floor and 0.02 ns for the wire
+that the input net takes on), judged on the extraction as read; the
+``final`` stage then lays no blanket repair over the layout but gives each
+endpoint under the floor one delay cell before its pin, the smallest that
+lifts it to the floor while setup there keeps 0.09 ns
+(``final_setup_floor``, about 0.16 ns at sign-off).
+
+Results of release 2.2
+^^^^^^^^^^^^^^^^^^^^^^
+
+On the 2.2 record run and the own checks of the same layout (run record
+"Release 2.2: the grade's recovery closed"):
+
+* Root gates: no enable path keeps under 0.35 ns at slow in any mode; the
+  annotation queue's output gate went from +0.122 to +0.629 ns with two
+  buffers above it, and the worst setup of the layout is +0.195 ns, on a
+  register path. Eight buffers stand above five gates.
+* Branch means on sign-off's arrivals: 2.402 to 2.551 ns at slow (2.1:
+  2.370 to 2.670 ns). Register spread, spare flops left out: 228 ps at slow
+  and 151 ps at fast (2.1: 399 and 237 ps; 2.0, one tree: 341 and 282 ps).
+  The clock check, which counts the spare flops on the layout's own
+  extraction, reads 237 and 209 ps. 100 ps at fast is missed, and 222 ps
+  at slow by 6 ps (sign-off's arrivals) and 15 ps (the clock check).
+* Hold buffers: 1,265 (2.1: 4,012; 2.0: 7,226); cell area 816,533 um2
+  (2.1: 840,035 um2).
+* Idle over full load: 12.19% at slow and 12.51% at typical (2.1: 12.00%
+  and 12.30%), the cost of the eight buffers above the gates.
+* Port A at least 0.691 ns before its capture registers (2.1: 0.827 ns),
+  port B 0.804 ns (2.1: 0.805 ns), setup into the macros at least 1.354 ns.
+
+Dropped on the way (details and figures in the run record): leaf drivers
+sized to the registers' mean, which laid 3,726 clock nets again and widened
+the spread; padding buffers sized to the mean, no finer step; padding within
+a branch below its early subtrees, which overshot; the layout tool's power
+recovery on the routed layout, which took its round back; the layout tool's
+hold repair on the trimmed layout, which put 1,951 buffers in for 12
+endpoints; and gates moved with an aim of 0.35 ns and one buffer's own delay
+as its gain, which moved 18 buffers where 8 serve.
+
 Not done or not checked here
 ----------------------------
 

@@ -16,7 +16,100 @@ Layout figures come from the routed layout of the run record "Closure" (the
 is that layout with a metal-only ECO (Release 1.1 below): pins, blockages,
 cells, the clock tree and every layer from Via3 up are those of release 1.0.
 Release 2.0 is a 133 MHz grade of release 1.1 with a layout of its own and
-the outline, pins and abstract of 1.1 (Release 2.0 below).
+the outline, pins and abstract of 1.1 (Release 2.0 below); releases 2.1 and
+2.2 rework its clock and hold repair inside the same outline, pins and
+abstract (below).
+
+Release 2.2: the grade's recovery closed
+----------------------------------------
+
+Release 2.2 is release 2.1's routed layout with its root gates' clock
+points, its branch balance and its hold buffers reworked on the routed
+database (run record "Release 2.2: the grade's recovery closed"): the same
+function, clocks, constraints, time base, placement of every cell that 2.1
+placed but the clock padding and the hold buffers, and the same macros and
+grid. The chip swaps the instance of 2.1, 2.0 or 1.1 (with the write of 133
+into ``TICK_CYCLES`` that 2.0 asks). What differs for the chip from 2.1:
+
+* **Timing models.** ``make views`` writes new models at the three corners,
+  each in a session of its own, with the 5% derate on every arc. The
+  registers' mean clock arrival at slow is about 0.06 ns earlier than in
+  2.1 (the trim of the branch means), which the port arcs carry.
+  ``make views-check`` holds each model to the routed netlist at its corner
+  within 20 ps per port (3.0, 3.6 and 4.4 ps at slow, typical and fast).
+* **Power table.** 105.78 mW at the typical corner under the SYN flood
+  (2.1: 106.01 mW), 3.47 mW in idle (2.1: 3.44 mW) and 123.19 mW in the
+  self-test (2.1: 123.16 mW); the table below replaces 2.1's.
+* **Drop maps.** ``make ir-maps`` writes them anew into ``doc/`` from the
+  2.2 layout and its sign-off run.
+* **Unchanged.** Outline, pins (held by sign-off's frozen check against the
+  rebuilt 2.1 layout), the abstract's pins and blockages (``make
+  grade-abstract-compare`` against 2.1's abstract), the supply taps, the
+  test pins, the modes, the constraints by mode and the time base write.
+
+.. list-table:: Power of the 2.2 routed netlist (``make power-table``, netlist sha256 a15e08a5b1210be4)
+   :header-rows: 1
+
+   * - Workload
+     - Corner
+     - Total mW
+     - Standard cells mW
+     - Clock network mW
+     - Macros mW
+   * - Idle
+     - slow
+     - 2.79
+     - 1.10
+     - 1.38
+     - 0.32
+   * - Idle
+     - typical
+     - 3.47
+     - 1.35
+     - 1.75
+     - 0.36
+   * - Idle
+     - fast
+     - 4.54
+     - 1.89
+     - 2.19
+     - 0.46
+   * - SYN flood, full-rate window
+     - slow
+     - 86.38
+     - 12.21
+     - 7.81
+     - 66.36
+   * - SYN flood, full-rate window
+     - typical
+     - 105.78
+     - 14.75
+     - 9.91
+     - 81.12
+   * - SYN flood, full-rate window
+     - fast
+     - 134.61
+     - 18.35
+     - 12.44
+     - 103.81
+   * - Self-test
+     - slow
+     - 100.89
+     - 4.78
+     - 5.08
+     - 91.03
+   * - Self-test
+     - typical
+     - 123.19
+     - 5.98
+     - 6.44
+     - 110.77
+   * - Self-test
+     - fast
+     - 158.41
+     - 7.56
+     - 8.08
+     - 142.77
 
 Release 2.1: power and area recovery of the grade
 -------------------------------------------------

@@ -67,3 +67,20 @@ flow_tracker-g133b,setup_slack_ns,0.122097
 flow_tracker-g133b,synth_cells,22968
 flow_tracker-g133b,timed_endpoints,79113
 flow_tracker-g133b,wire_length_um,4.05581e+06
+flow_tracker-g133c,bench_annotation_latency_cycles,7
+flow_tracker-g133c,bench_full_rate_end_ns,45717.6
+flow_tracker-g133c,bench_full_rate_start_ns,16212.5
+flow_tracker-g133c,bench_throughput_mpps,66.667
+flow_tracker-g133c,cell_area_um2,816533
+flow_tracker-g133c,core_area_um2,4.33796e+06
+flow_tracker-g133c,die_area_um2,4.42407e+06
+flow_tracker-g133c,excepted_endpoints,769
+flow_tracker-g133c,exceptions,27
+flow_tracker-g133c,hold_slack_ns,0.033553
+flow_tracker-g133c,max_delays_ns,47.5
+flow_tracker-g133c,period_ns,7.5
+flow_tracker-g133c,power_mw,111.553
+flow_tracker-g133c,setup_slack_ns,0.195274
+flow_tracker-g133c,synth_cells,22968
+flow_tracker-g133c,timed_endpoints,79113
+flow_tracker-g133c,wire_length_um,4.03446e+06
