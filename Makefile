@@ -202,10 +202,13 @@ macro-inputs-check: $(SYNTH_NETLIST)
 # The tree at the grade's clock: its model and cases, the grade's constraints
 # against their generator, sign-off's lock, design, bench, coverage and
 # mutants, synthesis, placement, equivalence, early sign-off and the
-# floorplan targets; and the bench of the 1.0 copy. Every step runs even after
-# an earlier one failed, so that one run shows all that is broken.
-CI_STEPS = model-test cases-check constraints-check function-checks synth macro-inputs-check place \
-	equivalence signoff-early floorplan-check
+# floorplan targets; the bench of the 1.0 copy; and release 2.0's copy, whose
+# patch must still apply to the tree and give the release's files (a change
+# to tb/pending without a new patch stopped a release run there). Every step
+# runs even after an earlier one failed, so that one run shows all that is
+# broken.
+CI_STEPS = model-test cases-check constraints-check function-checks release-2.0-tree synth macro-inputs-check \
+	place equivalence signoff-early floorplan-check
 
 # The function checks of the grade and of the 1.0 copy run side by side.
 function-checks:
