@@ -41,7 +41,9 @@ into ``TICK_CYCLES`` that 2.0 asks). What differs for the chip from 2.1:
   (2.1: 106.01 mW), 3.47 mW in idle (2.1: 3.44 mW) and 123.19 mW in the
   self-test (2.1: 123.16 mW); the table below replaces 2.1's.
 * **Drop maps.** ``make ir-maps`` writes them anew into ``doc/`` from the
-  2.2 layout and its sign-off run.
+  2.2 layout and its sign-off run; those committed are from 2.2's release
+  run, whose worst pins read 0.439% of the supply under the SYN flood at
+  1.25 times its power and 0.707% in the self-test (Supply).
 * **Unchanged.** Outline, pins (held by sign-off's frozen check against the
   rebuilt 2.1 layout), the abstract's pins and blockages (``make
   grade-abstract-compare`` against 2.1's abstract), the supply taps, the
@@ -733,10 +735,13 @@ The block's own drop is the static drop from its taps to its worst cell. The
 specification allows 2% of the supply a rail (24 mV at 1.2 V) at 1.25 times
 the SYN-flood power. Static drop scales with current, so sign-off holds the
 drop at the SYN-flood power to 1.6%. The self-test's drop is held to the same
-2%. The figures are those of the 133 MHz grade, from its release run and the
-own checks on its layout (run record "Release 2.0: the 133 MHz grade");
-release 1.0 and 1.1 gave 0.398% under the SYN flood at 99.3 mW and 0.581% in
-the self-test at 109.1 mW (run record "Closure").
+2%. The figures are those of release 2.2, from its release run at commit
+3544762 (sign-off's drop, the own self-test check and the drop maps);
+release 2.0 gave 0.500% and 0.759% (run record "Release 2.0: the 133 MHz
+grade"), and releases 1.0 and 1.1 gave 0.398% under the SYN flood at 99.3 mW
+and 0.581% in the self-test at 109.1 mW (run record "Closure"). Sign-off
+gives the SYN flood's worst drop (4.21 mV, on ``VDD``); the ``VSS`` figure is
+that of the drop map at 1.25 times the power, scaled back.
 
 .. list-table::
    :header-rows: 1
@@ -748,16 +753,16 @@ the self-test at 109.1 mW (run record "Closure").
      - Drop, ``VSS``
      - Limit
    * - SYN flood (bench ``synflood``, full-rate window)
-     - 111.6 mW (sign-off, typical)
+     - 111.55 mW (sign-off, typical)
      - 93.0 mA
-     - 5.98 mV, 0.500%
-     - 3.72 mV, 0.310%
+     - 4.21 mV, 0.351%
+     - 3.95 mV, 0.329%
      - 1.6%
    * - March C- on all 12 macros (4,096 core cycles)
-     - 123.9 mW (typical)
-     - 103.3 mA
-     - 9.11 mV, 0.759%
-     - 7.72 mV, 0.643%
+     - 123.19 mW (typical)
+     - 102.7 mA
+     - 8.01 mV, 0.668%
+     - 8.48 mV, 0.707%
      - 2%
 
 The drop maps (``make ir-maps``) draw both workloads with the taps. The
@@ -771,20 +776,20 @@ worst pin of each map:
      - At (um)
      - Limit
    * - SYN flood at 1.25 times its power, ``VDD``
-     - 7.474 mV, 0.623%
-     - (1666.8, 1141.0)
+     - 5.263 mV, 0.439%
+     - (1673.3, 680.9)
      - 2%
    * - SYN flood at 1.25 times its power, ``VSS``
-     - 4.655 mV, 0.388%
-     - (11.0, 827.4)
+     - 4.938 mV, 0.411%
+     - (1673.2, 683.9)
      - 2%
    * - self-test, ``VDD``
-     - 9.11 mV, 0.759%
-     - (1740.6, 740.4)
+     - 8.011 mV, 0.668%
+     - (1295.0, 1133.5)
      - 2%
    * - self-test, ``VSS``
-     - 7.72 mV, 0.643%
-     - (1673.8, 1145.0)
+     - 8.483 mV, 0.707%
+     - (1300.8, 1130.5)
      - 2%
 
 .. image:: ir_synflood_vss.png
