@@ -1417,7 +1417,7 @@ On the 2.2 record run and the own checks of the same layout (run record
 "Release 2.2: the grade's recovery closed"):
 
 * Root gates: no enable path keeps under 0.35 ns at slow in any mode; the
-  annotation queue's output gate went from +0.122 to +0.629 ns with two
+  annotation queue's output gate went from +0.122 to +0.560 ns with two
   buffers above it, and the worst setup of the layout is +0.195 ns, on a
   register path. Eight buffers stand above five gates.
 * Branch means on sign-off's arrivals: 2.402 to 2.551 ns at slow (2.1:
