@@ -1367,9 +1367,9 @@ padding buffers from below the gate to above it: the clock's net feeds
 them, the last feeds the gate's clock pin, and the gate drives what the
 last drove. The gate's registers keep their arrival to within the new
 wires, and its clock pin comes later by the buffers' delay and wire. The
-moved buffers stand beside the gate, some way from the branch's padding,
-so each gained 0.11 to 0.33 ns at sign-off on the first layout that moved
-them; the count is planned on 0.15 ns a buffer (``trim_enable_gain``). The
+moved buffers stand where the legalizer found room near the gate (34 to
+123 um from it on 2.2), some way from the branch's padding, so each gained
+0.11 to 0.33 ns at sign-off on the first layout that moved them; the count is planned on 0.15 ns a buffer (``trim_enable_gain``). The
 moved buffers run on every edge, in idle too; the idle split counts them.
 
 Branch means on the routed clock
@@ -1445,8 +1445,11 @@ as its gain, which moved 18 buffers where 8 serve.
 Not done or not checked here
 ----------------------------
 
-* The drop figures are hand estimates from the kit's sheet resistances. The
-  static IR runs under the SYN flood and under MBIST belong to sign-off.
+* The drop figures of Power grid are hand estimates for the first outline
+  from the kit's sheet resistances. The static drop under the SYN flood is
+  sign-off's (0.351% on 2.2, 2.2 record) and the self-test drop the own
+  check's (0.668% ``VDD``, 0.707% ``VSS`` on 2.2); both are static runs at
+  the typical corner, and no dynamic drop was run.
 * Timing here uses the flow's extraction rules with the technology file's
   via resistance, one extraction scaled by sign-off's capacitance factor at
   each corner in the routed layout's repair. Sign-off extracts its own
@@ -1454,8 +1457,9 @@ Not done or not checked here
   one; on the first 2.1 layout the two read hold within 0.025 ns of each
   other at every endpoint under 0.2 ns in func and shift (Release 2.1, Hold
   margin).
-* Metal2 density in the filled GDS is 34.4%, under the kit's 35%.
-* The density of the filled GDS is the fill script's own count. DRC, density
-  and LVS of the GDS are judged by sign-off, which was not run on it here:
-  the command stopped before any check because the project holds two lists
-  of open items.
+* The densities of Fill and GDS are the kit's density deck on the layouts
+  named there, not on 2.2; on 2.2 sign-off's DRC of the filled GDS, density
+  included, passed in the record run with the kit's extra rules and in the
+  release run without them (run record "Release 2.2: the grade's recovery
+  closed").
+* Sign-off's DRC and LVS take the SRAM macros as black boxes.
