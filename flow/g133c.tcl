@@ -45,3 +45,13 @@ set recover_hold_keep 0.07
 # HOLD REPAIR
 # Cells tried, smallest delay first, before an endpoint under the hold floor.
 set final_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# DOWNSIZE
+# A combinational cell takes the next smaller cell of its family when every
+# path through its output keeps downsize_slack of setup in every mode on the
+# extraction, and keeps it while they keep downsize_keep after all the swaps:
+# the extraction read the worst setup 0.069 ns under sign-off on release
+# 2.1's layout, so the keep stands for about +0.37 ns at sign-off, far over
+# the goal of 0.15 ns and the last stage's floor.
+set downsize_slack 0.5
+set downsize_keep 0.3

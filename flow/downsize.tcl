@@ -1,0 +1,250 @@
+# DOWNSIZE: SMALLER CELLS WHERE SETUP ALLOWS
+# Release 2.2's fourth stage, on the routed layout without its unneeded hold
+# buffers, timed on its extraction (floorplan notes, Release 2.2). The
+# repairs of release 2.1 sized cells for the timing of their own layouts;
+# the trim and the gates have since moved clock arrivals, and the recover
+# stage took hold buffers out, so many logic cells now sit on paths with far
+# more setup slack than their drive needs. A combinational cell takes the
+# next smaller cell of its family (same function and pins, a lower drive)
+# when every path through its output keeps downsize_slack of setup in every
+# mode as read; after the swap, every swapped cell whose paths keep less
+# than downsize_keep in any mode, or whose output now breaks its slew or
+# capacitance limit, takes its old cell back, until none is left. Clock
+# cells, spare cells, cells at a port or a macro pin and cells that the
+# layout tool must not touch stay as they are. The last stage then repairs
+# on the result as before.
+source [file join [file dirname [info script]] routed.tcl]
+
+routed_session recover downsize
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# FAMILIES
+# sg13g2_NAME_DRIVE: the next smaller drive of a master with the same signal
+# pins, among the masters that the flow may use.
+set family [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $name -> base drive] || $name in $dont_use_cells \
+        || [$master isSequential] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set pins [lsort [lmap term [$master getMTerms] {
+      expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getName]}
+    }]]
+    dict lappend family $base [list $drive $name $pins]
+  }
+}
+proc smaller_master {name} {
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $name -> base drive] || ![dict exists $::family $base]} {
+    return ""
+  }
+  set own [lsearch -inline -index 1 [dict get $::family $base] $name]
+  if {$own eq ""} {
+    return ""
+  }
+  set best ""
+  foreach member [dict get $::family $base] {
+    lassign $member size other pins
+    if {$size < $drive && $pins eq [lindex $own 2] && ($best eq "" || $size > [lindex $best 0])} {
+      set best $member
+    }
+  }
+  return [lindex $best 1]
+}
+
+# CANDIDATES
+proc output_pins {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend pins [$inst getName]/[[$term getMTerm] getName]
+    }
+  }
+  return $pins
+}
+proc at_port_or_macro {inst} {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set candidates {}
+set skipped [dict create clock 0 port_or_macro 0 spare 0 dont_touch 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set smaller [smaller_master [$master getName]]
+  if {$smaller eq ""} {
+    continue
+  }
+  set name [$inst getName]
+  if {[$inst isDoNotTouch]} {
+    dict incr skipped dont_touch
+    continue
+  }
+  if {[string match ${spare_prefix}_* $name]} {
+    dict incr skipped spare
+    continue
+  }
+  set pins [output_pins $inst]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  if {[llength [get_property [get_pins [lindex $pins 0]] clocks]] > 0} {
+    dict incr skipped clock
+    continue
+  }
+  if {[at_port_or_macro $inst]} {
+    dict incr skipped port_or_macro
+    continue
+  }
+  lappend candidates [list $inst [lindex $pins 0] [$master getName] $smaller]
+}
+puts "downsize: [llength $candidates] cells with a smaller cell of their family; left as they are: [join [lmap {k v} $skipped {string cat $v " " $k}] {, }]"
+if {[llength $candidates] == 0} {
+  stage_fail "downsize: no cell to consider"
+}
+
+# Worst setup slack at each candidate's output over every mode (the slow
+# scene binds); a pin that no path times reads as unbounded.
+proc output_slacks {items} {
+  set worst [dict create]
+  foreach mode $::timing_modes {
+    set_mode $mode
+    foreach item $items {
+      set pin [lindex $item 1]
+      set value [get_property [get_pins $pin] slack_max]
+      if {![string is double -strict $value] || abs($value) >= 1e6} {
+        set value 1e6
+      }
+      if {![dict exists $worst $pin] || $value < [dict get $worst $pin]} {
+        dict set worst $pin $value
+      }
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+  return $worst
+}
+
+# Electrical: pins of the swapped cells' output nets whose slew, and output
+# pins whose capacitance, break a limit in any mode.
+proc electrical_violators {} {
+  set bad [dict create]
+  foreach mode $::timing_modes {
+    set_mode $mode
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    foreach line [split [utl::teeStringEnd] "\n"] {
+      if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        dict set bad $pin 1
+      }
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+  return $bad
+}
+
+set slack [output_slacks $candidates]
+set chosen {}
+foreach item $candidates {
+  if {[dict get $slack [lindex $item 1]] >= $downsize_slack} {
+    lappend chosen $item
+  }
+}
+set area_before 0
+set area_after 0
+foreach item $chosen {
+  lassign $item inst pin from to
+  set area_before [expr {$area_before + [[$db findMaster $from] getWidth] * [[$db findMaster $from] getHeight]}]
+  set area_after [expr {$area_after + [[$db findMaster $to] getWidth] * [[$db findMaster $to] getHeight]}]
+}
+puts [format "downsize: %d cells keep at least %.2f ns of setup in every mode; swapping them saves %.0f um2" \
+  [llength $chosen] $downsize_slack [expr {($area_before - $area_after) / 1e6}]]
+
+set before [routed_snapshot]
+set electrical_before [electrical_violators]
+routed_begin_edits
+foreach item $chosen {
+  lassign $item inst pin from to
+  $inst swapMaster [$db findMaster $to]
+}
+
+# Give back, round by round, every swapped cell that now keeps less than
+# downsize_keep or drives a new electrical violation.
+set kept $chosen
+for {set round 1} {$round <= 10} {incr round} {
+  set now [output_slacks $kept]
+  set bad_pins [electrical_violators]
+  set back {}
+  set stay {}
+  set back_setup 0
+  set back_electrical 0
+  foreach item $kept {
+    lassign $item inst pin from to
+    set electrical 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || ![$term isOutputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_pin [[$other getInst] getName]/[[$other getMTerm] getName]
+        if {[dict exists $bad_pins $other_pin] && ![dict exists $electrical_before $other_pin]} {
+          set electrical 1
+        }
+      }
+    }
+    if {[dict get $now $pin] < $downsize_keep} {
+      lappend back $item
+      incr back_setup
+    } elseif {$electrical} {
+      lappend back $item
+      incr back_electrical
+    } else {
+      lappend stay $item
+    }
+  }
+  puts "downsize: round $round, [llength $back] of [llength $kept] cells take their old cell back ($back_setup under the keep, $back_electrical at a new slew or capacitance violation)"
+  if {[llength $back] == 0} {
+    break
+  }
+  foreach item $back {
+    lassign $item inst pin from to
+    $inst swapMaster [$db findMaster $from]
+  }
+  set kept $stay
+}
+if {[llength $back] > 0} {
+  stage_fail "downsize: cells still under the keep after ten rounds"
+}
+
+set area_before 0
+set area_after 0
+set by_family [dict create]
+foreach item $kept {
+  lassign $item inst pin from to
+  set area_before [expr {$area_before + [[$db findMaster $from] getWidth] * [[$db findMaster $from] getHeight]}]
+  set area_after [expr {$area_after + [[$db findMaster $to] getWidth] * [[$db findMaster $to] getHeight]}]
+  dict incr by_family "$from -> $to"
+}
+puts [format "downsize: %d cells take a smaller cell, %.0f um2 less" [llength $kept] [expr {($area_before - $area_after) / 1e6}]]
+foreach {swap count} [lsort -stride 2 -index 1 -integer -decreasing $by_family] {
+  puts [format "downsize:   %5d  %s" $count $swap]
+}
+routed_report "downsize after the swaps"
+routed_finish $before {} downsize
