@@ -12,7 +12,7 @@ all: synth
 # releases 1.0, 1.1 and 2.0 are built by sub-makes or copies
 # (releases/release_1_0.mk, eco/eco.mk and releases/release_2_0.mk), and
 # release 2.1 is the tree's routed layout before 2.2's stages
-# (releases/release_2_1.mk).
+# (releases/release_2_1.mk); 2.2's digests are held by releases/release_2_2.mk.
 RTL_LIST = rtl/flow_tracker.f
 RTL_FILES = $(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST))
 SDC_DIR = constraints/g133
@@ -60,6 +60,7 @@ include tools/tools.mk
 -include releases/release_1_0.mk
 -include releases/release_2_0.mk
 -include releases/release_2_1.mk
+-include releases/release_2_2.mk
 -include eco/eco.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -108,7 +109,7 @@ signoff-early: $(PLACED_DEF)
 #
 # Every step runs, and the closing lines count the failures.
 SIGNOFF_JOBS ?= 11
-DIGEST_STEPS = release-1.0-check eco-check release-2.0-check release-2.1-check
+DIGEST_STEPS = release-1.0-check eco-check release-2.0-check release-2.1-check release-2.2-check
 GRADE_SIGNOFF_STEPS = own-checks-routed layout-checks floorplan-check macro-inputs-check views-check \
 	grade-abstract-compare clock-plan-check idle-split-routed timebase-check power-table
 GRADE_AFTER_SIGNOFF_STEPS = macro-power-signoff ir-maps

@@ -1440,7 +1440,10 @@ a branch below its early subtrees, which overshot; the layout tool's power
 recovery on the routed layout, which took its round back; the layout tool's
 hold repair on the trimmed layout, which put 1,951 buffers in for 12
 endpoints; and gates moved with an aim of 0.35 ns and one buffer's own delay
-as its gain, which moved 18 buffers where 8 serve.
+as its gain, which moved 18 buffers where 8 serve. A stage that gives
+setup slack back as smaller cells (``downsize``, not in the route) was run
+on 2.2's ``recover`` stage after the release: only 1,161 logic cells have a
+smaller cell of their family, and 306 kept one, 584 um2 (0.07%).
 
 Not done or not checked here
 ----------------------------
