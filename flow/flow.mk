@@ -87,6 +87,7 @@ layout-checks: $(ROUTED_SPEF)
 	@for corner in slow fast; do \
 		echo "=== clock tree, $$corner corner"; \
 		CHECK_STAGE=$(CLOCK_CHECK_STAGE) CHECK_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SYNTH_SDC) \
+			CHECK_SINKS=$(LAYOUT_DIR)/clock_sinks_$$corner.tsv \
 			$(LAYOUT_RUN) scripts/check_clock_tree.tcl > $(LAYOUT_DIR)/clock_check_$$corner.log 2>&1; \
 		status=$$?; sed -n '/^clock /,$$p' $(LAYOUT_DIR)/clock_check_$$corner.log | grep -v '^\[' ; \
 		test $$status -eq 0 || exit 1; \

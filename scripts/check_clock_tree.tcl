@@ -109,6 +109,29 @@ dict for {clock items} $sinks {
   }
 }
 
+# SINK ROWS
+# With CHECK_SINKS set, every sink's latency goes to that file as a row
+# 'sink<TAB>clock<TAB>pin<TAB>latency', the form of sign-off's sink rows, so
+# that scripts/clock_branches.py can name the branches that set this
+# check's spread.
+if {[info exists ::env(CHECK_SINKS)] && $::env(CHECK_SINKS) ne ""} {
+  set out [open $::env(CHECK_SINKS) w]
+  set written 0
+  dict for {clock items} $sinks {
+    foreach item $items {
+      lassign $item kind latency name
+      puts $out "sink\t$clock\t$name\t$latency"
+      incr written
+    }
+  }
+  close $out
+  puts "$written sink rows written to $::env(CHECK_SINKS)"
+  if {$written == 0} {
+    puts "FAIL no sink row to write"
+    incr failures
+  }
+}
+
 # FANOUT
 # Without a tree the clock ports drive thousands of sinks, far over the kit's
 # fanout limit, which a tree must keep on every net of the clock network.

@@ -6,7 +6,8 @@ the clock tree stage) and holds the tree cells and register clock pins below
 it, down to the next head (floorplan notes, Clock structure of release 2.1).
 This script finds the branches in a routed netlist, reads every register's
 clock arrival from sign-off's timing facts (the `sink` rows of a corner's
-sta.tsv, one corner a file, as sign-off times them) and gives, per branch, the
+sta.tsv, one corner a file, as sign-off times them), or from the rows of the
+same form that the project's clock check writes (`make layout-checks`) and gives, per branch, the
 number of registers, their mean, least and latest arrival at each corner and
 the clock tree stage's prediction for the slow corner (its `branch` lines).
 
@@ -87,6 +88,8 @@ def main():
     parser.add_argument("--spare-prefix", default="spare")
     parser.add_argument("--predicted", help="the clock tree stage's log")
     parser.add_argument("--label", default="")
+    parser.add_argument("--source", default="sign-off's sink rows",
+                        help="what wrote the sink rows, for the heading (the project's clock check writes them too)")
     args = parser.parse_args()
 
     insts = parse_netlist(args.netlist)
@@ -164,7 +167,7 @@ def main():
     if not table:
         sys.exit("clock branches: no register arrival in any branch")
 
-    print(f"clock branches {args.label}: {args.clock}, {len(table)} branches, arrivals from sign-off's sink rows (ns)")
+    print(f"clock branches {args.label}: {args.clock}, {len(table)} branches, arrivals from {args.source} (ns)")
     print(f"{'branch':<46} {'regs':>5} {'pads':>4} {'slow mean':>9} {'spread':>7} {'fast mean':>9} {'spread':>7}"
           f" {'tree stage':>10} {'drift':>7}")
     rows = []
