@@ -4,13 +4,16 @@
 # that copy with the 118 MHz part's constraints and no grade settings, into
 # folders of its own. The ECO of release 1.1 and the grade's frozen start read
 # that layout, which must carry release 1.0's digests.
-.PHONY: release-1.0-pins release-1.0 release-1.0-tree release-1.0-check release-1.0-function release-1.0-signoff-steps
+.PHONY: release-1.0-patch release-1.0-pins release-1.0 release-1.0-tree release-1.0-check release-1.0-function release-1.0-signoff-steps
 
 ifeq ($(RELEASE_SUBMAKE),)
 R10_DIR = build/release_1_0
 R10_PATCH = releases/release_1_0.patch
 R10_TREE = $(R10_DIR)/tree
-R10_TREE_SOURCES = $(sort $(wildcard rtl/* tb/*.sv tb/*.svh tb/models/* model/*.py tests/cases/*/* tests/cases/README.rst) design.json)
+R10_COMMIT = d14f52536ae9fb59f8c771a759d09ba078a676b3
+# The 2,048-flow part's cases are not part of release 1.0.
+R10_TREE_SOURCES = $(sort $(filter-out tests/cases/flows_2048%,$(wildcard rtl/* tb/*.sv tb/*.svh tb/models/* model/*.py \
+	tests/cases/*/* tests/cases/README.rst)) design.json)
 R10_RTL_LIST = $(R10_TREE)/rtl/flow_tracker.f
 
 # The 118 MHz part: its constraints, its power configuration and no grade
@@ -47,6 +50,17 @@ $(R10_RTL_LIST) $(R10_DIR)/design.json: $(R10_DIR)/tree.sha256
 	python3 scripts/copy_design.py design.json $(R10_TREE) $(R10_DIR)/design.json
 
 release-1.0-tree: $(R10_DIR)/design.json
+
+# The reverse patch takes every copied file back to the release commit's. A
+# change to any of them in the tree needs the patch written again.
+release-1.0-patch:
+	git rev-parse --verify --quiet $(R10_COMMIT)^{commit} > /dev/null
+	mkdir -p $(R10_DIR)
+	git diff --no-ext-diff --no-textconv --no-renames --no-color -R $(R10_COMMIT) -- $(R10_TREE_SOURCES) \
+		> $(R10_DIR)/release.patch
+	@! grep -E '^Binary files' $(R10_DIR)/release.patch || { echo "RELEASE 1.0 FAIL: a binary file differs from the release"; exit 1; }
+	mv $(R10_DIR)/release.patch $(R10_PATCH)
+	@echo "release 1.0: $$(grep -c '^diff ' $(R10_PATCH)) of $(words $(R10_TREE_SOURCES)) files differ"
 
 # THE LAYOUT AND ITS DIGESTS
 # The sub-make decides by content what to build again.
