@@ -2,11 +2,45 @@ Flow tracker interface
 ======================
 
 The flow tracker keeps one record for each of up to 1,024 bidirectional TCP
-flows. It takes one packet header every two core cycles, annotates every
-packet, exports finished records on an AXI4-Stream and is configured over a
-byte-wide register ring. This document states what is seen at the ports and
-in the registers, fully enough to verify the block from. The design plan
-gives the implementation.
+flows, or 2,048 in the 2,048-flow part. It takes one packet header every two
+core cycles, annotates every packet, exports finished records on an
+AXI4-Stream and is configured over a byte-wide register ring. This document
+states what is seen at the ports and in the registers, fully enough to verify
+the block from. The design plan gives the implementation.
+
+Parts
+-----
+
+One RTL tree builds two parts. Without the define ``FLOWS_2048`` it is the
+1,024-flow part of release 1.1, which the 133 MHz speed grade shares. With
+the define it is the 2,048-flow part, whose table has twice the sets. Both
+parts have the same ports and port timing, metadata word, record, export
+record format, ring framing, per-port statistics and register map, to which
+the 2,048-flow part adds one read-only register. They differ in the table
+size and what follows from it: the set hash, the annotation layout, the
+banks, the aging round and init sweep, the self-test's macros and flags, and
+the ``ID`` value, by which software tells the parts apart. Each section gives
+these in a table with a column per part. Where this document gives one
+figure or rule, it holds for both parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 1,024-flow part
+     - 2,048-flow part
+   * - Build define
+     - none
+     - ``FLOWS_2048``
+   * - Flows
+     - 1,024
+     - 2,048
+   * - Sets of two ways
+     - 512 (9-bit set)
+     - 1,024 (10-bit set)
+   * - Table macros
+     - 10
+     - 20, in two banks
 
 Clocks and resets
 -----------------
@@ -18,7 +52,8 @@ Clocks and resets
      - Rate
      - Ports timed by it
    * - ``core_clk``
-     - 118 MHz; 133 MHz in the speed grade of release 2.0
+     - 118 MHz; 133 MHz in the speed grade of release 2.0, which only the
+       1,024-flow part has
      - ``meta_*``, ``annot_*``, ``tracker_ready``, test pins in test modes
    * - ``exp_clk``
      - 100 MHz
@@ -208,31 +243,52 @@ Annotation word
 ---------------
 
 Every accepted packet gets exactly one annotation, in order of acceptance.
+The 1,024-flow part keeps the layout of release 1.1. The 2,048-flow part
+needs one more set bit, so every field below the set moves down by one and
+the closed flag is left out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
-     - Field
-   * - 15:7
-     - set of the flow (9 bits)
-   * - 6
-     - way of the flow
-   * - 5
-     - direction (0 from the lower endpoint, 1 from the upper)
-   * - 4
-     - new: this packet inserted the flow or restarted a closed one
-   * - 3
-     - retransmission
-   * - 2
-     - out of order
-   * - 1
-     - closed: this packet closed the flow, or found it closed
-   * - 0
-     - untracked: the packet has no record
+   * - Field
+     - 1,024-flow part
+     - 2,048-flow part
+   * - set of the flow
+     - 15:7 (9 bits)
+     - 15:6 (10 bits)
+   * - way of the flow
+     - 6
+     - 5
+   * - direction (0 from the lower endpoint, 1 from the upper)
+     - 5
+     - 4
+   * - new: this packet inserted the flow or restarted a closed one
+     - 4
+     - 3
+   * - retransmission
+     - 3
+     - 2
+   * - out of order
+     - 2
+     - 1
+   * - closed: this packet closed the flow, or found it closed
+     - 1
+     - none
+   * - untracked: the packet has no record
+     - 0
+     - 0
 
-An untracked annotation carries set, way and the flags 5 to 1 as zero. With
-``annot_ready`` held high, the annotation of a packet is offered at most
+An untracked annotation is ``16'h0001`` in both parts: set, way and every
+other flag are zero.
+
+Wherever *Packet processing* names the closed flag, the 2,048-flow part
+leaves it out, and its annotation carries the flow index, the direction and
+the other flags of the case. A packet that finds its flow closed is then
+annotated like a hit that raises no flag. The close of a flow shows only in
+the export stream, where the record leaves with reason closed, at once or
+later through the aging scanner when no staging entry was free.
+
+With ``annot_ready`` held high, the annotation of a packet is offered at most
 8 cycles after the cycle in which its metadata was taken (the handshake
 distance). ``annot_ready`` low stalls only the annotation output. The queue
 behind it holds every annotation in flight, and ``meta_ready`` falls before
@@ -243,7 +299,7 @@ in MBIST mode. The packets accepted before a core reset and not yet annotated
 are lost without annotation. A switch that pairs annotations with frames by
 order discards its expectations when ``tracker_ready`` falls. The first
 annotation after ``tracker_ready`` rises belongs to the first packet taken
-after it rose.
+after it rose. ``meta_ready`` is never high while ``tracker_ready`` is low.
 
 Flow key and direction
 ----------------------
@@ -256,14 +312,26 @@ canonical key is 96 bits: lower address, upper address, lower port, upper
 port, from the top bit down. Both directions of one connection have the same
 key.
 
-The set is a 9-bit hash of the key with the 32-bit seed register
-``HASH_SEED``. With ``w0`` = key bits 95:64, ``w1`` = bits 63:32, ``w2`` =
-bits 31:0, additions modulo 2^32 and ``rotl`` a left rotation of 32 bits:
+The set is a hash of the key with the 32-bit seed register ``HASH_SEED``.
+With ``w0`` = key bits 95:64, ``w1`` = bits 63:32, ``w2`` = bits 31:0,
+additions modulo 2^32 and ``rotl`` a left rotation of 32 bits, both parts
+first form the same 32-bit value:
 
 .. code-block:: text
 
-   s   = (w0 + seed) ^ (w1 + rotl(seed, 11)) ^ (w2 + rotl(seed, 22))
-   set = s[8:0] ^ s[17:9] ^ s[26:18] ^ {4'b0, s[31:27]}
+   s = (w0 + seed) ^ (w1 + rotl(seed, 11)) ^ (w2 + rotl(seed, 22))
+
+and fold it to the set:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 1,024-flow part
+     - 2,048-flow part
+   * - Set
+     - ``set[8:0] = s[8:0] ^ s[17:9] ^ s[26:18] ^ {4'b0, s[31:27]}``
+     - ``set[9:0] = s[9:0] ^ s[19:10] ^ s[29:20] ^ {8'b0, s[31:30]}``
 
 The flow index in the annotation is ``{set, way}``.
 
@@ -386,6 +454,38 @@ TCP states:
      - RST seen
 
 A record is closed when its state is 6 or 7.
+
+Table and banks
+---------------
+
+Slice k of way w of every set is one word of a single-port 512x64 macro.
+A packet and an aging visit read both ways of their set, and write back at
+most the one way that they change. An init sweep write clears both ways of
+one set. In the 2,048-flow part each way slice is two banks, and the set's
+top bit chooses the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 1,024-flow part
+     - 2,048-flow part
+   * - Macros of slice k, way w
+     - one
+     - bank 0 and bank 1
+   * - Bank of set s
+     -
+     - ``s[9]``: bank 0 holds sets 0 to 511, bank 1 sets 512 to 1,023
+   * - Word of set s in its macro
+     - ``s[8:0]``
+     - ``s[8:0]``
+   * - Macros that one access enables in a way slice
+     - its macro
+     - the bank of its set, never both
+
+Every access, read or write, by a packet, a visit or a sweep, enables one
+bank in each way slice that it touches, so it moves as many bits as in the
+1,024-flow part. Only the self-test accesses both banks at once.
 
 Packet processing
 -----------------
@@ -516,9 +616,11 @@ every accepted TCP packet while tracking is enabled, and otherwise advances by
 one every ``TICK_CYCLES`` core cycles. The scanner measures idle time as
 ``now - last_seen`` modulo 2^32, with all 32 bits. With ``SCAN_INTERVAL`` nonzero and
 tracking enabled, the scanner visits one set every ``SCAN_INTERVAL`` core
-cycles, in order 0 to 511 and round again. A visit uses a read slot and a write
-slot that no packet takes, so under sustained full load visits wait. A visit
-changes at most one way, way 0 first:
+cycles, in order from set 0 to the last set (511, or 1,023 in the 2,048-flow
+part) and round again. A visit uses a read slot and a write slot that no
+packet takes, so under sustained full load visits wait. Read slots come every
+second cycle, so a ``SCAN_INTERVAL`` of 1 gives a visit every two cycles, as 2
+does. A visit changes at most one way, way 0 first:
 
 * A record waiting with a nonzero reason is exported with that reason when a
   staging entry is free. A closed one stays closed with reason 0; a saturated
@@ -535,6 +637,15 @@ visit. An invalidated way is written all zero. Visits do not accumulate: the
 interval restarts when it expires, and the set pointer starts at 0 after
 reset. ``TICK_CYCLES`` of 0 acts as 1.
 
+A round visits every set once. While no packet takes the read slots, a round
+takes the number of sets times ``SCAN_INTERVAL`` core cycles (times 2 for an
+interval of 1). With an odd interval a visit may wait one cycle for its read
+slot, but the interval keeps counting, so the round keeps its length to within
+a cycle. With a staging entry free, an open record then leaves as aged no
+sooner than its idle time reaches ``IDLE_TIMEOUT`` and at most one round and
+one microsecond later. Under load packets take the read slots first and the
+round grows without a stated bound. The figures are in *Sweep times*.
+
 ``TICK_CYCLES`` resets to 118, the core cycles in a microsecond at 118 MHz.
 At the 133 MHz speed grade software must write 133 after every core reset,
 before it enables tracking. With 118 left in place ``now`` runs 12.7% fast and
@@ -547,7 +658,8 @@ Init sweep
 ----------
 
 An init sweep writes every set of both ways invalid, one set every two core
-cycles (1,024 cycles). It runs after every core reset and after every write of
+cycles, so it takes 1,024 cycles in the 1,024-flow part and 2,048 in the
+2,048-flow part. It runs after every core reset and after every write of
 ``HASH_SEED``. Before a sweep the pipeline drains, and when it starts every
 entry of the forwarding window is invalidated, so no record of before the sweep
 can reach a later packet. ``meta_ready`` and ``tracker_ready`` are low during
@@ -555,6 +667,49 @@ the sweep. After a seed write the sweep starts once every packet taken before
 the write has been annotated and the annotation taken, and ``tracker_ready``
 falls when the sweep starts. No aging visit runs from the seed write until the
 sweep ends. In MBIST mode a sweep that is due waits until the mode ends.
+
+``tracker_ready`` falls on the edge on which the sweep starts and rises on the
+edge that ends the sweep's last write slot: 1,024 cycles later in the
+1,024-flow part and 2,048 in the 2,048-flow part, or one cycle sooner when the
+sweep starts on the other slot phase. After a core reset outside MBIST mode
+the sweep starts in the first cycle out of reset, on a fixed phase, so
+``tracker_ready`` rises on the 1,027th rising edge of ``core_clk`` after
+``core_rst_n`` rises, or the 2,051st in the 2,048-flow part. A switch that
+waits for ``tracker_ready`` after a core reset or a seed write must allow for
+the longer sweep of the 2,048-flow part.
+
+Sweep times
+-----------
+
+The aging round and the init sweep follow from the rules above, with the
+pipeline free of packets and ``SCAN_INTERVAL`` at the values shown.
+Microseconds are at 118 MHz. At 133 MHz the 1,024-flow part's times are
+118/133 of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 1,024-flow part
+     - 2,048-flow part
+   * - Sets in a round
+     - 512
+     - 1,024
+   * - Round at ``SCAN_INTERVAL`` 256 (reset value)
+     - 131,072 cycles, 1.111 ms
+     - 262,144 cycles, 2.222 ms
+   * - Shortest round (``SCAN_INTERVAL`` 1 or 2)
+     - 1,024 cycles, 8.68 us
+     - 2,048 cycles, 17.36 us
+   * - Longest round (``SCAN_INTERVAL`` 65,535)
+     - 33,553,920 cycles, 284.4 ms
+     - 67,107,840 cycles, 568.7 ms
+   * - Init sweep, ``tracker_ready`` low
+     - 1,024 cycles, 8.68 us
+     - 2,048 cycles, 17.36 us
+   * - ``tracker_ready`` rises after ``core_rst_n`` rises
+     - on the 1,027th edge, 8.70 us
+     - on the 2,051st edge, 17.38 us
 
 Register ring
 -------------
@@ -610,8 +765,8 @@ reset by core reset only.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x464C5452
-     - block identifier
+     - by part
+     - block and part identifier, below
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -689,7 +844,13 @@ reset by core reset only.
      - ``MBIST_STATUS``
      - RO
      - 0
-     - bit 0 done, bit 1 running, bit 2 pass, bits 27:16 fail flag per macro
+     - bit 0 done, bit 1 running, bit 2 pass, bits 27:16 fail flags of
+       macros 11 to 0 (bit 16 + n is macro n)
+   * - 0x0022
+     - ``MBIST_STATUS_BANK1``
+     - RO
+     - 0
+     - 2,048-flow part only, below
    * - 0x0100 + 4p
      - ``PORT_PACKETS[p]``
      - RO
@@ -715,8 +876,28 @@ reset by core reset only.
 Counters wrap. Per-port counters count every accepted packet, tracked or not
 (packets 32 bits, payload bytes 40 bits). New flows count annotations with the
 new flag. A packet whose ingress port is above 23 counts in no port.
-Macro numbers in ``MBIST_STATUS``: slice k way w is 2k + w, the two queue
-macros are 10 (low word) and 11 (high word).
+
+The two parts differ in these registers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - 1,024-flow part
+     - 2,048-flow part
+   * - 0x0000
+     - ``ID``
+     - 0x464C5452 (``FLTR`` in ASCII)
+     - 0x464C5432 (``FLT2``)
+   * - 0x0022
+     - ``MBIST_STATUS_BANK1``
+     - unmapped, as in release 1.1: a read or a write gets status 10
+     - RO, reset 0. Bits 9:0 are the fail flags of macros 12 to 21 (bit i is
+       macro 12 + i), other bits read 0. A write gets status 01.
+
+``MBIST_STATUS`` has the same bits in both parts. In the 2,048-flow part its
+pass bit covers all 22 macros, bank 1 included.
 
 Resets of one domain
 --------------------
@@ -748,10 +929,41 @@ or the core domain is in reset) the table and queue take no packets,
 ``meta_ready`` and ``tracker_ready`` stay low, and no init sweep runs. The
 core reset that ends MBIST mode runs the sweep that clears the table. A START
 while a test is running is ignored. A write of 1 to
-``MBIST_CONTROL.START`` runs March C- on all 12 macros in parallel at the core
-clock, both ports of the queue macros included, with all-zero and all-one
-data. ``MBIST_STATUS`` shows running, then done with pass and the fail flag of
-each macro. The ring keeps working during the test.
+``MBIST_CONTROL.START`` runs March C- on every macro in parallel at the core
+clock (12 macros, or 22 in the 2,048-flow part), both ports of the queue
+macros included, with all-zero and all-one data. Both banks of a way slice
+are tested at once, over the same 512 words. ``MBIST_STATUS`` shows running,
+then done with pass and the fail flag of each macro. The ring keeps working
+during the test.
+
+Every macro has a number, which gives its fail flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - 1,024-flow part
+     - 2,048-flow part
+   * - slice k, way w (bank 0)
+     - ``u_sliceK.u_wayW.u_macro``
+     - 2k + w (0 to 9), ``MBIST_STATUS`` bit 16 + 2k + w
+     - 2k + w (0 to 9), ``MBIST_STATUS`` bit 16 + 2k + w
+   * - export queue, low word
+     - ``u_export_queue.u_queue_low.u_macro``
+     - 10, ``MBIST_STATUS`` bit 26
+     - 10, ``MBIST_STATUS`` bit 26
+   * - export queue, high word
+     - ``u_export_queue.u_queue_high.u_macro``
+     - 11, ``MBIST_STATUS`` bit 27
+     - 11, ``MBIST_STATUS`` bit 27
+   * - slice k, way w, bank 1
+     - ``u_sliceK.u_bank1_wayW.u_macro``
+     - none
+     - 12 + 2k + w (12 to 21), ``MBIST_STATUS_BANK1`` bit 2k + w
+
+For example, bank 1 of slice 3, way 1 (``u_slice3.u_bank1_way1.u_macro``) is
+macro 19 and reports in ``MBIST_STATUS_BANK1`` bit 7.
 
 Test pins
 ---------
@@ -795,3 +1007,11 @@ Where requests meet
      - Error response.
    * - ``MBIST_CONTROL.START`` outside MBIST mode
      - Error response, nothing starts.
+   * - Reads of ``MBIST_STATUS`` and ``MBIST_STATUS_BANK1`` during a test
+     - Each read gives the flags at its own time, so two reads taken while
+       the test runs may disagree. Once done is set, both registers hold until
+       the next START or core reset.
+   * - Accesses to the two banks of one way slice (2,048-flow part)
+     - Each slot serves one packet, visit or sweep write, which enables the
+       bank of its own set only, so the banks never serve two accesses in one
+       slot. Accesses take effect in slot order, as with one bank.
