@@ -325,3 +325,88 @@ area recovery").
      - Two settings: ``macro_clock_offset`` for the checks, none for the
        builder.
      - the clock tree check on the 2.1 layout (``make layout-checks``)
+
+Review of the 2,048-flow derivative (release 3.0)
+-------------------------------------------------
+
+The plan's section on the 2,048-flow part was reviewed in the same way,
+against the requirements, the plan, the records of the 1,024-flow part, the
+kit's macro views and the sign-off command's rules. Nothing was run in the
+review. The first draft used ten 1024x64 table macros and two 1024x32 queue
+macros, and the plan now banks the table in 512-word macros as stated below.
+The runs in the last column are named but have not yet been run on the
+2,048-flow part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 1024x64 macro is 336.46 um tall, so its middle stands 168.2 um from
+       its edge and 178.2 um from the nearest row with the halo (202.7 um for
+       the 1024x32 queue macro). No placement then meets the spare groups'
+       150 um reach over the core, and the draft booked a miss against the
+       tapeout checklist.
+     - high
+     - Each way slice is two 512x64 banks chosen by set bit 9, 20 table
+       macros in all, and the queue keeps its 512x32 macros. The reach and
+       pitch of release 1.0 then hold.
+     - spare spacing script over the whole core, macros included, on the
+       routed layout of the 2,048-flow part (not yet run)
+   * - D2
+     - The draft let the far strips, about 2.5 mm from the update, take its
+       control through a register. Those slices hold the TCP state, the next
+       expected sequences and the direction-1 counters, so the next packet of
+       the same flow would update from a stale record, and moving the whole
+       update a cycle later makes the annotation 9 cycles (G5).
+     - medium
+     - No register on the update's control broadcast or on the write-back.
+       The compare and update logic stands where the farthest strip closes in
+       one cycle, which the floorplan decides, not the placement.
+     - bench case of the 2,048-flow part with back-to-back packets of one
+       flow through the far slices; placed timing at slow of the farthest
+       strip's select and write-register paths; bench latency at most 8
+       (none yet run)
+   * - D3
+     - With 1024x32 queue macros the ``mbist`` read on ``core_clk`` needs
+       about 0.453 ns of port B clock offset (release 2.0 needed 0.532 ns at
+       7.5 ns, and the read is 0.895 ns slower with derate against 0.974 ns
+       more period), so the draft's floor of 0.45 ns leaves about -0.003 ns.
+     - medium
+     - The queue keeps its 512x32 macros, whose read has about 0.9 ns in
+       hand at 118 MHz with no offset.
+     - sign-off setup in ``mbist`` at slow on the 2,048-flow part (not yet
+       run)
+   * - D4
+     - The draft gave the 1024-word queue 204 records. The queue keeps
+       records in 8-word slots behind a Gray record pointer, so it would hold
+       128, and packing 204 would need a modulo-204 pointer across
+       ``exp_clk``.
+     - low
+     - The queue does not change: 512 words, 64 records.
+     - queue-full bench case of the 2,048-flow part and sign-off's crossing
+       check on it (not yet run)
+   * - D5
+     - The locked bench hard-codes 512 sets, a 9-bit set and the closed
+       flag, so adding the define changes locked files and every
+       configuration fails its lock check. The promise that every check holds
+       for both parts cannot hold for the closed flag, which the 2,048-flow
+       annotation leaves out.
+     - low
+     - The bench leaves the lock for this work and is locked again, with the
+       define, at release 3.0. The cases in ``tests/cases/`` stay locked. The
+       1,024-flow part keeps every check, and the 2,048-flow part's checks
+       follow its own annotation layout.
+     - ``signoff run --only lock,design,bench`` for every configuration, with
+       the locked cases unchanged (not yet run for the 2,048-flow part)
+
+The review found these sound: the 10-bit hash, the 16-bit annotation with
+an 11-bit flow index, the 2,048-cycle init sweep, aging at the default
+interval, the 3:2 outline near 54%, the drop at the SYN flood and in the
+self-test, the current in the straps over the macros, the mechanism of the
+idle ratio, the cell ceiling and the part's limits.
