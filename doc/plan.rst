@@ -332,3 +332,80 @@ rate. The per-stage clock gates stop the pipeline between aging visits, the
 port statistics see no events, and the scanner's one visit every
 ``SCAN_INTERVAL`` cycles is the remaining activity. The limit is 15% of the
 full-load standard-cell power of the ``workload`` run.
+
+The 2,048-flow part
+-------------------
+
+The 2,048-flow part is this design with twice the table: 2,048 flows in a
+two-way table of 1,024 sets, for gateways that hold more connections behind
+one switch. It is built from the same tree with the define ``FLOWS_2048``,
+which ``flow_tracker_pkg`` turns into ``SET_BITS`` (10 against 9) and
+``TABLE_BANKS`` (2 against 1). Every other width, the number of table macros
+(10 x ``TABLE_BANKS``) and the macros in the self-test (two more) follow from
+these two. Without the define the tree elaborates to the logic of release 1.1
+with the same instance and register names, so the 1,024-flow part's
+synthesized netlist does not change and the earlier releases rebuild with
+their digests. The interface specification gives what changes at the ports
+and registers.
+
+Memories
+~~~~~~~~
+
+Each way slice is two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks. Set bit 9
+chooses the bank, and bits 8:0 drive the address of both. Bank 0 keeps the
+instances ``u_way0`` and ``u_way1`` in each slice, and bank 1 is
+``u_bank1_way0`` and ``u_bank1_way1``. The export queue keeps its two
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (512 words, 64 records), so the part has
+22 macros, 20 x 784.48 x 191.34 + 2 x 685.49 x 219.77 = 3,303,348 um2,
+against 1,802,324 um2 for the 1,024-flow part. An access enables one bank of
+each way slice that it touches, so a read or a write moves the same bits as
+in the 1,024-flow part.
+
+The kit's 1024x64 macro was weighed and not taken. It is 336.46 um tall, so
+the middle of a macro would stand 178 um from the nearest row with the halo,
+beyond the spare groups' reach of 150 um, and its clock-to-DOUT of 7.27 ns at
+slow (7.64 ns with derate) would leave about 0.25 ns of the period at equal
+clock arrival. The queue does not grow either, because under a SYN flood the
+evictions outrun export at any depth, and its crossing and flush stay as the
+crossings model checked them.
+
+Function
+~~~~~~~~
+
+The stages and slots are those of the 1,024-flow part. The hash at R-2 folds
+to 10 bits. At R-1 the slot scheduler registers the 9-bit word address for all
+20 macros and an enable for the bank of the access in each way slice. On the
+edge R it also loads the read's bank bit into a register, one copy per slice.
+At R+1 each way slice's capture register takes the read data of its bank
+through one 2:1 mux selected by that register, and nothing else sits between a
+macro output and its capture register. The forwarding window keeps its depth
+of 2, with 10-bit set tags.
+
+The aging scanner and the init sweep step through 1,024 sets, so an aging
+round at the same interval and a sweep take twice as long, and
+``tracker_ready`` rises after the longer sweep (interface specification,
+Sweep times). The self-test runs March C- on all 22 macros in parallel, both
+banks of a slice at once over the same 512 words, and the fail flags of
+bank 1 are read in a second status register.
+
+Clocks
+~~~~~~
+
+The part runs ``core_clk`` at 118 MHz and has no speed grade. Its clocks,
+uncertainties, modes, root muxes and port budgets are those of the 1,024-flow
+part (Clocks, resets and modes). The banks are the same macro, so the read
+budget of Timing budgets holds, and the bank mux takes its share of the
+1.1 ns to the capture register, which therefore stays beside the pins. The
+clock tree of release 1.0 meets these reads at 118 MHz. The macro clock plan
+of release 2.1, with port A on its own branch off the root, may be taken where
+it helps.
+
+The update with its same-flow bypass stays in one cycle for every slice,
+whichever column it stands in. No register sits on the update's control
+broadcast or on the write-back, because a result that lands a cycle late
+gives the next packet of the same flow a stale state and sequence, and an
+update moved a cycle later would make the annotation 9 cycles (design review,
+D2 and G5).
+
+The outline, macro columns, strips, grid and spare groups of the part are
+derived in the floorplan notes, in their section on the 2,048-flow part.
