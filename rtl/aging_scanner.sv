@@ -1,5 +1,7 @@
 // Aging scan pointer, visit interval and microsecond time base.
-module aging_scanner (
+module aging_scanner
+  import flow_tracker_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -13,7 +15,7 @@ module aging_scanner (
   input  logic        hold,
   input  logic        grant,
   output logic        request,
-  output logic [8:0]  set,
+  output logic [SET_BITS-1:0] set,
   output logic [31:0] idle_after,
   output logic [31:0] idle_until,
   output logic        idle_wraps
@@ -92,7 +94,7 @@ module aging_scanner (
     if (!rst_n) begin
       set <= '0;
     end else begin
-      set <= set + 9'd1;
+      set <= set + SET_BITS'(1);
     end
   end
 

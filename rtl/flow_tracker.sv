@@ -110,13 +110,13 @@ module flow_tracker (
   packet_t                       packet;
   logic                          aging_request;
   logic                          aging_grant;
-  logic [8:0]                    aging_set;
+  logic [SET_BITS-1:0]           aging_set;
   logic [31:0]                   aging_after;
   logic [31:0]                   aging_until;
   logic                          aging_wraps;
   logic                          issue_valid;
   logic                          issue_aging;
-  logic [8:0]                    issue_set;
+  logic [SET_BITS-1:0]           issue_set;
   logic                          read_valid;
   logic                          capture_valid;
   logic                          compare_valid;
@@ -128,11 +128,14 @@ module flow_tracker (
   logic                          compare_enable;
   logic                          update_enable;
   logic                          write_enable;
-  logic [9:0]                    macro_enable;
-  logic [9:0]                    macro_write;
-  logic [9:0][8:0]               macro_address;
+  logic [TABLE_MACROS-1:0]       macro_enable;
+  logic [TABLE_MACROS-1:0]       macro_write;
+  logic [TABLE_MACROS-1:0][ADDRESS_BITS-1:0] macro_address;
+`ifdef FLOWS_2048
+  logic [4:0]                    read_bank;
+`endif
   logic                          write_valid;
-  logic [8:0]                    write_set;
+  logic [SET_BITS-1:0]           write_set;
   logic                          write_way;
   logic                          window_busy;
   logic                          entry_free;
@@ -146,7 +149,7 @@ module flow_tracker (
   logic                          compare_write;
   logic                          compare_way;
   logic                          compare_has_entry;
-  logic [8:0]                    compare_set;
+  logic [SET_BITS-1:0]           compare_set;
   logic [1:0]                    record_mode;
   logic [1:0]                    count_mode0;
   logic [1:0]                    count_mode1;
@@ -185,7 +188,7 @@ module flow_tracker (
   logic [4:0][63:0]      current_record;
   logic [4:0][7:0]       update_status;
   logic [5:0][63:0]      chain_word;
-  logic [4:0][1:0]       slice_fail;
+  logic [4:0][SLICE_MACROS-1:0] slice_fail;
 
   // MBIST BUS
   logic        mbist_enable;
@@ -202,7 +205,7 @@ module flow_tracker (
   logic        mbist_running;
   logic        mbist_active;
   logic        mbist_pass;
-  logic [11:0] mbist_fail;
+  logic [MBIST_MACROS-1:0] mbist_fail;
   logic [1:0]  queue_fail;
 
   // SELF-TEST CLOCK GATE
@@ -333,6 +336,9 @@ module flow_tracker (
     .write_enable    (write_enable),
     .macro_enable    (macro_enable),
     .macro_write     (macro_write),
+`ifdef FLOWS_2048
+    .read_bank       (read_bank),
+`endif
     .macro_address   (macro_address)
   );
 
@@ -455,9 +461,12 @@ module flow_tracker (
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
     .write_clk            (write_clock),
-    .macro_enable         (macro_enable[1:0]),
-    .macro_write          (macro_write[1:0]),
-    .macro_address        (macro_address[1:0]),
+    .macro_enable         (macro_enable[SLICE_MACROS*0 +: SLICE_MACROS]),
+    .macro_write          (macro_write[SLICE_MACROS*0 +: SLICE_MACROS]),
+    .macro_address        (macro_address[SLICE_MACROS*0 +: SLICE_MACROS]),
+`ifdef FLOWS_2048
+    .read_bank            (read_bank[0]),
+`endif
     .write_clear          (write_clear),
     .forward_select       (forward_select),
     .select_way           (select_way),
@@ -508,9 +517,12 @@ module flow_tracker (
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
     .write_clk            (write_clock),
-    .macro_enable         (macro_enable[3:2]),
-    .macro_write          (macro_write[3:2]),
-    .macro_address        (macro_address[3:2]),
+    .macro_enable         (macro_enable[SLICE_MACROS*1 +: SLICE_MACROS]),
+    .macro_write          (macro_write[SLICE_MACROS*1 +: SLICE_MACROS]),
+    .macro_address        (macro_address[SLICE_MACROS*1 +: SLICE_MACROS]),
+`ifdef FLOWS_2048
+    .read_bank            (read_bank[1]),
+`endif
     .write_clear          (write_clear),
     .forward_select       (forward_select),
     .select_way           (select_way),
@@ -561,9 +573,12 @@ module flow_tracker (
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
     .write_clk            (write_clock),
-    .macro_enable         (macro_enable[5:4]),
-    .macro_write          (macro_write[5:4]),
-    .macro_address        (macro_address[5:4]),
+    .macro_enable         (macro_enable[SLICE_MACROS*2 +: SLICE_MACROS]),
+    .macro_write          (macro_write[SLICE_MACROS*2 +: SLICE_MACROS]),
+    .macro_address        (macro_address[SLICE_MACROS*2 +: SLICE_MACROS]),
+`ifdef FLOWS_2048
+    .read_bank            (read_bank[2]),
+`endif
     .write_clear          (write_clear),
     .forward_select       (forward_select),
     .select_way           (select_way),
@@ -614,9 +629,12 @@ module flow_tracker (
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
     .write_clk            (write_clock),
-    .macro_enable         (macro_enable[7:6]),
-    .macro_write          (macro_write[7:6]),
-    .macro_address        (macro_address[7:6]),
+    .macro_enable         (macro_enable[SLICE_MACROS*3 +: SLICE_MACROS]),
+    .macro_write          (macro_write[SLICE_MACROS*3 +: SLICE_MACROS]),
+    .macro_address        (macro_address[SLICE_MACROS*3 +: SLICE_MACROS]),
+`ifdef FLOWS_2048
+    .read_bank            (read_bank[3]),
+`endif
     .write_clear          (write_clear),
     .forward_select       (forward_select),
     .select_way           (select_way),
@@ -667,9 +685,12 @@ module flow_tracker (
     .compare_clk          (compare_clock),
     .update_clk           (update_clock),
     .write_clk            (write_clock),
-    .macro_enable         (macro_enable[9:8]),
-    .macro_write          (macro_write[9:8]),
-    .macro_address        (macro_address[9:8]),
+    .macro_enable         (macro_enable[SLICE_MACROS*4 +: SLICE_MACROS]),
+    .macro_write          (macro_write[SLICE_MACROS*4 +: SLICE_MACROS]),
+    .macro_address        (macro_address[SLICE_MACROS*4 +: SLICE_MACROS]),
+`ifdef FLOWS_2048
+    .read_bank            (read_bank[4]),
+`endif
     .write_clear          (write_clear),
     .forward_select       (forward_select),
     .select_way           (select_way),
@@ -840,13 +861,32 @@ module flow_tracker (
   );
 
   // MEMORY SELF-TEST
+`ifdef FLOWS_2048
+  // The controller takes bank 0's flags in slice order, then bank 1's.
+  logic [1:0][4:0][1:0] bank_fail;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int slice = 0; slice < 5; slice++) begin
+        for (int way = 0; way < 2; way++) begin
+          bank_fail[bank][slice][way] = slice_fail[slice][2*bank+way];
+        end
+      end
+    end
+  end
+
+`endif
   mbist_controller u_mbist_controller (
     .clk                 (mbist_clock),
     .rst_n               (core_reset_n),
     .mbist_mode          (mbist_mode),
     .start               (mbist_start),
     .pipeline_idle       (pipeline_idle),
+`ifdef FLOWS_2048
+    .table_fail          (bank_fail),
+`else
     .table_fail          (slice_fail),
+`endif
     .queue_fail          (queue_fail),
     .mbist_enable        (mbist_enable),
     .mbist_memory_enable (mbist_memory_enable),

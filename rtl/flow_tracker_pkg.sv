@@ -1,6 +1,22 @@
 // Record layout, state codes and the packet word shared by the table pipeline.
 package flow_tracker_pkg;
 
+  // TABLE SIZE
+  // FLOWS_2048 selects the 2,048-flow part, whose way slices are two banks
+  // chosen by the top set bit.
+`ifdef FLOWS_2048
+  localparam int SET_BITS    = 10;
+  localparam int TABLE_BANKS = 2;
+`else
+  localparam int SET_BITS    = 9;
+  localparam int TABLE_BANKS = 1;
+`endif
+  localparam int SETS          = 2 ** SET_BITS;
+  localparam int ADDRESS_BITS  = 9;                             // words of one bank
+  localparam int SLICE_MACROS  = 2 * TABLE_BANKS;
+  localparam int TABLE_MACROS  = 5 * SLICE_MACROS;
+  localparam int MBIST_MACROS  = TABLE_MACROS + 2;              // and the queue's two
+
   // TCP STATES
   localparam logic [2:0] STATE_MIDSTREAM   = 3'd0;
   localparam logic [2:0] STATE_SYN_SENT    = 3'd1;
@@ -71,7 +87,7 @@ package flow_tracker_pkg;
   typedef struct packed {
     logic [95:0] key;
     logic        direction;
-    logic [8:0]  set;
+    logic [SET_BITS-1:0] set;
     logic [31:0] timestamp;
     logic [31:0] sequence_number;
     logic [31:0] sequence_end;

@@ -12,7 +12,7 @@ module key_compare
   input  logic                              read_slot,
   input  logic                              issue_valid,
   input  logic                              issue_aging,
-  input  logic [8:0]                        issue_set,
+  input  logic [SET_BITS-1:0]               issue_set,
   input  logic                              compare_valid,
   input  logic                              packet_valid,
   input  packet_t                           packet,
@@ -34,9 +34,9 @@ module key_compare
   output logic                              compare_write,
   output logic                              compare_way,
   output logic                              compare_has_entry,
-  output logic [8:0]                        compare_set,
+  output logic [SET_BITS-1:0]               compare_set,
   output logic                              write_valid,
-  output logic [8:0]                        write_set,
+  output logic [SET_BITS-1:0]               write_set,
   output logic                              write_way,
   output logic                              window_busy
 );
@@ -45,7 +45,7 @@ module key_compare
   logic        slot_packet_valid;
   packet_t     slot_packet;
   logic        op_aging;
-  logic [8:0]  op_set;
+  logic [SET_BITS-1:0] op_set;
   logic [31:0] op_after;
   logic [31:0] op_until;
   logic        op_wraps;
@@ -91,10 +91,10 @@ module key_compare
   // Entry 0 follows the update register of the slices and entries 1 and up
   // follow their write stages, so a tag moves exactly as its record does.
   logic [FORWARD_DEPTH-1:0]      tag_valid;
-  logic [FORWARD_DEPTH-1:0][8:0] tag_set;
+  logic [FORWARD_DEPTH-1:0][SET_BITS-1:0] tag_set;
   logic [FORWARD_DEPTH-1:0]      tag_way;
   logic [FORWARD_DEPTH-1:0]      next_valid;
-  logic [FORWARD_DEPTH-1:0][8:0] next_set;
+  logic [FORWARD_DEPTH-1:0][SET_BITS-1:0] next_set;
   logic [FORWARD_DEPTH-1:0]      next_way;
 
   always_comb begin

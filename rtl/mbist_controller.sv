@@ -1,11 +1,13 @@
 // March C- memory self-test sequencer for all table and queue macros.
-module mbist_controller (
+module mbist_controller
+  import flow_tracker_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mbist_mode,
   input  logic        start,
   input  logic        pipeline_idle,
-  input  logic [9:0]  table_fail,             // slice k way w at bit 2k + w
+  input  logic [TABLE_MACROS-1:0] table_fail,  // bank b slice k way w at bit 10b + 2k + w
   input  logic [1:0]  queue_fail,             // low word, high word
   output logic        mbist_enable,
   output logic        mbist_memory_enable,
@@ -21,7 +23,7 @@ module mbist_controller (
   output logic        mbist_done,
   output logic        mbist_running,
   output logic        mbist_pass,
-  output logic [11:0] mbist_fail
+  output logic [MBIST_MACROS-1:0] mbist_fail   // by macro number
 );
 
   typedef enum logic [2:0] {
@@ -196,6 +198,10 @@ module mbist_controller (
 
   assign mbist_port = pass[1];
   assign mbist_running = mbist_active;
+`ifdef FLOWS_2048
+  assign mbist_fail = {table_fail[19:10], queue_fail, table_fail[9:0]};
+`else
   assign mbist_fail = {queue_fail, table_fail};
+`endif
 
 endmodule

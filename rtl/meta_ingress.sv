@@ -97,7 +97,7 @@ module meta_ingress
   logic [31:0] mixed_source_lower;
   logic [31:0] mixed_destination_lower;
   logic [31:0] mixed;
-  logic [8:0]  set;
+  logic [SET_BITS-1:0] set;
 
   assign rotated_seed11 = {hash_seed[20:0], hash_seed[31:21]};
   assign rotated_seed22 = {hash_seed[9:0], hash_seed[31:10]};
@@ -108,7 +108,12 @@ module meta_ingress
                                  ^ (source_address + rotated_seed11)
                                  ^ ({destination_port, source_port} + rotated_seed22);
   assign mixed = source_is_lower ? mixed_source_lower : mixed_destination_lower;
-  assign set = mixed[8:0] ^ mixed[17:9] ^ mixed[26:18] ^ {4'b0, mixed[31:27]};
+
+  if (SET_BITS == 10) begin : g_set_2048
+    assign set = mixed[9:0] ^ mixed[19:10] ^ mixed[29:20] ^ {8'b0, mixed[31:30]};
+  end else begin : g_set_1024
+    assign set = mixed[8:0] ^ mixed[17:9] ^ mixed[26:18] ^ {4'b0, mixed[31:27]};
+  end
 
   // EVICTION BOUNDS
   // The interval [after, until] wraps exactly when ts[31:1] + 1 exceeds the

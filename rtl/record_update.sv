@@ -16,7 +16,7 @@ module record_update
   input  logic        compare_write,
   input  logic        compare_way,
   input  logic        compare_has_entry,
-  input  logic [8:0]  compare_set,
+  input  logic [SET_BITS-1:0] compare_set,
   input  logic [63:0] status_record,
   input  logic [7:0]  sequence_status,
   input  logic [7:0]  counter_status,
@@ -241,11 +241,15 @@ module record_update
   // ANNOTATION
   logic        tracked;
   logic        flow_new;
-  logic        flow_closed;
 
   assign tracked = compare_packet.tracked && !untracked_miss;
   assign flow_new = restart || insert;
+
+`ifndef FLOWS_2048
+  logic        flow_closed;
+
   assign flow_closed = (open_hit && closes) || (closed_hit && !restart);
+`endif
 
   // The annotation goes straight into the output register of the annotation
   // queue on the update edge, which keeps the handshake distance at 7.
@@ -253,8 +257,15 @@ module record_update
 
   always_comb begin
     if (tracked) begin
+`ifdef FLOWS_2048
+      // The tenth set bit takes the place of the closed flag, so the export
+      // reason alone tells of a close in the 2,048-flow part.
+      annotation_word = {compare_set, compare_way, direction, flow_new,
+                         open_hit && retransmission, open_hit && out_of_order, 1'b0};
+`else
       annotation_word = {compare_set, compare_way, direction, flow_new,
                          open_hit && retransmission, open_hit && out_of_order, flow_closed, 1'b0};
+`endif
     end else begin
       annotation_word = 16'h0001;
     end

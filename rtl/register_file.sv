@@ -1,5 +1,7 @@
 // Configuration, status and event counters, served to the ring node across the clock domains.
-module register_file (
+module register_file
+  import flow_tracker_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -41,7 +43,7 @@ module register_file (
   input  logic        mbist_done,
   input  logic        mbist_running,
   input  logic        mbist_pass,
-  input  logic [11:0] mbist_fail,
+  input  logic [MBIST_MACROS-1:0] mbist_fail,
 
   // port statistics
   output logic        stats_read,
@@ -54,7 +56,11 @@ module register_file (
   localparam logic [1:0] STATUS_ERROR    = 2'b01;
   localparam logic [1:0] STATUS_UNMAPPED = 2'b10;
 
+`ifdef FLOWS_2048
+  localparam logic [31:0] BLOCK_ID = 32'h464C_5432;
+`else
   localparam logic [31:0] BLOCK_ID = 32'h464C_5452;
+`endif
 
   // REGISTER ADDRESSES
   localparam logic [15:0] ADDRESS_ID            = 16'h0000;
@@ -73,6 +79,9 @@ module register_file (
   localparam logic [15:0] ADDRESS_INSERTS       = 16'h0015;
   localparam logic [15:0] ADDRESS_MBIST_CONTROL = 16'h0020;
   localparam logic [15:0] ADDRESS_MBIST_STATUS  = 16'h0021;
+`ifdef FLOWS_2048
+  localparam logic [15:0] ADDRESS_MBIST_STATUS_BANK1 = 16'h0022;
+`endif
 
   localparam logic [31:0] RESET_IDLE_TIMEOUT  = 32'd30_000_000;
   localparam logic [31:0] RESET_MIN_EVICT_AGE = 32'd1_000_000;
@@ -205,6 +214,9 @@ module register_file (
       ADDRESS_EXPORT_DROPS,
       ADDRESS_DEFERRED,
       ADDRESS_INSERTS,
+`ifdef FLOWS_2048
+      ADDRESS_MBIST_STATUS_BANK1,
+`endif
       ADDRESS_MBIST_STATUS:  writable = 1'b0;
       default:               known_address = port_address;
     endcase
@@ -470,7 +482,12 @@ module register_file (
       ADDRESS_EXPORT_DROPS:  read_value = export_drops;
       ADDRESS_DEFERRED:      read_value = deferred;
       ADDRESS_INSERTS:       read_value = inserts;
+`ifdef FLOWS_2048
+      ADDRESS_MBIST_STATUS:  read_value = {4'b0, mbist_fail[11:0], 13'b0, mbist_pass, mbist_running, mbist_done};
+      ADDRESS_MBIST_STATUS_BANK1: read_value = {22'b0, mbist_fail[21:12]};
+`else
       ADDRESS_MBIST_STATUS:  read_value = {4'b0, mbist_fail, 13'b0, mbist_pass, mbist_running, mbist_done};
+`endif
       default:               read_value = port_address ? stats_data : 32'b0;
     endcase
   end

@@ -1,5 +1,7 @@
 // Read and write slots of the table macros, with aging and init sweep arbitration.
-module slot_scheduler (
+module slot_scheduler
+  import flow_tracker_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            test_mode,
@@ -8,11 +10,11 @@ module slot_scheduler (
   input  logic            seed_write,
   input  logic            packet_valid,
   input  logic            packet_tracked,
-  input  logic [8:0]      packet_set,
+  input  logic [SET_BITS-1:0] packet_set,
   input  logic            aging_request,
-  input  logic [8:0]      aging_set,
+  input  logic [SET_BITS-1:0] aging_set,
   input  logic            write_valid,
-  input  logic [8:0]      write_set,
+  input  logic [SET_BITS-1:0] write_set,
   input  logic            write_way,
   input  logic            window_busy,
   input  logic            ingress_idle,
@@ -22,7 +24,7 @@ module slot_scheduler (
   output logic            accept_hold,
   output logic            issue_valid,
   output logic            issue_aging,
-  output logic [8:0]      issue_set,
+  output logic [SET_BITS-1:0] issue_set,
   output logic            read_valid,
   output logic            capture_valid,
   output logic            compare_valid,
@@ -35,9 +37,12 @@ module slot_scheduler (
   output logic            compare_enable,
   output logic            update_enable,
   output logic            write_enable,
-  output logic [9:0]      macro_enable,
-  output logic [9:0]      macro_write,
-  output logic [9:0][8:0] macro_address
+  output logic [TABLE_MACROS-1:0] macro_enable,     // slice k bank b way w at SLICE_MACROS k + 2b + w
+  output logic [TABLE_MACROS-1:0] macro_write,
+`ifdef FLOWS_2048
+  output logic [4:0]      read_bank,                  // bank of the read, one copy per slice
+`endif
+  output logic [TABLE_MACROS-1:0][ADDRESS_BITS-1:0] macro_address
 );
 
   // SLOT PHASE
@@ -56,7 +61,7 @@ module slot_scheduler (
   logic       sweep_start;
   logic       sweep_step;
   logic       sweep_clock;
-  logic [8:0] sweep_set;
+  logic [SET_BITS-1:0] sweep_set;
 
   assign pipeline_idle = ingress_idle && annotation_idle && !issue_valid && !read_valid
                       && !capture_valid && !compare_valid && !window_busy;
@@ -80,13 +85,13 @@ module slot_scheduler (
 
       if (sweep_start) begin
         sweep_running <= 1'b1;
-      end else if (sweep_step && sweep_set == 9'd511) begin
+      end else if (sweep_step && sweep_set == SET_BITS'(SETS - 1)) begin
         sweep_running <= 1'b0;
       end
 
       if (sweep_start || mbist_mode) begin
         tracker_ready <= 1'b0;
-      end else if (sweep_running && !read_slot && sweep_set == 9'd511) begin
+      end else if (sweep_running && !read_slot && sweep_set == SET_BITS'(SETS - 1)) begin
         tracker_ready <= 1'b1;
       end
     end
@@ -105,7 +110,7 @@ module slot_scheduler (
     end else if (sweep_start) begin
       sweep_set <= '0;
     end else begin
-      sweep_set <= sweep_set + 9'd1;
+      sweep_set <= sweep_set + SET_BITS'(1);
     end
   end
 
@@ -169,7 +174,7 @@ module slot_scheduler (
   // address or data pin while the macro may still see its enable.
   // The enables load with every address and once more to fall back low, and
   // stand still while every macro rests.
-  logic [8:0] write_address;
+  logic [SET_BITS-1:0] write_address;
   logic       address_load;
   logic       address_clock;
   logic       enable_clock;
@@ -191,26 +196,63 @@ module slot_scheduler (
     .gated_clk   (enable_clock)
   );
 
+  // BANK CHOICE
+  // The top set bit chooses the one bank of each way that takes the access.
+  logic [TABLE_BANKS-1:0] read_banks;
+  logic [TABLE_BANKS-1:0] write_banks;
+
+  if (TABLE_BANKS > 1) begin : g_bank_choice
+    logic [SET_BITS-1:0] read_set;
+
+    assign read_set = issue_packet ? packet_set : aging_set;
+    assign read_banks = {read_set[SET_BITS-1], !read_set[SET_BITS-1]};
+    assign write_banks = {write_address[SET_BITS-1], !write_address[SET_BITS-1]};
+  end else begin : g_one_bank
+    assign read_banks = 1'b1;
+    assign write_banks = 1'b1;
+  end
+
   always_ff @(posedge enable_clock) begin
     for (int slice = 0; slice < 5; slice++) begin
-      for (int way = 0; way < 2; way++) begin
-        if (!rst_n) begin
-          macro_enable[2*slice+way] <= 1'b0;
-          macro_write[2*slice+way] <= 1'b0;
-        end else if (read_slot) begin
-          macro_enable[2*slice+way] <= issue_next;
-          macro_write[2*slice+way] <= 1'b0;
-        end else begin
-          macro_enable[2*slice+way] <= sweep_running || (write_valid && write_way == way[0]);
-          macro_write[2*slice+way] <= sweep_running || (write_valid && write_way == way[0]);
+      for (int bank = 0; bank < TABLE_BANKS; bank++) begin
+        for (int way = 0; way < 2; way++) begin
+          if (!rst_n) begin
+            macro_enable[SLICE_MACROS*slice+2*bank+way] <= 1'b0;
+            macro_write[SLICE_MACROS*slice+2*bank+way] <= 1'b0;
+          end else if (read_slot) begin
+            macro_enable[SLICE_MACROS*slice+2*bank+way] <= issue_next && read_banks[bank];
+            macro_write[SLICE_MACROS*slice+2*bank+way] <= 1'b0;
+          end else begin
+            macro_enable[SLICE_MACROS*slice+2*bank+way] <= (sweep_running || (write_valid && write_way == way[0])) && write_banks[bank];
+            macro_write[SLICE_MACROS*slice+2*bank+way] <= (sweep_running || (write_valid && write_way == way[0])) && write_banks[bank];
+          end
         end
       end
     end
   end
 
+`ifdef FLOWS_2048
+  // READ BANK
+  // Loaded on the edge that starts the read and held through its capture edge,
+  // so the slices' bank mux selects from a register. MBIST mode holds it at
+  // bank 0, whose macros the self-test compares through the capture register.
+  logic bank_clock;
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      ((!read_slot && issue_valid) || mbist_mode),
+    .test_enable (test_mode),
+    .gated_clk   (bank_clock)
+  );
+
+  always_ff @(posedge bank_clock) begin
+    read_bank <= {5{issue_set[SET_BITS-1] && !mbist_mode}};
+  end
+
+`endif
   always_ff @(posedge address_clock) begin
-    for (int macro = 0; macro < 10; macro++) begin
-      macro_address[macro] <= read_slot ? (issue_packet ? packet_set : aging_set) : write_address;
+    for (int macro = 0; macro < TABLE_MACROS; macro++) begin
+      macro_address[macro] <= read_slot ? (issue_packet ? packet_set[ADDRESS_BITS-1:0] : aging_set[ADDRESS_BITS-1:0]) : write_address[ADDRESS_BITS-1:0];
     end
   end
 

@@ -13,9 +13,12 @@ module table_slice
   input  logic                          compare_clk,
   input  logic                          update_clk,
   input  logic                          write_clk,
-  input  logic [1:0]                    macro_enable,
-  input  logic [1:0]                    macro_write,
-  input  logic [1:0][8:0]               macro_address,
+  input  logic [SLICE_MACROS-1:0]       macro_enable,     // bank b way w at 2b + w
+  input  logic [SLICE_MACROS-1:0]       macro_write,
+  input  logic [SLICE_MACROS-1:0][ADDRESS_BITS-1:0] macro_address,
+`ifdef FLOWS_2048
+  input  logic                          read_bank,
+`endif
   input  logic                          write_clear,
   input  logic [1:0][FORWARD_DEPTH-1:0] forward_select,
   input  logic                          select_way,
@@ -51,7 +54,7 @@ module table_slice
   input  logic                          mbist_check,
   input  logic                          mbist_expect,
   input  logic                          mbist_clear,
-  output logic [1:0]                    mbist_fail
+  output logic [SLICE_MACROS-1:0]       mbist_fail
 );
 
   // MACROS
@@ -88,12 +91,51 @@ module table_slice
     .bist_write_data    ({64{mbist_data}})
   );
 
+`ifdef FLOWS_2048
+  logic [1:0][63:0] bank1_read_data;
+
+  sram_table u_bank1_way0 (
+    .clk                (clk),
+    .enable             (macro_enable[2]),
+    .write              (macro_write[2]),
+    .address            (macro_address[2]),
+    .write_data         (write_data),
+    .read_data          (bank1_read_data[0]),
+    .bist_enable        (mbist_enable),
+    .bist_memory_enable (mbist_memory_enable),
+    .bist_write         (mbist_write),
+    .bist_read          (mbist_read),
+    .bist_address       (mbist_address),
+    .bist_write_data    ({64{mbist_data}})
+  );
+
+  sram_table u_bank1_way1 (
+    .clk                (clk),
+    .enable             (macro_enable[3]),
+    .write              (macro_write[3]),
+    .address            (macro_address[3]),
+    .write_data         (write_data),
+    .read_data          (bank1_read_data[1]),
+    .bist_enable        (mbist_enable),
+    .bist_memory_enable (mbist_memory_enable),
+    .bist_write         (mbist_write),
+    .bist_read          (mbist_read),
+    .bist_address       (mbist_address),
+    .bist_write_data    ({64{mbist_data}})
+  );
+
+`endif
   // CAPTURE
-  // Straight from the macro pins on the stage clock, with nothing in between.
+  // Straight from the macro pins on the stage clock, with nothing in between
+  // but the bank mux of the 2,048-flow part, whose select is a register.
   logic [1:0][63:0] capture;
 
   always_ff @(posedge capture_clk) begin
+`ifdef FLOWS_2048
+    capture <= read_bank ? bank1_read_data : read_data;
+`else
     capture <= read_data;
+`endif
   end
 
   // FORWARDING WINDOW
@@ -300,6 +342,27 @@ module table_slice
     chain_out <= chain_load ? staging[staging_read_index] : chain_in;
   end
 
+`ifdef FLOWS_2048
+  // BANK 1 SELF-TEST FLAGS
+  // MBIST mode holds the capture at bank 0, so bank 1 is checked beside it,
+  // in parallel. On the capture edge every 4 bits of its read data load a flag
+  // for a one and a flag for a zero among them: one gate off the macro pins,
+  // like the capture's bank mux, at half the flops of a second capture. The
+  // flags are compared with the expected value on the next edge, as the
+  // capture is, and only the self-test clock loads them.
+  logic [1:0][15:0] bank1_ones;
+  logic [1:0][15:0] bank1_zeros;
+
+  always_ff @(posedge mbist_clk) begin
+    for (int way = 0; way < 2; way++) begin
+      for (int group = 0; group < 16; group++) begin
+        bank1_ones[way][group] <= |bank1_read_data[way][4*group +: 4];
+        bank1_zeros[way][group] <= !(&bank1_read_data[way][4*group +: 4]);
+      end
+    end
+  end
+
+`endif
   // MBIST COMPARE
   always_ff @(posedge mbist_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,6 +374,11 @@ module table_slice
         if (capture[way] != {64{mbist_expect}}) begin
           mbist_fail[way] <= 1'b1;
         end
+`ifdef FLOWS_2048
+        if (mbist_expect ? |bank1_zeros[way] : |bank1_ones[way]) begin
+          mbist_fail[2+way] <= 1'b1;
+        end
+`endif
       end
     end
   end
