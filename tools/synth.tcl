@@ -1,4 +1,5 @@
 lassign $argv file_list sdc_file out_dir
+set defines [lrange $argv 3 end]
 
 set_thread_count 8
 
@@ -34,7 +35,11 @@ foreach line [split [string trim [read [open $file_list]]] \n] {
         lappend sources $line
     }
 }
-read_rtl -top flow_tracker {*}$sources
+set define_options {}
+foreach name $defines {
+    lappend define_options -define $name
+}
+read_rtl -top flow_tracker {*}$define_options {*}$sources
 
 # RULES
 set_design_rules -same_polarity

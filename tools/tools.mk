@@ -34,10 +34,12 @@ TOOL_VERSIONS = $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(EQUIVALENCE) --
 
 # SYNTHESIS
 SYNTH_INPUTS += tools/synth.tcl $(SLOW_LIBS)
+# Macros defined for the RTL reader, such as FLOWS_2048 for the 2,048-flow part.
+SYNTH_DEFINES ?=
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	$(SYNTHESIS) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR) $(SYNTH_DEFINES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/flow_tracker_cells.txt
 	@! grep -E '^Warning: \[SDC-' $(SYNTH_DIR)/synth.log
@@ -52,7 +54,7 @@ EQ_INPUTS += tools/equivalence_job.py $(SLOW_LIBS) $(SYNTH_DIR)/hints/hints.lec
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_DIR)/inputs $(EQ_DIR)/job.yaml $(EQ_DIR)/report.json $(EQ_DIR)/eqcheck.log $@
 	mkdir -p $(EQ_DIR)/inputs
-	$(SYNTHESIS) ref --top flow_tracker $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top flow_tracker $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 		--findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	python3 tools/equivalence_job.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/inputs/reference.v \
