@@ -54,6 +54,8 @@ REASON_AGED = 2
 REASON_SATURATED = 3
 
 # ANNOTATION BITS
+# The flags of a packet's outcome are kept in the 1,024-flow part's layout,
+# and each part places them in its own word.
 ANNOT_DIRECTION = 1 << 5
 ANNOT_NEW = 1 << 4
 ANNOT_RETRANSMISSION = 1 << 3
@@ -62,7 +64,6 @@ ANNOT_CLOSED = 1 << 1
 ANNOT_UNTRACKED = 1 << 0
 
 # TABLE AND COUNTER SIZES
-SETS = 512
 WAYS = 2
 PORTS = 24
 PACKETS_MAX = 0xFFFF
@@ -70,6 +71,94 @@ BYTES_MAX = 0xFFFFF
 EVENTS_MAX = 0xF
 MASK32 = 0xFFFFFFFF
 MASK31 = 0x7FFFFFFF
+
+
+# PARTS
+# Bit positions of the annotation fields, None where the word has no room.
+@dataclass(frozen=True)
+class Part:
+    set_bits: int
+    set_low: int
+    way: int
+    direction: int
+    new: int
+    retransmission: int
+    out_of_order: int
+    closed: int | None
+    untracked: int
+
+    @property
+    def sets(self):
+        return 1 << self.set_bits
+
+    @property
+    def flows(self):
+        return WAYS * self.sets
+
+    def fold(self, mixed):
+        mask = self.sets - 1
+        folded = 0
+        for shift in range(0, 32, self.set_bits):
+            folded ^= mixed >> shift & mask
+        return folded
+
+    def _flag_bits(self):
+        return (
+            (ANNOT_NEW, self.new),
+            (ANNOT_RETRANSMISSION, self.retransmission),
+            (ANNOT_OUT_OF_ORDER, self.out_of_order),
+            (ANNOT_CLOSED, self.closed),
+            (ANNOT_UNTRACKED, self.untracked),
+        )
+
+    def flags(self, outcome):
+        word = 0
+        for flag, bit in self._flag_bits():
+            if outcome & flag and bit is not None:
+                word |= 1 << bit
+        return word
+
+    @property
+    def flag_mask(self):
+        return self.flags(ANNOT_NEW | ANNOT_RETRANSMISSION | ANNOT_OUT_OF_ORDER | ANNOT_CLOSED | ANNOT_UNTRACKED)
+
+    def annotation(self, set_index, way, direction, outcome=0):
+        return set_index << self.set_low | way << self.way | direction << self.direction | self.flags(outcome)
+
+    def set_of(self, word):
+        return word >> self.set_low & self.sets - 1
+
+    def way_of(self, word):
+        return word >> self.way & 1
+
+    def index_of(self, word):
+        return word >> self.way
+
+
+PART_1024 = Part(
+    set_bits=9,
+    set_low=7,
+    way=6,
+    direction=5,
+    new=4,
+    retransmission=3,
+    out_of_order=2,
+    closed=1,
+    untracked=0,
+)
+
+# The 2,048-flow part's word has no closed flag; the export reason carries the close.
+PART_2048 = Part(
+    set_bits=10,
+    set_low=6,
+    way=5,
+    direction=4,
+    new=3,
+    retransmission=2,
+    out_of_order=1,
+    closed=None,
+    untracked=0,
+)
 
 
 @dataclass
@@ -222,7 +311,7 @@ def rotate_left(value, amount):
     return (value << amount | value >> (32 - amount)) & MASK32
 
 
-def flow_set(key, seed):
+def flow_set(key, seed, part=PART_1024):
     lower_address, upper_address, lower_port, upper_port = key
     word0 = lower_address
     word1 = upper_address
@@ -232,16 +321,15 @@ def flow_set(key, seed):
         ^ (word1 + rotate_left(seed, 11)) & MASK32
         ^ (word2 + rotate_left(seed, 22)) & MASK32
     )
-    return (mixed & 0x1FF) ^ (mixed >> 9 & 0x1FF) ^ (mixed >> 18 & 0x1FF) ^ (mixed >> 27)
+    return part.fold(mixed)
+
+
+UNTRACKED_PLACE = (0, 0, 0)
 
 
 def signed32(value):
     value &= MASK32
     return value - (1 << 32) if value & 0x80000000 else value
-
-
-def annotation(set_index, way, direction, flags=0):
-    return set_index << 7 | way << 6 | direction << 5 | flags
 
 
 # STATE MACHINE
@@ -282,15 +370,20 @@ def segment_length(meta):
 # The aging scanner is not modelled, because its visits depend on cycle timing.
 # Cases that are checked against this model run with SCAN_INTERVAL at 0.
 class FlowTracker:
-    def __init__(self):
+    def __init__(self, part=PART_1024):
+        self.part = part
         self.registers = dict(REGISTER_DEFAULTS)
-        self.table = [[None] * WAYS for _ in range(SETS)]
+        self.table = self._empty_table()
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.port_packets = [0] * PORTS
         self.port_bytes = [0] * PORTS
         self.port_new_flows = [0] * PORTS
         self.exports = []
         self.packet_index = 0
+        self.outcome = 0
+
+    def _empty_table(self):
+        return [[None] * WAYS for _ in range(self.part.sets)]
 
     # REGISTERS
     def write_register(self, address, data):
@@ -300,7 +393,7 @@ class FlowTracker:
             return False
         self.registers[address] = data & REGISTER_MASKS[address]
         if address == HASH_SEED:
-            self.table = [[None] * WAYS for _ in range(SETS)]
+            self.table = self._empty_table()
         return True
 
     @property
@@ -335,26 +428,29 @@ class FlowTracker:
         self._count("EXPORTED")
 
     # PACKETS
+    # Returns the annotation word of the part; the outcome's flags, closed
+    # included, stay in self.outcome.
     def packet(self, meta):
         self._count("PACKETS")
         if self.tracking and meta.protocol == TCP:
-            result = self._track(meta)
+            place, outcome = self._track(meta)
         else:
-            result = ANNOT_UNTRACKED
+            place, outcome = UNTRACKED_PLACE, ANNOT_UNTRACKED
 
         if meta.ingress_port < PORTS:
             port = meta.ingress_port
             self.port_packets[port] = (self.port_packets[port] + 1) & MASK32
             self.port_bytes[port] = (self.port_bytes[port] + meta.length) & 0xFF_FFFF_FFFF
-            if result & ANNOT_NEW:
+            if outcome & ANNOT_NEW:
                 self.port_new_flows[port] = (self.port_new_flows[port] + 1) & 0xFFFFFF
 
         self.packet_index += 1
-        return result
+        self.outcome = outcome
+        return self.part.annotation(*place, outcome)
 
     def _track(self, meta):
         key, direction = canonical_key(meta)
-        set_index = flow_set(key, self.registers[HASH_SEED])
+        set_index = flow_set(key, self.registers[HASH_SEED], self.part)
         ways = self.table[set_index]
 
         for way, record in enumerate(ways):
@@ -363,17 +459,17 @@ class FlowTracker:
 
         if meta.flags & RST:
             self._count("UNTRACKED")
-            return ANNOT_UNTRACKED
+            return UNTRACKED_PLACE, ANNOT_UNTRACKED
 
         way = self._insertion_way(ways, meta.timestamp)
         if way is None:
             self._count("UNTRACKED")
-            return ANNOT_UNTRACKED
+            return UNTRACKED_PLACE, ANNOT_UNTRACKED
         if ways[way] is not None:
             self._evict(ways[way])
         ways[way] = self._inserted(meta, key, direction)
         self._count("INSERTS")
-        return annotation(set_index, way, direction, ANNOT_NEW)
+        return (set_index, way, direction), ANNOT_NEW
 
     def _insertion_way(self, ways, timestamp):
         for way, record in enumerate(ways):
@@ -413,15 +509,15 @@ class FlowTracker:
         ways = self.table[set_index]
         record = ways[way]
         flags = meta.flags
-        base = annotation(set_index, way, direction)
+        place = (set_index, way, direction)
 
         if record.closed:
             if flags & SYN and not flags & (ACK | RST):
                 self._evict(record)
                 ways[way] = self._inserted(meta, record.key, direction)
                 self._count("INSERTS")
-                return base | ANNOT_NEW
-            return base | ANNOT_CLOSED
+                return place, ANNOT_NEW
+            return place, ANNOT_CLOSED
 
         updated = record.copy()
         side = updated.sides[direction]
@@ -455,14 +551,14 @@ class FlowTracker:
             self._export(updated, REASON_CLOSED)
 
         ways[way] = updated
-        result = base
+        outcome = 0
         if retransmission:
-            result |= ANNOT_RETRANSMISSION
+            outcome |= ANNOT_RETRANSMISSION
         if out_of_order:
-            result |= ANNOT_OUT_OF_ORDER
+            outcome |= ANNOT_OUT_OF_ORDER
         if closes:
-            result |= ANNOT_CLOSED
-        return result
+            outcome |= ANNOT_CLOSED
+        return place, outcome
 
     @staticmethod
     def _sequence_check(side, meta):

@@ -16,6 +16,8 @@ from flow_tracker_model import (
     HASH_SEED,
     MASK32,
     MIN_EVICT_AGE,
+    PART_1024,
+    PART_2048,
     Metadata,
     PSH,
     RST,
@@ -27,6 +29,16 @@ from flow_tracker_model import (
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# The 1,024-flow part's cases stand in the folder itself, the other part's
+# in a folder of its own.
+PART_FOLDERS = ((PART_1024, ""), (PART_2048, "flows_2048"))
+
+# words of a table macro; a part with more sets banks them
+BANK_SETS = 512
+
+# Each part's cases draw from seeds of their own.
+SEED_BASES = {PART_1024: 0x5EED0000, PART_2048: 0x5EED2000}
 
 CLIENT = 0
 SERVER = 1
@@ -55,11 +67,14 @@ LARGEST_PAYLOAD = 65535
 # new-flow counters pass 512.
 FLOOD_INGRESS_PORTS = (4, 13, 21)
 
+# packets of the flood for each 1,024 flows of the table
+FLOOD_PACKETS = 2000
+
 
 @dataclass
 class Step:
     meta: Metadata
-    flags: int | None = None  # annotation bits 4:0
+    flags: int | None = None  # outcome flags, in the 1,024-flow part's annotation bits 4:0
     exports: int | None = None
     pace: bool = False
     delay: int | None = None
@@ -95,13 +110,16 @@ class Connection:
 
 
 class Case:
-    def __init__(self, name, seed, minimum_age, start_time=None, line_rate=False, throughput=False, exports_checked=True):
+    def __init__(
+        self, name, part, seed, minimum_age, start_time=None, line_rate=False, throughput=False, exports_checked=True
+    ):
         self.name = name
+        self.part = part
         self.rng = random.Random(seed)
         self.seed = self.rng.getrandbits(32)
         self.start_time = self.rng.getrandbits(32) if start_time is None else start_time
         self.clock = self.start_time
-        self.model = FlowTracker()
+        self.model = FlowTracker(part)
         self.config = []
         self.packets = []
         self.annotations = []
@@ -127,7 +145,7 @@ class Case:
         return address
 
     def set_of(self, connection):
-        return flow_set(connection.key(), self.seed)
+        return flow_set(connection.key(), self.seed, self.part)
 
     def connection(self, set_index=None, client_lower=None, server_port=None):
         while True:
@@ -145,7 +163,7 @@ class Case:
 
     def free_set(self, used):
         while True:
-            set_index = self.rng.randrange(512)
+            set_index = self.rng.randrange(self.part.sets)
             if set_index not in used:
                 used.add(set_index)
                 return set_index
@@ -188,7 +206,7 @@ class Case:
 
         context = f"{self.name} packet {len(self.packets)}"
         if step.flags is not None:
-            assert annotation & 0x1F == step.flags, f"{context}: annotation {annotation:04x}"
+            assert self.model.outcome == step.flags, f"{context}: annotation {annotation:04x}"
         if step.exports is not None:
             assert exported == step.exports, f"{context}: {exported} exports"
 
@@ -300,8 +318,8 @@ def conversation(connection, rng, midstream):
 
 
 # WORKLOAD
-def workload():
-    case = Case("workload", 0x5EED0001, 1_000_000, line_rate=True, throughput=True)
+def workload(part):
+    case = Case("workload", part, SEED_BASES[part] + 1, 1_000_000, line_rate=True, throughput=True)
     rng = case.rng
     active = []
 
@@ -334,8 +352,8 @@ def workload():
 
 
 # SYN FLOOD
-def synflood():
-    case = Case("synflood", 0x5EED0002, 0, line_rate=True, throughput=True, exports_checked=False)
+def synflood(part):
+    case = Case("synflood", part, SEED_BASES[part] + 2, 0, line_rate=True, throughput=True, exports_checked=False)
     rng = case.rng
     server = (0xC0A8000A, 502)
     used = set()
@@ -353,11 +371,11 @@ def synflood():
             used.add(key)
             return connection
 
-    # Two flows for every set first, so that the table is full after 1,024
-    # packets and every later packet evicts.
+    # Two flows for every set first, so that the table is full after as many
+    # packets as the part has flows and every later packet evicts.
     filling = []
     buckets = {}
-    while len(filling) < 1024:
+    while len(filling) < part.flows:
         connection = attacker()
         bucket = buckets.setdefault(case.set_of(connection), [])
         if len(bucket) < 2:
@@ -369,14 +387,14 @@ def synflood():
 
     for connection in filling:
         case.packet(connection.packet(CLIENT, SYN), NEW, 0)
-    for _ in range(2000 - len(filling)):
+    for _ in range(FLOOD_PACKETS * part.flows // 1024 - len(filling)):
         case.packet(attacker().packet(CLIENT, SYN), NEW, 1)
     return case
 
 
 # TCP STATES
-def tcp_states():
-    case = Case("tcp_states", 0x5EED0003, 1_000_000, 0xFFFFFF00)
+def tcp_states(part):
+    case = Case("tcp_states", part, SEED_BASES[part] + 3, 1_000_000, 0xFFFFFF00)
     rng = case.rng
     used = set()
 
@@ -597,9 +615,9 @@ def tcp_states():
 
 
 # COLLISIONS
-def collisions():
+def collisions(part):
     minimum_age = 1000
-    case = Case("collisions", 0x5EED0004, minimum_age, 0xFFFFF7F0)
+    case = Case("collisions", part, SEED_BASES[part] + 4, minimum_age, 0xFFFFF7F0)
     used = set()
 
     def flows(count, **options):
@@ -653,9 +671,9 @@ def collisions():
     case.packet(newer.packet(SERVER, ACK), NONE)
     wait(minimum_age + 100)
     annotation = case.packet(intruder.packet(CLIENT, SYN), NEW, 1)
-    assert annotation >> 6 & 1 == 0
+    assert part.way_of(annotation) == 0
     annotation = case.packet(late.packet(CLIENT, SYN), NEW, 1)
-    assert annotation >> 6 & 1 == 1
+    assert part.way_of(annotation) == 1
 
     # Back-to-back packets of one flow and of two flows in one set
     wait(20)
@@ -709,7 +727,7 @@ def collisions():
     case.packet(closing.packet(SERVER, RST), CLOSED, 1)
     wait(minimum_age)
     annotation = case.packet(newcomer.packet(CLIENT, SYN), NEW, 1)
-    assert annotation >> 6 & 1 == 0
+    assert part.way_of(annotation) == 0
 
     # A record waiting to leave is evicted and leaves with its own reason.
     wait(30)
@@ -724,7 +742,7 @@ def collisions():
     case.packet(steady.packet(SERVER, ACK | PSH, 10), NONE)
     case.packet(waiting.packet(SERVER, ACK), CLOSED, 0)
     annotation = case.packet(newcomer.packet(CLIENT, SYN), NEW, 1)
-    assert annotation >> 6 & 1 == 1
+    assert part.way_of(annotation) == 1
     case.packet(steady.packet(CLIENT, ACK), NONE)
 
     # Window depth: A, B and A in consecutive slots, the third read before
@@ -733,7 +751,7 @@ def collisions():
     first, second = flows(2)
     annotation = case.packet(first.packet(CLIENT, ACK | PSH, 64), NEW)
     case.packet(second.packet(CLIENT, SYN), NEW, delay=0)
-    assert case.packet(first.packet(SERVER, ACK | PSH, 300), NONE, delay=0) >> 6 == annotation >> 6
+    assert part.index_of(case.packet(first.packet(SERVER, ACK | PSH, 300), NONE, delay=0)) == part.index_of(annotation)
     case.packet(first.packet(CLIENT, RST | ACK), CLOSED, 1)
 
     # A write moved to R+7: A and B in consecutive slots, one empty slot, and A again.
@@ -741,9 +759,135 @@ def collisions():
     first, second = flows(2)
     annotation = case.packet(first.packet(CLIENT, ACK | PSH, 64), NEW)
     case.packet(second.packet(CLIENT, SYN), NEW, delay=0)
-    assert case.packet(first.packet(CLIENT, ACK | PSH, 80), NONE, delay=2) >> 6 == annotation >> 6
+    assert part.index_of(case.packet(first.packet(CLIENT, ACK | PSH, 80), NONE, delay=2)) == part.index_of(annotation)
     case.packet(first.packet(SERVER, RST | ACK), CLOSED, 1)
+
+    if part.sets > BANK_SETS:
+        bank_collisions(case, used, minimum_age)
     return case
+
+
+# BANKS
+# Two sets that differ only in the bank bit share every macro word address.
+def set_pair(case, used, low=None):
+    while low is None or low in used or low + BANK_SETS in used:
+        low = case.rng.randrange(BANK_SETS)
+    used.update((low, low + BANK_SETS))
+    return low, low + BANK_SETS
+
+
+def bank_collisions(case, used, minimum_age):
+    part = case.part
+
+    def wait(microseconds):
+        case.clock += microseconds
+
+    def in_set(set_index, count=1):
+        return [case.connection(set_index=set_index) for _ in range(count)]
+
+    def index(set_index, way):
+        return set_index << 1 | way
+
+    # Two flows in each set of a pair, inserted and then updated in
+    # consecutive slots that alternate between the banks. Each set keeps its
+    # own two ways, so no flow of one bank is taken for the other's.
+    wait(30)
+    low, high = set_pair(case, used)
+    first_low, second_low = in_set(low, 2)
+    first_high, second_high = in_set(high, 2)
+    order = (first_low, first_high, second_low, second_high)
+    annotations = [case.packet(connection.packet(CLIENT, SYN), NEW, delay=0) for connection in order]
+    assert [part.index_of(annotation) for annotation in annotations] == [
+        index(low, 0),
+        index(high, 0),
+        index(low, 1),
+        index(high, 1),
+    ]
+    for connection in order:
+        case.packet(connection.packet(SERVER, SYN | ACK), NONE, delay=0)
+    for connection in order:
+        case.packet(connection.packet(CLIENT, ACK), NONE, delay=0)
+    for length in (100, 700, 1460):
+        for connection in order:
+            case.packet(connection.packet(CLIENT, ACK | PSH, length), NONE, delay=0)
+            case.packet(connection.packet(SERVER, ACK), NONE, delay=0)
+
+    # A third live flow in either set stays untracked, and a close in one
+    # bank frees a way there only.
+    third_low, third_high = in_set(low) + in_set(high)
+    retry_low = third_low.sequence[CLIENT]
+    retry_high = third_high.sequence[CLIENT]
+    case.packet(third_high.packet(CLIENT, SYN), UNTRACKED, delay=0)
+    case.packet(third_low.packet(CLIENT, SYN), UNTRACKED, delay=0)
+    case.packet(first_high.packet(SERVER, RST | ACK), CLOSED, 1, delay=0)
+    case.packet(third_low.packet(CLIENT, SYN, sequence=retry_low), UNTRACKED, delay=0)
+    annotation = case.packet(third_high.packet(CLIENT, SYN, sequence=retry_high), NEW, 0, delay=0)
+    assert part.index_of(annotation) == index(high, 0)
+    case.packet(first_low.packet(CLIENT, ACK | PSH, 10), NONE, delay=0)
+    case.packet(third_high.packet(SERVER, SYN | ACK), NONE, delay=0)
+    case.packet(third_high.packet(CLIENT, ACK), NONE, delay=0)
+
+    # Three live flows in the bank-1 set: the fourth flow of the pair's high
+    # set waits until one of them has been idle for the minimum age, while the
+    # flows at the same words of bank 0 stay live and are never chosen.
+    wait(10)
+    fourth_high = in_set(high)[0]
+    case.clock &= ~1
+    last_seen = case.clock
+    case.packet(second_high.packet(CLIENT, ACK | PSH, 12), NONE)
+    pollers = (
+        (third_high, NONE),
+        (first_low, NONE),
+        (second_low, NONE),
+        (fourth_high, UNTRACKED),
+        (third_low, UNTRACKED),
+    )
+    while case.clock < last_seen + 900:
+        wait(100)
+        for connection, flags in pollers:
+            case.packet(connection.packet(CLIENT, ACK | PSH, 12), flags)
+    case.clock = last_seen + minimum_age - 1
+    case.packet(fourth_high.packet(CLIENT, ACK | PSH, 12), UNTRACKED)
+    case.clock = last_seen + minimum_age
+    annotation = case.packet(fourth_high.packet(CLIENT, ACK | PSH, 12), NEW, 1)
+    assert part.index_of(annotation) == index(high, 1)
+    assert case.model.exports[-1].record.key == second_high.key()
+    case.packet(third_low.packet(CLIENT, ACK | PSH, 12), UNTRACKED)
+    case.packet(second_high.packet(SERVER, ACK | PSH, 12), UNTRACKED)
+
+    # The last sets of both banks, one flow packet after packet in each
+    wait(30)
+    last_sets = set_pair(case, used, BANK_SETS - 1)
+    assert last_sets == (BANK_SETS - 1, part.sets - 1)
+    for set_index in last_sets:
+        every_slice(case, in_set(set_index)[0])
+
+
+# One flow, a packet in every slot, each packet moving every slice of the
+# record: last seen (slices 1 and 2), state and counters (2 and 4) and the
+# next sequences (3). The sixteenth out-of-order segment saturates the record
+# and the RST closes it, so the whole record leaves twice.
+def every_slice(case, connection):
+    def send(side, flags, length, expected, exports=0, sequence=None):
+        case.clock += 1
+        sent = len(case.packets)
+        case.packet(connection.packet(side, flags, length, sequence), expected, exports, delay=0)
+        assert len(case.packets) == sent + 1, "a paced export broke the run of slots"
+
+    case.clock &= ~1
+    send(CLIENT, SYN, 0, NEW)
+    send(SERVER, SYN | ACK, 0, NONE)
+    send(CLIENT, ACK, 0, NONE)
+    for i in range(16):
+        send(CLIENT, ACK | PSH, 100 + i, NONE)
+        connection.sequence[SERVER] += 300
+        send(SERVER, ACK | PSH, 200 + i, OUT_OF_ORDER, int(i == 15))
+        if i % 5 == 4:
+            send(CLIENT, ACK | PSH, 100, RETRANSMISSION, sequence=connection.sequence[CLIENT] - 100)
+    send(SERVER, ACK | PSH, 64, NONE)
+    send(CLIENT, FIN | ACK, 0, NONE)
+    send(SERVER, ACK, 0, NONE)
+    send(SERVER, RST | ACK, 0, CLOSED, 1)
 
 
 def main():
@@ -751,10 +895,53 @@ def main():
     parser.add_argument("--output", type=Path, default=CASES)
     arguments = parser.parse_args()
 
-    for build in (workload, synflood, tcp_states, collisions):
-        case = build()
-        case.write(arguments.output / case.name)
-        print(case.summary())
+    for part, folder in PART_FOLDERS:
+        cases = []
+        for build in (workload, synflood, tcp_states, collisions):
+            case = build(part)
+            case.write(arguments.output / folder / case.name)
+            cases.append(case)
+            print(f"{part.flows} flows, {case.summary()}")
+        if folder:
+            write_readme(arguments.output / folder, part, cases)
+
+
+# The 1,024-flow part's cases keep the README of their folder as it is.
+BANKED_CONTENTS = {
+    "workload": "Throughput run, built as the 1,024-flow part's.",
+    "synflood": "Every packet is a SYN of a new flow with ``MIN_EVICT_AGE`` at 0. The first 2,048 fill "
+    "both ways of every set, and each later packet evicts a record.",
+    "tcp_states": "The flows of the 1,024-flow part's case, in sets of the 10-bit hash.",
+    "collisions": "The 1,024-flow part's collisions, then two sets that differ only in bit 9. Their four "
+    "flows are inserted and updated in consecutive slots that alternate between the banks, a third "
+    "flow in either set stays untracked, and a close in bank 1 frees a way there only. Three live "
+    "flows in the bank-1 set keep a fourth out until one has been idle for the minimum age. Last, one "
+    "flow in set 511 and one in set 1,023 send a packet in every slot, each moving every slice, and "
+    "leave twice, saturated and closed.",
+}
+
+
+def write_readme(folder, part, cases):
+    rows = []
+    for case in cases:
+        records = len(case.model.exports)
+        rows.append(
+            f"   * - ``{case.name}``\n     - {len(case.packets):,}\n     - {records:,}"
+            f"{'' if case.exports_checked else ' offered'}\n     - {BANKED_CONTENTS[case.name]}\n"
+        )
+    text = (
+        f"Bench cases of the {part.flows:,}-flow part\n"
+        f"{'=' * (29 + len(f'{part.flows:,}'))}\n\n"
+        "These folders are written by ``model/generate_cases.py`` from the reference\n"
+        "model, together with the cases of the 1,024-flow part one folder up, and are\n"
+        "not edited by hand. Their files and rules are those of the cases one folder\n"
+        f"up, with the part's own annotation layout and a {part.set_bits}-bit set. The\n"
+        "bench built with ``FLOWS_2048`` reads them.\n\n"
+        ".. list-table::\n   :header-rows: 1\n\n"
+        "   * - Case\n     - Packets\n     - Records\n     - Contents\n"
+        + "".join(rows)
+    )
+    (folder / "README.rst").write_text(text)
 
 
 if __name__ == "__main__":

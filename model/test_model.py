@@ -20,6 +20,8 @@ from flow_tracker_model import (
     MIDSTREAM,
     MIN_EVICT_AGE,
     Metadata,
+    PART_1024,
+    PART_2048,
     PSH,
     REASON_AGED,
     REASON_CLOSED,
@@ -45,8 +47,8 @@ SERVER_PORT = 80
 FLOW_SET = 103
 
 
-def tracker(minimum_age=None, seed=0):
-    model = FlowTracker()
+def tracker(minimum_age=None, seed=0, part=PART_1024):
+    model = FlowTracker(part)
     model.write_register(HASH_SEED, seed)
     if minimum_age is not None:
         model.write_register(MIN_EVICT_AGE, minimum_age)
@@ -63,16 +65,23 @@ def upper(flags, sequence=0, length=0, timestamp=0, port=CLIENT_PORT):
     return Metadata(SERVER, CLIENT, SERVER_PORT, port, flags, sequence, length, 2, timestamp)
 
 
-def ports_in_one_set(count, seed=0):
+def ports_in_one_set(count, seed=0, part=PART_1024):
     found = {}
     port = 1024
     while True:
         key, _ = canonical_key(lower(ACK, port=port))
-        ports = found.setdefault(flow_set(key, seed), [])
+        ports = found.setdefault(flow_set(key, seed, part), [])
         ports.append(port)
         if len(ports) == count:
-            return flow_set(key, seed), ports
+            return flow_set(key, seed, part), ports
         port += 1
+
+
+def port_in_set(set_index, part, seed=0):
+    port = 1024
+    while flow_set(canonical_key(lower(ACK, port=port))[0], seed, part) != set_index:
+        port += 1
+    return port
 
 
 def establish(model, timestamp=0, port=CLIENT_PORT):
@@ -548,3 +557,104 @@ def test_peak_exports_over_a_window_of_packets():
     assert model.peak_exports() == 2
     assert model.peak_exports(window=8) == 2
     assert model.peak_exports(window=9) == 3
+
+
+# 2,048-FLOW PART
+# The key (10.0.0.1:1234, 10.0.0.2:80) hashes to set 158 of the 10-bit hash with seed 0.
+BANKED_FLOW_SET = 158
+
+
+def banked_word(set_index, way=0, direction=0, new=0, retransmission=0, out_of_order=0):
+    return set_index << 6 | way << 5 | direction << 4 | new << 3 | retransmission << 2 | out_of_order << 1
+
+
+def test_banked_hash_of_known_keys():
+    assert flow_set((0x0A000001, 0x0A000002, 1234, 80), 0, PART_2048) == BANKED_FLOW_SET
+    assert flow_set((0xC0A80001, 0xC0A80102, 8080, 80), 0x9E3779B9, PART_2048) == 990
+
+
+def test_hash_folds_the_top_bits_by_part():
+    # s = w0 with a zero seed and the other words zero
+    assert flow_set((0x80000000, 0, 0, 0), 0) == 0x010
+    assert flow_set((0x80000000, 0, 0, 0), 0, PART_2048) == 0x002
+    assert flow_set((0x00080200, 0, 0, 0), 0) == 0x001 ^ 0x002
+    assert flow_set((0x00080200, 0, 0, 0), 0, PART_2048) == 0x200 ^ 0x200
+    assert flow_set((0x00000200, 0, 0, 0), 0, PART_2048) == 0x200
+
+
+def test_parts_by_flows():
+    assert (PART_1024.sets, PART_1024.flows) == (512, 1024)
+    assert (PART_2048.sets, PART_2048.flows) == (1024, 2048)
+    assert len(FlowTracker().table) == 512
+    assert len(FlowTracker(PART_2048).table) == 1024
+
+
+def test_banked_annotation_of_insert_and_update():
+    model = tracker(part=PART_2048)
+    assert model.packet(lower(SYN, 0x1000, 0, 77)) == banked_word(BANKED_FLOW_SET, new=1)
+    assert model.packet(upper(SYN | ACK, 0x8000, 0, 78)) == banked_word(BANKED_FLOW_SET, direction=1)
+    assert model.packet(lower(ACK, 0x1001, 0, 79)) == banked_word(BANKED_FLOW_SET)
+    assert stored(model, set_index=BANKED_FLOW_SET).state == ESTABLISHED
+    assert model.packet(lower(ACK, 0x1001, 100)) == banked_word(BANKED_FLOW_SET)
+    assert model.packet(lower(ACK, 0x1001, 100)) == banked_word(BANKED_FLOW_SET, retransmission=1)
+    assert model.packet(upper(ACK, 0x9000, 100)) == banked_word(BANKED_FLOW_SET, direction=1, out_of_order=1)
+    side = stored(model, set_index=BANKED_FLOW_SET).sides[1]
+    assert (side.next_sequence, side.out_of_order, side.packets) == (0x9064, 1, 2)
+
+
+def test_banked_close_has_no_annotation_flag():
+    model = tracker(part=PART_2048)
+    establish(model)
+    assert model.packet(upper(RST, 0x8001)) == banked_word(BANKED_FLOW_SET, direction=1)
+    assert model.outcome == ANNOT_CLOSED
+    assert model.exports[0].record.reason == REASON_CLOSED
+    assert model.packet(lower(ACK, 0x1001)) == banked_word(BANKED_FLOW_SET)
+    assert model.outcome == ANNOT_CLOSED
+    assert model.packet(lower(SYN, 0x7000)) == banked_word(BANKED_FLOW_SET, new=1)
+
+
+def test_banked_untracked_word():
+    model = tracker(part=PART_2048)
+    assert model.packet(lower(RST, 0x1000)) == 0x0001
+    other = lower(ACK)
+    other.protocol = 17
+    assert model.packet(other) == 0x0001
+    assert model.counters["UNTRACKED"] == 1
+
+
+def test_part_flags_and_fields():
+    assert PART_1024.flags(ANNOT_CLOSED) == 0x02
+    assert PART_2048.flags(ANNOT_CLOSED) == 0
+    assert PART_1024.flag_mask == 0x1F
+    assert PART_2048.flag_mask == 0x0F
+    word = banked_word(0x3A5, way=1, direction=1, new=1)
+    assert (PART_2048.set_of(word), PART_2048.way_of(word), PART_2048.index_of(word)) == (0x3A5, 1, 0x3A5 << 1 | 1)
+    word = 0x1A5 << 7 | 1 << 6 | ANNOT_DIRECTION | ANNOT_CLOSED
+    assert (PART_1024.set_of(word), PART_1024.way_of(word), PART_1024.index_of(word)) == (0x1A5, 1, 0x1A5 << 1 | 1)
+
+
+def test_sets_that_differ_in_bit_9_are_separate():
+    model = tracker(minimum_age=1000, part=PART_2048)
+    low_set, (first, second, third) = ports_in_one_set(3, part=PART_2048)
+    high_set = low_set ^ 0x200
+    other = port_in_set(high_set, PART_2048)
+    model.packet(lower(ACK, 0, 0, 10, first))
+    model.packet(lower(ACK, 0, 0, 10, second))
+    assert model.packet(lower(ACK, 0, 0, 11, third)) == 0x0001
+    assert model.packet(lower(ACK, 0, 0, 12, other)) == banked_word(high_set, new=1)
+    assert stored(model, 0, high_set).key[2] == other
+    assert [stored(model, way, low_set).key[2] for way in (0, 1)] == [first, second]
+    assert model.packet(lower(ACK, 0, 0, 1010, third)) == banked_word(low_set, new=1)
+    assert model.exports[0].record.key[2] == first
+    assert stored(model, 0, high_set).key[2] == other
+
+
+def test_banked_seed_write_clears_every_set():
+    model = tracker(part=PART_2048)
+    port = port_in_set(990, PART_2048)
+    model.packet(lower(SYN, port=port))
+    assert stored(model, set_index=990) is not None
+    model.write_register(CONTROL, 0)
+    assert model.write_register(HASH_SEED, 0x1234)
+    assert len(model.table) == 1024
+    assert all(way is None for ways in model.table for way in ways)
