@@ -1,7 +1,11 @@
   // CASE FILES
   // A bench that runs outside the project root defines its own CASES_FOLDER.
 `ifndef CASES_FOLDER
+`ifdef FLOWS_2048
+`define CASES_FOLDER "tests/cases/flows_2048/"
+`else
 `define CASES_FOLDER "tests/cases/"
+`endif
 `endif
 
   logic [31:0]  case_sizes [0:4];

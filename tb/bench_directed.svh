@@ -34,6 +34,9 @@
       expect_register(16'(address), 32'd0, "counter");
     expect_register(REG_MBIST_CONTROL, 32'd0, "MBIST_CONTROL");
     expect_register(REG_MBIST_STATUS, 32'd0, "MBIST_STATUS");
+`ifdef FLOWS_2048
+    expect_register(REG_MBIST_STATUS_BANK1, 32'd0, "MBIST_STATUS_BANK1");
+`endif
     check_port(0, 32'd0, 40'd0, 24'd0);
     check_port(23, 32'd0, 40'd0, 24'd0);
   endtask
@@ -78,12 +81,23 @@
   endtask
 
   task automatic check_addresses();
+`ifdef FLOWS_2048
+    logic [15:0] unmapped [10] = '{16'h0007, 16'h0009, 16'h000f, 16'h0016, 16'h001f, 16'h0023, 16'h00ff,
+                                   16'h0160, 16'h8000, 16'hffff};
+`else
     logic [15:0] unmapped [10] = '{16'h0007, 16'h0009, 16'h000f, 16'h0016, 16'h001f, 16'h0022, 16'h00ff,
                                    16'h0160, 16'h8000, 16'hffff};
+`endif
     foreach (unmapped[i])
       expect_read_status(unmapped[i], STATUS_UNMAPPED);
     expect_write_status(16'h0007, 32'h1, STATUS_UNMAPPED, "unmapped address 0007");
     expect_write_status(16'h0160, 32'h1, STATUS_UNMAPPED, "unmapped address 0160");
+`ifdef FLOWS_2048
+    expect_write_status(REG_MBIST_STATUS_BANK1, 32'h3ff, STATUS_ERROR, "MBIST_STATUS_BANK1, which is read-only");
+    expect_register(REG_MBIST_STATUS_BANK1, 32'd0, "MBIST_STATUS_BANK1 after a refused write");
+`else
+    expect_write_status(16'h0022, 32'h1, STATUS_UNMAPPED, "unmapped address 0022");
+`endif
   endtask
 
   task automatic check_frames();
@@ -285,7 +299,8 @@
     expect_register(REG_STATUS, 32'h1, "STATUS after leaving MBIST mode");
   endtask
 
-  task automatic run_march(output logic [31:0] result);
+  // The bank-1 flags are read once the test is done, and are 0 in a part without bank 1.
+  task automatic run_march(output logic [31:0] result, output logic [31:0] bank1);
     logic [1:0] status;
     logic [31:0] value;
     bit running_seen;
@@ -293,6 +308,9 @@
 
     expect_register(REG_STATUS, 32'h4, "STATUS in MBIST mode");
     expect_register(REG_MBIST_STATUS, 32'd0, "MBIST_STATUS before START");
+`ifdef FLOWS_2048
+    expect_register(REG_MBIST_STATUS_BANK1, 32'd0, "MBIST_STATUS_BANK1 before START");
+`endif
     write_register(REG_MBIST_CONTROL, 32'h1);
     expect_register(REG_MBIST_CONTROL, 32'd0, "MBIST_CONTROL after START");
 
@@ -310,13 +328,19 @@
     if (!running_seen)
       mismatch("MBIST_STATUS never showed the test running");
     result = value;
+    bank1 = '0;
+`ifdef FLOWS_2048
+    read_register(REG_MBIST_STATUS_BANK1, bank1);
+`endif
   endtask
 
   task automatic expect_march_pass();
     logic [31:0] result;
-    run_march(result);
-    if (result !== 32'h5)
-      mismatch($sformatf("MBIST_STATUS %h at the end of the test, expected done and pass", result));
+    logic [31:0] bank1;
+    run_march(result, bank1);
+    if (result !== 32'h5 || bank1 !== 32'd0)
+      mismatch($sformatf("MBIST_STATUS %h and MBIST_STATUS_BANK1 %h at the end of the test, expected done and pass",
+                         result, bank1));
   endtask
 
   // Entry during the sweep that follows a reset, and again in mid-traffic.
@@ -348,22 +372,28 @@
 
   // The macro models place the faults that +sram_fault and
   // +sram_decoder_fault name, and +fault_macros lists the numbers of the
-  // faulty macros in MBIST_STATUS. Their fail flags must be the only ones set.
+  // faulty macros: 0 to 11 in MBIST_STATUS, 12 to 21 of bank 1 in
+  // MBIST_STATUS_BANK1. Their fail flags must be the only ones set.
   task automatic run_mbist_fault();
     string list;
     int macro;
     bit readable;
     logic [31:0] expected;
+    logic [31:0] expected_bank1;
     logic [31:0] result;
+    logic [31:0] bank1;
 
     expected = 32'h1;
+    expected_bank1 = '0;
     readable = $value$plusargs("fault_macros=%s", list) && list.len() > 0;
     macro = 0;
     for (int i = 0; readable && i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
-        readable = macro <= 11 && i > 0 && list[i - 1] != ",";
-        if (readable)
+        readable = macro < MACROS && i > 0 && list[i - 1] != ",";
+        if (readable && macro < 12)
           expected[16 + macro] = 1'b1;
+        else if (readable)
+          expected_bank1[macro - 12] = 1'b1;
         macro = 0;
       end else if (list[i] >= "0" && list[i] <= "9") begin
         macro = 10 * macro + int'(list[i] - "0");
@@ -372,23 +402,21 @@
       end
     end
     if (!readable) begin
-      mismatch("run mbist_fault needs +fault_macros=N[,N...], each N from 0 to 11");
+      mismatch($sformatf("run mbist_fault needs +fault_macros=N[,N...], each N from 0 to %0d", MACROS - 1));
       return;
     end
 
     wait_tracker_ready(4000);
     enter_mbist();
-    run_march(result);
+    run_march(result, bank1);
     if (result !== expected)
       mismatch($sformatf("MBIST_STATUS %h with faults in macros %s, expected %h", result, list, expected));
+    if (bank1 !== expected_bank1)
+      mismatch($sformatf("MBIST_STATUS_BANK1 %h with faults in macros %s, expected %h", bank1, list, expected_bank1));
     leave_mbist();
   endtask
 
   // SYN WITH ACK ON CLOSED RECORDS
-  localparam logic [4:0] ANNOTATED_NONE = 5'b00000;
-  localparam logic [4:0] ANNOTATED_NEW = 5'b10000;
-  localparam logic [4:0] ANNOTATED_CLOSED = 5'b00010;
-
   // The client becomes the upper endpoint, so that the server sends in direction 0.
   function automatic int connection_with_lower_server();
     int id;
@@ -412,7 +440,7 @@
   function automatic void expect_flow_annotation(int index, int id, logic way, bit from_server, logic [4:0] flags,
                                                  string packet);
     logic [15:0] expected;
-    expected = {connection_set(id), way, sender_direction(id, from_server), flags};
+    expected = flow_annotation(connection_set(id), way, sender_direction(id, from_server), flags);
     if (!seen_annotations.exists(index))
       mismatch($sformatf("%s: no annotation", packet));
     else if (seen_annotations[index] !== expected)
@@ -468,7 +496,7 @@
     open_connection(id);
     exchange_data(id, 1);
     finish_traffic();
-    way = seen_annotations[first][6];
+    way = annotation_way(seen_annotations[first]);
     expect_flow_annotation(first, id, way, 1'b0, ANNOTATED_NEW, {flow.name, ", first SYN"});
     read_register(REG_INSERTS, inserts_before);
     records_before = records_received;
@@ -549,6 +577,61 @@
     start_tracking();
     foreach (flows[i])
       syn_ack_on_closed(flows[i]);
+    every_slice_flows();
     check_model_counters(1'b1);
     expect_register(REG_DEFERRED, 32'd0, "DEFERRED");
+  endtask
+
+  // ONE FLOW IN EVERY SLOT
+  // Each packet follows the one before in the next slot and moves every
+  // slice of the record: last seen (slices 1 and 2), state and counters (2
+  // and 4) and the next sequences (3). The model predicts every annotation,
+  // and the sixteenth out-of-order segment and the RST each export the whole
+  // record, so a slice that misses the same-flow bypass shows. One flow runs
+  // in the last set of each half of the table, which with two banks is the
+  // last set of each bank.
+  typedef struct {
+    bit          from_server;
+    logic [7:0]  flags;
+    logic [15:0] length;
+    logic [31:0] skip;   // added to the sender's sequence first: ahead for out of order, back for a retransmission
+  } slot_step_t;
+
+  function automatic set_t free_set_below(int set);
+    while (set > 0 && set_used[set])
+      set--;
+    return set_t'(set);
+  endfunction
+
+  task automatic every_slice_flows();
+    slot_step_t steps [$];
+    int id;
+
+    steps.push_back('{1'b0, FLAGS_SYN, 16'd0, 32'd0});
+    steps.push_back('{1'b1, FLAGS_SYN_ACK, 16'd0, 32'd0});
+    steps.push_back('{1'b0, FLAGS_ACK, 16'd0, 32'd0});
+    for (int i = 0; i < 16; i++) begin
+      steps.push_back('{1'b0, FLAGS_DATA, 16'(100 + i), 32'd0});
+      steps.push_back('{1'b1, FLAGS_DATA, 16'(200 + i), 32'd300});
+      if (i % 5 == 4)
+        steps.push_back('{1'b0, FLAGS_DATA, 16'd100, -32'd100});
+    end
+    steps.push_back('{1'b1, FLAGS_DATA, 16'd64, 32'd0});
+    steps.push_back('{1'b0, FLAGS_FIN, 16'd0, 32'd0});
+    steps.push_back('{1'b1, FLAGS_ACK, 16'd0, 32'd0});
+    steps.push_back('{1'b1, FLAGS_RST, 16'd0, 32'd0});
+
+    for (int half = 1; half <= 2; half++) begin
+      id = connection_in_set(free_set_below(half * SETS / 2 - 1));
+      packet_time_us += 32'd16;
+      foreach (steps[i]) begin
+        if (steps[i].from_server)
+          connections[id].server_sequence += steps[i].skip;
+        else
+          connections[id].client_sequence += steps[i].skip;
+        packet_time_us += 32'd1;
+        send_segment(id, steps[i].from_server, steps[i].flags, steps[i].length);
+      end
+      finish_traffic();
+    end
   endtask

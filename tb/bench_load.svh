@@ -1,7 +1,14 @@
   // AGING RUN
   // Closes in consecutive slots can find every staging entry taken and wait
   // in the table for the scanner. The open flows sit two to a set in sixteen
-  // consecutive sets, so that the scanner ages them in one burst.
+  // consecutive sets, so that the scanner ages them in one burst. With two
+  // banks the sets run across the end of bank 0 into bank 1.
+`ifdef FLOWS_2048
+  localparam int BURST_SET = 504;
+`else
+  localparam int BURST_SET = 200;
+`endif
+
   task automatic run_aging();
     int burst [32];
     int closing [16];
@@ -14,7 +21,7 @@
     write_register(REG_SCAN_INTERVAL, 32'd2);
 
     for (int i = 0; i < 32; i++)
-      burst[i] = connection_in_set(9'(200 + i / 2));
+      burst[i] = connection_in_set(set_t'(BURST_SET + i / 2));
     for (int i = 0; i < 16; i++)
       closing[i] = connection_in_free_set();
     for (int i = 0; i < 32; i++) begin
@@ -68,16 +75,16 @@
   // With SCAN_INTERVAL at 1 a visit waits for every free slot. Each trial
   // sends a packet of a new flow, the same flow again, and its RST in the
   // next slot, with one empty slot before each of the first two. The visits
-  // advance two sets a trial and the flows one set, so over 512 trials in
-  // consecutive sets one empty slot between the two packets of a flow
-  // carries the visit of its set. With IDLE_TIMEOUT at 0 that visit exports
+  // advance two sets a trial and the flows one set, so over one trial for
+  // each set, in consecutive sets, one empty slot between the two packets of
+  // a flow carries the visit of its set. With IDLE_TIMEOUT at 0 that visit exports
   // the flow as aged with one packet, and the second packet is new. The RSTs
   // leave every other flow closed, so that visits elsewhere invalidate it
   // without an export and staging keeps a free entry.
   task automatic scanner_between_packets();
-    connection_t trials [512];
-    bit found [512];
-    int first_index [512];
+    connection_t trials [SETS];
+    bit found [SETS];
+    int first_index [SETS];
     int left;
     int visited;
     bit aged;
@@ -86,6 +93,7 @@
     logic [15:0] first;
     logic [15:0] second;
     logic [15:0] closing;
+    bit second_new;
     logic [1:0] reason;
     logic [16:0] packets;
 
@@ -93,7 +101,7 @@
     exports_counted_only = 1'b1;
     write_register(REG_IDLE_TIMEOUT, 32'd0);
     write_register(REG_SCAN_INTERVAL, 32'd1);
-    core_cycles(1500);
+    core_cycles(3 * SETS);
     finish_traffic();
     annotations_unpredicted = 1'b1;
     received_records.delete();
@@ -127,10 +135,14 @@
       first = seen_annotations[first_index[set]];
       second = seen_annotations[first_index[set] + 1];
       closing = seen_annotations[first_index[set] + 2];
-      if (first[4:0] !== 5'b10000 || first[15:7] !== 9'(set) || second[15:6] !== first[15:6]
-          || closing[15:6] !== first[15:6] || closing[1] !== 1'b1)
+      second_new = annotation_flags(second) == ANNOTATED_NEW;
+      if (annotation_flags(first) !== ANNOTATED_NEW || annotation_set(first) !== set_t'(set)
+          || annotation_index(second) !== annotation_index(first)
+          || (!second_new && annotation_flags(second) !== ANNOTATED_NONE)
+          || annotation_index(closing) !== annotation_index(first)
+          || annotation_flags(closing) !== (ANNOTATED_CLOSED & ANNOTATED_SHOWN))
         mismatch($sformatf("flow in set %0d: annotations %h, %h and %h", set, first, second, closing));
-      if (second[4])
+      if (second_new)
         visited++;
       aged = 1'b0;
       canonical_key(metadata_t'(tcp_word(trials[set], 1'b0, 8'd0, 16'd0)), key, direction);
@@ -140,12 +152,12 @@
           packets = 17'(received_records[r][2][23:8]) + 17'(received_records[r][4][23:8]);
           if (reason == REASON_AGED)
             aged = 1'b1;
-          if (reason == REASON_AGED ? !second[4] || packets != 17'd1
-                                    : reason != REASON_CLOSED || packets != (second[4] ? 17'd2 : 17'd3))
+          if (reason == REASON_AGED ? !second_new || packets != 17'd1
+                                    : reason != REASON_CLOSED || packets != (second_new ? 17'd2 : 17'd3))
             mismatch($sformatf("flow in set %0d, second packet %s: record left with reason %0d and %0d packets",
-                               set, second[4] ? "new" : "not new", reason, packets));
+                               set, second_new ? "new" : "not new", reason, packets));
         end
-      if (second[4] && !aged)
+      if (second_new && !aged)
         mismatch($sformatf("flow in set %0d: second packet new, but no aged record left", set));
     end
     $display("aging: %0d of %0d visits fell between the two packets of a flow", visited, SETS);
@@ -217,12 +229,13 @@
 
   // With the stream stalled, the queue fills, closes then wait in the table
   // and evictions are dropped. Every record that leaves is whole and in order,
-  // and every one that does not is counted.
+  // and every one that does not is counted. A scanner round afterwards sends
+  // every close that waited, as it stood at its close.
   task automatic export_backpressure();
     int closing [48];
     int others [8];
     int evicting;
-    logic [8:0] targets [8];
+    set_t targets [8];
     logic [31:0] deferred;
     logic [31:0] drops;
     logic [31:0] exported;
@@ -286,6 +299,20 @@
       mismatch($sformatf("%0d records left, EXPORTED says %0d", records_received, exported));
     if (deferred == 0 && drops == 0)
       mismatch("the stalled stream never filled the queue");
+
+    // waiting closes
+    foreach (expected_exports[j])
+      if (!expected_exports[j].seen && expected_exports[j].kind == EXPORT_CLOSE) begin
+        expected_exports[j].kind = EXPORT_SCAN;
+        expected_exports[j].optional = 1'b0;
+      end
+    write_register(REG_SCAN_INTERVAL, 32'd2);
+    core_cycles(4 * SETS + 200);
+    write_register(REG_SCAN_INTERVAL, 32'd0);
+    finish_traffic();
+    if (unseen_exports(EXPORT_SCAN) != 0)
+      mismatch($sformatf("%0d of %0d waiting closes never left", unseen_exports(EXPORT_SCAN), deferred));
+    expect_register(REG_DEFERRED, deferred, "DEFERRED after the waiting closes left");
   endtask
 
   // STAGING RESERVED AT THE COMPARE
@@ -352,7 +379,7 @@
       end
 
       write_register(REG_SCAN_INTERVAL, 32'd2);
-      core_cycles(1200);
+      core_cycles(2 * SETS + 200);
       write_register(REG_SCAN_INTERVAL, 32'd0);
       finish_traffic();
     end

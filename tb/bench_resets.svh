@@ -230,6 +230,26 @@
     end
   endtask
 
+  // INIT SWEEP AFTER A CORE RESET
+  // The sweep starts in the first cycle out of reset and writes one set
+  // every two cycles. tracker_ready rises on the edge that ends its last
+  // write slot, counted in core_clk edges from the release of core_rst_n.
+  localparam int READY_EDGES = 2 * SETS + 3;
+
+  task automatic check_sweep_after_reset();
+    int edges;
+    hold_core_reset(4);
+    edges = 0;
+    while (!tracker_ready && edges < 2 * READY_EDGES) begin
+      @(posedge core_clk);
+      edges++;
+      @(negedge core_clk);
+    end
+    if (edges != READY_EDGES)
+      mismatch($sformatf("tracker_ready rose on core_clk edge %0d after the core reset, expected edge %0d for %0d sets",
+                         edges, READY_EDGES, SETS));
+  endtask
+
   // CORE RESET ALONE
   // The reset follows a FIN close and an RST close by a swept number of
   // cycles, so that it meets their records on the way into the queue and on
@@ -240,6 +260,7 @@
     logic [31:0] value;
     longint close_cycle;
 
+    check_sweep_after_reset();
     start_tracking();
     for (int i = 0; i < 12; i++)
       flows[i] = connection_in_free_set();

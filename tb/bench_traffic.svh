@@ -18,7 +18,7 @@
 
   logic [31:0] packet_time_us = 32'd5000;   // timestamp of the packets sent
   int          connections_made = 0;
-  bit          set_used [512] = '{default: 1'b0};
+  bit          set_used [SETS] = '{default: 1'b0};
 
   // Runs name their connections by index into this pool.
   connection_t connections [1024];
@@ -49,11 +49,11 @@
     return word;
   endfunction
 
-  function automatic logic [8:0] key_set(connection_t connection);
+  function automatic set_t key_set(connection_t connection);
     return packet_set(metadata_t'(tcp_word(connection, 1'b0, 8'd0, 16'd0)));
   endfunction
 
-  function automatic logic [8:0] connection_set(int id);
+  function automatic set_t connection_set(int id);
     return key_set(connections[id]);
   endfunction
 
@@ -87,7 +87,7 @@
     return add_connection(connection);
   endfunction
 
-  function automatic int connection_in_set(logic [8:0] set);
+  function automatic int connection_in_set(set_t set);
     connection_t connection;
     do
       connection = random_connection();

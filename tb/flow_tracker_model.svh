@@ -16,16 +16,47 @@ package flow_tracker_model;
     logic [31:0] timestamp;
   } metadata_t;
 
+  // PART
+  // FLOWS_2048 selects the part with a 10-bit set, two banks of table
+  // macros and an annotation word without the closed flag.
+`ifdef FLOWS_2048
+  localparam int          SET_BITS = 10;
+  localparam int          MACROS   = 22;
+  localparam logic [31:0] ID_VALUE = 32'h464C5432;
+`else
+  localparam int          SET_BITS = 9;
+  localparam int          MACROS   = 12;
+  localparam logic [31:0] ID_VALUE = 32'h464C5452;
+`endif
+
+  localparam int SETS = 1 << SET_BITS;
+
+  typedef logic [SET_BITS-1:0] set_t;
+
+  // The outcome of a packet. Its flags keep the order of the 1,024-flow
+  // part's annotation bits 4:0, and annotation_word places them in the
+  // part's own word.
   typedef struct packed {
-    logic [8:0] set;
-    logic       way;
-    logic       direction;
-    logic       new_flow;
-    logic       retransmission;
-    logic       out_of_order;
-    logic       closed;
-    logic       untracked;
-  } annotation_t;
+    set_t set;
+    logic way;
+    logic direction;
+    logic new_flow;
+    logic retransmission;
+    logic out_of_order;
+    logic closed;
+    logic untracked;
+  } outcome_t;
+
+  // outcome flags {new, retransmission, out of order, closed, untracked}
+  localparam logic [4:0] ANNOTATED_NONE      = 5'b00000;
+  localparam logic [4:0] ANNOTATED_NEW       = 5'b10000;
+  localparam logic [4:0] ANNOTATED_CLOSED    = 5'b00010;
+  localparam logic [4:0] ANNOTATED_UNTRACKED = 5'b00001;
+`ifdef FLOWS_2048
+  localparam logic [4:0] ANNOTATED_SHOWN     = 5'b11101;
+`else
+  localparam logic [4:0] ANNOTATED_SHOWN     = 5'b11111;
+`endif
 
   typedef struct packed {
     logic             valid;
@@ -97,15 +128,14 @@ package flow_tracker_model;
   localparam logic [15:0] REG_INSERTS       = 16'h0015;
   localparam logic [15:0] REG_MBIST_CONTROL = 16'h0020;
   localparam logic [15:0] REG_MBIST_STATUS  = 16'h0021;
+  localparam logic [15:0] REG_MBIST_STATUS_BANK1 = 16'h0022;
   localparam logic [15:0] REG_PORT_BASE     = 16'h0100;
 
-  localparam logic [31:0] ID_VALUE              = 32'h464C5452;
   localparam logic [31:0] DEFAULT_IDLE_TIMEOUT  = 32'd30000000;
   localparam logic [31:0] DEFAULT_MIN_EVICT_AGE = 32'd1000000;
   localparam logic [31:0] DEFAULT_SCAN_INTERVAL = 32'd256;
   localparam logic [31:0] DEFAULT_TICK_CYCLES   = 32'd118;
 
-  localparam int SETS  = 512;
   localparam int PORTS = 24;
 
   // MODEL STATE
@@ -132,10 +162,14 @@ package flow_tracker_model;
     return (value << amount) | (value >> (32 - amount));
   endfunction
 
-  function automatic logic [8:0] flow_set(logic [95:0] key, logic [31:0] seed);
+  function automatic set_t flow_set(logic [95:0] key, logic [31:0] seed);
     logic [31:0] mixed;
     mixed = (key[95:64] + seed) ^ (key[63:32] + rotate_left(seed, 11)) ^ (key[31:0] + rotate_left(seed, 22));
+`ifdef FLOWS_2048
+    return mixed[9:0] ^ mixed[19:10] ^ mixed[29:20] ^ {8'b0, mixed[31:30]};
+`else
     return mixed[8:0] ^ mixed[17:9] ^ mixed[26:18] ^ {4'b0, mixed[31:27]};
+`endif
   endfunction
 
   function automatic void canonical_key(metadata_t word, output logic [95:0] key, output logic direction);
@@ -150,11 +184,50 @@ package flow_tracker_model;
       key = {word.source_address, word.destination_address, word.source_port, word.destination_port};
   endfunction
 
-  function automatic logic [8:0] packet_set(metadata_t word);
+  function automatic set_t packet_set(metadata_t word);
     logic [95:0] key;
     logic direction;
     canonical_key(word, key, direction);
     return flow_set(key, hash_seed);
+  endfunction
+
+  // ANNOTATION WORD
+  function automatic logic [15:0] annotation_word(outcome_t outcome);
+`ifdef FLOWS_2048
+    return {outcome.set, outcome.way, outcome.direction, outcome.new_flow, outcome.retransmission,
+            outcome.out_of_order, outcome.untracked};
+`else
+    return {outcome.set, outcome.way, outcome.direction, outcome.new_flow, outcome.retransmission,
+            outcome.out_of_order, outcome.closed, outcome.untracked};
+`endif
+  endfunction
+
+  function automatic logic [15:0] flow_annotation(set_t set, logic way, logic direction, logic [4:0] flags);
+    outcome_t outcome;
+    outcome = {set, way, direction, flags};
+    return annotation_word(outcome);
+  endfunction
+
+  function automatic set_t annotation_set(logic [15:0] word);
+    return word[15 -: SET_BITS];
+  endfunction
+
+  function automatic logic annotation_way(logic [15:0] word);
+    return word[15 - SET_BITS];
+  endfunction
+
+  // set and way
+  function automatic logic [SET_BITS:0] annotation_index(logic [15:0] word);
+    return word[15 -: SET_BITS + 1];
+  endfunction
+
+  // flags in the outcome's order, closed reading 0 where the part has no such bit
+  function automatic logic [4:0] annotation_flags(logic [15:0] word);
+`ifdef FLOWS_2048
+    return {word[3:1], 1'b0, word[0]};
+`else
+    return word[4:0];
+`endif
   endfunction
 
   function automatic record_words_t record_words(flow_record_t record, logic [1:0] reason);
@@ -319,11 +392,11 @@ package flow_tracker_model;
     table_records[set][way] = record;
   endfunction
 
-  function automatic annotation_t process_packet(metadata_t word, int packet_index);
-    annotation_t annotation;
+  function automatic logic [15:0] process_packet(metadata_t word, int packet_index);
+    outcome_t annotation;
     logic [95:0] key;
     logic direction;
-    logic [8:0] set;
+    set_t set;
     int hit_way;
     int victim;
     logic [30:0] idle [2];
@@ -411,7 +484,7 @@ package flow_tracker_model;
       port_bytes[word.ingress_port] += 40'(word.payload_length);
       port_new_flows[word.ingress_port] += 24'(annotation.new_flow);
     end
-    return annotation;
+    return annotation_word(annotation);
   endfunction
 
   // AGING SCANNER

@@ -166,7 +166,7 @@ module flow_tracker_tb;
 
   // WATCHDOG
   initial begin
-    #1_000_000;
+    #2_000_000;
     mismatch($sformatf("watchdog: run %s still going at %0t", test_name, $time));
     $display("BENCH FAIL");
     $finish;
