@@ -55,7 +55,7 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_DIR)/inputs $(EQ_DIR)/job.yaml $(EQ_DIR)/report.json $(EQ_DIR)/eqcheck.log $@
 	mkdir -p $(EQ_DIR)/inputs
 	$(SYNTHESIS) ref --top flow_tracker $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
+		--findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $(EQ_REFERENCE_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	python3 tools/equivalence_job.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/inputs/reference.v \
 		--hints $(SYNTH_DIR)/hints --folder $(EQ_DIR) --top flow_tracker $(addprefix --lib ,$(SLOW_LIBS)) \
