@@ -46,7 +46,11 @@ SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(MODE_SDCS)
 EQ_NETLIST ?= $(PLACED_NETLIST)
 EQ_DIR ?= build/eq/placed
 EQ_BUDGET_SECONDS ?= 1800
-EQ_INPUTS = $(EQ_NETLIST) $(RTL_LIST) $(RTL_FILES)
+# The reference is the tree's RTL unless a rule names another list, as the
+# check of the 1,024-flow part against release 1.1's RTL does.
+EQ_REFERENCE_LIST ?= $(RTL_LIST)
+EQ_REFERENCE_FILES = $(shell grep -v -E '^\s*(#|//|$$)' $(EQ_REFERENCE_LIST))
+EQ_INPUTS = $(EQ_NETLIST) $(EQ_REFERENCE_LIST) $(EQ_REFERENCE_FILES)
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -64,10 +68,10 @@ include tools/tools.mk
 -include eco/eco.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS)$(if $(SYNTH_DEFINES), defines $(SYNTH_DEFINES)))
 
 $(EQ_DIR)/inputs.sha256: FORCE $(EQ_NETLIST) $(SYNTH_DIR)/hints
-	$(call content_stamp,$@,$(EQ_INPUTS),$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(EQ_INPUTS),$(TOOL_VERSIONS)$(if $(SYNTH_DEFINES), defines $(SYNTH_DEFINES)))
 
 # The layout reads the functional constraints as one file, with the shared port file in place.
 $(SYNTH_SDC): $(SYNTH_DIR)/inputs.sha256

@@ -3,7 +3,7 @@
 # layout as a metal-only ECO on spare cells. The ECO takes its patched
 # netlist from the tree, synthesized as the 118 MHz part, and the 1.0 layout
 # from the copy that releases/release_1_0.mk builds.
-.PHONY: eco-check eco-synth eco-route eco-timing eco-views eco-equivalence eco-equivalence-base eco-signoff-run \
+.PHONY: eco-check eco-synth eco-route eco-timing eco-views eco-equivalence eco-equivalence-base eco-equivalence-release eco-signoff-run \
 	eco-own-checks eco-layout-checks eco-views-check eco-macro-power-signoff eco-function eco-faults \
 	eco-power-table eco-ir-maps eco-bench-base eco-picture
 
@@ -141,6 +141,21 @@ eco-equivalence-base: $(ECO_ROUTED)/flow_tracker.v release-1.0-tree
 		echo "ECO EQUIVALENCE FAIL: the ECO netlist proves equal to the 1.0 RTL"; exit 1; \
 	fi; \
 	grep -E 'Verdict|diagnosis|exit' $(ECO_DIR)/eq_base.log | cut -c1-300
+
+# The tree, synthesized as the 1,024-flow part, against release 1.1's own
+# RTL: the release commit's sources with its ECO patch applied. The
+# 2,048-flow define must leave the 1,024-flow part as it was.
+R11_COMMIT = b572dc0cc066d3116f2efca13b5410f7e37187c2
+R11_SOURCES_DIR = $(ECO_DIR)/release_1_1_sources
+
+eco-equivalence-release: eco-synth
+	git rev-parse --verify --quiet $(R11_COMMIT)^{commit} > /dev/null
+	rm -rf $(R11_SOURCES_DIR) && mkdir -p $(R11_SOURCES_DIR)
+	git archive $(R11_COMMIT) rtl model tb tests eco/release_1_1.patch | tar -x -C $(R11_SOURCES_DIR)
+	patch -p1 --quiet --no-backup-if-mismatch --fuzz=0 -d $(R11_SOURCES_DIR) < $(R11_SOURCES_DIR)/eco/release_1_1.patch
+	sed -i 's|^rtl/|$(R11_SOURCES_DIR)/rtl/|' $(R11_SOURCES_DIR)/rtl/flow_tracker.f
+	$(ECO_SUB) equivalence EQ_NETLIST=$(ECO_SYNTH_NETLIST) EQ_DIR=$(ECO_DIR)/eq/release_1_1 \
+		SYNTH_DIR=$(ECO_DIR)/synth EQ_REFERENCE_LIST=$(R11_SOURCES_DIR)/rtl/flow_tracker.f
 
 # SIGN-OFF OF THE ECO
 eco-signoff-run: eco-synth eco-route eco-views
