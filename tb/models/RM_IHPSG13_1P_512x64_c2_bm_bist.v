@@ -1,6 +1,13 @@
 // Simulation model of the single-port 512x64 table macro, with a stuck-at fault taken from a plusarg.
 `timescale 1ns / 1ps
 
+// Functional enables of the table macros, noted by every instance of the
+// model under the path of its way slice's bank-0 macro.
+package table_macro_enables;
+  realtime last_edge [string];
+  bit      last_bank [string];
+endpackage
+
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -43,6 +50,8 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   string scope;
   string own_path;
+  string way_slice;
+  bit    bank1;
   string fault_port;
   int    fault_number [3];
 
@@ -102,6 +111,15 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       if (scope[i] != "\\" && scope[i] != " ")
         own_path = {own_path, scope.substr(i, i)};
 
+    // bank 1 of way slice u_sliceK.u_wayW is u_sliceK.u_bank1_wayW
+    way_slice = own_path;
+    bank1 = 1'b0;
+    for (int i = 0; i + 11 <= own_path.len(); i++)
+      if (own_path.substr(i, i + 10) == "u_bank1_way") begin
+        way_slice = {own_path.substr(0, i - 1), "u_way", own_path.substr(i + 11, own_path.len() - 1)};
+        bank1 = 1'b1;
+      end
+
     if (fault_here("sram_fault", 3, fault_number, fault_port)) begin
       if (fault_number[0] > 511 || fault_number[1] > 63 || fault_number[2] > 1 ||
           !(fault_port == "" || fault_port == "A")) begin
@@ -160,6 +178,25 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end else if (enable && read) begin
       read_data <= stuck(address, memory[address]);
     end
+  end
+
+  // BANKS
+  // A functional access enables one bank of a way slice, never both, so no
+  // two models of one way slice may see A_MEN on the same edge. A model
+  // takes part from its first edge with A_MEN low, since the enables are
+  // unknown until the core reset has acted.
+  bit banks_checked = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (!A_BIST_EN && A_MEN === 1'b1 && banks_checked) begin
+      if (table_macro_enables::last_edge.exists(way_slice) && table_macro_enables::last_edge[way_slice] == $realtime
+          && table_macro_enables::last_bank[way_slice] != bank1)
+        $error("both banks of %s enabled on one edge", way_slice);
+      table_macro_enables::last_edge[way_slice] = $realtime;
+      table_macro_enables::last_bank[way_slice] = bank1;
+    end
+    if (A_MEN === 1'b0)
+      banks_checked = 1'b1;
   end
 
   // BIST_EN CHANGES
