@@ -18,6 +18,12 @@ IDLE_POWER_LIMIT_PCT = 15
 POWER_WINDOW_CYCLES ?= 4096
 IDLE_BENCH_OPTIONS ?=
 
+# The RTL and the benches take the defines of synthesis (FLOWS_2048 for the
+# 2,048-flow part), and the part's macros follow from them: ten table macros
+# a bank and the queue's two.
+SIMULATION_DEFINES ?= $(SYNTH_DEFINES)
+MACRO_INSTANCES ?= $(if $(filter FLOWS_2048,$(SIMULATION_DEFINES)),22,12)
+
 CELL_MODELS = $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 MACRO_MODELS = $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -33,7 +39,7 @@ endef
 # only when the simulator exits cleanly and the bench printed VERDICT PASS.
 define simulate
 @mkdir -p $(CHECKS_DIR)
-@printf '%s\n' -DFUNCTIONAL +incdir+. $(CELL_MODELS) $(MACRO_MODELS) $(3) > $(CHECKS_DIR)/$(1).f
+@printf '%s\n' -DFUNCTIONAL$(if $(SIMULATION_DEFINES), $(addprefix +define+,$(SIMULATION_DEFINES))) +incdir+. $(CELL_MODELS) $(MACRO_MODELS) $(3) > $(CHECKS_DIR)/$(1).f
 @status=0; \
 	$(SIMULATE) $(SIMULATION_GATE_OPTIONS) -f $(CHECKS_DIR)/$(1).f $(4) $(SIMULATION_TOP) $(2) \
 		> $(CHECKS_DIR)/$(1).log 2>&1 || status=$$?; \
@@ -134,7 +140,7 @@ BENCH_FILE ?= tb/flow_tracker_tb.sv
 macro-power:
 	@rm -rf $(MACRO_POWER_DIR) && mkdir -p $(MACRO_POWER_DIR)
 	$(call simulate,macro_power/synflood,flow_tracker_tb,$(RTL_FILES) $(BENCH_FILE) tests/power/macro_access_counter.sv,+test=synflood +period_ns=$(CORE_PERIOD_NS),BENCH)
-	python3 scripts/macro_power.py $(MACRO_POWER_DIR)/synflood.log $(addprefix --liberty ,$(MACRO_LIBS_TYPICAL)) --instances 12 \
+	python3 scripts/macro_power.py $(MACRO_POWER_DIR)/synflood.log $(addprefix --liberty ,$(MACRO_LIBS_TYPICAL)) --instances $(MACRO_INSTANCES) \
 		$(if $(MACRO_POWER_ANALYSIS),--analysis $(MACRO_POWER_ANALYSIS)) $(if $(MACRO_POWER_CONFIG),--config $(MACRO_POWER_CONFIG))
 
 # The sign-off run's own power table against the configuration, and once
@@ -166,7 +172,7 @@ mbist-ir:
 	$(call require_files,$(CHECK_NETLIST) $(CHECK_LAYOUT_DIR)/$(CHECK_STAGE)/flow_tracker.odb $(CHECK_SPEF),MBIST IR)
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(call simulate,mbist_ir/mbist,power_tb,$(CHECK_NETLIST) tests/power/power_tb.sv tests/power/macro_access_counter.sv,+workload=mbist +vcd=$(IR_DIR)/mbist.vcd +window_cycles=$(MBIST_WINDOW_CYCLES) +period_ns=$(CORE_PERIOD_NS),POWER BENCH)
-	python3 scripts/macro_power.py $(IR_DIR)/mbist.log $(addprefix --liberty ,$(MACRO_LIBS_TYPICAL)) --instances 12 \
+	python3 scripts/macro_power.py $(IR_DIR)/mbist.log $(addprefix --liberty ,$(MACRO_LIBS_TYPICAL)) --instances $(MACRO_INSTANCES) \
 		--from-figure window_start_ns --to-figure window_end_ns --table $(IR_DIR)/macro_access.tsv
 	python3 scripts/vcd_window.py $(IR_DIR)/mbist.log $(IR_DIR)/mbist.vcd $(IR_DIR)/mbist.window.vcd \
 		--from-figure window_start_ns --to-figure window_end_ns

@@ -62,8 +62,9 @@ foreach line [split [string trim [read $access]] "\n"] {
   incr macros
 }
 close $access
-if {$macros != 12} {
-  error "macro access table holds $macros macros, expected 12"
+set layout_macros [llength [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]]
+if {$macros != $layout_macros} {
+  error "macro access table holds $macros macros, the layout $layout_macros"
 }
 set total_power [lindex [sta::design_power [sta::cmd_scene]] 3]
 puts [format "macro power: analysis %.3f mW, counted accesses %.3f mW; total %.3f mW with the counted macros" \

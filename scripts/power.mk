@@ -25,8 +25,8 @@ POWER_FIGURE_mbist = window
 # In idle only the aging scan reads the table macros, and the export queue
 # stays empty.
 POWER_ACCESSED_MACROS_idle = 10
-POWER_ACCESSED_MACROS_synflood = 12
-POWER_ACCESSED_MACROS_mbist = 12
+POWER_ACCESSED_MACROS_synflood = $(MACRO_INSTANCES)
+POWER_ACCESSED_MACROS_mbist = $(MACRO_INSTANCES)
 
 POWER_LIB_slow = slow_1p08V_125C
 POWER_LIB_typical = typ_1p20V_25C

@@ -190,11 +190,15 @@ module power_tb;
   // MEMORY SELF-TEST
   // The self-test mode is entered with mbist_mode set while the core reset is
   // held (Memory self-test in the specification). START then runs March C- on
-  // all twelve macros at once; the window opens once START is written and must
-  // end while the test still runs, so that every cycle in it accesses every
-  // macro. The test must then end with pass, or the activity was not a test.
+  // all macros at once, 12 or 22 with FLOWS_2048; the window opens once START
+  // is written and must end while the test still runs, so that every cycle in
+  // it accesses every macro. The test must then end with pass, or the
+  // activity was not a test.
   localparam logic [15:0] MBIST_CONTROL = 16'h0020;
   localparam logic [15:0] MBIST_STATUS = 16'h0021;
+`ifdef FLOWS_2048
+  localparam logic [15:0] MBIST_STATUS_BANK1 = 16'h0022;
+`endif
 
   task automatic run_self_test(string vcd);
     logic [31:0] value;
@@ -229,6 +233,13 @@ module power_tb;
       $display("POWER BENCH FAIL: MBIST_STATUS reads %h at the end of the test, expected 5 (done, pass)", value);
       $fatal(1);
     end
+`ifdef FLOWS_2048
+    read_register(MBIST_STATUS_BANK1, value);
+    if (value !== 32'h0) begin
+      $display("POWER BENCH FAIL: MBIST_STATUS_BANK1 reads %h at the end of the test, expected 0", value);
+      $fatal(1);
+    end
+`endif
   endtask
 
   // SEQUENCE
