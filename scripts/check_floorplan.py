@@ -51,6 +51,36 @@ def tcl_dict(text):
     return dict(zip(words[0::2], words[1::2]))
 
 
+def tcl_words(text):
+    # The elements of a Tcl list whose nested lists are braced.
+    words = []
+    depth = 0
+    word = None
+    for character in text:
+        if depth == 0 and character.isspace():
+            if word is not None:
+                words.append(word)
+                word = None
+            continue
+        if character == "{":
+            depth += 1
+            if depth == 1:
+                word = ""
+                continue
+        elif character == "}":
+            depth -= 1
+            if depth < 0:
+                raise RuntimeError(f"unbalanced braces in '{text}'")
+            if depth == 0:
+                continue
+        word = (word or "") + character
+    if depth != 0:
+        raise RuntimeError(f"unbalanced braces in '{text}'")
+    if word is not None:
+        words.append(word)
+    return words
+
+
 def read_lef_cells(paths):
     cells = {}
     for path in paths:
@@ -149,9 +179,10 @@ def macro_pairs(components, cells):
     for name, component in components.items():
         if not cells.get(component["master"], {}).get("block"):
             continue
-        match = re.fullmatch(r"(u_slice\d)[./]u_way(\d)[./]u_macro", name)
+        match = re.fullmatch(r"(u_slice\d)[./]u_(bank1_)?way(\d)[./]u_macro", name)
         if match:
-            pairs[match.group(1)]["top" if match.group(2) == "0" else "bottom"] = name
+            pair = match.group(1) + ("_bank1" if match.group(2) else "")
+            pairs[pair]["top" if match.group(3) == "0" else "bottom"] = name
             continue
         match = re.fullmatch(r"(u_export_queue)[./]u_queue_(low|high)[./]u_macro", name)
         if match:
@@ -159,6 +190,48 @@ def macro_pairs(components, cells):
             continue
         pairs["unknown"]["macro"] = name
     return pairs
+
+
+# COLUMN PLAN
+# The columns from west to east, each with its pairs from south to north, and
+# the channels between them. The 1,024-flow part names a west and an east
+# column; the 2,048-flow part names its columns in macro_columns, each with
+# the pairs that stand from the south band up and those from the north band
+# down, and names a pair by slice and bank.
+def pair_name(name):
+    match = re.fullmatch(r"slice(\d)_bank([01])", name)
+    if match:
+        return f"u_slice{match.group(1)}" + ("_bank1" if match.group(2) == "1" else "")
+    if name == "queue":
+        return "u_export_queue"
+    raise RuntimeError(f"no pair named {name} in the column plan")
+
+
+def column_plan(settings):
+    if "macro_columns" not in settings:
+        columns = [(side, tcl_list(settings[f"{side}_column"])) for side in ("west", "east")]
+        return columns, [float(settings["column_channel"])]
+    words = tcl_words(settings["macro_columns"])
+    columns = []
+    for column, stacks in zip(words[0::2], words[1::2]):
+        stack = dict(zip(tcl_words(stacks)[0::2], tcl_words(stacks)[1::2]))
+        order = tcl_words(stack.get("south", "")) + list(reversed(tcl_words(stack.get("north", ""))))
+        columns.append((column, [pair_name(name) for name in order]))
+    channels = [float(value) for value in tcl_words(settings["column_channels"])]
+    if len(channels) != len(columns) - 1:
+        raise RuntimeError(f"{len(columns)} columns and {len(channels)} channels in the settings")
+    return columns, channels
+
+
+def pair_strip(pair, settings):
+    if pair == "u_export_queue":
+        return float(settings["queue_strip_height"])
+    match = re.fullmatch(r"u_slice(\d)(?:_bank1)?", pair)
+    if match and "slice_strip_heights" in settings:
+        heights = tcl_dict(settings["slice_strip_heights"])
+        if match.group(1) in heights:
+            return float(heights[match.group(1)])
+    return float(settings["strip_height"])
 
 
 def check_outline(report, design, start, cells, settings):
@@ -199,7 +272,9 @@ def check_outline(report, design, start, cells, settings):
 def check_macros(report, design, cells, settings, core):
     components = design["components"]
     pairs = macro_pairs(components, cells)
-    report.check("macro names", "unknown" not in pairs and len(pairs) == 6
+    plan, channels = column_plan(settings)
+    planned = sorted(pair for _, order in plan for pair in order)
+    report.check("macro names", "unknown" not in pairs and sorted(pairs) == planned
                  and all(len(pair) == 2 for pair in pairs.values()),
                  f"pairs {sorted(pairs)}")
     halo = float(settings["macro_halo"])
@@ -215,7 +290,7 @@ def check_macros(report, design, cells, settings, core):
         report.check(f"{pair} facing", top["orient"] == "N" and bottom["orient"] == "FS",
                      f"top {top['orient']} (N, pins down), bottom {bottom['orient']} (FS, pins up)")
         gap = boxes[ways["top"]][1] - boxes[ways["bottom"]][3]
-        strip = float(settings["queue_strip_height" if pair == "u_export_queue" else "strip_height"])
+        strip = pair_strip(pair, settings)
         report.check(f"{pair} strip", strip - 0.01 <= gap <= strip + row + 0.01 and top["x"] == bottom["x"],
                      f"{gap:.2f} um between the pin edges, x {top['x']:.2f} and {bottom['x']:.2f}")
 
@@ -227,19 +302,20 @@ def check_macros(report, design, cells, settings, core):
                          f"{component['status']} {component['orient']}")
 
     columns = {}
-    for side in ("west", "east"):
-        order = tcl_list(settings[f"{side}_column"])
+    for side, order in plan:
         names = [pairs[pair][way] for pair in order for way in ("bottom", "top") if pair in pairs and way in pairs[pair]]
         xs = {components[name]["x"] for name in names}
         ys = [boxes[name][1] for name in names if name in boxes]
-        report.check(f"{side} column", len(xs) == 1 and ys == sorted(ys) and len(names) == 6,
+        report.check(f"{side} column", len(xs) == 1 and ys == sorted(ys) and len(names) == 2 * len(order),
                      f"{' '.join(order)} from south to north at x {sorted(xs)}")
         columns[side] = [boxes[name] for name in names if name in boxes]
-    if columns.get("west") and columns.get("east"):
-        channel = min(box[0] for box in columns["east"]) - max(box[2] for box in columns["west"])
-        expected = float(settings["column_channel"])
-        report.check("channel", expected - 0.01 <= channel <= expected + 1.0, f"{channel:.2f} um between the columns")
-        band = min(box[0] for box in columns["west"]) - core[0]
+    if all(columns.values()):
+        sides = list(columns)
+        for west, east, expected in zip(sides, sides[1:], channels):
+            channel = min(box[0] for box in columns[east]) - max(box[2] for box in columns[west])
+            report.check("channel" if len(sides) == 2 else f"channel {west} to {east}",
+                         expected - 0.01 <= channel <= expected + 1.0, f"{channel:.2f} um between the columns")
+        band = min(box[0] for box in columns[sides[0]]) - core[0]
         expected = float(settings["west_band_width"])
         report.check("west band", expected - 0.01 <= band <= expected + 1.0, f"{band:.2f} um wide")
 
@@ -301,9 +377,13 @@ def check_pins(report, design, settings, columns):
             misplaced.append(f"{name} on the {side} edge")
         if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer):
             misplaced.append(f"{name} on {layer}")
-        if side == "north" and columns.get("west") and columns.get("east"):
-            west = max(box[2] for box in columns["west"])
-            east = min(box[0] for box in columns["east"])
+        # Export pins stand over the channel east of the column that
+        # export_channel counts from the west, the first one by default.
+        sides = list(columns)
+        channel = int(settings.get("export_channel", 0))
+        if side == "north" and channel + 1 < len(sides) and columns[sides[channel]] and columns[sides[channel + 1]]:
+            west = max(box[2] for box in columns[sides[channel]])
+            east = min(box[0] for box in columns[sides[channel + 1]])
             if not west <= x <= east:
                 misplaced.append(f"{name} outside the channel")
     report.check("pin sides", not misplaced and grouped > 0,
