@@ -1,4 +1,5 @@
-.PHONY: scan-shift reset-x idle-power idle-split macro-power macro-power-signoff macro-power-faults mbist-ir own-checks own-checks-faults
+.PHONY: scan-shift reset-x idle-power idle-split macro-power macro-power-signoff macro-power-faults mbist-ir own-checks own-checks-faults \
+	floorplan-check-fault
 
 # NETLIST UNDER CHECK
 # The checks read the layout of CHECK_STAGE as it stands and fail when a file
@@ -227,3 +228,20 @@ own-checks-faults:
 	$(call expect_failure,reset-x,reset_unreset,RESET_RTL_FILES="$(addprefix $(FAULTS_DIR)/rtl/,$(notdir $(RTL_FILES)))",RESET X FAIL: [0-9]+ unknown)
 	$(call expect_failure,idle-power,idle_offers,IDLE_BENCH_OPTIONS=+idle_offers,IDLE POWER FAIL: idle above)
 	$(call expect_failure,mbist-ir,ir_one_tap,IR_DROP_OPTIONS=IR_TAP_COUNT=1,MBIST IR FAIL: drop above)
+
+# The floorplan targets must fail on the placed layout with the table macro
+# of slice 1, way 0 moved one site east, off its column.
+FLOORPLAN_FAULT_DEF = $(FAULTS_DIR)/macro_moved.def
+
+floorplan-check-fault:
+	$(call require_files,$(PLACED_DEF) $(FLOORPLAN_DEF),FLOORPLAN FAULT)
+	@mkdir -p $(FAULTS_DIR)
+	awk '$$1 == "-" && $$2 == "u_slice1.u_way0.u_macro" { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break } } 1' \
+		$(PLACED_DEF) > $(FLOORPLAN_FAULT_DEF)
+	! cmp -s $(PLACED_DEF) $(FLOORPLAN_FAULT_DEF)
+	@python3 scripts/check_floorplan.py $(FLOORPLAN_FAULT_DEF) $(FLOORPLAN_DEF) > $(FAULTS_DIR)/macro_moved.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q -E '^FAIL [a-z]+ column: ' $(FAULTS_DIR)/macro_moved.log; then \
+		grep -E '^FAIL' $(FAULTS_DIR)/macro_moved.log | head -4; echo "macro_moved: failed as it must"; \
+	else \
+		echo "macro_moved: the check did not fail on a bad input"; exit 1; \
+	fi
