@@ -13,6 +13,8 @@ all: synth
 # (releases/release_1_0.mk, eco/eco.mk and releases/release_2_0.mk), and
 # release 2.1 is the tree's routed layout before 2.2's stages
 # (releases/release_2_1.mk); 2.2's digests are held by releases/release_2_2.mk.
+# The 2,048-flow part is the tree with FLOWS_2048, built as the 118 MHz part
+# with layout settings of its own by a sub-make (flow/part_2k.mk).
 RTL_LIST = rtl/flow_tracker.f
 RTL_FILES = $(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST))
 SDC_DIR = constraints/g133
@@ -66,6 +68,7 @@ include tools/tools.mk
 -include releases/release_2_1.mk
 -include releases/release_2_2.mk
 -include eco/eco.mk
+-include flow/part_2k.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS)$(if $(SYNTH_DEFINES), defines $(SYNTH_DEFINES)))

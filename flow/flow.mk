@@ -2,7 +2,12 @@
 LAYOUT_DIR = build/layout
 LAYOUT_STAGES = floorplan pins scan_swap power_grid global_place scan_stitch detail_place spare_cells clock_tree \
 	global_route detail_route eco
-LAYOUT_SCRIPTS = flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/clock_split.tcl flow/clock_split_build.tcl $(LAYOUT_GRADE_SETTINGS)
+LAYOUT_SCRIPTS = flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/clock_split.tcl flow/clock_split_build.tcl $(LAYOUT_GRADE_SETTINGS) \
+	$(LAYOUT_PART_SCRIPTS)
+# A part may run a stage from a script of its own, LAYOUT_SCRIPT_<stage>;
+# every other stage runs flow/<stage>.tcl. The stage's name reaches the script
+# as LAYOUT_STAGE.
+layout_script = $(or $(LAYOUT_SCRIPT_$(1)),flow/$(1).tcl)
 PLACED_DEF = $(LAYOUT_DIR)/detail_place/flow_tracker.def
 PLACED_NETLIST = $(LAYOUT_DIR)/detail_place/flow_tracker.v
 PICTURE_RESOLUTION ?= 3
@@ -18,13 +23,13 @@ OPENROAD ?= openroad
 # the layout tool's own session settings, change, not their dates.
 define layout_stage
 $(LAYOUT_DIR)/$(1)/inputs.sha256: FORCE $(2)
-	$$(call content_stamp,$$@,flow/$(1).tcl $(LAYOUT_SCRIPTS) $(SYNTH_SDC) $(2),$$(LAYOUT_RUN) $$(LAYOUT_SESSION) $$(PLATFORM_DIR))
+	$$(call content_stamp,$$@,$$(sort flow/$(1).tcl $$(call layout_script,$(1))) $(LAYOUT_SCRIPTS) $(SYNTH_SDC) $(2),$$(LAYOUT_RUN) $$(LAYOUT_SESSION) $$(PLATFORM_DIR))
 
 $(LAYOUT_DIR)/$(1)/flow_tracker.odb: $(LAYOUT_DIR)/$(1)/inputs.sha256
 	@test -n "$$(LAYOUT_RUN)" || { echo "LAYOUT_RUN, the command that runs a layout script, is not set"; exit 1; }
 	@mkdir -p $$(@D)
-	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) \
-		$$(LAYOUT_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
+	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) LAYOUT_STAGE=$(1) \
+		$$(LAYOUT_RUN) $$(call layout_script,$(1)) > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
 		|| { grep -E 'STAGE FAIL|Error' $(LAYOUT_DIR)/$(1)/$(1).log | head -20; exit 1; }
 	@grep -E '^(worst slack|tns)' $(LAYOUT_DIR)/$(1)/$(1).log | sed 's/^/$(1): /'
 
