@@ -1445,6 +1445,332 @@ setup slack back as smaller cells (``downsize``, not in the route) was run
 on 2.2's ``recover`` stage after the release: only 1,161 logic cells have a
 smaller cell of their family, and 306 kept one, 584 um2 (0.07%).
 
+The 2,048-flow part
+-------------------
+
+The 2,048-flow part (release 3.0) is the tree with ``FLOWS_2048``: each way
+slice is two 512-word banks, so the table is 20 macros and the queue keeps
+its two, 22 macros in all. It is a new part with its own outline, built as
+the 118 MHz part (the constraints in ``constraints/``, no grade settings)
+with the settings of ``flow/part_2k.tcl`` into ``build/part_2k`` (``make
+part-2k-synth``, ``part-2k-place``, ``part-2k-route``, ``part-2k-views``;
+``flow/part_2k.mk``). The floorplan and pins stages run scripts of their own
+(``flow/part_2k_floorplan.tcl``, ``flow/part_2k_pins.tcl``). Every other
+stage runs the tree's script through ``flow/part_2k_stage.tcl``, which puts
+the macro check of 22 macros in place of the tree's and adds a setup repair
+to detailed placement (Setup repair at placement below). The 1,024-flow
+part's stage scripts and settings are untouched.
+
+Outline of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first synthesis with ``FLOWS_2048`` gave 25,297 cells, 580,347 um2 by
+their Liberty area and 580,510 um2 by their LEF outlines, which the
+floorplan stage counts. With the 22 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 20
+     - 3,002,055
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 2
+     - 301,300
+   * - total
+     -
+     - 22
+     - 3,303,348
+
+At 54%, (3,303,348 + 580,510) / 0.54 = 7.192 mm2 of core, or 3,284.6 x
+2,189.7 um at 3:2. In whole sites and rows that is 3,284.64 x 2,188.62 um
+(6,843 sites, 579 rows), 7.189 mm2, for which the floorplan stage reports
+54.0%. The die, with the 10.08 um margin, is 3,304.80 x 2,208.78 um from the
+origin, 28.3% taller than release 1.0's. The outline is to be fixed again
+at the part's RTL freeze.
+
+Macro columns of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bank keeps the pairing of release 1.0: way 0 on top in R0, way 1 below
+in MX, facing across a strip. The new constraint is the bank mux in front of
+each capture register, which must join the same bit of both banks within the
+read's 1.1 ns. Stacked in one column, a slice's two bank pairs stand two
+macros apart, and since nothing crosses a macro north-south below Metal5, a
+bit's two pins are joined around the macro ends: 550 to 1,330 um of wire.
+Side by side at one height in two neighbouring columns, every bit's two pins
+lie on one line 784.48 + 220.16 = 1,004.6 um apart, and the mux and capture
+register stand near the middle.
+
+So bank 0 of slices 0 to 3 stands in the west column and bank 1 beside it in
+the middle column. Three columns of four, four and three pairs leave one
+slice to stack, slice 4, at the foot of the east column. The queue pair
+stands at the head of the east column under the export pins, and the rows
+between them (528 um) stay free. The export chain runs from slice 0 down to
+slice 3, across to slice 4 and up to the queue, each hop between neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (x of its west edge)
+     - Pairs from south to north
+     - Height (um)
+     - Placed, rows snapped (um)
+   * - west (580.32 um)
+     - bank 0 of slices 3, 2, 1, 0
+     - 40 + 2 x (2 x 191.34 + 90 + 40) + 2 x (2 x 191.34 + 120 + 40) = 2,150.7
+     - 2,170.5
+   * - middle (1,584.96 um)
+     - bank 1 of slices 3, 2, 1, 0
+     - 2,150.7
+     - 2,170.5
+   * - east (2,469.60 um)
+     - slice 4 bank 0, bank 1; the queue from the north edge down
+     - 40 + 2 x (2 x 191.34 + 100 + 40) + (2 x 219.77 + 80 + 40) = 1,644.9
+     - 1,660.2
+
+Four table pairs with their bands take 40 + 4 x (2 x 191.34 + 40) =
+1,730.7 um, which leaves 457.9 um of the 2,188.62 um core for four strips,
+less the row snapping of eight macros (19.8 um here). Release 1.0's 120 um
+strips would need 2,210.7 um before snapping, so the strips average about
+110 um. A strip is less crowded than in release 1.0, since each slice now
+spreads over the strips of both its bank pairs: a 90 um strip (70 um of rows)
+gives a slice 2 x 70 x 784 = 110,000 um2 of rows, against 78,000 um2 in its
+one 120 um strip of release 1.0. The strips of slices 1 and 2, beside the
+compare and update logic, carry its traffic as well as their own; with four
+strips of 100 um a trial route of the placement overflowed 1,222 gcell edges
+at their mouths on the spine, and with 120 um for slices 1 and 2 and 90 um
+for slices 0 and 3, 288 (run record "2,048-flow part: placement").
+
+Across the core: west band 570.24, west column 784.48, spine 220.16, middle
+column 784.48, channel 100.16, east column 784.48 and an east band of
+40.64 um, 3,284.64 um in all. The west band holds ingress, the statistics,
+the register file and the ring node; the spine holds the slot scheduler, the
+compare and update logic and the middle of every slice's logic; the channel
+carries the east column's traffic and the export pins stand over it.
+
+Compare and update of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The update takes no register on its control broadcast or write-back (design
+review, D2), so the compare and update logic must stand where the farthest
+strip closes in one cycle. A side-by-side slice centres on the spine: the
+midpoints of its bits' two bank pins lie within 390 um of the spine's centre
+line. The compare and update logic therefore stands in the spine at the
+height of slices 1 and 2, which hold the middle of its inputs (the way
+records of slices 0 to 2, the status of slices 2 to 4). The farthest strip
+is slice 4's, in the east column. The placer puts slice 4's current and
+update records between its strips and the spine (x 1,730 to 2,470 um), up
+to 1.8 mm from the compare's select register (Manhattan), against about
+1.3 mm for the farthest strip of release 1.0, and leaves its capture
+registers in its bank 1 strip. The long wires are then the capture into the
+current record, which has the whole compare cycle, and the write stages into
+the macros, which have a cycle of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner, ideal clocks
+     - Placement estimates (ns)
+     - Trial global route (ns)
+   * - select into slice 4's current record (farthest strip)
+     - +0.909
+     - +0.796
+   * - update into slice 4's write register (``update_record``)
+     - +1.299
+     - +1.260
+   * - select into slice 1's current record (worst of the class)
+     - +0.825
+     - +0.307
+   * - bank mux into the capture, worst slice
+     - +0.424 (slice 1), +0.452 (slice 4)
+     - +0.459 (slice 1), +0.471 (slice 4)
+   * - MBIST compare, bank 1 flags from the macro pins, worst of 10 banks
+     - +0.461 (slice 1)
+     - +0.490 (slice 1)
+   * - MBIST compare, fail flags from the expected value, worst of 22 macros
+     - +1.491 (slice 4)
+     - +1.013 (slice 4)
+
+These figures are from the placed layout after its setup repair, by a
+script of path classes and a trial global route, neither of them part of the
+flow. At placement the bank mux into slice 1's capture sets the worst slack;
+on the trial route the compare into slice 1's current record does, as in
+release 1.0. No path needs the RTL changed. The stacked slice 4, whose
+bank 0 reaches its capture registers around its bank 1 pair, keeps as much
+as the side-by-side slices.
+
+Pins of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch
+   * - ``meta_*``, ``annot_*``, ``tracker_ready``, ``core_clk``,
+       ``core_rst_n``
+     - west
+     - whole edge
+   * - ``exp_t*``, ``exp_clk``, ``exp_rst_n``
+     - north
+     - over the channel west of the queue, 2,379.4 to 2,459.6 um
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - south
+     - under the west band, 0 to 570.3 um
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_mode``
+     - east
+     - whole edge
+   * - ``VDD``, ``VSS``
+     - north and south
+     - five taps a rail on each edge bus, TopMetal2
+
+Layers are those of release 1.0.
+
+Power grid of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid is release 1.0's, generated over the larger core: TopMetal1 straps
+of 6 um at 75.6 um (43 a rail across the core), TopMetal2 edge buses of
+20 um and five taps a rail on each fed edge. A packet still enables one
+bank of each way slice, so the macros' access current under the SYN flood
+is that of release 1.0, and the cells are 11% more. We plan with 160 mA at
+the SYN flood, release 1.0's 150 mA rounded up for that growth, and work the
+estimates of Power grid again for the taller die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Current
+     - Drop (mV)
+   * - TopMetal2 edge bus
+     - 16 mA a tap, 8 mA each way over 328 um
+     - 1.0
+   * - TopMetal1 straps
+     - 3.7 mA a strap, fed from both ends over 2,189 um
+     - 3.5
+   * - rail via stacks
+     - 44 uA a stack at 22 mA/mm2
+     - 1.0
+   * - Metal1 rails
+     - over 37.8 um each way
+     - 0.1
+   * - total
+     -
+     - 5.6
+
+The strap drop grows with the square of the height, and the lower current
+density takes part of it back. The total leaves a factor of 3.4 under the
+19.2 mV (1.6%) of the SYN flood. In the self-test all 22 macros run the march
+at once, about 7.3 mA a table macro, so the eight macros of the west or
+middle column draw 58 mA over about ten TopMetal1 straps a rail: 5.6 mA a
+strap and 5.4 mV at mid-height, 7.5 mV with the bus and stacks, under the
+24 mV (2%) of that run. These are hand estimates; no drop was run on the
+part.
+
+Spare cells of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The banks are the macros of release 1.0, so its pitch holds: at most 212 um
+along a table macro and 180 um along a queue macro, from 105.7 and 119.9 um
+across to the nearest rows. The spare stage runs unchanged: groups start on
+the 180 um grid and are added until every 10 um sample lies within 140 um of
+one. On the routed layout 315 groups stand, and ``check_layout.py spares``
+finds the farthest point of the core, macros included, 141.0 um from a group
+at (1,660.1, 410.1) um, over the slice 3 bank 1 pair.
+
+Setup repair at placement
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 repairs timing from the clock tree on. On this die synthesis
+leaves some broadcast nets of a millimetre and more on cells of the smallest
+drive (an ``a221oi_1`` into 0.114 pF with a 2.2 ns edge, chains of
+``inv_1`` into 0.2 pF each). Before any repair the placed timing moved
+between -0.23 and -1.24 ns over six trial placements that differed in spine
+width, strip heights and density, and each of the three that were repaired
+came to +0.40 to +0.46 ns. The part therefore repairs setup
+after the tree's detailed placement, in func, shift, capture and mbist at
+once, and legalizes again (``flow/part_2k_place_repair.tcl``). Every mode is
+repaired because in mbist the export domain runs on ``core_clk``: the lockup
+latch where chain 0 leaves the export domain in the north-east for the first
+core flop in the south-west drives 3 mm in half a cycle (-2.2 ns before
+repair). The repair can bury a scan data pin deep in the buffer tree of its
+source's functional loads, and the floorplan check walks a chain through six
+buffers at most, so such a pin moves up its own branch to the deepest net
+within six buffers that has its source's polarity (one pin, under the
+self-test's expected value).
+
+Results of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From ``make part-2k-views`` into ``build/part_2k`` (run record "2,048-flow
+part: placement"), slow corner with 5% derate and the constraints'
+uncertainty, clocks ideal before the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - placed setup, worst / TNS (``make part-2k-mode-timing``)
+     - func +0.424 / 0, shift +7.616 / 0, capture +7.616 / 0, mbist +0.424 / 0 ns
+   * - placed hold at fast, ideal clocks
+     - -0.293 ns in every mode, repaired after the tree
+   * - placed utilization, cells
+     - 57.2%, 809,618 um2 with scan and repair
+   * - scan chains
+     - eight of 1,068 to 1,069 flops, two lockup latches
+   * - clock tree, ``core_clk`` registers at slow / fast
+     - latency 2.289 to 2.573 / 1.038 to 1.233 ns, skew 284 / 195 ps
+   * - global route after repair
+     - 923 gcell edges over the adjusted capacity by 2,418 tracks, all with
+       free tracks; setup +0.031 ns, hold +0.100 ns
+   * - detailed route
+     - 0 markers, 0 antenna violations, 0 wiring faults
+   * - ECO stage, extracted, every mode at both corners
+     - before: mbist -0.027 ns; six endpoints repaired, four nets routed
+       again, 0 markers
+   * - routed and extracted setup (``TIMING_STAGE=eco``)
+     - func +0.409, shift +7.649, capture +7.649, mbist +0.151 ns
+   * - routed hold at fast
+     - +0.079 ns in every mode
+   * - decap and filler
+     - 192,449 decap and 23,340 filler cells, no run that holds a decap
+   * - GDS with fill
+     - Metal1 to TopMetal2 filled to 42.4 to 45.2%
+
+The register skew target of release 1.0 (100 ps over all ``core_clk``
+registers at fast, from the shortest scan link's hold) gives 217 ps at slow
+by this tree's ratio of mean latencies (2.441 / 1.127 ns). The routed
+layout misses both, as release 1.0 did (286 and 154 ps).
+
+The floorplan check (``make part-2k-floorplan-check``) holds the part to
+its own column plan in ``flow/part_2k.tcl`` and passes all 66 items:
+outline, aspect, utilization (54.0% starting, 57.2% placed), every pair's
+facing and strip, the three columns and both channels, halos, rows, pin
+sides, taps, layers and the eight chains. ``signoff run
+signoff/flow_tracker_2k.toml --early`` on the placed DEF gives SIGNOFF
+PARTIAL: lock, sdc, constrained and exceptions pass, placement is not
+applicable.
+
+.. figure:: layout_2k_placed.png
+
+   Detailed placement of the 2,048-flow part with the TopMetal2 edge buses
+   and their taps. Made by ``make part-2k-picture``.
+
+Not done on the 2,048-flow part: the whole sign-off (slack on sign-off's
+extraction, electrical, power, drop, DRC, LVS, the own checks), the idle
+power, the bench on its netlists and equivalence. The drop figures above are
+hand estimates.
+
 Not done or not checked here
 ----------------------------
 

@@ -147,3 +147,12 @@ holds the report lines, the cause and the fix.
      - 275 edges by 553 tracks, all with free tracks
      - 0 router markers, 0 DRC markers
      - 840,035 (placed, with spares)
+   * - `2,048-flow part: placement <016_part_2k_placement.rst>`_
+     - 25,297 cells (the tree with ``FLOWS_2048``)
+     - ECO, GDS with fill; early sign-off only
+     - +0.151 (mbist, slow, routed, the flow's extraction)
+     - 0
+     - +0.079 (fast)
+     - 923 edges by 2,418 tracks, all with free tracks
+     - 0 router markers, DRC not run
+     - 809,618 (placed, before spares)
