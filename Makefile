@@ -210,17 +210,22 @@ macro-inputs-check: $(SYNTH_NETLIST)
 # The tree at the grade's clock: its model and cases, the grade's constraints
 # against their generator, sign-off's lock, design, bench, coverage and
 # mutants, synthesis, placement, equivalence, early sign-off and the
-# floorplan targets; the bench of the 1.0 copy; and release 2.0's copy, whose
+# floorplan targets; the bench of the 1.0 copy; release 2.0's copy, whose
 # patch must still apply to the tree and give the release's files (a change
-# to tb/pending without a new patch stopped a release run there). Every step
+# to tb/pending without a new patch stopped a release run there); the proof
+# that the tree's 1,024-flow part equals release 1.1's RTL; and the
+# 2,048-flow part's function checks, synthesis, placement, equivalence,
+# early sign-off and floorplan targets. Every step
 # runs even after an earlier one failed, so that one run shows all that is
 # broken.
 CI_STEPS = model-test cases-check constraints-check function-checks release-2.0-tree synth macro-inputs-check \
-	place equivalence signoff-early floorplan-check
+	place equivalence signoff-early floorplan-check eco-equivalence-release \
+	part-2k-place part-2k-equivalence part-2k-early part-2k-floorplan-check
 
-# The function checks of the grade and of the 1.0 copy run side by side.
+# The function checks of the grade, of the 1.0 copy and of the 2,048-flow
+# part run side by side.
 function-checks:
-	@$(MAKE) --no-print-directory -j 2 signoff-function release-1.0-function
+	@$(MAKE) --no-print-directory -j 3 signoff-function release-1.0-function part-2k-function
 
 # The grade's constraints must be exactly what their generator writes today.
 constraints-check:

@@ -7,7 +7,7 @@
 # check. The sub-make reads this file again with PART_2K_SUBMAKE set and then
 # sees none of its rules.
 .PHONY: part-2k-synth part-2k-floorplan part-2k-place part-2k-route part-2k-views part-2k-mode-timing \
-	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-equivalence
+	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-equivalence part-2k-function
 
 ifeq ($(PART_2K_SUBMAKE),)
 PART_2K_DIR ?= build/part_2k
@@ -45,6 +45,10 @@ part-2k-views:
 # part-2k-layout-checks, the checks of the routed layout.
 part-2k-layout-%:
 	$(PART_2K_SUB) layout-$*
+
+# Sign-off's function checks of the part: its bench runs, coverage and mutants.
+part-2k-function:
+	signoff run $(PART_2K_CONFIG) --only lock,design,bench,coverage,mutants --out $(PART_2K_DIR)/signoff-function
 
 part-2k-equivalence:
 	$(PART_2K_SUB) equivalence
