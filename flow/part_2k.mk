@@ -72,4 +72,25 @@ part-2k-picture: part-2k-place
 		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_LAYERS=TopMetal2 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit scripts/layout_picture.tcl > $(PART_2K_LAYOUT)/picture.log 2>&1 \
 		|| { tail -5 $(PART_2K_LAYOUT)/picture.log; exit 1; }
+
+# OWN CHECKS
+# The project's own checks of the stage that CHECK_STAGE names (detail_place
+# by default, eco for the routed layout) and their bad inputs, the macro
+# access power of the part's SYN flood and the hand-off power table.
+.PHONY: part-2k-own-checks part-2k-own-checks-faults part-2k-macro-power part-2k-floorplan-check-fault part-2k-power-table
+
+part-2k-own-checks:
+	$(PART_2K_SUB) own-checks
+
+part-2k-own-checks-faults:
+	$(PART_2K_SUB) own-checks-faults
+
+part-2k-macro-power:
+	$(PART_2K_SUB) macro-power
+
+part-2k-floorplan-check-fault:
+	$(PART_2K_SUB) floorplan-check-fault
+
+part-2k-power-table:
+	$(PART_2K_SUB) power-table
 endif
