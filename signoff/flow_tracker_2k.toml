@@ -1,6 +1,6 @@
 # The 2,048-flow part: the tree built with FLOWS_2048, twenty table banks and
 # the queue's two macros, at the specification's core_clk of 118 MHz.
-include = ["signoff/flow_tracker_2k.limits.toml", "signoff/flow_tracker.common.toml", "signoff/flow_tracker.part118.toml"]
+include = ["signoff/flow_tracker_2k.limits.toml", "signoff/flow_tracker.common.toml"]
 name = "flow_tracker_2k"
 design = "design_2k.json"
 
@@ -8,3 +8,36 @@ design = "design_2k.json"
 synth = "build/part_2k/synth/flow_tracker.v"
 def = "build/part_2k/layout/eco/flow_tracker.def"
 gds = "build/part_2k/views/flow_tracker.gds"
+
+# MODES
+# Those of the 118 MHz part.
+[[mode]]
+name = "func"
+sdc = ["constraints/flow_tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flow_tracker_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flow_tracker_mbist.sdc"]
+
+# Scan capture puts every domain on core_clk, so paths between domains that the functional modes
+# bound as crossings are timed here as ordinary paths.
+[[mode]]
+name = "capture"
+sdc = ["constraints/flow_tracker_capture.sdc"]
+
+# POWER
+# The window and the method are the 118 MHz part's (its power file): the analysis misses most of
+# a macro's access energy, so `make part-2k-macro-power` counts every access of the SYN flood's
+# full-rate window and prices it at the typical Liberty's clock-pin energy. A table bank is
+# accessed about half as often as a table macro of the 1,024-flow part: 3.07 to 3.37 mW a bank
+# and 4.00 mW a queue macro. The difference to the analysis, averaged over the instances of each
+# macro (1.79 to 2.12 and 2.04 to 2.06 mW), is added to each instance.
+[power]
+from_ns = "full_rate_start_ns"
+to_ns = "full_rate_end_ns"
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.953
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.054
