@@ -54,3 +54,15 @@ set stage_additions {detail_place part_2k_place_repair.tcl}
 # ROUTING
 # Layout jobs of this part keep to four threads.
 set route_thread_count 4
+
+# PARASITICS
+# Sign-off extracts with the technology file's via cuts and scales the
+# capacitance by 1.12 at slow and 0.88 at fast. On the platform's cuts the
+# first full pass read the export stream's enable in mbist and a scan link's
+# hold at fast about 0.1 ns better than sign-off, and both missed there (run
+# record "2,048-flow part: first full pass"). The layout extracts and repairs
+# as sign-off times, as the 133 MHz grade does, and the last repair keeps
+# 0.05 ns of hold in hand.
+set parasitic_cuts technology
+set corner_capacitance {slow 1.12 fast 0.88}
+set eco_hold_floor 0.05
