@@ -4,10 +4,14 @@ include = ["signoff/flow_tracker_2k.limits.toml", "signoff/flow_tracker.common.t
 name = "flow_tracker_2k"
 design = "design_2k.json"
 
+# The part's build folder (PART_2K_DIR of flow/part_2k.mk).
+[vars]
+part_dir = "build/part_2k"
+
 [files]
-synth = "build/part_2k/synth/flow_tracker.v"
-def = "build/part_2k/layout/eco/flow_tracker.def"
-gds = "build/part_2k/views/flow_tracker.gds"
+synth = "$part_dir/synth/flow_tracker.v"
+def = "$part_dir/layout/eco/flow_tracker.def"
+gds = "$part_dir/views/flow_tracker.gds"
 
 # MODES
 # Those of the 118 MHz part.
