@@ -1492,8 +1492,29 @@ At 54%, (3,303,348 + 580,510) / 0.54 = 7.192 mm2 of core, or 3,284.6 x
 2,189.7 um at 3:2. In whole sites and rows that is 3,284.64 x 2,188.62 um
 (6,843 sites, 579 rows), 7.189 mm2, for which the floorplan stage reports
 54.0%. The die, with the 10.08 um margin, is 3,304.80 x 2,208.78 um from the
-origin, 28.3% taller than release 1.0's. The outline is to be fixed again
-at the part's RTL freeze.
+origin, 28.3% taller than release 1.0's.
+
+The part's RTL is frozen with its first synthesis (README, RTL freeze), since
+its first full pass asked for no RTL change, and the outline is fixed with
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - frozen netlist
+     - 25,297 cells, 580,347 um2 (Liberty area), 8,550 registers, 109 clock
+       gates
+   * - macros
+     - 22, 3,303,348 um2
+   * - core
+     - 3,284.64 x 2,188.62 um, 7,188,829 um2, 54.0% starting utilization
+   * - die
+     - 3,304.80 x 2,208.78 um, 7,299,576 um2
+
+The die area is the part's outline goal (``die_area_um2`` between
+7,299,000 and 7,300,000 um2 in its sign-off configuration).
 
 Macro columns of the 2,048-flow part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -13,6 +13,14 @@ synth = "$part_dir/synth/flow_tracker.v"
 def = "$part_dir/layout/eco/flow_tracker.def"
 gds = "$part_dir/views/flow_tracker.gds"
 
+# OUTLINE
+# Fixed at the part's RTL freeze: a die of 3,304.80 x 2,208.78 um, 7,299,576 um2 (floorplan notes,
+# Outline of the 2,048-flow part).
+[[goal]]
+figure = "die_area_um2"
+min = 7299000
+max = 7300000
+
 # MODES
 # Those of the 118 MHz part.
 [[mode]]
