@@ -7,7 +7,7 @@
 # check. The sub-make reads this file again with PART_2K_SUBMAKE set and then
 # sees none of its rules.
 .PHONY: part-2k-synth part-2k-floorplan part-2k-place part-2k-route part-2k-views part-2k-mode-timing \
-	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-routed-picture part-2k-equivalence part-2k-function
+	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-routed-picture part-2k-equivalence part-2k-function part-2k-layout-checks
 
 ifeq ($(PART_2K_SUBMAKE),)
 PART_2K_DIR ?= build/part_2k
@@ -60,6 +60,10 @@ part-2k-equivalence:
 part-2k-mode-timing:
 	$(PART_2K_SUB) mode-timing
 
+# Decap and filler, spare reach and the clock tree on the routed part.
+part-2k-layout-checks:
+	$(PART_2K_SUB) layout-checks
+
 part-2k-floorplan-check:
 	$(PART_2K_SUB) floorplan-check
 
@@ -69,11 +73,12 @@ part-2k-early: part-2k-place
 # The floorplan notes' figure of the placed part.
 PART_2K_PICTURE ?= doc/layout_2k_placed.png
 
-# The run record's picture of the routed part.
+# The run record's picture of the routed part, at 6 um a pixel, since the
+# die is 1.7 times the 1,024-flow part's.
 PART_2K_ROUTED_PICTURE ?= runs/017_routed.png
 
 part-2k-routed-picture:
-	$(PART_2K_SUB) routed-picture ROUTED_PICTURE=$(PART_2K_ROUTED_PICTURE)
+	$(PART_2K_SUB) routed-picture ROUTED_PICTURE=$(PART_2K_ROUTED_PICTURE) PICTURE_RESOLUTION=6
 
 part-2k-picture: part-2k-place
 	PICTURE_DEF=$(PART_2K_LAYOUT)/detail_place/flow_tracker.def PICTURE_PNG=$(PART_2K_PICTURE) \
