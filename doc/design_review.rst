@@ -334,8 +334,9 @@ against the requirements, the plan, the records of the 1,024-flow part, the
 kit's macro views and the sign-off command's rules. Nothing was run in the
 review. The first draft used ten 1024x64 table macros and two 1024x32 queue
 macros, and the plan now banks the table in 512-word macros as stated below.
-The runs in the last column are named but have not yet been run on the
-2,048-flow part.
+The last column names the run that covers each finding and its result on
+the part's first full pass (run records "2,048-flow part: placement" and
+"2,048-flow part: first full pass").
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +358,8 @@ The runs in the last column are named but have not yet been run on the
        macros in all, and the queue keeps its 512x32 macros. The reach and
        pitch of release 1.0 then hold.
      - spare spacing script over the whole core, macros included, on the
-       routed layout of the 2,048-flow part (not yet run)
+       routed layout of the 2,048-flow part: 139.9 um at the farthest point,
+       315 groups (``make part-2k-layout-checks``)
    * - D2
      - The draft let the far strips, about 2.5 mm from the update, take its
        control through a register. Those slices hold the TCP state, the next
@@ -369,9 +371,10 @@ The runs in the last column are named but have not yet been run on the
        The compare and update logic stands where the farthest strip closes in
        one cycle, which the floorplan decides, not the placement.
      - bench case of the 2,048-flow part with back-to-back packets of one
-       flow through the far slices; placed timing at slow of the farthest
-       strip's select and write-register paths; bench latency at most 8
-       (none yet run)
+       flow in the last set of each bank, every packet moving every slice
+       (passes); placed timing at slow of the farthest strip (slice 4):
+       +0.909 ns on the select and +1.299 ns into its write register; bench
+       latency 7 cycles
    * - D3
      - With 1024x32 queue macros the ``mbist`` read on ``core_clk`` needs
        about 0.453 ns of port B clock offset (release 2.0 needed 0.532 ns at
@@ -389,8 +392,9 @@ The runs in the last column are named but have not yet been run on the
        ``exp_clk``.
      - low
      - The queue does not change: 512 words, 64 records.
-     - queue-full bench case of the 2,048-flow part and sign-off's crossing
-       check on it (not yet run)
+     - queue-full bench case of the 2,048-flow part (the stalled-queue
+       case of the ``backpressure`` run, passes) and sign-off's crossing
+       check on it (13 of 13)
    * - D5
      - The locked bench hard-codes 512 sets, a 9-bit set and the closed
        flag, so adding the define changes locked files and every
@@ -402,8 +406,10 @@ The runs in the last column are named but have not yet been run on the
        define, at release 3.0. The cases in ``tests/cases/`` stay locked. The
        1,024-flow part keeps every check, and the 2,048-flow part's checks
        follow its own annotation layout.
-     - ``signoff run --only lock,design,bench`` for every configuration, with
-       the locked cases unchanged (not yet run for the 2,048-flow part)
+     - ``signoff run --only lock,design,bench`` for ``flow_tracker``,
+       ``flow_tracker-eco1``, ``flow_tracker-g133``, ``flow_tracker-g133c``
+       and ``flow_tracker_2k``, each in a folder of its own: all pass, with
+       the locked cases unchanged
 
 The review found these sound: the 10-bit hash, the 16-bit annotation with
 an 11-bit flow index, the 2,048-cycle init sweep, aging at the default
