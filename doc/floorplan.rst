@@ -1724,10 +1724,13 @@ repaired because in mbist the export domain runs on ``core_clk``: the lockup
 latch where chain 0 leaves the export domain in the north-east for the first
 core flop in the south-west drives 3 mm in half a cycle (-2.2 ns before
 repair). The repair can bury a scan data pin deep in the buffer tree of its
-source's functional loads, and the floorplan check walks a chain through six
-buffers at most, so such a pin moves up its own branch to the deepest net
-within six buffers that has its source's polarity (one pin, under the
-self-test's expected value).
+source's functional loads, and the floorplan check walks a chain through a
+bounded number of single-output cells, so such a pin moves up its own branch
+to the deepest net within six buffers that has its source's polarity (one
+pin, under the self-test's expected value). The bound was six cells until
+the first full pass, whose repair drives the end of chain 1 to its
+``scan_out`` pin, 3 mm away, through six inverters and the port buffer;
+the check now walks up to eight.
 
 Results of the 2,048-flow part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

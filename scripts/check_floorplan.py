@@ -439,7 +439,9 @@ def check_chains(report, design, cells, settings):
                 direct.append((instance, "flop"))
             elif master == lockup and pin == "D":
                 direct.append((instance, "lockup"))
-            elif depth < 6 and master not in scan_masters and cells[master]["pins"].get(pin) == "INPUT" \
+            # Up to eight single-output cells between links: on the 2,048-flow part the last flop of
+            # a chain can stand 3 mm from its scan_out pin, behind six inverters and the port buffer.
+            elif depth < 8 and master not in scan_masters and cells[master]["pins"].get(pin) == "INPUT" \
                     and len(outputs(instance)) == 1 and len(cells[master]["pins"]) <= 4:
                 onward = net_of.get((instance, outputs(instance)[0]))
                 if onward and (next_links(onward, scan_out, depth + 1)
