@@ -7,7 +7,7 @@
 # check. The sub-make reads this file again with PART_2K_SUBMAKE set and then
 # sees none of its rules.
 .PHONY: part-2k-synth part-2k-floorplan part-2k-place part-2k-route part-2k-views part-2k-mode-timing \
-	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-routed-picture part-2k-equivalence part-2k-function part-2k-layout-checks
+	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-routed-picture part-2k-equivalence part-2k-function part-2k-layout-checks part-2k-signoff-run part-2k-signoff-steps
 
 ifeq ($(PART_2K_SUBMAKE),)
 PART_2K_DIR ?= build/part_2k
@@ -47,6 +47,17 @@ part-2k-views:
 # part-2k-layout-checks, the checks of the routed layout.
 part-2k-layout-%:
 	$(PART_2K_SUB) layout-$*
+
+# The part's whole sign-off on its routed layout and GDS, and the own checks
+# that sign-off does not make, each step run even after one fails.
+part-2k-signoff-run: part-2k-views
+	signoff run $(PART_2K_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_OPTIONS) --out $(PART_2K_DIR)/signoff
+
+PART_2K_OWN_STEPS = part-2k-own-checks part-2k-layout-checks part-2k-floorplan-check part-2k-macro-power
+
+part-2k-signoff-steps: export CHECK_STAGE = eco
+part-2k-signoff-steps: part-2k-views
+	@( $(call run_steps,2K,$(PART_2K_OWN_STEPS)) )
 
 # Sign-off's function checks of the part: its bench runs, coverage and mutants.
 part-2k-function:
