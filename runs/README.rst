@@ -156,3 +156,12 @@ holds the report lines, the cause and the fix.
      - 923 edges by 2,418 tracks, all with free tracks
      - 0 router markers, DRC not run
      - 809,618 (placed, before spares)
+   * - `2,048-flow part: first full pass <017_part_2k_first_pass.rst>`_
+     - 25,297 cells (the tree with ``FLOWS_2048``, frozen)
+     - GDS with fill, every check; first pass SIGNOFF FAIL (setup -0.065 ns in mbist, hold -0.017 ns), record run SIGNOFF PASS
+     - +0.256 (func and mbist, slow)
+     - 0
+     - +0.094 (fast)
+     - 904 edges by 2,448 tracks, all with free tracks
+     - 0 router markers, 0 DRC markers (sign-off, with density)
+     - 940,919 (routed, as sign-off counts it)
