@@ -383,8 +383,10 @@ the part's first full pass (run records "2,048-flow part: placement" and
      - medium
      - The queue keeps its 512x32 macros, whose read has about 0.9 ns in
        hand at 118 MHz with no offset.
-     - sign-off setup in ``mbist`` at slow on the 2,048-flow part (not yet
-       run)
+     - sign-off setup in ``mbist`` at slow on the 2,048-flow part: the
+       queue read is not the worst path; the first pass missed by 0.065 ns
+       on the export stream's enable from ``exp_tready``, a parasitics gap
+       of the layout's own timing, and the record run gives +0.256 ns
    * - D4
      - The draft gave the 1024-word queue 204 records. The queue keeps
        records in 8-word slots behind a Gray record pointer, so it would hold
