@@ -1735,9 +1735,16 @@ the check now walks up to eight.
 Results of the 2,048-flow part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-From ``make part-2k-views`` into ``build/part_2k`` (run record "2,048-flow
-part: placement"), slow corner with 5% derate and the constraints'
-uncertainty, clocks ideal before the tree:
+The table below is the first pass, from ``make part-2k-views`` at commit
+7ca96b0 (run record "2,048-flow part: placement"), slow corner with 5%
+derate and the constraints' uncertainty, clocks ideal before the tree, on
+the flow's own extraction with the platform's via cuts. Its whole sign-off
+missed setup in mbist by 0.065 ns and hold at fast by 0.017 ns, which that
+extraction read about 0.1 ns better. The part now extracts as sign-off
+does (Parasitics in ``flow/part_2k.tcl``), and its record run passes
+sign-off with +0.256 ns setup and +0.094 ns hold, a static drop of 0.272%
+and a spare reach of 139.9 um (run record "2,048-flow part: first full
+pass").
 
 .. list-table::
    :header-rows: 1
@@ -1790,10 +1797,10 @@ applicable.
    Detailed placement of the 2,048-flow part with the TopMetal2 edge buses
    and their taps. Made by ``make part-2k-picture``.
 
-Not done on the 2,048-flow part: the whole sign-off (slack on sign-off's
-extraction, electrical, power, drop, DRC, LVS, the own checks), the idle
-power, the bench on its netlists and equivalence. The drop figures above are
-hand estimates.
+The drop figures of the part's power grid above are hand estimates; the
+measured ones are in the run record. Not done on the 2,048-flow part: a
+balancing of its clock tree of its own (its spread misses the derived
+targets), a dynamic drop run, and the clock plan check with 22 macros.
 
 Not done or not checked here
 ----------------------------

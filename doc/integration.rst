@@ -20,6 +20,39 @@ the outline, pins and abstract of 1.1 (Release 2.0 below); releases 2.1 and
 2.2 rework its clock and hold repair inside the same outline, pins and
 abstract (below).
 
+The 2,048-flow part
+-------------------
+
+The 2,048-flow part is a new block with the same name, ports and pin
+edges, built from the same tree with ``FLOWS_2048``, and it is not a
+drop-in for any release: its die is 3,304.80 x 2,208.78 um, and its pins
+stand at positions of their own on the same edges (metadata and annotation
+west, export north, ring south, test east). It holds 20 table banks and
+the two queue macros, and it runs at the 118 MHz part's clocks and
+constraints. Its supply enters, as for the other parts, at five taps a rail
+on the north edge and five on the south edge. ``make part-2k-views`` builds
+its GDS, LEF, Liberty, netlist, SPEF and mode constraints into
+``build/part_2k/views``. Its figures so far come from its first full pass
+(run record "2,048-flow part: first full pass"), whose record run passes
+sign-off; the part is not yet released.
+
+What changes for the chip:
+
+* The switch's annotation decoder. The set takes bits 15:6 of
+  ``annot_data`` and the way bit 5, and the closed flag has no room, so a
+  close is seen only in the export stream's reason (interface
+  specification, Parts).
+* ``tracker_ready`` rises 2,051 ``core_clk`` edges after ``core_rst_n``
+  rises, against 1,027 for the 1,024-flow part, and an aging round takes
+  twice as long at the same ``SCAN_INTERVAL``.
+* The ``ID`` register reads 0x464C5432, so that software can tell the
+  parts apart. ``MBIST_STATUS_BANK1`` (0x0022) holds the self-test flags of
+  the ten bank-1 macros.
+* SYN-flood power is 103.01 mW (typical, the part's own macro access
+  figures), and the static drop 0.272% on ``VDD`` and 0.254% on ``VSS``;
+  the memory self-test, with all 22 macros in the march, draws 202.49 mW
+  (typical) and drops 0.641% and 0.868% (own check).
+
 Release 2.2: the grade's recovery closed
 ----------------------------------------
 
