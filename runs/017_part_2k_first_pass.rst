@@ -227,7 +227,12 @@ CHECK_STAGE=eco`` and ``make part-2k-layout-checks``):
      - 191,389 decap and 24,038 filler cells, no gap without a cell, no run
        of plain filler with room for a decap
    * - ``core_clk`` register spread, own clock check, slow / fast
-     - 301 / 250 ps (derived target 217 / 100 ps)
+     - 301 / 250 ps (derived target 217 / 100 ps): latest the staging and
+       export chain registers behind the slices' gates
+       (``u_slice3.chain_out`` 2.343 ns at slow, ``u_slice0.staging``
+       1.199 ns at fast), earliest the register file and the queue's write
+       side at slow (2.042 ns) and the key compare and slot scheduler at
+       fast (0.949 ns)
    * - macro power count
      - 3.07 to 3.37 mW a table bank, 4.00 mW a queue macro
 
