@@ -39,6 +39,10 @@ set define_options {}
 foreach name $defines {
     lappend define_options -define $name
 }
+# The count of cells by unit keeps the hierarchy; the netlist for layout is flat.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ne ""} {
+    set_keep_hierarchy -all
+}
 read_rtl -top flow_tracker {*}$define_options {*}$sources
 
 # RULES

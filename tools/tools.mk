@@ -46,6 +46,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_DIR)/hints $(SYNTH_DIR)/flow_tracker_cells.txt: $(SYNTH_NETLIST)
 
+# The same synthesis with the hierarchy kept, for the count of cells by unit.
+SYNTH_UNITS_DIR = $(SYNTH_DIR)/units
+
+$(SYNTH_UNITS_DIR)/flow_tracker.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_UNITS_DIR) && mkdir -p $(SYNTH_UNITS_DIR)
+	SYNTH_KEEP_HIERARCHY=1 $(SYNTHESIS) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(SYNTH_UNITS_DIR) $(SYNTH_DEFINES) \
+		> $(SYNTH_UNITS_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_UNITS_DIR)/synth.log; exit 1; }
+
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.
