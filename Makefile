@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: idle-split-routed signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check model ci FORCE
+.PHONY: synth-units idle-split-routed signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check model ci FORCE
 
 all: synth
 
@@ -82,6 +82,10 @@ $(SYNTH_SDC): $(SYNTH_DIR)/inputs.sha256
 	@! grep -q '^source $(SDC_DIR)/flow_tracker_ports.sdc' $@
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+# Cells and cell area by unit, from the same synthesis with the hierarchy kept.
+synth-units: $(SYNTH_UNITS_DIR)/flow_tracker.v
+	python3 scripts/unit_cells.py $< $(addprefix --liberty ,$(SLOW_LIBS)) | tee $(SYNTH_UNITS_DIR)/units.txt
 
 equivalence: $(EQ_DIR)/passed
 

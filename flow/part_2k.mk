@@ -6,7 +6,7 @@
 # script through flow/part_2k_stage.tcl, which gives it this part's macro
 # check. The sub-make reads this file again with PART_2K_SUBMAKE set and then
 # sees none of its rules.
-.PHONY: part-2k-synth part-2k-floorplan part-2k-place part-2k-route part-2k-views part-2k-mode-timing \
+.PHONY: part-2k-synth part-2k-synth-units part-2k-floorplan part-2k-place part-2k-route part-2k-views part-2k-mode-timing \
 	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-routed-picture part-2k-equivalence part-2k-function part-2k-layout-checks part-2k-signoff-run part-2k-signoff-steps
 
 ifeq ($(PART_2K_SUBMAKE),)
@@ -30,6 +30,9 @@ PART_2K_SUB = $(MAKE) --no-print-directory $(PART_2K_VARS)
 # STAGES
 part-2k-synth:
 	$(PART_2K_SUB) synth
+
+part-2k-synth-units:
+	$(PART_2K_SUB) synth-units
 
 part-2k-floorplan:
 	$(PART_2K_SUB) floorplan

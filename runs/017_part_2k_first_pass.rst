@@ -51,11 +51,145 @@ Cell counts
 
 The 1,024-flow figures are the tree synthesized as the 118 MHz part (``make
 eco-synth``), whose netlist is the same file as before the define went in.
+By unit (``make synth-units SYNTH_DIR=build/eco1/synth SDC_DIR=constraints
+CORE_PERIOD_NS=8.474`` and ``make part-2k-synth-units``; the same synthesis
+with the hierarchy kept, which counts about 3% more cells than the flat
+netlist):
+
+.. list-table:: Cells by unit, synthesis with the hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - 1,024-flow cells
+     - um2
+     - 2,048-flow cells
+     - um2
+     - macros
+   * - top clock gates, muxes and reset synchronizers
+     - 16
+     - 515
+     - 16
+     - 515
+     - 0 / 0
+   * - top glue
+     - 110
+     - 956
+     - 180
+     - 1,584
+     - 0 / 0
+   * - ``u_aging_scanner``
+     - 589
+     - 10,919
+     - 597
+     - 11,010
+     - 0 / 0
+   * - ``u_annotation_queue``
+     - 231
+     - 5,919
+     - 230
+     - 5,932
+     - 0 / 0
+   * - ``u_export_queue``
+     - 1,278
+     - 29,619
+     - 1,276
+     - 29,628
+     - 2 / 2
+   * - ``u_key_compare``
+     - 1,487
+     - 36,785
+     - 1,485
+     - 36,914
+     - 0 / 0
+   * - ``u_mbist_controller``
+     - 230
+     - 3,778
+     - 234
+     - 3,790
+     - 0 / 0
+   * - ``u_meta_ingress``
+     - 1,968
+     - 38,128
+     - 1,954
+     - 38,097
+     - 0 / 0
+   * - ``u_port_stats``
+     - 4,810
+     - 142,749
+     - 4,799
+     - 142,694
+     - 0 / 0
+   * - ``u_record_update``
+     - 178
+     - 2,827
+     - 177
+     - 2,810
+     - 0 / 0
+   * - ``u_register_file``
+     - 1,322
+     - 29,352
+     - 1,327
+     - 29,526
+     - 0 / 0
+   * - ``u_ring_node``
+     - 535
+     - 9,140
+     - 528
+     - 9,106
+     - 0 / 0
+   * - ``u_slice0``
+     - 2,009
+     - 43,873
+     - 2,548
+     - 51,483
+     - 2 / 4
+   * - ``u_slice1``
+     - 2,107
+     - 44,696
+     - 2,622
+     - 51,791
+     - 2 / 4
+   * - ``u_slice2``
+     - 1,989
+     - 44,241
+     - 2,529
+     - 51,736
+     - 2 / 4
+   * - ``u_slice3``
+     - 2,147
+     - 45,798
+     - 2,665
+     - 52,883
+     - 2 / 4
+   * - ``u_slice4``
+     - 2,222
+     - 46,707
+     - 2,748
+     - 54,076
+     - 2 / 4
+   * - ``u_slot_scheduler``
+     - 270
+     - 7,970
+     - 406
+     - 13,894
+     - 0 / 0
+   * - ``u_staging_control``
+     - 63
+     - 1,210
+     - 62
+     - 1,219
+     - 0 / 0
+   * - total
+     - 23,561
+     - 545,184
+     - 26,383
+     - 588,689
+     - 12 / 22
+
 A table slice grows from about 2,100 to 2,650 cells (the bank mux and the
-bank-1 self-test flags), the slot scheduler from 272 to 406 (an address
-register for every macro), and the other units stay within 2% (synthesis
-with the hierarchy kept, about 3% above the flat counts). The cell ceiling
-of the part is 60,000. On the routed layout sign-off counts 24,463 cells,
+bank-1 self-test flags), the slot scheduler from 270 to 406 (an address
+register for every macro), and the other units stay within 2%. The cell
+ceiling of the part is 60,000. On the routed layout sign-off counts 24,463 cells,
 buffers and ties aside, against the 25,297 of the first synthesis, and
 940,919 um2 of cell area as it counts it, against 580,347 um2 after
 synthesis; the breakdown by kind was not taken.
