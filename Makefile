@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth-units idle-split-routed signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check model ci FORCE
+.PHONY: synth-units idle-split-routed signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check reset-crossings-check model ci FORCE
 
 all: synth
 
@@ -209,6 +209,13 @@ model:
 # NETLIST RULES
 macro-inputs-check: $(SYNTH_NETLIST)
 	python3 scripts/check_macro_inputs.py $(SYNTH_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS))
+
+# A register that another domain's reset clears through a reset synchronizer
+# may feed only its own kind and the first stage of a synchronizer (the
+# crossing check of sign-off does not follow a reset through a clear pin).
+reset-crossings-check: $(SYNTH_NETLIST)
+	python3 scripts/check_reset_crossings.py $(SYNTH_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
+		--clock core_clk --clock exp_clk --clock ring_clk --show
 
 # CONTINUOUS INTEGRATION
 # The tree at the grade's clock: its model and cases, the grade's constraints

@@ -7,7 +7,8 @@
 # check. The sub-make reads this file again with PART_2K_SUBMAKE set and then
 # sees none of its rules.
 .PHONY: part-2k-synth part-2k-synth-units part-2k-floorplan part-2k-place part-2k-route part-2k-views part-2k-mode-timing \
-	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-routed-picture part-2k-equivalence part-2k-function part-2k-layout-checks part-2k-signoff-run part-2k-signoff-steps
+	part-2k-early part-2k-floorplan-check part-2k-picture part-2k-routed-picture part-2k-equivalence part-2k-function part-2k-layout-checks part-2k-signoff-run part-2k-signoff-steps \
+	part-2k-reset-crossings-check
 
 ifeq ($(PART_2K_SUBMAKE),)
 PART_2K_DIR ?= build/part_2k
@@ -33,6 +34,9 @@ part-2k-synth:
 
 part-2k-synth-units:
 	$(PART_2K_SUB) synth-units
+
+part-2k-reset-crossings-check:
+	$(PART_2K_SUB) reset-crossings-check
 
 part-2k-floorplan:
 	$(PART_2K_SUB) floorplan

@@ -87,11 +87,19 @@ modes = ["func", "mbist"]
 from = ["core_rst_n", "exp_rst_n", "ring_rst_n"]
 reason = "each domain reset is asserted asynchronously and released through its own reset_sync"
 
+# A core or export reset reaches another domain only at the two flops of a reset synchronizer of that
+# domain (u_export_alive in the core domain, u_core_up in the export domain, u_core_alive in the ring
+# domain), which catch even the shortest reset. Their output enters the logic only through a
+# synchronizer of two more flops (export_running, core_running, core_alive), so the logic sees the
+# reset on its own clock edges; u_core_up also clears the acknowledge copy that only the core side's
+# synchronizer reads. Sign-off does not follow a reset through a clear pin; make
+# reset-crossings-check does.
 [[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["u_core_reset.second", "u_export_reset.second"]
-reason = "the export and ring sides see a core reset, and the core side an export reset, through a reset_sync of their own"
+to = ["u_export_queue.u_export_alive.*", "u_export_queue.u_core_up.*", "u_ring_node.u_core_alive.*"]
+reason = "into the two flops of a reset synchronizer of the other domain, whose output only a further two-flop synchronizer reads"
 
 [[crossing]]
 scheme = "synchroniser"
