@@ -57,11 +57,8 @@ module export_queue (
 
   // CORE DOMAIN
   logic        write_allow;
-  /* verilator lint_off SYNCASYNCNET */
-  logic        export_alive_n;             // also taken through flops as data
-  /* verilator lint_on SYNCASYNCNET */
+  logic        export_alive_n;
   logic        export_running;
-  logic        queue_reset_n;
 
   logic        chain_valid_held;
   logic [63:0] chain_data_held;
@@ -95,8 +92,12 @@ module export_queue (
 
   // EXPORT DOMAIN
   logic        core_up_n;
-  logic        flush_ack_reset_n;
+  logic        core_running;
+  logic        writes_open;
   logic        flush_ack;
+  logic        flush_ack_next;
+  logic        flush_ack_out_reset_n;
+  logic        flush_ack_out;
   logic        flush_seen;
   logic [6:0]  write_view_gray;
   logic [6:0]  read_slot;
@@ -127,10 +128,10 @@ module export_queue (
     .data_out (write_allow)
   );
 
-  // The export reset clears the published write pointer and the core-side
-  // views of the export side at once, so the export side never samples a
-  // pointer from before its reset. The core-side logic follows two cycles
-  // later through export_running.
+  // The export reset is caught at once by a reset synchronizer of this
+  // domain, so that even the shortest one is seen, and reaches the core-side
+  // logic only through two more flops, as export_running, which changes on
+  // core clock edges alone.
   reset_sync u_export_alive (
     .clk       (clk),
     .rst_n_in  (exp_rst_n),
@@ -145,21 +146,25 @@ module export_queue (
     .data_out (export_running)
   );
 
-  assign queue_reset_n = rst_n & export_alive_n;
   assign export_in_reset = !export_running;
 
   // EXPORT SIDE VIEWS
-  sync_bits #(.WIDTH(7), .STAGES(2)) u_read_sync (
+  // Only the core reset clears them. The read pointer passes one flop more
+  // than export_running: the export reset clears the pointer as it reaches
+  // export_alive, so the view shows the cleared pointer in the cycle in
+  // which export_running has fallen or later, and every use of the view
+  // is qualified by export_running.
+  sync_bits #(.WIDTH(7), .STAGES(3)) u_read_sync (
     .clk      (clk),
-    .rst_n    (queue_reset_n),
+    .rst_n    (rst_n),
     .data_in  (read_gray),
     .data_out (read_view_gray)
   );
 
   sync_bits #(.WIDTH(1), .STAGES(2)) u_flush_ack_sync (
     .clk      (clk),
-    .rst_n    (queue_reset_n),
-    .data_in  (flush_ack),
+    .rst_n    (rst_n),
+    .data_in  (flush_ack_out),
     .data_out (flush_ack_seen)
   );
 
@@ -281,18 +286,23 @@ module export_queue (
   end
 
   // PUBLISHED WRITE POINTER
-  // Moves when the last word of a record is written into the macros.
+  // Moves when the last word of a record is written into the macros, and
+  // stays at zero from the cycle in which export_running falls until it
+  // rises again. The export side reads only while it sees export_running
+  // high after its own reset, so it never takes a pointer from before it.
   logic publish_clock;
 
   clock_gate u_publish_gate (
     .clk         (clk),
-    .enable      (publish || !queue_reset_n),
+    .enable      (publish || !export_running || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (publish_clock)
   );
 
-  always_ff @(posedge publish_clock or negedge queue_reset_n) begin
-    if (!queue_reset_n) begin
+  always_ff @(posedge publish_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_gray <= '0;
+    end else if (!export_running) begin
       write_gray <= '0;
     end else begin
       write_gray <= to_gray(from_gray(write_gray) + 7'd1);
@@ -302,8 +312,8 @@ module export_queue (
   // DROP COUNT
   // After an export reset the records that the queue held are counted, one
   // a cycle, between the drops of offered records. read_confirmed follows
-  // the read view one record at a time, so it keeps its value when the
-  // reset clears the view.
+  // the read view one record at a time and only while export_running is
+  // high, so it keeps its value when the reset clears the pointer.
   logic confirm_clock;
   logic backlog_clock;
 
@@ -319,7 +329,7 @@ module export_queue (
       read_confirmed <= '0;
     end else if (flush || export_stopped) begin
       read_confirmed <= '0;
-    end else if (read_view == read_confirmed + 7'd1) begin
+    end else if (export_running && read_view == read_confirmed + 7'd1) begin
       read_confirmed <= read_view;
     end
   end
@@ -433,8 +443,11 @@ module export_queue (
   end
 
   // EXPORT DOMAIN RESETS
-  // The core reset clears the flush acknowledge at once, so an acknowledge
-  // from before a core reset is never taken for the flush that it starts.
+  // The core reset is caught at once by a reset synchronizer of this domain,
+  // which clears the copy of the flush acknowledge that the core side reads,
+  // so that an acknowledge from before a core reset is never taken for the
+  // flush that it starts. The export side's own logic sees the core reset
+  // only through two more flops, as core_running, and through the flush flag.
   reset_sync u_core_up (
     .clk       (exp_clk),
     .rst_n_in  (rst_n),
@@ -442,7 +455,12 @@ module export_queue (
     .rst_n_out (core_up_n)
   );
 
-  assign flush_ack_reset_n = exp_rst_n & core_up_n;
+  sync_bits #(.WIDTH(1), .STAGES(2)) u_core_running (
+    .clk      (exp_clk),
+    .rst_n    (exp_rst_n),
+    .data_in  (core_up_n),
+    .data_out (core_running)
+  );
 
   // CORE SIDE VIEWS
   // The write pointer passes one flop more than the flush flag. A core
@@ -462,10 +480,22 @@ module export_queue (
     .data_out (flush_seen)
   );
 
+  // After an export reset the core side holds the write pointer at zero
+  // until export_running rises, which it does at least two core cycles
+  // after this side leaves reset; records start only once this side has
+  // seen export_running high.
+  sync_bits #(.WIDTH(1), .STAGES(2)) u_writes_open (
+    .clk      (exp_clk),
+    .rst_n    (exp_rst_n),
+    .data_in  (export_running),
+    .data_out (writes_open)
+  );
+
   // RECORD READS
-  // A record starts only when all its words are written and no flush is
-  // seen. A record that has started is read to its end, flush or not.
-  assign record_ready = write_view_gray != read_gray && !flush_seen && !flush_ack;
+  // A record starts only when all its words are written, no flush is seen
+  // and the core side takes records. A record that has started is read to
+  // its end, flush or not.
+  assign record_ready = write_view_gray != read_gray && !flush_seen && !flush_ack && writes_open;
   assign pop = exp_tvalid && exp_tready;
   assign buffered = 2'(exp_tvalid) + 2'(hold_valid) + 2'(read_pending) - 2'(pop);
   assign can_issue = buffered < 2'd2;
@@ -502,16 +532,28 @@ module export_queue (
   end
 
   // FLUSH ACKNOWLEDGE
-  // Raised with the read pointer at zero, once no record is being read.
-  always_ff @(posedge exp_clk or negedge flush_ack_reset_n) begin
-    if (!flush_ack_reset_n) begin
+  // Raised with the read pointer at zero, once no record is being read, and
+  // lowered when the flush flag is seen low or core_running low. flush_ack
+  // serves this side's logic; flush_ack_out, the copy that the core side
+  // reads, takes the same value and is also cleared by the core reset at
+  // once, and stays clear until core_running has fallen behind it.
+  assign flush_ack_next = core_running && flush_seen && (flush_ack || !sending);
+
+  always_ff @(posedge exp_clk or negedge exp_rst_n) begin
+    if (!exp_rst_n) begin
       flush_ack <= 1'b0;
-    end else if (flush_seen) begin
-      if (!sending) begin
-        flush_ack <= 1'b1;
-      end
     end else begin
-      flush_ack <= 1'b0;
+      flush_ack <= flush_ack_next;
+    end
+  end
+
+  assign flush_ack_out_reset_n = exp_rst_n & core_up_n;
+
+  always_ff @(posedge exp_clk or negedge flush_ack_out_reset_n) begin
+    if (!flush_ack_out_reset_n) begin
+      flush_ack_out <= 1'b0;
+    end else begin
+      flush_ack_out <= flush_ack_next;
     end
   end
 

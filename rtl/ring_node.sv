@@ -42,9 +42,7 @@ module ring_node (
   logic [5:0]  byte0_hop;
   logic        take_frame;
 
-  /* verilator lint_off SYNCASYNCNET */
-  logic        core_alive_n;             // also taken through flops as data
-  /* verilator lint_on SYNCASYNCNET */
+  logic        core_alive_n;
   logic        core_alive;
   logic        ack_seen;
   logic        ready_seen;
@@ -55,10 +53,14 @@ module ring_node (
   logic [7:0]  answer_byte;
 
   // CORE DOMAIN STATE
-  // The core reset reaches this domain at once and leaves it two ring cycles
-  // after the core domain, so even the shortest core reset is seen here. The
-  // acknowledge and ready views are reset with it, so no value from before a
-  // core reset is seen after it. The sequence uses a synchronized copy.
+  // The core reset is caught at once by a reset synchronizer of this domain
+  // and leaves it two ring cycles after the core domain, so even the
+  // shortest core reset is seen here. The sequence takes it only through two
+  // more flops, as core_alive, which changes on ring clock edges alone. The
+  // acknowledge and ready views are cleared by the ring reset only. The core
+  // reset clears their sources, and core_alive rises again no earlier than
+  // the fourth ring edge after the core reset asserts, when the views hold
+  // only values sampled after it.
   reset_sync u_core_alive (
     .clk       (clk),
     .rst_n_in  (core_rst_n),
@@ -75,14 +77,14 @@ module ring_node (
 
   sync_bits #(.WIDTH(1), .STAGES(2)) u_ack_sync (
     .clk      (clk),
-    .rst_n    (core_alive_n),
+    .rst_n    (rst_n),
     .data_in  (response_valid),
     .data_out (ack_seen)
   );
 
   sync_bits #(.WIDTH(1), .STAGES(2)) u_ready_sync (
     .clk      (clk),
-    .rst_n    (core_alive_n),
+    .rst_n    (rst_n),
     .data_in  (request_ready),
     .data_out (ready_seen)
   );
