@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth-units idle-split-routed signoff-builds-copy signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check reset-crossings-check model ci FORCE
+.PHONY: synth-units idle-split-routed signoff-builds-2k signoff-builds-tree grade-abstract-compare all synth equivalence signoff-design signoff-function function-checks signoff-early signoff signoff-run own-checks-routed model-test cases-check constraints-check macro-inputs-check reset-crossings-check model ci FORCE
 
 all: synth
 
@@ -100,36 +100,34 @@ signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # WHOLE SIGN-OFF
-# From a clean checkout, `make signoff` builds every release: 1.0 from its
-# copy of the tree, 1.1's metal-only ECO on it with the tree synthesized as
-# the 118 MHz part, 2.0 in its own copy (releases/release_2_0.mk), and the
-# 133 MHz grade from the tree: release 2.1's routed layout (its eco stage)
-# and release 2.2's stages on it; the copy builds beside the tree. It checks
-# the digests of 1.0, 1.1, 2.0 and 2.1. Then 2.2's sign-off runs beside
-# those of its own steps that do not read the sign-off run (the own checks on
-# the routed netlist and layout, the floorplan targets, the views, the
-# abstract against 2.1's, the clock plan, the idle split, the time base and
-# the hand-off power table), which take one layout or simulation job at a
-# time; last come the steps that read it (the macro power that the
-# configuration adds against the counted accesses, and the drop maps).
-# `make signoff-earlier` runs the sign-off runs of 1.0, 1.1, 2.0 and 2.1, one
-# after another with the machine to themselves. No two sign-off runs share
-# the machine, since the rtl check of 1.0 ran out of time once beside two
-# others and the own checks (run record "Release 2.0: the 133 MHz grade",
-# release run).
+# From a clean checkout, `make signoff` builds the two parts of the tree side
+# by side: the 133 MHz grade (synthesis, the layout up to its last stage, and
+# the views) and the 2,048-flow part (flow/part_2k.mk). Then the grade's
+# sign-off runs beside those of its own steps that do not read the sign-off
+# run (the own checks on the routed netlist and layout, the floorplan
+# targets, the netlist rules, the views, the clock plan, the idle split, the
+# time base and the hand-off power table), and the steps that read it follow
+# (the macro power that the configuration adds against the counted accesses,
+# and the drop maps); then the 2,048-flow part's sign-off runs beside its own
+# steps. No two sign-off runs share the machine, since the rtl check ran out
+# of time once beside two others and the own checks (run record "Release
+# 2.0: the 133 MHz grade", release run). The builds and sign-offs of earlier
+# releases (`make release-1.0`, `eco-route`, `release-2.0`, `release-2.1`,
+# `signoff-earlier` and the digest checks) run at the commit that the README
+# names.
 #
 # Every step runs, and the closing lines count the failures.
 SIGNOFF_JOBS ?= 11
-DIGEST_STEPS = release-1.0-check eco-check release-2.0-check release-2.1-check release-2.2-check
-GRADE_SIGNOFF_STEPS = own-checks-routed layout-checks floorplan-check macro-inputs-check views-check \
-	grade-abstract-compare clock-plan-check idle-split-routed timebase-check power-table
+GRADE_SIGNOFF_STEPS = own-checks-routed layout-checks floorplan-check macro-inputs-check reset-crossings-check \
+	views-check clock-plan-check idle-split-routed timebase-check power-table
 GRADE_AFTER_SIGNOFF_STEPS = macro-power-signoff ir-maps
+PART_2K_SIGNOFF_STEPS = part-2k-signoff-steps part-2k-reset-crossings-check
 EARLIER_SIGNOFF_STEPS = release-1.0-step-signoff-run eco-signoff-run release-2.0-signoff-run release-2.1-signoff-run
 
 SIGNOFF_RUN_OPTIONS ?=
 
-# 2.2 is a drop-in: its abstract must give chip routing the pins and
-# blockages of release 2.1's, which kept those of 2.0, 1.0 and 1.1.
+# Earlier grade releases were drop-ins: the abstract of release 2.2 kept the
+# pins and blockages of release 2.1's (at the commit that the README names).
 grade-abstract-compare: views $(R21_VIEWS_DIR)/flow_tracker.lef
 	$(MAKE) --no-print-directory views-abstract-compare REFERENCE_LEF=$(R21_VIEWS_DIR)/flow_tracker.lef
 
@@ -162,28 +160,30 @@ echo "$(1): $$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# Release 2.0 builds in its own copy and folder, beside the rest.
-signoff-builds-copy:
-	@$(MAKE) --no-print-directory -j 1 release-2.0
-
 signoff-builds-tree:
-	@$(MAKE) --no-print-directory -j 1 release-1.0 eco-synth eco-route eco-views synth route views
+	@$(MAKE) --no-print-directory -j 1 synth route views
+
+signoff-builds-2k:
+	@$(MAKE) --no-print-directory -j 1 part-2k-views
 
 signoff:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory -j 2 signoff-builds-copy signoff-builds-tree \
-		|| { echo "a layout, its views or the ECO failed"; exit 1; }
+	@$(MAKE) --no-print-directory -j 2 signoff-builds-tree signoff-builds-2k \
+		|| { echo "a layout or its views failed"; exit 1; }
 	@status=0; \
-	( $(call run_steps,digests,$(DIGEST_STEPS)) ) > build/signoff_steps_digests.log 2>&1 || status=1; \
-	( $(call run_steps,2.2 sign-off,signoff-run) ) > build/signoff_steps_2.2_run.log 2>&1 & run=$$!; \
-	( $(call run_steps,2.2,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff_steps_2.2.log 2>&1 & grade=$$!; \
+	( $(call run_steps,grade sign-off,signoff-run) ) > build/signoff_steps_grade_run.log 2>&1 & run=$$!; \
+	( $(call run_steps,grade,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff_steps_grade.log 2>&1 & grade=$$!; \
 	wait $$run || status=1; wait $$grade || status=1; \
-	( $(call run_steps,2.2 after sign-off,$(GRADE_AFTER_SIGNOFF_STEPS)) ) > build/signoff_steps_2.2_after.log 2>&1 \
+	( $(call run_steps,grade after sign-off,$(GRADE_AFTER_SIGNOFF_STEPS)) ) > build/signoff_steps_grade_after.log 2>&1 \
 		|| status=1; \
-	cat build/signoff_steps_digests.log build/signoff_steps_2.2_run.log build/signoff_steps_2.2.log \
-		build/signoff_steps_2.2_after.log; \
-	grep -h -E '^(digests|2\.2|2\.2 sign-off|2\.2 after sign-off): [0-9]+ passed' build/signoff_steps_digests.log \
-		build/signoff_steps_2.2_run.log build/signoff_steps_2.2.log build/signoff_steps_2.2_after.log; \
+	( $(call run_steps,2K sign-off,part-2k-signoff-run) ) > build/signoff_steps_2k_run.log 2>&1 & run=$$!; \
+	( $(call run_steps,2K steps,$(PART_2K_SIGNOFF_STEPS)) ) > build/signoff_steps_2k.log 2>&1 & steps=$$!; \
+	wait $$run || status=1; wait $$steps || status=1; \
+	cat build/signoff_steps_grade_run.log build/signoff_steps_grade.log build/signoff_steps_grade_after.log \
+		build/signoff_steps_2k_run.log build/signoff_steps_2k.log; \
+	grep -h -E '^(grade|grade sign-off|grade after sign-off|2K sign-off|2K steps): [0-9]+ passed' \
+		build/signoff_steps_grade_run.log build/signoff_steps_grade.log build/signoff_steps_grade_after.log \
+		build/signoff_steps_2k_run.log build/signoff_steps_2k.log; \
 	test $$status -eq 0
 
 signoff-earlier:
@@ -220,23 +220,21 @@ reset-crossings-check: $(SYNTH_NETLIST)
 # CONTINUOUS INTEGRATION
 # The tree at the grade's clock: its model and cases, the grade's constraints
 # against their generator, sign-off's lock, design, bench, coverage and
-# mutants, synthesis, placement, equivalence, early sign-off and the
-# floorplan targets; the bench of the 1.0 copy; release 2.0's copy, whose
-# patch must still apply to the tree and give the release's files (a change
-# to tb/pending without a new patch stopped a release run there); the proof
-# that the tree's 1,024-flow part equals release 1.1's RTL; and the
-# 2,048-flow part's function checks, synthesis, placement, equivalence,
-# early sign-off and floorplan targets. Every step
-# runs even after an earlier one failed, so that one run shows all that is
-# broken.
-CI_STEPS = model-test cases-check constraints-check function-checks release-2.0-tree synth macro-inputs-check \
-	place equivalence signoff-early floorplan-check eco-equivalence-release \
-	part-2k-place part-2k-equivalence part-2k-early part-2k-floorplan-check
+# mutants, synthesis, the netlist rules (macro inputs, reset crossings),
+# placement, equivalence, early sign-off and the floorplan targets; and the
+# 2,048-flow part's function checks, synthesis, reset crossings, placement,
+# equivalence, early sign-off and floorplan targets. The builds of earlier
+# releases (releases/, eco/) run at the commit that the README names, not
+# here. Every step runs even after an earlier one failed, so that one run
+# shows all that is broken.
+CI_STEPS = model-test cases-check constraints-check function-checks synth macro-inputs-check reset-crossings-check \
+	place equivalence signoff-early floorplan-check \
+	part-2k-reset-crossings-check part-2k-place part-2k-equivalence part-2k-early part-2k-floorplan-check
 
-# The function checks of the grade, of the 1.0 copy and of the 2,048-flow
-# part run side by side.
+# The function checks of the grade and of the 2,048-flow part run side by
+# side.
 function-checks:
-	@$(MAKE) --no-print-directory -j 3 signoff-function release-1.0-function part-2k-function
+	@$(MAKE) --no-print-directory -j 2 signoff-function part-2k-function
 
 # The grade's constraints must be exactly what their generator writes today.
 constraints-check:
