@@ -290,9 +290,10 @@ later through the aging scanner when no staging entry was free.
 
 With ``annot_ready`` held high, the annotation of a packet is offered at most
 8 cycles after the cycle in which its metadata was taken (the handshake
-distance). ``annot_ready`` low stalls only the annotation output. The queue
-behind it holds every annotation in flight, and ``meta_ready`` falls before
-it can overflow.
+distance). ``annot_ready`` low stalls only the annotation output. An offered
+annotation keeps ``annot_valid`` and ``annot_data`` until it is taken. The
+queue behind it holds every annotation in flight, and ``meta_ready`` falls
+before it can overflow.
 
 ``tracker_ready`` is low during core reset and during every init sweep, and
 in MBIST mode. The packets accepted before a core reset and not yet annotated
@@ -588,7 +589,7 @@ packet's timestamp, and the state, sequence fields and known bits as updated by
 the packet. The other direction's counters are zero. The annotation is that of
 the update. If the same packet also closes the flow, the saturated record takes
 the staging entry and the record written back is closed with reason closed,
-waiting for the aging scanner.
+waiting for the aging scanner; ``DEFERRED`` does not count it.
 
 Export staging and the queue
 ----------------------------
@@ -605,7 +606,8 @@ free entry leave the record with the counters of before the packet, closed and
 waiting with reason closed, counted once. A saturation export clears an earlier
 waiting reason, so the record written back waits only if this packet closes
 it. Only evictions are dropped, and they are counted. A record
-enters the stream only when all five of its words are in the queue.
+enters the stream only when all five of its words are in the queue. Records
+leave in the order of the compares that export them.
 ``EXPORTED`` counts records written into the queue.
 
 Aging
@@ -620,7 +622,8 @@ cycles, in order from set 0 to the last set (511, or 1,023 in the 2,048-flow
 part) and round again. A visit uses a read slot and a write slot that no
 packet takes, so under sustained full load visits wait. Read slots come every
 second cycle, so a ``SCAN_INTERVAL`` of 1 gives a visit every two cycles, as 2
-does. A visit changes at most one way, way 0 first:
+does. A visit changes at most one way, way 0 first, by the first of these
+rules that applies:
 
 * A record waiting with a nonzero reason is exported with that reason when a
   staging entry is free. A closed one stays closed with reason 0; a saturated
@@ -643,8 +646,9 @@ interval of 1). With an odd interval a visit may wait one cycle for its read
 slot, but the interval keeps counting, so the round keeps its length to within
 a cycle. With a staging entry free, an open record then leaves as aged no
 sooner than its idle time reaches ``IDLE_TIMEOUT`` and at most one round and
-one microsecond later. Under load packets take the read slots first and the
-round grows without a stated bound. The figures are in *Sweep times*.
+one microsecond later, or two rounds when the visit before took the other way
+of its set. Under load packets take the read slots first and the round grows
+without a stated bound. The figures are in *Sweep times*.
 
 ``TICK_CYCLES`` resets to 118, the core cycles in a microsecond at 118 MHz.
 At the 133 MHz speed grade software must write 133 after every core reset,
@@ -660,9 +664,9 @@ Init sweep
 An init sweep writes every set of both ways invalid, one set every two core
 cycles, so it takes 1,024 cycles in the 1,024-flow part and 2,048 in the
 2,048-flow part. It runs after every core reset and after every write of
-``HASH_SEED``. Before a sweep the pipeline drains, and when it starts every
-entry of the forwarding window is invalidated, so no record of before the sweep
-can reach a later packet. ``meta_ready`` and ``tracker_ready`` are low during
+``HASH_SEED``. A seed write during a sweep restarts it. Before a sweep the
+pipeline drains, and when it starts every entry of the forwarding window is
+invalidated, so no record of before the sweep can reach a later packet. ``meta_ready`` and ``tracker_ready`` are low during
 the sweep. After a seed write the sweep starts once every packet taken before
 the write has been annotated and the annotation taken, and ``tracker_ready``
 falls when the sweep starts. No aging visit runs from the seed write until the
@@ -745,8 +749,10 @@ ring carries one transaction at a time: the master sends a request only after
 the response to the previous one has arrived. A frame that arrives while the
 block is still serving a request or sending its response is discarded.
 
-Status: 00 done, 01 error (core domain in reset or in its first cycles after
-reset, or a write that the register refuses), 10 unmapped address.
+Status: 00 done, 01 error (core domain in reset, or a write that the register
+refuses), 10 unmapped address. A request that ends within four ring cycles
+after ``core_rst_n`` rises may get either status, and a later request is
+served. The data bytes of a response with status 01 or 10 have no meaning.
 
 Registers
 ---------
@@ -856,22 +862,26 @@ reset by core reset only.
      - RO
      - 0
      - packets of ingress port p (0 to 23). A read takes a snapshot of all
-       three counters of port p.
+       three counters of port p. One snapshot serves all ports:
+       ``PORT_BYTES_LO``, ``PORT_BYTES_HI`` and ``PORT_NEW_FLOWS`` of any port
+       read the counters of the port last read in ``PORT_PACKETS``.
    * - 0x0101 + 4p
      - ``PORT_BYTES_LO[p]``
      - RO
      - 0
-     - snapshot of payload bytes of port p, bits 31:0
+     - snapshot of payload bytes, bits 31:0
    * - 0x0102 + 4p
      - ``PORT_BYTES_HI[p]``
      - RO
      - 0
-     - snapshot of payload bytes of port p, bits 39:32
+     - snapshot of payload bytes, bits 39:32
    * - 0x0103 + 4p
      - ``PORT_NEW_FLOWS[p]``
      - RO
      - 0
-     - snapshot of flows inserted by packets of port p, 24 bits
+     - snapshot of flows inserted, 24 bits
+
+A write to a read-only register is refused.
 
 Counters wrap. Per-port counters count every accepted packet, tracked or not
 (packets 32 bits, payload bytes 40 bits). New flows count annotations with the
@@ -894,7 +904,7 @@ The two parts differ in these registers only:
      - ``MBIST_STATUS_BANK1``
      - unmapped, as in release 1.1: a read or a write gets status 10
      - RO, reset 0. Bits 9:0 are the fail flags of macros 12 to 21 (bit i is
-       macro 12 + i), other bits read 0. A write gets status 01.
+       macro 12 + i), other bits read 0.
 
 ``MBIST_STATUS`` has the same bits in both parts. In the 2,048-flow part its
 pass bit covers all 22 macros, bank 1 included.
@@ -906,15 +916,17 @@ Core reset alone
    Empties the pipeline and the staging entries, sets every register to its
    default, drops ``tracker_ready`` and ``meta_ready``, and runs an init sweep
    after release. Packets accepted and not yet annotated are lost. The export
-   side finishes the record it is sending, if all its words were written, and
-   drops the rest of the queue. A ring request that meets a core reset gets an
-   error response.
+   side finishes the record it is sending and the next one if its read has
+   begun, if all their words were written, and drops the rest of the queue. A
+   ring request that meets a core reset gets an error response.
 
 Export reset alone
    ``exp_tvalid`` falls. Records that the core side offers to the queue
    until the export side is out of reset are dropped and counted in
-   ``EXPORT_DROPS``, and so is what the queue held. After release the stream
-   starts with a whole record.
+   ``EXPORT_DROPS``, and so is what the queue held. A record that the reset
+   cuts on the stream is lost, and ``EXPORT_DROPS`` may count it, so the count
+   is exact to one record. After release the stream starts with a whole
+   record.
 
 Ring reset alone
    Drops the frame in progress and any response not yet sent. A core access
@@ -925,10 +937,10 @@ Memory self-test
 ----------------
 
 In MBIST mode (``mbist_mode`` high, changed only while the clocks are stopped
-or the core domain is in reset) the table and queue take no packets,
-``meta_ready`` and ``tracker_ready`` stay low, and no init sweep runs. The
-core reset that ends MBIST mode runs the sweep that clears the table. A START
-while a test is running is ignored. A write of 1 to
+or the core and export domains are in reset) the table and queue take no
+packets, ``meta_ready`` and ``tracker_ready`` stay low, and no init sweep runs.
+The core reset that ends MBIST mode runs the sweep that clears the table. A
+START while a test is running is answered 00 and ignored. A write of 1 to
 ``MBIST_CONTROL.START`` runs March C- on every macro in parallel at the core
 clock (12 macros, or 22 in the 2,048-flow part), both ports of the queue
 macros included, with all-zero and all-one data. Both banks of a way slice
