@@ -1023,8 +1023,8 @@ In functional operation the chip must hold ``test_mode``, ``scan_en`` and
 ``mbist_mode`` at 0. The functional constraints hold all three at 0, and the
 equivalence check compares with ``scan_en`` and ``test_mode`` at 0.
 ``test_mode`` and ``mbist_mode`` may change only while the clocks are stopped
-or the domains (for ``mbist_mode``, the core domain) are in reset (interface
-specification, Test pins and Memory self-test). ``scan_en`` is timed on
+or the domains (for ``mbist_mode``, the core and export domains) are in reset
+(interface specification, Test pins and Memory self-test). ``scan_en`` is timed on
 ``core_clk`` in the test modes.
 
 Each ``scan_out[k]`` is driven through a buffer from the last flop of chain k,
@@ -1047,10 +1047,11 @@ of the queue macros included, and the ring reads the result. The registers
 and their bits are in the interface specification (Registers, Memory
 self-test). The procedure:
 
-#. Hold ``core_rst_n`` low (or stop the clocks), set ``mbist_mode`` high, and
-   release the reset. ``core_clk`` runs at 118 MHz and ``ring_clk`` at 25 MHz.
-   ``meta_ready`` and ``tracker_ready`` stay low, and no init sweep runs.
-   ``STATUS`` (0x0008) reads 0x4 while the export domain is out of reset.
+#. Hold ``core_rst_n`` and ``exp_rst_n`` low (or stop the clocks), set
+   ``mbist_mode`` high, and release the resets. ``core_clk`` runs at 118 MHz
+   and ``ring_clk`` at 25 MHz. ``meta_ready`` and ``tracker_ready`` stay low,
+   and no init sweep runs. ``STATUS`` (0x0008) reads 0x4 while the export
+   domain is out of reset.
 #. Write 1 to ``MBIST_CONTROL.START`` (0x0020, bit 0) over the ring. Outside
    MBIST mode the write gets the error status and nothing starts. A START
    while a test runs is ignored.
@@ -1060,9 +1061,9 @@ self-test). The procedure:
    sets the fail flag of each failing macro in bits 27:16. Bit 16 + n flags
    macro n, where slice k way w is n = 2k + w, and the queue macros are 10
    (low word) and 11 (high word).
-#. To leave, hold ``core_rst_n`` low, set ``mbist_mode`` low, and release the
-   reset. The init sweep then clears the table, and ``tracker_ready`` rises
-   when it ends.
+#. To leave, hold ``core_rst_n`` and ``exp_rst_n`` low, set ``mbist_mode``
+   low, and release the resets. The init sweep then clears the table, and
+   ``tracker_ready`` rises when it ends.
 
 The self-test's power and drop are given under Supply and Power and drop.
 
