@@ -332,6 +332,22 @@ def signed32(value):
     return value - (1 << 32) if value & 0x80000000 else value
 
 
+def signed31(value):
+    value &= MASK31
+    return value - (1 << 31) if value & 0x40000000 else value
+
+
+# IDLE TIMES
+# Both are signed, so a last seen ahead of the reference gives a negative idle
+# time and never reaches a limit.
+def scanner_idle(now, last_seen):
+    return signed32(now - last_seen)
+
+
+def insertion_idle(timestamp, last_seen):
+    return signed31((timestamp >> 1) - (last_seen >> 1))
+
+
 # STATE MACHINE
 def next_state(state, flags, direction):
     fin = bool(flags & FIN)
@@ -367,8 +383,9 @@ def segment_length(meta):
     return meta.length + bool(meta.flags & SYN) + bool(meta.flags & FIN)
 
 
-# The aging scanner is not modelled, because its visits depend on cycle timing.
-# Cases that are checked against this model run with SCAN_INTERVAL at 0.
+# The aging scanner's visits depend on cycle timing, so only the state that
+# its rounds settle to at a fixed now is modelled (settle_scan). Cases that
+# are checked against this model run with SCAN_INTERVAL at 0.
 class FlowTracker:
     def __init__(self, part=PART_1024):
         self.part = part
@@ -478,10 +495,10 @@ class FlowTracker:
 
         minimum_age = self.registers[MIN_EVICT_AGE] >> 1
         chosen = None
-        chosen_idle = -1
+        chosen_idle = None
         for way, record in enumerate(ways):
-            idle = ((timestamp >> 1) - (record.last_seen >> 1)) & MASK31
-            if (record.closed or idle >= minimum_age) and idle > chosen_idle:
+            idle = insertion_idle(timestamp, record.last_seen)
+            if (record.closed or idle >= minimum_age) and (chosen is None or idle > chosen_idle):
                 chosen = way
                 chosen_idle = idle
         return chosen
@@ -559,6 +576,27 @@ class FlowTracker:
         if closes:
             outcome |= ANNOT_CLOSED
         return place, outcome
+
+    # AGING SCANNER
+    # Rounds at a fixed now with a free staging entry: a waiting record leaves
+    # with its reason first, and an idle record then leaves as aged, or
+    # without export when it is closed, and is invalidated.
+    def settle_scan(self, now):
+        timeout = self.registers[IDLE_TIMEOUT]
+        for ways in self.table:
+            for way, record in enumerate(ways):
+                if record is None:
+                    continue
+                if record.reason != REASON_NONE:
+                    self._export(record, record.reason)
+                    record.reason = REASON_NONE
+                    if not record.closed:
+                        for side in record.sides:
+                            side.packets = side.bytes = side.retransmissions = side.out_of_order = 0
+                if scanner_idle(now, record.last_seen) >= timeout:
+                    if not record.closed:
+                        self._export(record, REASON_AGED)
+                    ways[way] = None
 
     @staticmethod
     def _sequence_check(side, meta):

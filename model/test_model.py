@@ -17,6 +17,7 @@ from flow_tracker_model import (
     FIN_UPPER,
     FlowTracker,
     HASH_SEED,
+    IDLE_TIMEOUT,
     MIDSTREAM,
     MIN_EVICT_AGE,
     Metadata,
@@ -487,6 +488,42 @@ def test_idle_time_wraps_with_the_timestamp():
     assert model.packet(lower(ACK, 0, 0, 0x00000010, third)) == set_index << 7 | ANNOT_NEW
 
 
+# A header stamped a little earlier can follow its neighbour, so a last seen
+# ahead of the packet's timestamp is the common case of a negative idle time.
+def test_last_seen_ahead_of_the_timestamp_is_not_idle():
+    model = tracker()
+    set_index, (first, second, third) = ports_in_one_set(3)
+    model.packet(lower(SYN, 0, 0, 1_000_000, first))
+    model.packet(lower(SYN, 0, 0, 1_000_000, second))
+    assert model.packet(lower(SYN, 0, 0, 999_998, third)) == ANNOT_UNTRACKED
+    assert model.counters["UNTRACKED"] == 1
+    assert model.exports == []
+    assert [stored(model, way, set_index).key[2] for way in (0, 1)] == [first, second]
+    assert model.packet(upper(SYN | ACK, 0, 0, 1_000_000, first)) == set_index << 7 | ANNOT_DIRECTION
+    assert model.packet(upper(SYN | ACK, 0, 0, 1_000_000, second)) == set_index << 7 | 1 << 6 | ANNOT_DIRECTION
+
+
+# In 2 us units the idle time runs to 2^30 - 1; one unit more reads as ahead.
+def test_insertion_idle_time_ends_at_half_the_range():
+    model = tracker(minimum_age=2)
+    set_index, (first, second, third) = ports_in_one_set(3)
+    model.packet(lower(ACK, 0, 0, 0x10, first))
+    model.packet(lower(ACK, 0, 0, 0x10, second))
+    assert model.packet(lower(SYN, 0, 0, 0x80000010, third)) == ANNOT_UNTRACKED
+    assert model.packet(lower(SYN, 0, 0, 0x8000000E, third)) == set_index << 7 | ANNOT_NEW
+    assert model.exports[0].record.key[2] == first
+
+
+def test_closed_way_with_last_seen_ahead_is_evictable():
+    model = tracker()
+    set_index, (first, second, third) = ports_in_one_set(3)
+    model.packet(lower(ACK, 0, 0, 500, first))
+    model.packet(lower(ACK, 0, 0, 500, second))
+    model.packet(lower(RST, 0, 0, 500, second))
+    assert model.packet(lower(SYN, 0, 0, 496, third)) == set_index << 7 | 1 << 6 | ANNOT_NEW
+    assert len(model.exports) == 1
+
+
 def test_closed_way_is_taken_without_export():
     model = tracker(minimum_age=1000)
     set_index, (first, second, third) = ports_in_one_set(3)
@@ -513,6 +550,41 @@ def test_waiting_record_leaves_with_its_reason_when_evicted():
     assert model.packet(lower(SYN, 0, 0, 14, third)) == set_index << 7 | 1 << 6 | ANNOT_NEW
     evicted = model.exports[-1].record
     assert (evicted.key[2], evicted.reason, evicted.state) == (first, REASON_CLOSED, CLOSED_FIN)
+
+
+# AGING SCANNER
+def test_scanner_ages_flows_idle_for_the_timeout():
+    model = tracker()
+    model.write_register(IDLE_TIMEOUT, 1000)
+    set_index, (first, second) = ports_in_one_set(2)
+    model.packet(lower(SYN, 0, 0, 5000, first))
+    model.packet(lower(SYN, 0, 0, 5001, second))
+    model.packet(lower(RST, 1, 0, 5001, second))
+    model.settle_scan(5999)
+    assert len(model.exports) == 1
+    model.settle_scan(6000)
+    assert len(model.exports) == 2
+    aged = model.exports[1].record
+    assert (aged.key[2], aged.reason) == (first, REASON_AGED)
+    assert stored(model, 0, set_index) is None
+    assert stored(model, 1, set_index).closed
+    model.settle_scan(6001)
+    assert stored(model, 1, set_index) is None
+    assert len(model.exports) == 2
+
+
+def test_scanner_keeps_flows_last_seen_ahead_of_now():
+    model = tracker()
+    set_index, (first, second, other) = ports_in_one_set(3)
+    model.packet(lower(SYN, 0, 0, 0x00000005, first))
+    model.packet(lower(SYN, 0, 0, 0x00000005, second))
+    for now in (0x00000004, 0xFFFFFFF0, 0x80000006):
+        model.settle_scan(now)
+    assert model.exports == []
+    assert [stored(model, way, set_index).key[2] for way in (0, 1)] == [first, second]
+    assert model.packet(upper(SYN | ACK, 0, 0, 0x00000006, first)) == set_index << 7 | ANNOT_DIRECTION
+    model.settle_scan(0x80000004)
+    assert [export.record.reason for export in model.exports] == [REASON_AGED] * 2
 
 
 # REGISTERS, COUNTERS AND PORTS

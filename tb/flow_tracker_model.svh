@@ -399,7 +399,7 @@ package flow_tracker_model;
     set_t set;
     int hit_way;
     int victim;
-    logic [30:0] idle [2];
+    logic signed [30:0] idle [2];
     bit evictable [2];
     logic retransmission;
     logic out_of_order;
@@ -449,9 +449,11 @@ package flow_tracker_model;
           if (!table_records[set][way].valid)
             victim = way;
         if (victim < 0) begin
+          // A last seen ahead of the timestamp gives a negative idle time.
           for (int way = 0; way < 2; way++) begin
-            idle[way] = word.timestamp[31:1] - table_records[set][way].last_seen[31:1];
-            evictable[way] = is_closed(table_records[set][way]) || idle[way] >= min_evict_age[31:1];
+            idle[way] = $signed(word.timestamp[31:1] - table_records[set][way].last_seen[31:1]);
+            evictable[way] = is_closed(table_records[set][way])
+                          || (idle[way] >= 0 && $unsigned(idle[way]) >= min_evict_age[31:1]);
           end
           if (evictable[0] && evictable[1])
             victim = (idle[1] > idle[0]) ? 1 : 0;
@@ -491,12 +493,14 @@ package flow_tracker_model;
   // The state that many rounds of the scanner reach with no packets, at a fixed now.
   function automatic void settle_scan(logic [31:0] now, logic [31:0] idle_timeout, int packet_index);
     flow_record_t record;
+    logic signed [31:0] idle;
     bit changed;
     for (int set = 0; set < SETS; set++)
       for (int way = 0; way < 2; way++)
         do begin
           changed = 1'b0;
           record = table_records[set][way];
+          idle = $signed(now - record.last_seen);
           if (record.valid) begin
             if (record.reason != REASON_NONE) begin
               push_export(record, record.reason, EXPORT_SCAN, packet_index);
@@ -508,7 +512,7 @@ package flow_tracker_model;
               end
               record.reason = REASON_NONE;
               changed = 1'b1;
-            end else if (now - record.last_seen >= idle_timeout) begin
+            end else if (idle >= 0 && $unsigned(idle) >= idle_timeout) begin
               if (!is_closed(record))
                 push_export(record, REASON_AGED, EXPORT_SCAN, packet_index);
               record = '0;
