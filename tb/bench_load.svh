@@ -69,6 +69,7 @@
     finish_traffic();
     check_model_counters(1'b1);
     scanner_between_packets();
+    timestamps_out_of_order();
   endtask
 
   // SCANNER VISIT BETWEEN TWO PACKETS OF ONE FLOW
@@ -164,6 +165,151 @@
     if (visited == 0)
       mismatch("no scanner visit fell between the two packets of a flow");
     annotations_unpredicted = 1'b0;
+  endtask
+
+  // TIMESTAMPS OUT OF ORDER
+  // Headers stamped on different ports may reach the block a microsecond or
+  // two out of order, so now and a packet's timestamp can lie behind a last
+  // seen. That idle time is negative and reaches neither limit. The cases
+  // expect no record to leave and check that themselves.
+
+  // The count and reasons of the records of one flow that left from record first on.
+  function automatic string records_left_of(int id, int first);
+    string reasons [4] = '{"none", "closed", "aged", "saturated"};
+    logic [95:0] key;
+    logic direction;
+    int count;
+    string text;
+    canonical_key(metadata_t'(tcp_word(connections[id], 1'b0, 8'd0, 16'd0)), key, direction);
+    count = 0;
+    text = "";
+    for (int r = first; r < received_records.size(); r++)
+      if (received_records[r][0] == key[95:32] && received_records[r][1][31:0] == key[31:0]) begin
+        text = {text, count == 0 ? " as " : " and ", reasons[received_records[r][2][59:58]]};
+        count++;
+      end
+    return $sformatf("%0d%s", count, text);
+  endfunction
+
+  function automatic void expect_no_records(int pair [2], int first, string name);
+    int left;
+    left = received_records.size() - first;
+    if (left != 0)
+      mismatch($sformatf("%s: %0d records left, A's %s, B's %s, expected none", name, left,
+                         records_left_of(pair[0], first), records_left_of(pair[1], first)));
+  endfunction
+
+  task automatic send_labelled(int id, bit from_server, logic [7:0] flags, int delay, string label);
+    packet_label = label;
+    send_segment(id, from_server, flags, 16'd0, delay);
+    packet_label = "";
+  endtask
+
+  // The next packet of each flow of the pair must hit its way.
+  task automatic expect_pair_kept(int pair [2], string name);
+    int first;
+    first = packets_accepted;
+    send_labelled(pair[0], 1'b1, FLAGS_SYN_ACK, 0, {name, ", SYN with ACK of A"});
+    send_labelled(pair[1], 1'b1, FLAGS_SYN_ACK, 0, {name, ", SYN with ACK of B"});
+    finish_traffic();
+    for (int k = 0; k < 2; k++)
+      expect_flow_annotation(first + k, pair[k], 1'(k), 1'b1, ANNOTATED_NONE,
+                             $sformatf("%s, SYN with ACK of %s", name, k == 0 ? "A" : "B"));
+  endtask
+
+  // A miss stamped 2 us before the last seen of both ways, with MIN_EVICT_AGE
+  // at its reset value of 1 s, finds no way old enough.
+  task automatic earlier_timestamp_eviction(logic [31:0] stamp);
+    string name;
+    int pair [2];
+    int late;
+    int late_index;
+    int first_record;
+    logic [31:0] untracked_before;
+    logic [31:0] untracked;
+
+    name = "eviction by a SYN stamped 2 us early";
+    pair[0] = connection_in_free_set();
+    pair[1] = connection_in_set(connection_set(pair[0]));
+    late = connection_in_set(connection_set(pair[0]));
+    read_register(REG_UNTRACKED, untracked_before);
+    first_record = received_records.size();
+    exports_counted_only = 1'b1;
+
+    // A and B two slots apart, then C
+    packet_time_us = stamp;
+    send_labelled(pair[0], 1'b0, FLAGS_SYN, 0, {name, ", SYN of A"});
+    send_labelled(pair[1], 1'b0, FLAGS_SYN, 2, {name, ", SYN of B"});
+    packet_time_us = stamp - 32'd2;
+    late_index = packets_accepted;
+    send_labelled(late, 1'b0, FLAGS_SYN, 2, {name, ", SYN of C"});
+    finish_traffic();
+    packet_time_us = stamp;
+
+    if (seen_annotations[late_index] !== flow_annotation('0, 1'b0, 1'b0, ANNOTATED_UNTRACKED))
+      mismatch($sformatf("%s: C annotated %h (%s), expected untracked", name, seen_annotations[late_index],
+                         flags_text(seen_annotations[late_index])));
+    read_register(REG_UNTRACKED, untracked);
+    if (untracked - untracked_before != 32'd1)
+      mismatch($sformatf("%s: UNTRACKED rose by %0d, expected 1", name, untracked - untracked_before));
+    expect_no_records(pair, first_record, name);
+    expect_pair_kept(pair, name);
+    expect_no_records(pair, first_record, name);
+    exports_counted_only = 1'b0;
+  endtask
+
+  // With SCAN_INTERVAL at 2 and IDLE_TIMEOUT at its reset value of 30 s,
+  // packets of another flow stamped 1 us before the pair's last seen hold now
+  // there while the scanner goes round three times. A tick can move now up
+  // to the last seen between two of those packets, never past it.
+  task automatic earlier_timestamp_aging(logic [31:0] stamp);
+    string name;
+    int pair [2];
+    int other;
+    int first_record;
+    int first_packet;
+    longint end_cycle;
+
+    name = "aging with now 1 us behind the last seen";
+    pair[0] = connection_in_free_set();
+    pair[1] = connection_in_set(connection_set(pair[0]));
+    other = connection_in_free_set();
+    write_register(REG_SCAN_INTERVAL, 32'd2);
+    first_record = received_records.size();
+    exports_counted_only = 1'b1;
+
+    packet_time_us = stamp;
+    send_labelled(pair[0], 1'b0, FLAGS_SYN, 0, {name, ", SYN of A"});
+    send_labelled(pair[1], 1'b0, FLAGS_SYN, 2, {name, ", SYN of B"});
+    packet_time_us = stamp - 32'd1;
+    packet_label = {name, ", packet of the other flow"};
+    first_packet = packets_accepted;
+    open_connection(other);
+    end_cycle = core_cycle + 3 * 2 * SETS;
+    for (int i = 0; core_cycle < end_cycle; i++)
+      send_segment(other, i[0], FLAGS_DATA, 16'd64, 10);
+    packet_label = "";
+    finish_traffic();
+    settle_scan(stamp - 32'd1, DEFAULT_IDLE_TIMEOUT, packets_accepted);
+    write_register(REG_SCAN_INTERVAL, 32'd0);
+    finish_traffic();
+    packet_time_us = stamp;
+
+    $display("aging: %0d packets of another flow stamped 1 us behind the last seen of a pair in set %0d",
+             packets_accepted - first_packet, connection_set(pair[0]));
+    expect_no_records(pair, first_record, name);
+    expect_pair_kept(pair, name);
+    exports_counted_only = 1'b0;
+  endtask
+
+  // From a core reset, so that MIN_EVICT_AGE and IDLE_TIMEOUT hold their reset values.
+  task automatic timestamps_out_of_order();
+    hold_core_reset(4);
+    annotations_unpredicted = 1'b0;
+    start_tracking();
+    earlier_timestamp_eviction(packet_time_us + 32'd1000);
+    earlier_timestamp_aging(packet_time_us + 32'd1000);
+    check_model_counters(1'b1);
   endtask
 
   // BACKPRESSURE RUN

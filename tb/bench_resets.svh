@@ -397,6 +397,52 @@
       mismatch($sformatf("EXPORTED %0d with %0d records left and %0d offered", exported, records_received,
                          flow_tracker_model::exported_count));
     check_model_counters(1'b0);
+    export_reset_after_records(127);
+  endtask
+
+  // EXPORT RESET WITH THE QUEUE EMPTY
+  // After a core reset the given number of evictions, one every 14 core
+  // cycles, all leave on the stream, and an export reset then finds the queue
+  // empty. EXPORT_DROPS is exact to one record, so it may rise by one at most.
+  // The run passes 127 records, which takes the queue's record pointers,
+  // counted modulo 128 from the last core or export reset, to one short of a
+  // whole turn.
+  task automatic export_reset_after_records(int count);
+    int pair [2];
+    int evicting;
+    int received;
+    logic [31:0] exported;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+
+    hold_core_reset(4);
+    start_tracking();
+    write_register(REG_MIN_EVICT_AGE, 32'd0);
+    pair[0] = connection_in_free_set();
+    pair[1] = connection_in_set(connection_set(pair[0]));
+    for (int k = 0; k < 2; k++)
+      send_segment(pair[k], 1'b0, FLAGS_SYN, 16'd0);
+    received = records_received;
+    for (int i = 0; i < count; i++) begin
+      evicting = connection_in_set(connection_set(pair[0]));
+      send_segment(evicting, 1'b0, FLAGS_SYN, 16'd0, 13);
+    end
+    finish_traffic();
+    read_register(REG_EXPORTED, exported);
+    if (records_received - received != count || exported != 32'(count))
+      mismatch($sformatf("%0d evictions after a core reset: %0d records left and EXPORTED %0d", count,
+                         records_received - received, exported));
+
+    read_register(REG_EXPORT_DROPS, drops_before);
+    hold_export_reset(3);
+    core_cycles(400);
+    read_register(REG_EXPORT_DROPS, drops_after);
+    $display("reset_export: EXPORT_DROPS %0d before and %0d after an export reset, the queue empty after %0d records",
+             drops_before, drops_after, count);
+    if (drops_after - drops_before > 32'd1)
+      mismatch({$sformatf("export reset with the queue empty after %0d records: EXPORT_DROPS %0d before and %0d after",
+                          count, drops_before, drops_after), ", expected a rise of at most 1"});
+    expect_register(REG_STATUS, 32'h1, "STATUS after an export reset with the queue empty");
   endtask
 
   // RING RESET ALONE

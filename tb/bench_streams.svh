@@ -4,6 +4,7 @@
     longint      cycle;
     int          index;
     bit          predicted;
+    string       label;
   } pending_annotation_t;
 
   pending_annotation_t pending_annotations [$];
@@ -12,6 +13,7 @@
   logic [15:0]         case_annotations [0:8191];
 
   bit     use_model = 1'b0;   // expected annotations from the model, else from the case file
+  string  packet_label = "";   // names the packets of a directed case in mismatch messages
   bit     annotations_unpredicted = 1'b0;   // the run checks them from seen_annotations
   bit     latency_checked = 1'b1;
   int     packets_accepted = 0;
@@ -25,6 +27,7 @@
     entry.index = packets_accepted;
     entry.cycle = core_cycle;
     entry.predicted = !annotations_unpredicted;
+    entry.label = packet_label;
     if (annotations_unpredicted)
       entry.expected = '0;
     else if (use_model)
@@ -103,9 +106,22 @@
   logic [15:0] held_annotation = '0;
   bit          annotation_stalled = 1'b0;
 
+  function automatic string flags_text(logic [15:0] word);
+    string names [5] = '{"new", "retransmission", "out of order", "closed", "untracked"};
+    logic [4:0] flags;
+    string text;
+    flags = annotation_flags(word);
+    text = "";
+    for (int i = 0; i < 5; i++)
+      if (flags[4 - i])
+        text = {text, text == "" ? "" : ", ", names[i]};
+    return text == "" ? "no flag" : text;
+  endfunction
+
   function automatic void check_annotation(logic [15:0] seen);
     pending_annotation_t entry;
     longint latency;
+    string packet;
     if (pending_annotations.size() == 0) begin
       mismatch($sformatf("annotation %h with no packet waiting for one (%0d seen)", seen, annotations_seen));
       return;
@@ -113,8 +129,13 @@
     entry = pending_annotations.pop_front();
     annotations_seen++;
     seen_annotations[entry.index] = seen;
-    if (entry.predicted && seen !== entry.expected)
-      mismatch($sformatf("annotation of packet %0d: expected %h, seen %h", entry.index, entry.expected, seen));
+    if (entry.predicted && seen !== entry.expected) begin
+      packet = $sformatf("%0d", entry.index);
+      if (entry.label != "")
+        packet = $sformatf("%s (%s)", packet, entry.label);
+      mismatch($sformatf("annotation of packet %s: expected %h (%s), seen %h (%s)", packet, entry.expected,
+                         flags_text(entry.expected), seen, flags_text(seen)));
+    end
     latency = core_cycle - entry.cycle;
     if (latency_checked) begin
       if (latency > max_latency)
