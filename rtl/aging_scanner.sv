@@ -99,9 +99,11 @@ module aging_scanner
   end
 
   // IDLE BOUNDS
-  // A record is idle for at least IDLE_TIMEOUT when its last-seen time lies in
-  // [now + 1, now - IDLE_TIMEOUT] on the 2^32 circle. The interval wraps
-  // exactly when now + 1 exceeds the timeout.
+  // Idle time is now - last_seen as a signed number, so a last-seen time
+  // ahead of now is not idle. A record is idle for at least IDLE_TIMEOUT when
+  // its last-seen time lies in [now + 2^31 + 1, now - IDLE_TIMEOUT] on the
+  // 2^32 circle. The interval wraps exactly when now is at least the timeout
+  // and below 2^31 - 1.
   // The bounds are read only in the cycle after a grant, and a grant comes
   // only while a visit is pending, so they load only then.
   logic bounds_clock;
@@ -114,9 +116,9 @@ module aging_scanner
   );
 
   always_ff @(posedge bounds_clock) begin
-    idle_after <= now + 32'd1;
+    idle_after <= now + 32'h8000_0001;
     idle_until <= now - idle_timeout;
-    idle_wraps <= now >= idle_timeout && !(&now);
+    idle_wraps <= now >= idle_timeout && now < 32'h7fff_ffff;
   end
 
   assign request = pending && !hold;

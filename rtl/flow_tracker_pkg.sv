@@ -82,7 +82,7 @@ package flow_tracker_pkg;
   // PACKET WORD
   // The eviction bounds are 32-bit forms of the 2 us comparison: a last-seen
   // time L is idle long enough when it lies in [evict_after, evict_until] on
-  // the 2^32 circle, with evict_after = {ts[31:1] + 1, 0} and
+  // the 2^32 circle, with evict_after = {ts[31:1] + 2^30 + 1, 0} and
   // evict_until = {ts[31:1] - MIN_EVICT_AGE[31:1], 1}.
   typedef struct packed {
     logic [95:0] key;

@@ -206,8 +206,9 @@ module key_compare
   end
 
   // PACKET CHOICE
-  // Idle order at 2 us resolution, measured from the packet's own time:
-  // way 1 is idler when it lies further back from the start of the interval.
+  // Idle order at 2 us resolution, by the signed idle time from the packet's
+  // own time. The start of the interval is the idlest last-seen time, and
+  // way 1 is idler when it lies nearer to it going round the circle.
   logic       hit;
   logic       hit_way;
   logic [1:0] evictable;

@@ -116,15 +116,18 @@ module meta_ingress
   end
 
   // EVICTION BOUNDS
-  // The interval [after, until] wraps exactly when ts[31:1] + 1 exceeds the
-  // minimum age, which needs no sum.
+  // Idle time is ts[31:1] - last_seen[31:1] as a signed 31-bit number, so a
+  // last-seen time ahead of the packet is never old enough. The interval
+  // [ts[31:1] + 2^30 + 1, ts[31:1] - MIN_EVICT_AGE[31:1]] wraps exactly when
+  // ts[31:1] is at least the minimum age and below 2^30 - 1, which needs no
+  // sum.
   logic [30:0] evict_after;
   logic [30:0] evict_until;
   logic        evict_wraps;
 
-  assign evict_after = timestamp[31:1] + 31'd1;
+  assign evict_after = timestamp[31:1] + 31'h4000_0001;
   assign evict_until = timestamp[31:1] - min_evict_age[31:1];
-  assign evict_wraps = timestamp[31:1] >= min_evict_age[31:1] && !(&timestamp[31:1]);
+  assign evict_wraps = timestamp[31:1] >= min_evict_age[31:1] && timestamp[31:1] < 31'h3fff_ffff;
 
   // PACKET REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
