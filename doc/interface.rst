@@ -538,12 +538,14 @@ Insertion
 An invalid way is taken first, way 0 before way 1. Otherwise a way is
 evictable when it is closed, or when its idle time is at least
 ``MIN_EVICT_AGE``. A packet measures idle time from its own timestamp at 2 us
-resolution: ``idle = (timestamp[31:1] - last_seen[31:1])`` modulo 2^31, and
-the way is old enough when ``idle >= MIN_EVICT_AGE[31:1]``. Of two evictable
-ways the one with the larger ``idle`` is taken, way 0 on a tie. The victim is exported unless it is closed with
-reason 0 (already exported). Its reason in the export is its waiting reason,
-else aged. An eviction export that finds no free staging entry is dropped and
-counted in ``EXPORT_DROPS``.
+resolution, with ``idle = timestamp[31:1] - last_seen[31:1]`` as a signed
+31-bit number, and the way is old enough when ``idle >= MIN_EVICT_AGE[31:1]``.
+A last seen ahead of the timestamp gives a negative ``idle``, so such a way is
+evictable only when it is closed. Of two evictable ways the one with the
+larger ``idle`` is taken, way 0 on a tie. The victim is exported unless it is
+closed with reason 0 (already exported). Its reason in the export is its
+waiting reason, else aged. An eviction export that finds no free staging entry
+is dropped and counted in ``EXPORT_DROPS``.
 
 The inserted record has valid 1, the key, first seen and last seen equal to
 the packet's timestamp, export reason 0, the counters of this packet in its
@@ -615,8 +617,10 @@ Aging
 
 ``now`` is a 32-bit microsecond time base. It is loaded with the timestamp of
 every accepted TCP packet while tracking is enabled, and otherwise advances by
-one every ``TICK_CYCLES`` core cycles. The scanner measures idle time as
-``now - last_seen`` modulo 2^32, with all 32 bits. With ``SCAN_INTERVAL`` nonzero and
+one every ``TICK_CYCLES`` core cycles. Timestamps need not rise, so ``now``
+can step back. The scanner measures idle time as ``now - last_seen`` with all
+32 bits, as a signed 32-bit number, so a record whose last seen is ahead of
+``now`` is not idle. With ``SCAN_INTERVAL`` nonzero and
 tracking enabled, the scanner visits one set every ``SCAN_INTERVAL`` core
 cycles, in order from set 0 to the last set (511, or 1,023 in the 2,048-flow
 part) and round again. A visit uses a read slot and a write slot that no
@@ -788,12 +792,14 @@ reset by core reset only.
      - ``IDLE_TIMEOUT``
      - RW
      - 30,000,000
-     - idle time in us after which the scanner ages an open record
+     - idle time in us after which the scanner ages an open record, at most
+       2^31 - 1. The outcome of a larger value is not specified.
    * - 0x0004
      - ``MIN_EVICT_AGE``
      - RW
      - 1,000,000
-     - idle time in us after which a miss may evict an open record
+     - idle time in us after which a miss may evict an open record, at most
+       2^31 - 1. The outcome of a larger value is not specified.
    * - 0x0005
      - ``SCAN_INTERVAL``
      - RW
