@@ -792,6 +792,7 @@ module flow_tracker (
 
   // REGISTERS AND RING
   logic        request_valid;
+  logic        node_alive;
   logic        request_write;
   logic [15:0] request_address;
   logic [31:0] request_data;
@@ -805,6 +806,7 @@ module flow_tracker (
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .request_valid     (request_valid),
+    .node_alive        (node_alive),
     .request_write     (request_write),
     .request_address   (request_address),
     .request_data      (request_data),
@@ -851,6 +853,7 @@ module flow_tracker (
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .request_valid   (request_valid),
+    .core_alive      (node_alive),
     .request_write   (request_write),
     .request_address (request_address),
     .request_data    (request_data),

@@ -8,6 +8,7 @@ module register_file
 
   // ring node, held by the ring domain while request_valid is high
   input  logic        request_valid,
+  input  logic        node_alive,          // ring domain: the ring node sees this domain out of reset
   input  logic        request_write,
   input  logic [15:0] request_address,
   input  logic [31:0] request_data,
@@ -89,6 +90,7 @@ module register_file
   localparam logic [7:0]  RESET_TICK_CYCLES   = 8'd118;
 
   typedef enum logic [2:0] {
+    ACCESS_WAIT_NODE,
     ACCESS_WAIT_LOW,
     ACCESS_IDLE,
     ACCESS_DECODE,
@@ -98,6 +100,7 @@ module register_file
 
   access_state_t state;
   logic          request_seen;
+  logic          node_alive_seen;
 
   logic          access_write;
   logic [15:0]   access_address;
@@ -128,19 +131,37 @@ module register_file
     .data_out (request_seen)
   );
 
+  // The ring node's view of this domain's reset, without reset for the same
+  // reason.
+  sync_bits #(.WIDTH(1), .STAGES(2)) u_node_alive_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (node_alive),
+    .data_out (node_alive_seen)
+  );
+
   // HANDSHAKE
-  // After reset the core side first waits for the request to be low, so a
-  // request that the ring side answered with an error during the reset is
-  // never served. request_ready tells the ring side when it may raise one.
+  // After reset the core side first waits until it sees the ring node's view
+  // of this domain low, so that the node has seen the reset, and then until
+  // it sees that view high and the request low. A request that the ring side
+  // raised or answered with an error around the reset is therefore never
+  // served, and request_ready, which tells the ring side when it may raise
+  // one, never rises before the node has seen the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= ACCESS_WAIT_LOW;
+      state <= ACCESS_WAIT_NODE;
       request_ready <= 1'b0;
       response_valid <= 1'b0;
     end else begin
       case (state)
+        ACCESS_WAIT_NODE: begin
+          if (!node_alive_seen) begin
+            state <= ACCESS_WAIT_LOW;
+          end
+        end
+
         ACCESS_WAIT_LOW: begin
-          if (!request_seen) begin
+          if (node_alive_seen && !request_seen) begin
             request_ready <= 1'b1;
             state <= ACCESS_IDLE;
           end
@@ -170,7 +191,7 @@ module register_file
           end
         end
 
-        default: state <= ACCESS_WAIT_LOW;
+        default: state <= ACCESS_WAIT_NODE;
       endcase
     end
   end

@@ -9,6 +9,7 @@ module ring_node (
   output logic        ring_out_valid,
   output logic [7:0]  ring_out_data,
   output logic        request_valid,
+  output logic        core_alive,        // this node's view of the core domain out of reset
   output logic        request_write,
   output logic [15:0] request_address,
   output logic [31:0] request_data,
@@ -43,7 +44,6 @@ module ring_node (
   logic        take_frame;
 
   logic        core_alive_n;
-  logic        core_alive;
   logic        ack_seen;
   logic        ready_seen;
 

@@ -103,8 +103,8 @@ reason = "into the two flops of a reset synchronizer of the other domain, whose 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_export_queue.write_gray", "u_export_queue.read_gray", "u_export_queue.flush", "u_export_queue.flush_ack_out", "u_export_queue.u_export_running.stage[1]", "u_ring_node.request_valid", "u_register_file.request_ready", "u_register_file.response_valid"]
-reason = "queue pointers in Gray code, the flush request and acknowledge, the core side's export_running that opens the export side's reads, and the ring request, ready and response handshake, each through sync_bits"
+from = ["u_export_queue.write_gray", "u_export_queue.read_gray", "u_export_queue.flush", "u_export_queue.flush_ack_out", "u_export_queue.u_export_running.stage[1]", "u_ring_node.u_alive_sync.stage[1]", "u_ring_node.request_valid", "u_register_file.request_ready", "u_register_file.response_valid"]
+reason = "queue pointers in Gray code, the flush request and acknowledge, the core side's export_running that opens the export side's reads, the ring node's view of the core reset that the register file waits for, and the ring request, ready and response handshake, each through sync_bits"
 
 [[crossing]]
 scheme = "qualified"
