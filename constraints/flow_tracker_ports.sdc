@@ -39,9 +39,9 @@ set_output_delay {*}$ring_outside -max 18.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # RESETS
-# The domain resets are asynchronous and reach only the first stages of the reset synchronizers.
-# One core period bounds that wire so that it cannot grow across the die, and hold is cut because
-# the synchronizer, not the wire, decides the cycle in which a release lands.
+# The domain resets are asynchronous and reach only their reset synchronizers, where each clears
+# both flops. One core period bounds that wire so that it cannot grow across the die, and hold is
+# cut because the synchronizer, not the wire, decides the cycle in which a release lands.
 set reset_inputs [get_ports {core_rst_n exp_rst_n ring_rst_n}]
 set_max_delay 8.474 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
