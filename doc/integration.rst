@@ -1025,7 +1025,9 @@ equivalence check compares with ``scan_en`` and ``test_mode`` at 0.
 ``test_mode`` and ``mbist_mode`` may change only while the clocks are stopped
 or the domains (for ``mbist_mode``, the core and export domains) are in reset
 (interface specification, Test pins and Memory self-test). ``scan_en`` is timed on
-``core_clk`` in the test modes.
+``core_clk`` in capture, where it falls after the last shift edge and rises
+after the capture edge, with the scan inputs' budget of 18 ns; shift holds it at
+1 and the functional and self-test modes at 0.
 
 Each ``scan_out[k]`` is driven through a buffer from the last flop of chain k,
 so it toggles in functional operation. The chip must not use it as a
