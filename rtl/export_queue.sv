@@ -153,7 +153,11 @@ module export_queue (
   // than export_running: the export reset clears the pointer as it reaches
   // export_alive, so the view shows the cleared pointer in the cycle in
   // which export_running has fallen or later, and every use of the view
-  // is qualified by export_running.
+  // is qualified by export_running. The acknowledge passes as many flops as
+  // the pointer: the export side sets its pointer to zero, which may change
+  // several bits, on the edge at which it raises the acknowledge, and the
+  // flush flag, which the view clears one edge later, keeps the room rule
+  // off the pointer until its view has settled.
   sync_bits #(.WIDTH(7), .STAGES(3)) u_read_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -161,7 +165,7 @@ module export_queue (
     .data_out (read_view_gray)
   );
 
-  sync_bits #(.WIDTH(1), .STAGES(2)) u_flush_ack_sync (
+  sync_bits #(.WIDTH(1), .STAGES(3)) u_flush_ack_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .data_in  (flush_ack_out),
