@@ -86,26 +86,62 @@ def fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads):
     return pieces
 
 
-def fill_layer(layout, top, number, width, largest, least_gap, space, target, datatype, area, threads):
+def thinned_pieces(metal, area, die, dbu, width, largest, least_gap, space, wanted, threads):
+    # Where the free space offers more than is wanted, the gaps grow so that
+    # the density falls to the aim and not towards the kit's maximum.
+    gap = least_gap
+    pieces = fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads)
+    if pieces.area() > wanted > 0:
+        share = wanted / pieces.area() * (largest / (largest + gap)) ** 2
+        while (largest / (largest + gap)) ** 2 > share:
+            gap += 0.01
+        pieces = fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads)
+    return pieces
+
+
+def windows(die, dbu, size, step):
+    # The density windows: squares of the given size at the given step from
+    # the die's lower left corner, cut at the die's edges.
+    span = int(round(size / dbu))
+    pitch = int(round(step / dbu))
+    for x in range(die.left, die.right, pitch):
+        for y in range(die.bottom, die.top, pitch):
+            yield db.Box(x, y, min(x + span, die.right), min(y + span, die.top))
+
+
+def fill_layer(layout, top, number, width, largest, least_gap, space, target, datatype, area, threads,
+               window_size, window_step, window_floor):
     dbu = layout.dbu
     die = top.bbox()
     metal = read_metal(layout, top, number, datatype)
     existing = metal.area()
     wanted = target / 100.0 * die.area() - existing
     if wanted <= 0:
-        return 0, 100.0 * existing / die.area()
+        return 0, 100.0 * existing / die.area(), 0, 100.0 * existing / die.area()
 
-    # Where the free space offers more than the aim, the gaps grow so that
-    # the density falls to the aim and not towards the kit's maximum.
-    gap = least_gap
-    pieces = fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads)
-    if pieces.area() > wanted:
-        share = wanted / pieces.area() * (largest / (largest + gap)) ** 2
-        while (largest / (largest + gap)) ** 2 > share:
-            gap += 0.01
-        pieces = fill_pieces(metal, area, die, dbu, width, largest, gap, space, threads)
+    pieces = thinned_pieces(metal, area, die, dbu, width, largest, least_gap, space, wanted, threads)
+
+    # DENSITY WINDOWS
+    # The gaps grow over the whole die, so a window whose free space is
+    # scarce, or cut into parts narrower than a fill shape, can fall under
+    # the kit's windowed minimum while the die meets the aim. Such windows
+    # are filled again on their own, thinned to the aim over their union,
+    # and the die's fill within their gap of the new fill is dropped.
+    metal.merge()
+    low = db.Region()
+    for box in windows(die, dbu, window_size, window_step):
+        if metal.area(box) + pieces.area(box) < window_floor / 100.0 * box.area():
+            low.insert(box)
+    low.merge()
+    if not low.is_empty():
+        wanted_low = target / 100.0 * low.area() - (metal & low).area()
+        dense = thinned_pieces(metal, area & low, die, dbu, width, largest, least_gap, space, wanted_low, threads)
+        apart = int(round(least_gap / dbu))
+        pieces = pieces.not_interacting(low).not_interacting(dense.sized(apart - 1)) + dense
+    least = min(((metal.area(box) + pieces.area(box)) / box.area() for box in windows(die, dbu, window_size,
+                                                                                       window_step)))
     top.shapes(layout.layer(number, datatype)).insert(pieces)
-    return pieces.count(), 100.0 * (existing + pieces.area()) / die.area()
+    return pieces.count(), 100.0 * (existing + pieces.area()) / die.area(), len(list(low.each())), 100.0 * least
 
 
 def main():
@@ -113,6 +149,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
+    # Density windows: size and step in um, and the density in percent under
+    # which a window is filled again on its own, over the kit's windowed
+    # minimum of 25% (its density rules, 25 to 75% in every 800 um window).
+    parser.add_argument("--window", nargs=3, type=float, default=[800.0, 400.0, 30.0],
+                        metavar=("SIZE", "STEP", "FLOOR"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -141,13 +182,15 @@ def main():
     datatype = int(settings["fill_datatype"])
     threads = int(settings["thread_count"])
     words = tcl_list(settings["metal_fill"])
-    print(f"{'layer':<10} {'fill shapes':>12} {'density %':>10}")
+    window_size, window_step, window_floor = args.window
+    print(f"{'layer':<10} {'fill shapes':>12} {'density %':>10} {'low windows':>12} {'least window %':>15}")
     for offset in range(0, len(words), 8):
         name, number, width, largest, gap, space, target, over_macros = words[offset:offset + 8]
-        added, density = fill_layer(layout, top, int(number), float(width), float(largest), float(gap),
-                                    float(space), float(target), datatype, die if over_macros == "1" else area,
-                                    threads)
-        print(f"{name:<10} {added:>12} {density:>10.1f}")
+        added, density, low, least = fill_layer(layout, top, int(number), float(width), float(largest), float(gap),
+                                                float(space), float(target), datatype,
+                                                die if over_macros == "1" else area, threads,
+                                                window_size, window_step, window_floor)
+        print(f"{name:<10} {added:>12} {density:>10.1f} {low:>12} {least:>15.1f}")
 
     layout.write(args.gds_file)
     print(f"wrote {args.gds_file} in {time.time() - start:.0f} s")
