@@ -101,6 +101,7 @@ module register_file
   access_state_t state;
   logic          request_seen;
   logic          node_alive_seen;
+  logic [3:0]    node_alive_count;
 
   logic          access_write;
   logic [15:0]   access_address;
@@ -143,10 +144,24 @@ module register_file
   // HANDSHAKE
   // After reset the core side first waits until it sees the ring node's view
   // of this domain low, so that the node has seen the reset, and then until
-  // it sees that view high and the request low. A request that the ring side
-  // raised or answered with an error around the reset is therefore never
-  // served, and request_ready, which tells the ring side when it may raise
-  // one, never rises before the node has seen the reset.
+  // it has seen that view high for 16 cycles in a row with the request low.
+  // A core reset that asserts while the node's synchronizer takes the
+  // release of the one before can let the view rise for one ring cycle (40
+  // ns, seen for at most seven core cycles) before it falls for the new
+  // reset; 16 core cycles (at least 120 ns) pass no such pulse. A request
+  // that the ring side raised or answered with an error around the reset is
+  // therefore never served, and request_ready, which tells the ring side
+  // when it may raise one, never rises before the node has seen the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node_alive_count <= '0;
+    end else if (state != ACCESS_WAIT_LOW || !node_alive_seen) begin
+      node_alive_count <= '0;
+    end else if (node_alive_count != 4'd15) begin
+      node_alive_count <= node_alive_count + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ACCESS_WAIT_NODE;
@@ -161,7 +176,7 @@ module register_file
         end
 
         ACCESS_WAIT_LOW: begin
-          if (node_alive_seen && !request_seen) begin
+          if (node_alive_count == 4'd15 && node_alive_seen && !request_seen) begin
             request_ready <= 1'b1;
             state <= ACCESS_IDLE;
           end
