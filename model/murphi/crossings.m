@@ -4,11 +4,14 @@ const
   SLOTS: 2;                -- queue capacity in records (pointers count modulo 2 * SLOTS)
   WORDS: 2;                -- words of one record, standing for five
   RESET_BUDGET: 2;         -- resets of each domain on one path
+  QUEUE_RESETS: 2;         -- core and export resets together on one path of the queue
 
   -- Rules of the specified design. Setting one of them false gives a variant
   -- that the model must reject.
   FLUSH_AHEAD: true;           -- flush flag through one flop fewer than the write pointer
-  ACK_RESET_BY_CORE: true;     -- core reset clears the export side's flush acknowledge
+  ACK_RESET_BY_CORE: true;     -- core reset clears the acknowledge copy that the core side reads
+  READ_VIEW_BEHIND: true;      -- read pointer view through one flop more than export_running
+  WRITES_OPEN: true;           -- export side starts records only once it sees export_running high
   WAIT_LOW_AFTER_RESET: true;  -- core side serves only a request raised after its reset
   ISSUE_ON_READY: true;        -- ring side raises a request only while the core side is ready
   PORT_A_WITHOUT_RESET: true;  -- queue port A address and enables on flops without reset
@@ -26,6 +29,7 @@ type
   Hold: 0..2;
   StageCount: 2..3;
   Choice: 0..2;                -- 0 takes the new value, 1 keeps the old one, 2 samples mid-change
+  EdgeCount: 0..3;
 
   Scenario: enum { RING_ACCESS, EXPORT_QUEUE };
   RingState: enum { RING_IDLE, RING_ISSUE, RING_REQUEST, RING_RESPOND };
@@ -68,8 +72,8 @@ var
   ring_id: RequestId;          -- held address, data and write, flops without reset
   core_alive: BitSync;         -- reset synchronizer of the core reset on the ring clock
   alive_view: BitSync;         -- core_alive through two flops, for the ring side's logic
-  ack_view: BitSync;           -- reset by core_alive
-  ready_view: BitSync;         -- reset by core_alive
+  ack_view: BitSync;           -- reset by the ring reset only
+  ready_view: BitSync;         -- reset by the ring reset only
 
   -- RING ACCESS, CORE DOMAIN
   access_state: AccessState;
@@ -93,16 +97,20 @@ var
   record_kept: boolean;
   next_record: RecordId;
   export_alive: BitSync;       -- reset synchronizer of the export reset on the core clock
-  read_view: PointerSync;      -- reset by core reset and by export_alive
-  flush_ack_view: BitSync;     -- reset by core reset and by export_alive
+  export_running: BitSync;     -- export_alive through two flops, reset by core reset
+  read_view: PointerSync;      -- reset by core reset only
+  flush_ack_view: BitSync;     -- samples flush_ack_out, reset by core reset only
 
   -- EXPORT QUEUE, EXPORT DOMAIN
   export_state: ExportState;
   beat: Word;
   read_pointer: Pointer;
   read_jump: boolean;
-  flush_ack: boolean;          -- reset by core_up
+  flush_ack: boolean;          -- the export logic's copy, reset by export reset only
+  flush_ack_out: boolean;      -- the copy that the core side reads, also reset by core_up
   core_up: BitSync;            -- reset synchronizer of the core reset on the export clock
+  core_running: BitSync;       -- core_up through two flops, reset by export reset
+  writes_open: BitSync;        -- export_running through two flops, reset by export reset
   write_view: PointerSync;
   flush_view: BitSync;
 
@@ -112,6 +120,11 @@ var
   slot_record: array [Slot] of RecordId;
   send_slot: Slot;
   send_record: RecordId;
+
+  -- clock rates, defined only while a rule below relies on them
+  core_edges: EdgeCount;       -- core clock edges since the export reset asserted
+  export_edge_seen: boolean;   -- export clock has had an edge since the core reset asserted
+  zero_edges: 0..2;            -- export clock edges since write_pointer was held to zero
 
 -- SYNCHRONIZERS
 
@@ -132,7 +145,9 @@ begin
 end;
 
 -- A first stage that misses a change takes it at the next edge, so a change
--- is seen after one or two edges.
+-- is seen after one or two edges. A reset synchronizer's output rises on an
+-- edge of its own clock, so the flop that samples it is given the rise at
+-- once.
 procedure sample_bit(var view: BitSync; stages: StageCount; source: boolean; take: boolean);
 begin
   if stages = 3 then
@@ -171,6 +186,18 @@ begin
   else
     view.deferred := true;
   endif;
+end;
+
+-- A rule parameter that keeps a flop's old value is enabled only where the
+-- flop's input differs from it, so no two parameter values give one state.
+function can_miss(view: BitSync; source: boolean): boolean;
+begin
+  return view.stage[0] != source & !view.deferred;
+end;
+
+function can_miss_pointer(view: PointerSync; source: Pointer): boolean;
+begin
+  return view.stage[0] != source & !view.deferred;
 end;
 
 function gray(value: Pointer): 0..3;
@@ -267,6 +294,9 @@ begin
   clear_bit(export_alive);
   export_alive.stage[0] := true;
   export_alive.stage[1] := true;
+  clear_bit(export_running);
+  export_running.stage[0] := true;
+  export_running.stage[1] := true;
   clear_pointer(read_view);
   clear_bit(flush_ack_view);
 
@@ -274,9 +304,16 @@ begin
   read_pointer := 0;
   read_jump := false;
   flush_ack := false;
+  flush_ack_out := false;
   clear_bit(core_up);
   core_up.stage[0] := true;
   core_up.stage[1] := true;
+  clear_bit(core_running);
+  core_running.stage[0] := true;
+  core_running.stage[1] := true;
+  clear_bit(writes_open);
+  writes_open.stage[0] := true;
+  writes_open.stage[1] := true;
   clear_pointer(write_view);
   clear_bit(flush_view);
 
@@ -289,6 +326,7 @@ end;
 
 rule "core reset asserted"
   !core_pin & core_budget > 0
+  & (scenario = RING_ACCESS | core_budget + export_budget > 2 * RESET_BUDGET - QUEUE_RESETS)
 ==>
 begin
   core_budget := core_budget - 1;
@@ -308,12 +346,12 @@ begin
     undefine access_id;
     effective := false;
     clear_bit(core_alive);
-    clear_bit(ack_view);
-    clear_bit(ready_view);
   else
     flush := true;
-    write_jump := jump_between(write_pointer, 0);
-    write_pointer := 0;
+    if write_pointer != 0 then
+      write_jump := jump_between(write_pointer, 0);
+      write_pointer := 0;
+    endif;
     if writing & record_kept & !PORT_A_WITHOUT_RESET then
       memory[0][0] := record_id;
     endif;
@@ -321,12 +359,15 @@ begin
     record_kept := false;
     undefine word;
     undefine record_id;
+    clear_bit(export_running);
     clear_pointer(read_view);
+    read_jump := false;
     clear_bit(flush_ack_view);
+    clear_bit(core_up);
     if ACK_RESET_BY_CORE then
-      flush_ack := false;
-      clear_bit(core_up);
+      flush_ack_out := false;
     endif;
+    export_edge_seen := false;
   endif;
 end;
 
@@ -349,6 +390,8 @@ begin
   ring_state := RING_IDLE;
   ring_request := false;
   clear_bit(alive_view);
+  clear_bit(ack_view);
+  clear_bit(ready_view);
 end;
 
 -- A reset pin is held low for at least two cycles of its own clock. The ring
@@ -368,6 +411,7 @@ end;
 
 rule "export reset asserted"
   scenario = EXPORT_QUEUE & !export_pin & export_budget > 0
+  & core_budget + export_budget > 2 * RESET_BUDGET - QUEUE_RESETS
 ==>
 begin
   export_budget := export_budget - 1;
@@ -379,19 +423,21 @@ begin
   undefine beat;
   undefine send_slot;
   undefine send_record;
-  read_jump := jump_between(read_pointer, 0);
-  read_pointer := 0;
+  if read_pointer != 0 then
+    read_jump := jump_between(read_pointer, 0);
+    read_pointer := 0;
+  endif;
   flush_ack := false;
+  flush_ack_out := false;
+  clear_bit(core_running);
+  clear_bit(writes_open);
   clear_pointer(write_view);
+  write_jump := false;
   clear_bit(flush_view);
-
   clear_bit(export_alive);
-  write_jump := jump_between(write_pointer, 0);
-  write_pointer := 0;
-  record_kept := false;
-  clear_pointer(read_view);
-  clear_bit(flush_ack_view);
   drop_queue();
+
+  core_edges := 0;
 end;
 
 rule "export reset released"
@@ -408,14 +454,19 @@ ruleset take_alive: boolean; take_view: boolean; take_ack: boolean; take_ready: 
         frame: boolean do
 rule "ring clock"
   scenario = RING_ACCESS
+  & (take_alive | (core_release = 2 & can_miss(core_alive, true)))
+  & (take_view | (ring_release = 2 & !core_alive.stage[1] & can_miss(alive_view, false)))
+  & (take_ack | (ring_release = 2 & can_miss(ack_view, access_ack)))
+  & (take_ready | (ring_release = 2 & can_miss(ready_view, access_ready)))
+  & (!frame | (ring_release = 2 & ring_state = RING_IDLE))
 ==>
 var
-  views_running: boolean;
+  core_released: boolean;
   alive: boolean;
   ack_seen: boolean;
   ready_seen: boolean;
 begin
-  views_running := core_alive.stage[1];
+  core_released := core_alive.stage[1];
   alive := alive_view.stage[1];
   ack_seen := ack_view.stage[1];
   ready_seen := ready_view.stage[1];
@@ -423,12 +474,10 @@ begin
   if core_release = 2 then
     sample_bit(core_alive, 2, true, take_alive);
   endif;
-  if views_running then
+  if ring_release = 2 then
+    sample_bit(alive_view, 2, core_released, take_view | core_released);
     sample_bit(ack_view, 2, access_ack, take_ack);
     sample_bit(ready_view, 2, access_ready, take_ready);
-  endif;
-  if ring_release = 2 then
-    sample_bit(alive_view, 2, views_running, take_view);
   endif;
 
   if ring_release < 2 then
@@ -481,6 +530,7 @@ end;
 ruleset take_request: boolean do
 rule "core clock, ring access"
   scenario = RING_ACCESS
+  & (take_request | can_miss(request_view, ring_request))
 ==>
 var
   request_seen: boolean;
@@ -534,26 +584,69 @@ end;
 
 -- CORE CLOCK, EXPORT QUEUE
 
-ruleset take_alive: boolean; take_ack: boolean; take_read: Choice; offer: boolean do
+-- The model has no clock periods, so the relations of the clock rates that
+-- the RTL relies on are stated as counts of edges, each the least that the
+-- RTL needs.
+--
+-- The export domain leaves reset more than 30 ns after the reset asserts
+-- (two export edges with the pin low, two more in its reset synchronizer).
+-- The core clock has three edges in 25.4 ns, after which export_running and
+-- the flop before it are low until two core edges after the release, so
+-- writes_open never takes a high export_running from before the reset. The
+-- export edge that releases the domain waits for them.
+--
+-- export_running rises at least three core cycles (22.5 ns) after the core
+-- side has held write_pointer to zero, so the export clock has two edges in
+-- between, and the write pointer view takes the zero even if its first flop
+-- misses it once. The rise waits for them.
+--
+-- A core reset lasts at least three core cycles (22.5 ns at 7.5 ns), so the
+-- export clock has at least two edges in it. The core domain's release waits
+-- for one, which is enough for core_running to fall before flush_ack_out
+-- leaves its reset.
+
+ruleset take_alive: boolean; take_running: boolean; take_ack: boolean; take_read: Choice;
+        offer: boolean do
 rule "core clock, export queue"
   scenario = EXPORT_QUEUE
+  & (core_release != 1 | core_pin | isundefined(export_edge_seen) | export_edge_seen)
+  & (isundefined(zero_edges) | zero_edges = 2
+     | !(core_release = 2 & export_running.stage[0] & !export_running.stage[1]))
+  & (take_alive | (export_release = 2 & can_miss(export_alive, true)))
+  & (take_running | (core_release = 2 & !export_alive.stage[1] & can_miss(export_running, false)))
+  & (take_ack | (core_release = 2 & can_miss(flush_ack_view, flush_ack_out)))
+  & (take_read = 0 | (core_release = 2 & can_miss_pointer(read_view, read_pointer)
+                      & (take_read = 1 | read_jump)))
+  & (!offer | (core_release = 2 & !writing))
 ==>
 var
+  export_released: boolean;
   export_ok: boolean;
   ack_seen: boolean;
   read_seen: PointerView;
+  read_stages: StageCount;
   flushing: boolean;
   accept: boolean;
   room: boolean;
   slot: Slot;
 begin
-  export_ok := export_alive.stage[1];
+  if READ_VIEW_BEHIND then
+    read_stages := 3;
+  else
+    read_stages := 2;
+  endif;
+  export_released := export_alive.stage[1];
+  export_ok := export_running.stage[1];
   ack_seen := flush_ack_view.stage[1];
-  read_seen := read_view.stage[1];
+  read_seen := read_view.stage[read_stages - 1];
   flushing := flush;
 
   if export_release = 2 then
     sample_bit(export_alive, 2, true, take_alive);
+  endif;
+
+  if !isundefined(core_edges) & core_edges < 3 then
+    core_edges := core_edges + 1;
   endif;
 
   if core_release < 2 then
@@ -563,11 +656,16 @@ begin
       endif;
     else
       core_release := core_release + 1;
+      if core_release = 2 then
+        undefine export_edge_seen;
+      endif;
     endif;
   else
-    if export_ok then
-      sample_bit(flush_ack_view, 2, flush_ack, take_ack);
-      sample_pointer(read_view, 2, read_pointer, read_jump, take_read);
+    sample_bit(export_running, 2, export_released, take_running | export_released);
+    sample_bit(flush_ack_view, 2, flush_ack_out, take_ack);
+    sample_pointer(read_view, read_stages, read_pointer, read_jump, take_read);
+    if read_view.stage[0] = read_pointer then
+      read_jump := false;
     endif;
 
     -- flush handshake
@@ -619,21 +717,53 @@ begin
         word := word + 1;
       endif;
     endif;
+
+    -- published pointer held at zero while the export side is not running
+    -- Outside a flush, export_running is low only after an export reset, and
+    -- the records published since it asserted are dropped here. The export
+    -- side starts none of them, because writes_open is still low.
+    if !export_ok then
+      if write_pointer != 0 then
+        write_jump := jump_between(write_pointer, 0);
+        write_pointer := 0;
+        zero_edges := 0;
+      endif;
+      if !flushing then
+        drop_queue();
+      endif;
+    endif;
+    if export_running.stage[1] then
+      undefine zero_edges;
+    endif;
   endif;
 end;
 end;
 
 -- EXPORT CLOCK
 
-ruleset take_write: Choice; take_flush: boolean; take_core: boolean; ready: boolean do
+ruleset take_write: Choice; take_flush: boolean; take_core: boolean; take_running: boolean;
+        take_open: boolean; ready: boolean do
 rule "export clock"
   scenario = EXPORT_QUEUE
+  & (isundefined(core_edges) | export_pin | export_release != 1 | core_edges = 3)
+  & (take_write = 0 | (export_release = 2 & can_miss_pointer(write_view, write_pointer)
+                       & (take_write = 1 | write_jump)))
+  & (take_flush | (export_release = 2 & can_miss(flush_view, flush)))
+  & (take_core | (core_release = 2 & can_miss(core_up, true)))
+  & (take_running | (export_release = 2 & !core_up.stage[1] & can_miss(core_running, false)))
+  & (take_open | (export_release = 2 & can_miss(writes_open, export_running.stage[1])))
+  & (ready | (export_release = 2 & export_state = EXPORT_SEND))
 ==>
 var
   flush_stages: StageCount;
-  core_running: boolean;
+  core_released: boolean;
+  core_up_out: boolean;
+  core_ok: boolean;
+  records_open: boolean;
   flush_seen: boolean;
   write_seen: PointerView;
+  sending: boolean;
+  ack_next: boolean;
   slot: Slot;
 begin
   if FLUSH_AHEAD then
@@ -641,9 +771,20 @@ begin
   else
     flush_stages := 3;
   endif;
-  core_running := core_up.stage[1];
+  core_up_out := core_up.stage[1];
+  core_released := core_up_out | !ACK_RESET_BY_CORE;
+  core_ok := core_running.stage[1];
+  records_open := writes_open.stage[1] | !WRITES_OPEN;
   flush_seen := flush_view.stage[flush_stages - 1];
   write_seen := write_view.stage[2];
+  sending := export_state = EXPORT_SEND;
+
+  if !isundefined(export_edge_seen) then
+    export_edge_seen := true;
+  endif;
+  if !isundefined(zero_edges) & zero_edges < 2 then
+    zero_edges := zero_edges + 1;
+  endif;
 
   if core_release = 2 then
     sample_bit(core_up, 2, true, take_core);
@@ -656,12 +797,23 @@ begin
       endif;
     else
       export_release := export_release + 1;
+      if export_release = 2 then
+        undefine core_edges;
+      endif;
     endif;
   else
+    sample_bit(core_running, 2, core_up_out, take_running | core_up_out);
+    sample_bit(writes_open, 2, export_running.stage[1], take_open);
     sample_pointer(write_view, 3, write_pointer, write_jump, take_write);
+    if write_view.stage[0] = write_pointer then
+      write_jump := false;
+    endif;
     sample_bit(flush_view, flush_stages, flush, take_flush);
 
-    if export_state = EXPORT_SEND then
+    -- flush acknowledge, both copies
+    ack_next := core_ok & flush_seen & (flush_ack | !sending);
+
+    if sending then
       if ready then
         assert memory[send_slot][beat] = send_record "record sent that was not written whole";
         if beat = WORDS - 1 then
@@ -678,17 +830,15 @@ begin
       endif;
 
     elsif flush_seen then
-      if !flush_ack & core_running then
-        read_jump := jump_between(read_pointer, 0);
-        read_pointer := 0;
+      if !flush_ack then
+        if read_pointer != 0 then
+          read_jump := jump_between(read_pointer, 0);
+          read_pointer := 0;
+        endif;
         drop_queue();
-        flush_ack := true;
       endif;
 
-    elsif flush_ack then
-      flush_ack := false;
-
-    else
+    elsif !flush_ack & records_open then
       assert write_seen != UNSETTLED "export side used an unsettled write pointer";
       if write_seen != read_pointer then
         slot := read_pointer % SLOTS;
@@ -701,6 +851,11 @@ begin
         export_state := EXPORT_SEND;
       endif;
     endif;
+
+    flush_ack := ack_next;
+    if core_released then
+      flush_ack_out := ack_next;
+    endif;
   endif;
 end;
 end;
@@ -710,7 +865,7 @@ end;
 invariant "queue pointers agree in normal operation"
   scenario = EXPORT_QUEUE
   & core_release = 2 & export_release = 2
-  & !flush & export_alive.stage[1] & !flush_ack
+  & !flush & export_running.stage[1] & writes_open.stage[1] & !flush_ack
   -> occupancy(write_pointer, read_pointer) = fresh_count() + (export_state = EXPORT_SEND ? 1 : 0);
 
 liveness "every ring request is answered"
