@@ -7,8 +7,10 @@ back, and export records cross from the core domain into the export domain
 through the queue macros. Each domain can be reset alone at any time, so both
 handshakes must survive a reset of either side at any step. We checked them
 with one Murphi model, ``model/murphi/crossings.m``, before the RTL of
-``ring_node``, ``register_file`` and ``export_queue`` was written, and the RTL
-follows the model's rules.
+``ring_node``, ``register_file`` and ``export_queue`` was written. Every
+domain now sees another domain's reset only on its own clock edges, through
+a reset synchronizer and two more flops, and the model follows these rules.
+With them it finds two faults, given under What the model found.
 
 Ring access
 -----------
@@ -33,9 +35,14 @@ register file drops the acknowledge when it sees the request low.
 * The core domain's reset reaches the ring domain through a reset
   synchronizer on the ring clock. It asserts at once, so even a core reset of
   two core cycles is seen, and it releases two ring cycles after the core
-  domain. The ring node's views of ``response_valid`` and ``request_ready``
-  are reset by it, so no value from before a core reset is taken after it.
-  The ring node's sequence reads it through two more flops.
+  domain. The ring node's sequence reads it only through two more flops, as
+  ``core_alive``.
+* The ring node's views of ``response_valid`` and ``request_ready`` are reset
+  by the ring reset only, and the core reset clears their sources.
+  ``core_alive`` rises again no earlier than the fourth ring edge after the
+  core reset asserts, when the views hold only values sampled after it. In
+  the two or three ring edges before ``core_alive`` falls, the views can
+  still show values from before the reset.
 * A request that is pending or raised while the ring node sees the core
   domain in reset gets an error response, and the request is lowered.
 * The response register has no reset, so a core reset cannot change it while
@@ -57,18 +64,29 @@ that was written whole.
   the export side sees the flag no later than the pointer, and the flag takes
   priority in the cycle in which both arrive.
 * While it sees the flush flag, the export side starts no record. It finishes
-  the record that it has begun to read, sets its read pointer to zero, and
-  raises its acknowledge. The core side clears the flush flag when it sees
-  the acknowledge, and writes again at once. The export side drops the
-  acknowledge when it sees the flag low.
-* The export side's acknowledge is reset by the core reset, through a reset
-  synchronizer on the export clock. An acknowledge from before a core reset
-  is therefore never taken for the flush that the reset starts.
-* An export reset clears the core side's published write pointer and its
-  views of the read pointer and the acknowledge at once, through a reset
-  synchronizer on the core clock. The core side's own logic follows two
-  cycles later.
-* While the core side flushes or the export side is in reset, ``queue_room``
+  the record that it has begun to read, then sets its read pointer to zero
+  and raises its acknowledge in the same cycle. The core side clears the
+  flush flag when it sees the acknowledge, and writes again at once. The
+  export side drops the acknowledge when it sees the flag low.
+* The core reset reaches the export domain through a reset synchronizer on
+  the export clock (``core_up``), and the export side's logic sees it only
+  through two more flops, as ``core_running``. The acknowledge rises only
+  while ``core_running`` is high. The export logic's copy, ``flush_ack``, is
+  reset by the export reset only. The core side's view samples a second copy,
+  ``flush_ack_out``, which takes the same value and is also cleared at once by
+  ``core_up``, so an acknowledge from before a core reset is never taken for
+  the flush that the reset starts.
+* The export reset reaches the core domain through a reset synchronizer on
+  the core clock and two more flops, as ``export_running``. The core side
+  holds its published write pointer at zero in every cycle in which
+  ``export_running`` is low, and uses its view of the read pointer only while
+  ``export_running`` is high. That view passes three flops, one more than
+  ``export_running``, and the view of the acknowledge passes two. Only the
+  core reset resets them.
+* The export side starts a record only when it sees ``export_running`` high
+  through two flops of its own (``writes_open``), so after its reset it never
+  takes a write pointer from before it.
+* While the core side flushes or sees ``export_running`` low, ``queue_room``
   stays high and every offered record is dropped and counted.
 * The port A address, data and enable come from flops without reset, whose
   inputs see the chain and the reset state only through a stage of chain
@@ -84,11 +102,45 @@ share no state, so the run covers their sum rather than their product. Each
 clock edge of a domain is one rule that updates all flops of that domain
 together. A synchronizer's first flop may miss a change once, so a change is
 seen after one or two edges of the receiving clock, and two signals can be
-seen in either order. A sample of the Gray pointer taken while several bits
-change is marked as unsettled, and using it is an error. Reset pins are held
-for at least two cycles of their own clock, as the interface requires, and
-each reset synchronizer releases after two more. Each domain can be reset
-twice on one path, at any step.
+seen in either order. A reset synchronizer's output rises on an edge of the
+receiving clock, so the flop after it never misses a rise. A sample of the
+Gray pointer taken while several bits change is marked as unsettled, and
+using it is an error. Reset pins are held for at least two cycles of their
+own clock, as the interface requires, and each reset synchronizer releases
+after two more. In the ring access, the core and ring domains can each be
+reset twice on one path, at any step. In the export queue, two resets of the
+core and export domains together can occur on one path, two of one domain or
+one of each.
+
+The model has no clock periods. Where the RTL relies on a relation of the
+clock rates (core 7.5 to 8.474 ns, export 10 ns, ring 40 ns), the model
+states the least that the RTL needs as a count of edges, and each count
+holds at these periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges required
+     - At the clock periods
+     - Needed for
+   * - three core edges from an export reset's assertion to the export
+       domain's release
+     - 25.4 ns against more than 30 ns
+     - ``export_running`` has fallen before the export side leaves reset, so
+       ``writes_open`` never takes it high from before the reset
+   * - two export edges from the core side's hold of the write pointer at
+       zero to the rise of ``export_running``
+     - 20 ns against at least 22.5 ns
+     - the write pointer view takes the zero before ``writes_open`` rises
+   * - one export edge while the core domain is in reset
+     - 10 ns against at least 22.5 ns
+     - ``core_running`` has fallen before ``flush_ack_out`` leaves its reset
+   * - the ring reset lasts until the core side has seen the request fall
+     - four ring cycles against at most five core cycles
+     - no withdrawn request is served (see the decisions below)
+
+The ring and core clocks are related only by the last of these, so the
+model also reaches orders of their edges that the periods exclude.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +155,10 @@ twice on one path, at any step.
      - modulo 3
    * - record numbers
      - modulo 3
-   * - resets of each domain on one path
-     - 2
+   * - resets on one path, ring access
+     - 2 of the core domain, 2 of the ring domain
+   * - resets on one path, export queue
+     - 2 of the core and export domains together
 
 The checks are:
 
@@ -118,8 +172,9 @@ The checks are:
 * the core side never overwrites a record that is not yet sent, and never
   uses an unsettled read pointer; the export side never uses an unsettled
   write pointer;
-* outside flushes and export resets, the distance between the pointers
-  equals the records waiting plus the one being sent;
+* outside flushes, and while both sides see the export side running
+  (``export_running`` and ``writes_open`` high), the distance between the
+  pointers equals the records waiting plus the one being sent;
 * from every state, a state with the ring side idle is reachable, and so is
   one with the queue empty and no flush (liveness), and no state stutters
   (deadlock).
@@ -127,20 +182,33 @@ The checks are:
 The model leaves out frame parsing and forwarding, the byte timing of the
 response, the register contents, the chain's room protocol (a record starts
 only when none is in progress), the read-ahead of the stream registers, the
-drop counts and the memory self-test. A request's effect is a flag. The RTL
-takes an export reset into its core-side logic two cycles after the parts
-that the model resets at once. Those parts, the published pointer and the
-views of the export side, are the ones that the model needs.
+drop counts and ``read_confirmed``, and the memory self-test. A request's
+effect is a flag. The RTL decides to keep a record's word one cycle after it
+sees ``export_running`` (``dropping``) and publishes a record one cycle after
+its last word (``publish``). The model does both in the cycle in which it
+sees ``export_running``. After an export reset ``export_running`` stays low
+for at least four core cycles, so the hold of the write pointer at zero
+covers both. Paths with three or four resets of the export queue are left
+out. With four, the copy with both faults corrected below passes in 445 s
+(5,343,390 states), past the time limit.
 
-With ``make`` in ``model/murphi`` (4 threads), the model explores 1,089,241
-states and fires 52.5 million rules in 111 s, of which about 25 s is the
-search and the rest the liveness proof, in 61 MB, and finds no error.
+With ``make`` in ``model/murphi`` (4 threads), the model stops at the ring
+node's fault below in under a second, after a number of states that depends
+on the order of the threads (1,145 and 6,849 in two runs). Run on one thread,
+it stops there after 7,800 states and 11 steps. With the ring
+access's start state removed, it stops at the export queue's fault below
+after 268,278 states and 25 steps (one thread, 14 s). A copy of the model
+with both faults corrected passes: 2,225,712 states and 9.76 million rules in
+195 s, of which about 32 s is the search and the rest the liveness proof, in
+139 MB. In that copy the ring node's views are reset by the core reset's
+synchronizer as before, and the core side's view of the acknowledge passes
+three flops.
 
 What the model found
 --------------------
 
-The first version of each handshake failed, and the rules above are the
-fixes.
+The first version of each handshake failed, and the rules that followed
+were the fixes.
 
 * Without the minimum reset length, the core side left its wait for the
   request low on a sample from before a request that was then withdrawn.
@@ -149,25 +217,69 @@ fixes.
 * The core side's view of the flush acknowledge, reset only by the core
   reset, kept a pulse from before an export reset. The core side took it for
   the acknowledge of its flush, and the export side flushed a second time
-  after the core side had written again. The view is now also reset by the
+  after the core side had written again. The view was then also reset by the
   export reset.
 * A core reset while the core side waited for the acknowledge to fall let it
   take the acknowledge of the last flush, still high, for the new one. The
-  export side's acknowledge is now reset by the core reset. With that, the
-  core side no longer needs to wait for the acknowledge to fall before it
+  export side's acknowledge was then reset by the core reset. With that, the
+  core side no longer needed to wait for the acknowledge to fall before it
   writes, and that state was removed.
 
 Lint of the RTL then showed that the ring node's sequence took the
 asynchronously asserted output of the core reset synchronizer as data. It now
-passes two flops first, and we added those flops to the model, which still
-passes.
+passes two flops first, and we added those flops to the model, which then
+still passed.
+
+The reset crossings were then changed to the current rules above, so that
+another domain's reset clears only the flops of the reset synchronizers and
+``flush_ack_out``. With the model brought to these rules, it finds two faults
+in them.
+
+* Ring node, check "error response for a request that took effect". The
+  ring node has a frame ready when a core reset asserts. At the next ring
+  edges it still sees ``core_alive`` and ``request_ready`` high from before
+  the reset, so it raises the request. The core domain leaves reset just
+  after that. Its wait for the request low passes on a sample taken before
+  the request rose, so it takes the request and performs the access.
+  One ring edge later the ring node sees ``core_alive`` low, lowers the
+  request and sends an error response for an access that took effect. The
+  cause is that the views of ``request_ready`` and ``response_valid`` are no
+  longer reset by the core reset. The model first stops on "core side took a
+  request that the ring side had withdrawn", with the core side taking the
+  request after the ring node has lowered it (11 steps). That order needs no
+  more than two core edges between two ring edges, which the clock periods
+  exclude. With that check removed, the model stops on the check named above
+  (11 steps), in an order that the periods allow. Bench: a write of
+  ``IDLE_TIMEOUT`` whose frame ends just after a core reset asserts, with the
+  release of the core reset swept over the next ring cycle. Check for each
+  release that either the response is normal and the register written, or
+  the response is an error and the register keeps its reset value.
+* Export queue, check "core side used an unsettled read pointer". After a
+  core reset the export side finishes its record and then, in one cycle, sets
+  its read pointer to zero and raises the acknowledge. The core side samples
+  both at one edge. The acknowledge view passes two flops and the read
+  pointer view three. The core side clears the flush flag when it sees the
+  acknowledge and decides on room at the next edge, so that decision reads
+  the pointer sample taken at the edge that first took the acknowledge. If
+  the pointer moved by more than one Gray bit (from 2 to 0 in the model, 25
+  steps), that sample can hold any mix of old and new bits. In the RTL the
+  queue is empty at that point, so a wrong sample can only make
+  ``queue_room`` low for a cycle, or step ``read_confirmed`` one record ahead,
+  so that an export reset before the read pointer passes 2 counts one drop
+  too few. No record is lost, but the rule that no unsettled pointer is used
+  does not hold. With that check replaced by a room decision of either value
+  for a mixed sample, the export queue passes (2,171,583 states). A bench
+  case cannot show this, since a simulation never samples a pointer
+  mid-change.
 
 Decisions for the specification
 -------------------------------
 
 * A ring request that meets a core reset gets an error response and does not
   take effect after the reset. If the core side took it before the reset, its
-  effect may have been made and then cleared by the reset.
+  effect may have been made and then cleared by the reset. If the ring node
+  saw the acknowledge before it saw the core reset, the normal response is
+  sent.
 * A request that arrives within the first ring cycles after a core reset gets
   an error response, as the status definition allows.
 * The ring node's correctness after a ring reset rests on the interface's
@@ -177,6 +289,14 @@ Decisions for the specification
   normally, and a response that was due is not sent.
 * The rest of a frame that a ring reset cuts is ignored. The next frame
   starts after a gap.
+* The export queue's correctness after an export reset rests on the
+  interface's minimum reset length and on the clock periods.
+  ``export_running`` falls within three core cycles (25.4 ns), before the
+  export domain leaves reset (more than 30 ns). ``writes_open`` then keeps the
+  export side from starting a record until the core side has held its write
+  pointer at zero. Without it, the export side would rely on the hold coming
+  first, within four core cycles (33.9 ns) against more than 40 ns to its
+  first edge out of reset.
 * After a core reset the export side finishes the record that it has begun
   to read from the queue and drops the rest. Because reads run up to two
   words ahead of the stream, this can be the record after the one on the
@@ -195,8 +315,12 @@ Counterexamples and bench cases
 -------------------------------
 
 Each rule of the design stands behind a constant of the model. Setting one
-false gives a variant, and each variant fails as the table shows (single
-thread, shortest path found).
+false gives a variant. Each variant is run from the start state of its own
+handshake (single thread, shortest path found), and it fails as the table
+shows. The model with no rule removed stops there at the two faults above,
+after 2,239 states (ring access) and 268,278 states (export queue). A
+variant whose own counterexample is longer stops at the same fault first, as
+two of them do.
 
 .. list-table::
    :header-rows: 1
@@ -205,23 +329,35 @@ thread, shortest path found).
      - Message
      - States
    * - ``FLUSH_AHEAD``
-     - export side started a record that was not published whole, or again
-     - 2,464
+     - export side used an unsettled write pointer
+     - 55,194
    * - ``ACK_RESET_BY_CORE``
-     - core side overwrote a record not yet sent
-     - 63,208
+     - invariant "queue pointers agree in normal operation"
+     - 40,702
+   * - ``READ_VIEW_BEHIND``
+     - core side used an unsettled read pointer
+     - 73,049
+   * - ``WRITES_OPEN``
+     - export side started a record that was not published whole, or again
+     - 18,118
    * - ``WAIT_LOW_AFTER_RESET``
      - core side took a request that the ring side had withdrawn
-     - 3,662
+     - 1,035
    * - ``ISSUE_ON_READY``
-     - core side took a request that the ring side had withdrawn
-     - 3,026
+     - stops at the ring node's fault
+     - 2,239
    * - ``PORT_A_WITHOUT_RESET``
      - record sent that was not written whole
-     - 1,500
+     - 3,199
    * - ``RING_RESET_HOLD``
-     - core side took a request that the ring side had withdrawn
-     - 2,859
+     - stops at the ring node's fault
+     - 2,280
+
+The bench cases below were written from the counterexamples of the first
+rules. ``FLUSH_AHEAD`` and ``ACK_RESET_BY_CORE`` now fail first on the shorter
+paths in the table, through the same rules. In the copy with both faults
+corrected, ``ISSUE_ON_READY`` and ``RING_RESET_HOLD`` fail on their own
+counterexamples, with the message of the first rules.
 
 Each counterexample, written as a bench case:
 
@@ -271,6 +407,22 @@ Each counterexample, written as a bench case:
    a record's third word, then ``exp_tready`` high. Check that every record on
    the stream carries one record number in all five beats.
 
+``READ_VIEW_BEHIND``
+   Two records have left, so the read pointer is at 2. An export reset sets
+   it to zero, and the core side samples it while two bits change. With the
+   view through two flops, that sample reaches the room check in the last
+   cycle in which ``export_running`` is still high. No bench case, since a
+   simulation never samples a pointer mid-change.
+
+``WRITES_OPEN``
+   An export reset asserts while a record is written, and the core side
+   publishes it before it sees ``export_running`` fall. The export side's
+   first edge out of reset samples that pointer before the core side holds
+   it at zero. Without ``writes_open``, the export side starts the record
+   that the hold has dropped. At the specified periods the hold comes first,
+   so this needs a core period above 10 ns. Bench: none, since the bench
+   clocks keep that order.
+
 ``RING_RESET_HOLD``
    The ring side raises a request and a ring reset of the minimum length,
    released at once, withdraws it before the core side has seen it. The core
@@ -283,7 +435,9 @@ Each counterexample, written as a bench case:
 What was run
 ------------
 
-* The model and each of its six variants, with the results above.
+* The model with the current rules, its export queue start state alone
+  (also with the unsettled read check replaced), each of its eight variants,
+  and a copy with both faults corrected, with the results above.
 * A unit simulation of the three modules in the simulator, with the kit's
   behavioral model of the queue macro: register reads and writes with every
   status, forwarding, a cut frame, a core reset during a request and during
@@ -297,5 +451,8 @@ What was run
   the ``reset_ring`` run and the other five in the ``reset_core`` run. All pass.
   Where a case names an inner moment, the bench sweeps the timing from the
   ports and checks that the sweep reached the case.
+* The unit simulation and the bench runs above were made with the earlier
+  reset rules. The bench case of the ring node's fault is not yet in the
+  bench.
 * Not run: a gate-level simulation of these cases outside sign-off's own
   gate-level runs of the bench.
