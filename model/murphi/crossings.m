@@ -13,9 +13,11 @@ const
   READ_VIEW_BEHIND: true;      -- read pointer view through one flop more than export_running
   WRITES_OPEN: true;           -- export side starts records only once it sees export_running high
   WAIT_LOW_AFTER_RESET: true;  -- core side serves only a request raised after its reset
+  WAIT_NODE_AFTER_RESET: true; -- core side is ready only once it has seen core_alive fall and rise
   ISSUE_ON_READY: true;        -- ring side raises a request only while the core side is ready
   PORT_A_WITHOUT_RESET: true;  -- queue port A address and enables on flops without reset
   RING_RESET_HOLD: true;       -- ring reset lasts until the core side has seen the request fall
+  ACK_VIEW_AS_READ: true;      -- acknowledge view through three flops, as many as the read pointer view
 
 type
   RequestId: 0..REQUEST_IDS - 1;
@@ -33,7 +35,7 @@ type
 
   Scenario: enum { RING_ACCESS, EXPORT_QUEUE };
   RingState: enum { RING_IDLE, RING_ISSUE, RING_REQUEST, RING_RESPOND };
-  AccessState: enum { ACCESS_WAIT_LOW, ACCESS_IDLE, ACCESS_BUSY, ACCESS_ACK };
+  AccessState: enum { ACCESS_WAIT_NODE, ACCESS_WAIT_LOW, ACCESS_IDLE, ACCESS_BUSY, ACCESS_ACK };
   ExportState: enum { EXPORT_IDLE, EXPORT_SEND };
 
   BitSync: record
@@ -70,8 +72,9 @@ var
   ring_state: RingState;
   ring_request: boolean;
   ring_id: RequestId;          -- held address, data and write, flops without reset
+  frame_wait: 0..6;            -- ring edges since the ring domain left reset, while no frame can end
   core_alive: BitSync;         -- reset synchronizer of the core reset on the ring clock
-  alive_view: BitSync;         -- core_alive through two flops, for the ring side's logic
+  alive_view: BitSync;         -- core_alive through two flops, read by the ring side and the register file
   ack_view: BitSync;           -- reset by the ring reset only
   ready_view: BitSync;         -- reset by the ring reset only
 
@@ -82,6 +85,7 @@ var
   access_id: RequestId;
   response_id: RequestId;      -- response register, flops without reset
   request_view: BitSync;       -- no reset
+  node_alive_view: BitSync;    -- alive_view through two flops on the core clock, no reset
 
   -- ring access bookkeeping
   served: boolean;             -- the core side took the current request
@@ -275,6 +279,9 @@ begin
   access_ready := true;
   response_id := 0;
   clear_bit(request_view);
+  clear_bit(node_alive_view);
+  node_alive_view.stage[0] := true;
+  node_alive_view.stage[1] := true;
 
   served := true;
   effective := false;
@@ -335,7 +342,10 @@ begin
   core_release := 0;
 
   if scenario = RING_ACCESS then
-    if WAIT_LOW_AFTER_RESET then
+    if WAIT_NODE_AFTER_RESET then
+      access_state := ACCESS_WAIT_NODE;
+      access_ready := false;
+    elsif WAIT_LOW_AFTER_RESET then
       access_state := ACCESS_WAIT_LOW;
       access_ready := false;
     else
@@ -389,6 +399,7 @@ begin
   ring_release := 0;
   ring_state := RING_IDLE;
   ring_request := false;
+  undefine frame_wait;
   clear_bit(alive_view);
   clear_bit(ack_view);
   clear_bit(ready_view);
@@ -401,7 +412,8 @@ rule "ring reset released"
   scenario = RING_ACCESS & ring_pin & ring_hold = 2
   & (!RING_RESET_HOLD
      | core_release < 2
-     | ((access_state = ACCESS_IDLE | access_state = ACCESS_WAIT_LOW)
+     | ((access_state = ACCESS_IDLE | access_state = ACCESS_WAIT_LOW
+         | access_state = ACCESS_WAIT_NODE)
         & !request_view.stage[0] & !request_view.stage[1]))
 ==>
 begin
@@ -450,15 +462,36 @@ end;
 
 -- RING CLOCK
 
+-- The ring and core clock rates are related only where the model would
+-- otherwise reach an order of edges that the periods exclude, each time by
+-- the least count of edges that excludes it.
+--
+-- core_alive stays low for at least one ring cycle (40 ns), in which the
+-- core clock has at least four edges (8.474 ns), so the register file's
+-- first flop takes the low even if it misses it once. The ring edge that
+-- raises core_alive waits for that.
+--
+-- The first flop of core_alive can miss the core reset's assertion only at
+-- a ring edge less than one core cycle after it, so only while the core
+-- clock has had fewer than two edges in the reset.
+--
+-- A ring master starts its first frame after a ring reset no earlier than
+-- the cycle that ends with the third ring edge after the release, and a
+-- frame is seven bytes and a cycle with ring_in_valid low. The ring node
+-- sees a frame end no earlier than the tenth ring edge after the release,
+-- the eighth of the released domain, so the first seven pass without one.
+
 ruleset take_alive: boolean; take_view: boolean; take_ack: boolean; take_ready: boolean;
         frame: boolean do
 rule "ring clock"
   scenario = RING_ACCESS
+  & !(ring_release = 2 & alive_view.stage[0] & !alive_view.stage[1] & node_alive_view.stage[0])
   & (take_alive | (core_release = 2 & can_miss(core_alive, true)))
-  & (take_view | (ring_release = 2 & !core_alive.stage[1] & can_miss(alive_view, false)))
+  & (take_view | (ring_release = 2 & !core_alive.stage[1] & can_miss(alive_view, false)
+                  & core_pin & core_hold < 2))
   & (take_ack | (ring_release = 2 & can_miss(ack_view, access_ack)))
   & (take_ready | (ring_release = 2 & can_miss(ready_view, access_ready)))
-  & (!frame | (ring_release = 2 & ring_state = RING_IDLE))
+  & (!frame | (ring_release = 2 & ring_state = RING_IDLE & isundefined(frame_wait)))
 ==>
 var
   core_released: boolean;
@@ -487,8 +520,19 @@ begin
       endif;
     else
       ring_release := ring_release + 1;
+      if ring_release = 2 then
+        frame_wait := 0;
+      endif;
     endif;
   else
+    if !isundefined(frame_wait) then
+      if frame_wait = 6 then
+        undefine frame_wait;
+      else
+        frame_wait := frame_wait + 1;
+      endif;
+    endif;
+
     switch ring_state
     case RING_IDLE:
       if frame then
@@ -527,16 +571,20 @@ end;
 
 -- CORE CLOCK, RING ACCESS
 
-ruleset take_request: boolean do
+ruleset take_request: boolean; take_node: boolean do
 rule "core clock, ring access"
   scenario = RING_ACCESS
   & (take_request | can_miss(request_view, ring_request))
+  & (take_node | can_miss(node_alive_view, alive_view.stage[1]))
 ==>
 var
   request_seen: boolean;
+  node_alive_seen: boolean;
 begin
   request_seen := request_view.stage[1];
+  node_alive_seen := node_alive_view.stage[1];
   sample_bit(request_view, 2, ring_request, take_request);
+  sample_bit(node_alive_view, 2, alive_view.stage[1], take_node);
 
   if core_release < 2 then
     if core_pin then
@@ -548,8 +596,13 @@ begin
     endif;
   else
     switch access_state
+    case ACCESS_WAIT_NODE:
+      if !node_alive_seen then
+        access_state := ACCESS_WAIT_LOW;
+      endif;
+
     case ACCESS_WAIT_LOW:
-      if !request_seen then
+      if (node_alive_seen | !WAIT_NODE_AFTER_RESET) & (!request_seen | !WAIT_LOW_AFTER_RESET) then
         access_ready := true;
         access_state := ACCESS_IDLE;
       endif;
@@ -623,6 +676,7 @@ var
   export_released: boolean;
   export_ok: boolean;
   ack_seen: boolean;
+  ack_stages: StageCount;
   read_seen: PointerView;
   read_stages: StageCount;
   flushing: boolean;
@@ -635,9 +689,14 @@ begin
   else
     read_stages := 2;
   endif;
+  if ACK_VIEW_AS_READ then
+    ack_stages := 3;
+  else
+    ack_stages := 2;
+  endif;
   export_released := export_alive.stage[1];
   export_ok := export_running.stage[1];
-  ack_seen := flush_ack_view.stage[1];
+  ack_seen := flush_ack_view.stage[ack_stages - 1];
   read_seen := read_view.stage[read_stages - 1];
   flushing := flush;
 
@@ -662,7 +721,7 @@ begin
     endif;
   else
     sample_bit(export_running, 2, export_released, take_running | export_released);
-    sample_bit(flush_ack_view, 2, flush_ack_out, take_ack);
+    sample_bit(flush_ack_view, ack_stages, flush_ack_out, take_ack);
     sample_pointer(read_view, read_stages, read_pointer, read_jump, take_read);
     if read_view.stage[0] = read_pointer then
       read_jump := false;
