@@ -8,9 +8,11 @@ through the queue macros. Each domain can be reset alone at any time, so both
 handshakes must survive a reset of either side at any step. We checked them
 with one Murphi model, ``model/murphi/crossings.m``, before the RTL of
 ``ring_node``, ``register_file`` and ``export_queue`` was written. Every
-domain now sees another domain's reset only on its own clock edges, through
-a reset synchronizer and two more flops, and the model follows these rules.
-With them it finds two faults, given under What the model found.
+domain sees another domain's reset only on its own clock edges, through a
+reset synchronizer and two more flops, and the model follows these rules and
+the two mends given under What the model found. With two resets of each
+domain on one path it passes. With three core resets on one path it finds a
+fault of the ring access that the clock periods allow, given there as well.
 
 Ring access
 -----------
@@ -28,10 +30,12 @@ register file drops the acknowledge when it sees the request low.
   when it sees ``request_ready`` high and ``response_valid`` low. This
   replaces a separate wait for the acknowledge to fall, and the response frame
   goes out while it falls.
-* After its reset the core side first waits until it sees the request low,
-  and only then raises ``request_ready``. Its request synchronizer has no
-  reset, so it keeps sampling during the reset and shows the request as it is
-  at release.
+* The ring node exports ``core_alive``, its view of the core reset
+  (below). After its reset the core side first waits until it sees
+  ``core_alive`` low, then until it sees ``core_alive`` high and the request
+  low, and only then raises ``request_ready``. It samples both signals
+  through two flops without reset, so they keep sampling during the reset
+  and show the ring side's state as it is at release.
 * The core domain's reset reaches the ring domain through a reset
   synchronizer on the ring clock. It asserts at once, so even a core reset of
   two core cycles is seen, and it releases two ring cycles after the core
@@ -68,6 +72,10 @@ that was written whole.
   and raises its acknowledge in the same cycle. The core side clears the
   flush flag when it sees the acknowledge, and writes again at once. The
   export side drops the acknowledge when it sees the flag low.
+* The move of the read pointer to zero can change several Gray bits. Because
+  the acknowledge passes as many flops as the pointer, the flush flag, which
+  falls one edge after the acknowledge view rises, keeps the room rule off
+  the pointer view until that view has settled.
 * The core reset reaches the export domain through a reset synchronizer on
   the export clock (``core_up``), and the export side's logic sees it only
   through two more flops, as ``core_running``. The acknowledge rises only
@@ -81,8 +89,8 @@ that was written whole.
   holds its published write pointer at zero in every cycle in which
   ``export_running`` is low, and uses its view of the read pointer only while
   ``export_running`` is high. That view passes three flops, one more than
-  ``export_running``, and the view of the acknowledge passes two. Only the
-  core reset resets them.
+  ``export_running``, and the view of the acknowledge passes three as well.
+  Only the core reset resets them.
 * The export side starts a record only when it sees ``export_running`` high
   through two flops of its own (``writes_open``), so after its reset it never
   takes a write pointer from before it.
@@ -113,9 +121,10 @@ core and export domains together can occur on one path, two of one domain or
 one of each.
 
 The model has no clock periods. Where the RTL relies on a relation of the
-clock rates (core 7.5 to 8.474 ns, export 10 ns, ring 40 ns), the model
-states the least that the RTL needs as a count of edges, and each count
-holds at these periods.
+clock rates (core 7.5 to 8.474 ns, export 10 ns, ring 40 ns), or where the
+model would otherwise reach an order of edges that these periods exclude,
+the model states the least that excludes it as a count of edges, and each
+count holds at these periods.
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +147,29 @@ holds at these periods.
    * - the ring reset lasts until the core side has seen the request fall
      - four ring cycles against at most five core cycles
      - no withdrawn request is served (see the decisions below)
+   * - the ring edge that raises ``core_alive`` waits until the register
+       file's first flop has taken its low
+     - one ring cycle (40 ns) against two core cycles (at most 16.95 ns)
+     - the core side sees every fall of ``core_alive``, so its wait after a
+       core reset ends
+   * - the ring side's first flop of ``core_alive`` misses the core reset's
+       assertion only while the core clock has had fewer than two edges in
+       the reset
+     - a change at least one core cycle (7.5 ns) before the sampling edge
+     - the ring node does not keep ``core_alive`` high from before a core
+       reset after the core domain has left it
+   * - no frame ends before the eighth edge of the ring domain after its
+       release
+     - first frame in the cycle that ends with the third ring edge after the
+       release, seven bytes and a cycle with ``ring_in_valid`` low (the
+       interface specification, sections Clocks and resets and Register
+       ring)
+     - the rise of ``core_alive`` after a ring reset, which can come before
+       the ring node has seen a core reset, is over before the first request
 
-The ring and core clocks are related only by the last of these, so the
-model also reaches orders of their edges that the periods exclude.
+The ring and core clocks are related only by the last four of these, so the
+model also reaches other orders of their edges that the periods exclude,
+such as fewer than four core edges in one ring cycle.
 
 .. list-table::
    :header-rows: 1
@@ -183,26 +212,23 @@ The model leaves out frame parsing and forwarding, the byte timing of the
 response, the register contents, the chain's room protocol (a record starts
 only when none is in progress), the read-ahead of the stream registers, the
 drop counts and ``read_confirmed``, and the memory self-test. A request's
-effect is a flag. The RTL decides to keep a record's word one cycle after it
-sees ``export_running`` (``dropping``) and publishes a record one cycle after
-its last word (``publish``). The model does both in the cycle in which it
-sees ``export_running``. After an export reset ``export_running`` stays low
-for at least four core cycles, so the hold of the write pointer at zero
-covers both. Paths with three or four resets of the export queue are left
-out. With four, the copy with both faults corrected below passes in 445 s
-(5,343,390 states), past the time limit.
+effect is a flag. The register file's decode and answer states are one state
+of the model, and the response frame is one ring cycle. The RTL decides to
+keep a record's word one cycle after it sees ``export_running``
+(``dropping``) and publishes a record one cycle after its last word
+(``publish``). The model does both in the cycle in which it sees
+``export_running``. After an export reset ``export_running`` stays low for
+at least four core cycles, so the hold of the write pointer at zero covers
+both. Paths with three or four resets of the export queue, and paths of the
+ring access with three resets of one domain, are left out of the run. With
+four resets, the export queue alone passes in 467 s (5,292,750 states, 4
+threads, 319 MB), past the time limit. The ring access with three resets
+finds the open fault below.
 
-With ``make`` in ``model/murphi`` (4 threads), the model stops at the ring
-node's fault below in under a second, after a number of states that depends
-on the order of the threads (1,145 and 6,849 in two runs). Run on one thread,
-it stops there after 7,800 states and 11 steps. With the ring
-access's start state removed, it stops at the export queue's fault below
-after 268,278 states and 25 steps (one thread, 14 s). A copy of the model
-with both faults corrected passes: 2,225,712 states and 9.76 million rules in
-195 s, of which about 32 s is the search and the rest the liveness proof, in
-139 MB. In that copy the ring node's views are reset by the core reset's
-synchronizer as before, and the core side's view of the acknowledge passes
-three flops.
+With ``make`` in ``model/murphi`` (4 threads), the model passes: 2,567,317
+states and 10.96 million rules in 229 s, of which about 40 s is the search
+and the rest the liveness proof, in 156 MB. The ring access alone passes
+with 392,245 states (one thread, 16 s).
 
 What the model found
 --------------------
@@ -232,45 +258,91 @@ still passed.
 
 The reset crossings were then changed to the current rules above, so that
 another domain's reset clears only the flops of the reset synchronizers and
-``flush_ack_out``. With the model brought to these rules, it finds two faults
-in them.
+``flush_ack_out``. With the model brought to these rules, it found two faults
+in them, and the RTL was mended for both.
 
 * Ring node, check "error response for a request that took effect". The
-  ring node has a frame ready when a core reset asserts. At the next ring
-  edges it still sees ``core_alive`` and ``request_ready`` high from before
-  the reset, so it raises the request. The core domain leaves reset just
-  after that. Its wait for the request low passes on a sample taken before
-  the request rose, so it takes the request and performs the access.
-  One ring edge later the ring node sees ``core_alive`` low, lowers the
-  request and sends an error response for an access that took effect. The
-  cause is that the views of ``request_ready`` and ``response_valid`` are no
-  longer reset by the core reset. The model first stops on "core side took a
-  request that the ring side had withdrawn", with the core side taking the
-  request after the ring node has lowered it (11 steps). That order needs no
-  more than two core edges between two ring edges, which the clock periods
-  exclude. With that check removed, the model stops on the check named above
-  (11 steps), in an order that the periods allow. Bench: a write of
+  ring node had a frame ready when a core reset asserted. At the next ring
+  edges it still saw ``core_alive`` and ``request_ready`` high from before
+  the reset, so it raised the request. The core domain left reset just
+  after that. Its wait for the request low passed on a sample taken before
+  the request rose, so it took the request and performed the access. One
+  ring edge later the ring node saw ``core_alive`` low, lowered the request
+  and sent an error response for an access that took effect. The cause was
+  that the views of ``request_ready`` and ``response_valid`` were no longer
+  reset by the core reset. The register file now waits after its reset
+  until it has seen the ring node's ``core_alive`` fall and rise again
+  (``WAIT_NODE_AFTER_RESET`` in the model). Bench: a write of
   ``IDLE_TIMEOUT`` whose frame ends just after a core reset asserts, with the
   release of the core reset swept over the next ring cycle. Check for each
   release that either the response is normal and the register written, or
   the response is an error and the register keeps its reset value.
 * Export queue, check "core side used an unsettled read pointer". After a
-  core reset the export side finishes its record and then, in one cycle, sets
-  its read pointer to zero and raises the acknowledge. The core side samples
-  both at one edge. The acknowledge view passes two flops and the read
-  pointer view three. The core side clears the flush flag when it sees the
-  acknowledge and decides on room at the next edge, so that decision reads
-  the pointer sample taken at the edge that first took the acknowledge. If
-  the pointer moved by more than one Gray bit (from 2 to 0 in the model, 25
-  steps), that sample can hold any mix of old and new bits. In the RTL the
-  queue is empty at that point, so a wrong sample can only make
-  ``queue_room`` low for a cycle, or step ``read_confirmed`` one record ahead,
-  so that an export reset before the read pointer passes 2 counts one drop
-  too few. No record is lost, but the rule that no unsettled pointer is used
-  does not hold. With that check replaced by a room decision of either value
-  for a mixed sample, the export queue passes (2,171,583 states). A bench
-  case cannot show this, since a simulation never samples a pointer
-  mid-change.
+  core reset the export side finished its record and then, in one cycle, set
+  its read pointer to zero and raised the acknowledge. The acknowledge view
+  passed two flops and the read pointer view three, so the core side's first
+  room decision after the flush could read a pointer sample taken while the
+  pointer moved from 2 to 0 (25 steps). In the RTL the queue is empty at that
+  point, so a wrong sample could only make ``queue_room`` low for a cycle, or
+  step ``read_confirmed`` one record ahead. The acknowledge view now passes
+  three flops (``ACK_VIEW_AS_READ``). A bench case cannot show this, since a
+  simulation never samples a pointer mid-change.
+
+With both mends the model passes. To get there it needed three more
+relations of the ring and core clocks, given in the table of edge counts
+above. Without the first, the core side missed the whole low of
+``core_alive`` in a ring reset with no core edge in it, and stayed in its
+wait (deadlock). Without the second, the ring node kept ``core_alive`` high
+from before a core reset that had asserted two core edges before the ring
+edge. Without the third, a frame ended at the fourth ring edge after a ring
+reset, on the rise of ``core_alive`` that follows the ring reset, while a
+core reset had just asserted. With it set one edge earlier than the
+interface allows, a path with one ring reset and two core resets still
+fails.
+
+One fault remains open, in an order of edges that the periods allow. It
+needs three core resets on one path, so the run above, with two, does not
+reach it. A copy with three resets of each domain stops on "core side took
+a request that the ring side had withdrawn" after 294,411 states and 33 steps
+(one thread), in an order with fewer than four core edges in a ring cycle. A
+copy that also requires at least four core edges between two ring edges
+stops on "error response for a request that took effect" after 85,177 states
+and 51 steps, with exactly four core edges in every ring cycle:
+
+#. A core reset of the minimum length is seen normally. The ring node's
+   ``core_alive`` falls, and the core side waits with it low.
+#. A second core reset asserts between the ring edge at which the first
+   flop of the ring node's ``u_alive_sync`` takes the first reset's release
+   and the edge at which ``core_alive`` rises. The core domain leaves reset
+   before the core side sees that rise. Its wait for ``core_alive`` low
+   passes on the low of the first reset, since ``u_node_alive_sync`` has no
+   reset, and its wait for ``core_alive`` high passes on the rise that
+   follows the first reset. The core side raises ``request_ready`` before
+   the ring node has seen the second reset, and the ring node's view of
+   ``request_ready`` takes it.
+#. A third core reset asserts in the same place relative to the second
+   reset's release, and a frame ends at the ring edge at which
+   ``core_alive`` rises after the second reset. The ring node sees
+   ``core_alive`` and ``request_ready`` high, both from before the third
+   reset, and raises the request. The core side again passes both waits on
+   the second reset's low and rise, takes the request and performs the
+   access. One ring edge later the ring node sees ``core_alive`` low and
+   answers with an error.
+
+The cause in the RTL is that ``ACCESS_WAIT_NODE`` in the register file
+accepts a low of ``node_alive_seen`` that began before the current core
+reset, when that reset arrives while the ring node still shows the previous
+one, and ``ACCESS_WAIT_LOW`` then accepts the rise that ends the previous
+reset, which reaches the core side while the ring node's ``u_alive_sync``
+still holds the new reset in its first flop. The RTL is not changed for
+this. Bench: three core resets of two core cycles, the second and third
+each asserted just after the third ring edge after the previous release and
+released before the fourth, and a write of ``IDLE_TIMEOUT`` whose end (the
+cycle with ``ring_in_valid`` low) is sampled at the first ring edge after
+the third reset asserts. Check that either the response is normal and the
+register written, or the response is an error and the register keeps its
+reset value. The resets' positions must be swept over the core cycles of
+that ring cycle.
 
 Decisions for the specification
 -------------------------------
@@ -316,11 +388,9 @@ Counterexamples and bench cases
 
 Each rule of the design stands behind a constant of the model. Setting one
 false gives a variant. Each variant is run from the start state of its own
-handshake (single thread, shortest path found), and it fails as the table
-shows. The model with no rule removed stops there at the two faults above,
-after 2,239 states (ring access) and 268,278 states (export queue). A
-variant whose own counterexample is longer stops at the same fault first, as
-two of them do.
+handshake (single thread, shortest path found), with the results in the
+table. The model with no rule removed passes there, with 392,245 states for
+the ring access.
 
 .. list-table::
    :header-rows: 1
@@ -330,34 +400,50 @@ two of them do.
      - States
    * - ``FLUSH_AHEAD``
      - export side used an unsettled write pointer
-     - 55,194
+     - 55,192
    * - ``ACK_RESET_BY_CORE``
      - invariant "queue pointers agree in normal operation"
-     - 40,702
+     - 56,133
    * - ``READ_VIEW_BEHIND``
      - core side used an unsettled read pointer
-     - 73,049
+     - 73,017
    * - ``WRITES_OPEN``
      - export side started a record that was not published whole, or again
      - 18,118
+   * - ``ACK_VIEW_AS_READ``
+     - core side used an unsettled read pointer
+     - 268,278
    * - ``WAIT_LOW_AFTER_RESET``
+     - none, the variant passes
+     - 392,245
+   * - ``WAIT_NODE_AFTER_RESET``
      - core side took a request that the ring side had withdrawn
-     - 1,035
+     - 4,408
    * - ``ISSUE_ON_READY``
-     - stops at the ring node's fault
-     - 2,239
+     - core side took a request that the ring side had withdrawn
+     - 47,157
    * - ``PORT_A_WITHOUT_RESET``
      - record sent that was not written whole
      - 3,199
    * - ``RING_RESET_HOLD``
-     - stops at the ring node's fault
-     - 2,280
+     - core side took a request that the ring side had withdrawn
+     - 4,255
 
 The bench cases below were written from the counterexamples of the first
-rules. ``FLUSH_AHEAD`` and ``ACK_RESET_BY_CORE`` now fail first on the shorter
-paths in the table, through the same rules. In the copy with both faults
-corrected, ``ISSUE_ON_READY`` and ``RING_RESET_HOLD`` fail on their own
-counterexamples, with the message of the first rules.
+rules, and those of the two mends from the faults above. ``FLUSH_AHEAD`` and
+``ACK_RESET_BY_CORE`` now fail first on the shorter paths in the table,
+through the same rules. ``WAIT_LOW_AFTER_RESET`` removes only the request
+term of the second wait, and with the wait for ``core_alive`` in place the
+model no longer needs it. A request that the ring node raised before it saw
+the core reset is lowered when it sees ``core_alive`` low, at least two ring
+cycles before ``core_alive`` rises again, so the core side sees the request
+low before it sees ``core_alive`` high. The term stays in the RTL, and this
+variant is listed as one that the model at its size does not reject.
+``ISSUE_ON_READY`` and ``RING_RESET_HOLD`` stop on their first message in
+orders with fewer than four core edges in a ring cycle. With at least four,
+``ISSUE_ON_READY`` stops on "error response for a request that took effect"
+(34 steps), and ``RING_RESET_HOLD``, a relation of the clock rates itself,
+follows from them and passes.
 
 Each counterexample, written as a bench case:
 
@@ -390,6 +476,16 @@ Each counterexample, written as a bench case:
    two-cycle core reset starting one core cycle after ``request_valid``
    rises. Check the error response and that ``IDLE_TIMEOUT`` reads its reset
    value afterwards.
+
+``WAIT_NODE_AFTER_RESET``
+   The ring node's fault above (11 steps). The order that the model finds
+   first needs fewer than four core edges in a ring cycle. With at least
+   four, the same variant stops on "error response for a request that took
+   effect" (13 steps). Bench: the ring node's case above.
+
+``ACK_VIEW_AS_READ``
+   The export queue's fault above (25 steps). No bench case, since a
+   simulation never samples a pointer mid-change.
 
 ``ISSUE_ON_READY``
    A frame completes while a short core reset has not yet reached the ring
@@ -435,9 +531,12 @@ Each counterexample, written as a bench case:
 What was run
 ------------
 
-* The model with the current rules, its export queue start state alone
-  (also with the unsettled read check replaced), each of its eight variants,
-  and a copy with both faults corrected, with the results above.
+* The model with the current rules (``make``), its ring access start state
+  alone, its export queue start state alone with four resets, each of its
+  ten variants (the three ring variants also with at least four core edges
+  in every ring cycle), and the two copies of the ring access with three
+  resets of each domain on one path, with the results above. The bench was
+  not run for the two mends or the open fault.
 * A unit simulation of the three modules in the simulator, with the kit's
   behavioral model of the queue macro: register reads and writes with every
   status, forwarding, a cut frame, a core reset during a request and during
