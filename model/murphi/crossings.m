@@ -5,6 +5,8 @@ const
   WORDS: 2;                -- words of one record, standing for five
   RESET_BUDGET: 2;         -- resets of each domain on one path
   QUEUE_RESETS: 2;         -- core and export resets together on one path of the queue
+  ALIVE_CYCLES: 16;        -- core cycles in a row with core_alive seen high before request_ready
+  RING_CYCLE_EDGES: 6;     -- most core edges between two ring edges (7.5 ns against 40 ns)
 
   -- Rules of the specified design. Setting one of them false gives a variant
   -- that the model must reject.
@@ -14,6 +16,7 @@ const
   WRITES_OPEN: true;           -- export side starts records only once it sees export_running high
   WAIT_LOW_AFTER_RESET: true;  -- core side serves only a request raised after its reset
   WAIT_NODE_AFTER_RESET: true; -- core side is ready only once it has seen core_alive fall and rise
+  ALIVE_COUNT: true;           -- and has seen core_alive high for ALIVE_CYCLES core cycles in a row
   ISSUE_ON_READY: true;        -- ring side raises a request only while the core side is ready
   PORT_A_WITHOUT_RESET: true;  -- queue port A address and enables on flops without reset
   RING_RESET_HOLD: true;       -- ring reset lasts until the core side has seen the request fall
@@ -86,6 +89,7 @@ var
   response_id: RequestId;      -- response register, flops without reset
   request_view: BitSync;       -- no reset
   node_alive_view: BitSync;    -- alive_view through two flops on the core clock, no reset
+  node_alive_count: 0..ALIVE_CYCLES - 1;  -- defined only in ACCESS_WAIT_LOW
 
   -- ring access bookkeeping
   served: boolean;             -- the core side took the current request
@@ -129,6 +133,7 @@ var
   core_edges: EdgeCount;       -- core clock edges since the export reset asserted
   export_edge_seen: boolean;   -- export clock has had an edge since the core reset asserted
   zero_edges: 0..2;            -- export clock edges since write_pointer was held to zero
+  ring_cycle_edges: 0..RING_CYCLE_EDGES;  -- core edges since the last ring edge, in ACCESS_WAIT_LOW
 
 -- SYNCHRONIZERS
 
@@ -342,12 +347,16 @@ begin
   core_release := 0;
 
   if scenario = RING_ACCESS then
+    undefine node_alive_count;
+    undefine ring_cycle_edges;
     if WAIT_NODE_AFTER_RESET then
       access_state := ACCESS_WAIT_NODE;
       access_ready := false;
     elsif WAIT_LOW_AFTER_RESET then
       access_state := ACCESS_WAIT_LOW;
       access_ready := false;
+      node_alive_count := 0;
+      ring_cycle_edges := 0;
     else
       access_state := ACCESS_IDLE;
       access_ready := true;
@@ -480,6 +489,14 @@ end;
 -- frame is seven bytes and a cycle with ring_in_valid low. The ring node
 -- sees a frame end no earlier than the tenth ring edge after the release,
 -- the eighth of the released domain, so the first seven pass without one.
+--
+-- While the register file waits in ACCESS_WAIT_LOW and counts core edges
+-- with core_alive seen high, the core clock has at most six edges between
+-- two ring edges (seven span at least 45 ns, a ring cycle is 40 ns). A rise
+-- of core_alive that lasts one ring cycle is then seen high for at most
+-- seven core edges in a row, and one that lasts two for at most thirteen,
+-- so the count of 16 passes neither. Core edges before the wait are not
+-- counted, which only allows more orders.
 
 ruleset take_alive: boolean; take_view: boolean; take_ack: boolean; take_ready: boolean;
         frame: boolean do
@@ -503,6 +520,9 @@ begin
   alive := alive_view.stage[1];
   ack_seen := ack_view.stage[1];
   ready_seen := ready_view.stage[1];
+  if !isundefined(ring_cycle_edges) then
+    ring_cycle_edges := 0;
+  endif;
 
   if core_release = 2 then
     sample_bit(core_alive, 2, true, take_alive);
@@ -576,6 +596,7 @@ rule "core clock, ring access"
   scenario = RING_ACCESS
   & (take_request | can_miss(request_view, ring_request))
   & (take_node | can_miss(node_alive_view, alive_view.stage[1]))
+  & (isundefined(ring_cycle_edges) | ring_cycle_edges < RING_CYCLE_EDGES)
 ==>
 var
   request_seen: boolean;
@@ -599,12 +620,22 @@ begin
     case ACCESS_WAIT_NODE:
       if !node_alive_seen then
         access_state := ACCESS_WAIT_LOW;
+        node_alive_count := 0;
+        ring_cycle_edges := 0;
       endif;
 
     case ACCESS_WAIT_LOW:
-      if (node_alive_seen | !WAIT_NODE_AFTER_RESET) & (!request_seen | !WAIT_LOW_AFTER_RESET) then
+      ring_cycle_edges := ring_cycle_edges + 1;
+      if (node_alive_seen | !WAIT_NODE_AFTER_RESET) & (!request_seen | !WAIT_LOW_AFTER_RESET)
+         & (node_alive_count = ALIVE_CYCLES - 1 | !ALIVE_COUNT) then
         access_ready := true;
         access_state := ACCESS_IDLE;
+        undefine node_alive_count;
+        undefine ring_cycle_edges;
+      elsif !node_alive_seen then
+        node_alive_count := 0;
+      elsif node_alive_count < ALIVE_CYCLES - 1 then
+        node_alive_count := node_alive_count + 1;
       endif;
 
     case ACCESS_IDLE:
