@@ -10,9 +10,8 @@ with one Murphi model, ``model/murphi/crossings.m``, before the RTL of
 ``ring_node``, ``register_file`` and ``export_queue`` was written. Every
 domain sees another domain's reset only on its own clock edges, through a
 reset synchronizer and two more flops, and the model follows these rules and
-the two mends given under What the model found. With two resets of each
-domain on one path it passes. With three core resets on one path it finds a
-fault of the ring access that the clock periods allow, given there as well.
+the three mends given under What the model found. It passes with two resets
+of each domain on one path, and with three on one path of the ring access.
 
 Ring access
 -----------
@@ -32,10 +31,16 @@ register file drops the acknowledge when it sees the request low.
   goes out while it falls.
 * The ring node exports ``core_alive``, its view of the core reset
   (below). After its reset the core side first waits until it sees
-  ``core_alive`` low, then until it sees ``core_alive`` high and the request
-  low, and only then raises ``request_ready``. It samples both signals
-  through two flops without reset, so they keep sampling during the reset
-  and show the ring side's state as it is at release.
+  ``core_alive`` low, then until it has seen ``core_alive`` high for 16 core
+  cycles in a row with the request low, and only then raises
+  ``request_ready``. It samples both signals through two flops without
+  reset, so they keep sampling during the reset and show the ring side's
+  state as it is at release.
+* A core reset that asserts while the ring node's reset synchronizer takes
+  the release of the reset before can let ``core_alive`` rise for one ring
+  cycle (40 ns) before it falls for the new reset. The core side sees such a
+  rise for at most seven core cycles, and 16 core cycles last at least
+  120 ns, so the count passes only a rise that the ring node keeps.
 * The core domain's reset reaches the ring domain through a reset
   synchronizer on the ring clock. It asserts at once, so even a core reset of
   two core cycles is seen, and it releases two ring cycles after the core
@@ -166,10 +171,22 @@ count holds at these periods.
        ring)
      - the rise of ``core_alive`` after a ring reset, which can come before
        the ring node has seen a core reset, is over before the first request
+   * - at most six core edges between two ring edges while the register file
+       counts its view of ``core_alive`` high
+     - seven core edges span six core cycles (at least 45 ns), more than
+       one ring cycle (40 ns)
+     - a rise of ``core_alive`` for one ring cycle is seen high for at most
+       seven core edges in a row, and one for two ring cycles for at most
+       thirteen, so the count of 16 passes neither
 
-The ring and core clocks are related only by the last four of these, so the
+The ring and core clocks are related only by the last five of these, so the
 model also reaches other orders of their edges that the periods exclude,
-such as fewer than four core edges in one ring cycle.
+such as fewer than four core edges in one ring cycle. The last one holds
+only from the core side's entry into ``ACCESS_WAIT_LOW``, and the core edges
+before that are not counted, which allows more orders and no fewer. The
+model counts core edges as the RTL does, to 16, since a shorter count would
+let the core side raise ``request_ready`` in orders that the RTL never
+reaches.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +202,7 @@ such as fewer than four core edges in one ring cycle.
    * - record numbers
      - modulo 3
    * - resets on one path, ring access
-     - 2 of the core domain, 2 of the ring domain
+     - 2 of the core domain, 2 of the ring domain (3 of each in a copy)
    * - resets on one path, export queue
      - 2 of the core and export domains together
 
@@ -222,13 +239,41 @@ at least four core cycles, so the hold of the write pointer at zero covers
 both. Paths with three or four resets of the export queue, and paths of the
 ring access with three resets of one domain, are left out of the run. With
 four resets, the export queue alone passes in 467 s (5,292,750 states, 4
-threads, 319 MB), past the time limit. The ring access with three resets
-finds the open fault below.
+threads, 319 MB), past the time limit.
 
-With ``make`` in ``model/murphi`` (4 threads), the model passes: 2,567,317
-states and 10.96 million rules in 229 s, of which about 40 s is the search
-and the rest the liveness proof, in 156 MB. The ring access alone passes
-with 392,245 states (one thread, 16 s).
+With ``make`` in ``model/murphi`` (4 threads), the model passes: 2,900,962
+states and 11.95 million rules in 198 s, of which about 37 s is the search
+and the rest the liveness proof, in 171 MB. The ring access alone passes
+with 725,890 states (one thread, 27 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy with three resets of each domain on one ring path
+     - States
+     - Rules
+     - Time
+     - Memory
+   * - both start states (4 threads)
+     - 3,970,188
+     - 16.02 million
+     - 201 s
+     - 255 MB
+   * - ring access alone (2 threads)
+     - 1,795,116
+     - 6.46 million
+     - 36 s
+     - 125 MB
+   * - ring access alone, at least four core edges in every ring cycle (2
+       threads)
+     - 1,230,729
+     - 3.17 million
+     - 25 s
+     - 76 MB
+
+All three pass. The first is the configuration of ``make`` with three
+resets of each domain, and it passes within the time limit, with less
+margin than the run with two.
 
 What the model found
 --------------------
@@ -300,42 +345,47 @@ core reset had just asserted. With it set one edge earlier than the
 interface allows, a path with one ring reset and two core resets still
 fails.
 
-One fault remains open, in an order of edges that the periods allow. It
-needs three core resets on one path, so the run above, with two, does not
-reach it. A copy with three resets of each domain stops on "core side took
-a request that the ring side had withdrawn" after 294,411 states and 33 steps
-(one thread), in an order with fewer than four core edges in a ring cycle. A
-copy that also requires at least four core edges between two ring edges
-stops on "error response for a request that took effect" after 85,177 states
-and 51 steps, with exactly four core edges in every ring cycle:
+A third fault, in an order of edges that the periods allow, needed three
+core resets on one path, so the run with two did not reach it. A copy with
+three resets of each domain stopped on "core side took a request that the
+ring side had withdrawn" after 33 steps, in an order with fewer than four
+core edges in a ring cycle. A copy that also required at least four core
+edges between two ring edges stopped on "error response for a request that
+took effect" after 51 steps, with exactly four core edges in every ring
+cycle:
 
-#. A core reset of the minimum length is seen normally. The ring node's
-   ``core_alive`` falls, and the core side waits with it low.
-#. A second core reset asserts between the ring edge at which the first
-   flop of the ring node's ``u_alive_sync`` takes the first reset's release
-   and the edge at which ``core_alive`` rises. The core domain leaves reset
-   before the core side sees that rise. Its wait for ``core_alive`` low
-   passes on the low of the first reset, since ``u_node_alive_sync`` has no
-   reset, and its wait for ``core_alive`` high passes on the rise that
-   follows the first reset. The core side raises ``request_ready`` before
-   the ring node has seen the second reset, and the ring node's view of
-   ``request_ready`` takes it.
-#. A third core reset asserts in the same place relative to the second
-   reset's release, and a frame ends at the ring edge at which
-   ``core_alive`` rises after the second reset. The ring node sees
+#. A core reset of the minimum length was seen normally. The ring node's
+   ``core_alive`` fell, and the core side waited with it low.
+#. A second core reset asserted between the ring edge at which the first
+   flop of the ring node's ``u_alive_sync`` took the first reset's release
+   and the edge at which ``core_alive`` rose. The core domain left reset
+   before the core side saw that rise. Its wait for ``core_alive`` low
+   passed on the low of the first reset, since ``u_node_alive_sync`` has no
+   reset, and its wait for ``core_alive`` high passed on the rise that
+   followed the first reset, which lasted one ring cycle. The core side
+   raised ``request_ready`` before the ring node had seen the second reset,
+   and the ring node's view of ``request_ready`` took it.
+#. A third core reset asserted in the same place relative to the second
+   reset's release, and a frame ended at the ring edge at which
+   ``core_alive`` rose after the second reset. The ring node saw
    ``core_alive`` and ``request_ready`` high, both from before the third
-   reset, and raises the request. The core side again passes both waits on
-   the second reset's low and rise, takes the request and performs the
-   access. One ring edge later the ring node sees ``core_alive`` low and
-   answers with an error.
+   reset, and raised the request. The core side again passed both waits on
+   the second reset's low and rise, took the request and performed the
+   access. One ring edge later the ring node saw ``core_alive`` low and
+   answered with an error.
 
-The cause in the RTL is that ``ACCESS_WAIT_NODE`` in the register file
-accepts a low of ``node_alive_seen`` that began before the current core
-reset, when that reset arrives while the ring node still shows the previous
-one, and ``ACCESS_WAIT_LOW`` then accepts the rise that ends the previous
-reset, which reaches the core side while the ring node's ``u_alive_sync``
-still holds the new reset in its first flop. The RTL is not changed for
-this. Bench: three core resets of two core cycles, the second and third
+The cause was that ``ACCESS_WAIT_NODE`` in the register file accepted a low
+of ``node_alive_seen`` that began before the current core reset, when that
+reset arrived while the ring node still showed the previous one, and
+``ACCESS_WAIT_LOW`` then accepted the rise that ended the previous reset,
+which reached the core side while the ring node's ``u_alive_sync`` still
+held the new reset in its first flop. That rise lasts one ring cycle. The
+register file now counts the core cycles in a row in which it sees
+``core_alive`` high in ``ACCESS_WAIT_LOW`` and raises ``request_ready`` only
+at the sixteenth (``ALIVE_COUNT`` in the model). With the count, and with
+at most six core edges between two ring edges while it runs, all three
+copies with three resets pass (see The model). Bench: three core resets of
+two core cycles, the second and third
 each asserted just after the third ring edge after the previous release and
 released before the fourth, and a write of ``IDLE_TIMEOUT`` whose end (the
 cycle with ``ring_in_valid`` low) is sampled at the first ring edge after
@@ -389,7 +439,7 @@ Counterexamples and bench cases
 Each rule of the design stands behind a constant of the model. Setting one
 false gives a variant. Each variant is run from the start state of its own
 handshake (single thread, shortest path found), with the results in the
-table. The model with no rule removed passes there, with 392,245 states for
+table. The model with no rule removed passes there, with 725,890 states for
 the ring access.
 
 .. list-table::
@@ -415,35 +465,53 @@ the ring access.
      - 268,278
    * - ``WAIT_LOW_AFTER_RESET``
      - none, the variant passes
-     - 392,245
+     - 725,890
    * - ``WAIT_NODE_AFTER_RESET``
-     - core side took a request that the ring side had withdrawn
-     - 4,408
+     - none, the variant passes
+     - 1,488,982
+   * - ``ALIVE_COUNT``
+     - none with two resets; with three, core side took a request that the
+       ring side had withdrawn
+     - 470,098; 329,858
    * - ``ISSUE_ON_READY``
-     - core side took a request that the ring side had withdrawn
-     - 47,157
+     - liveness "every ring request is answered"
+     - 880,186
    * - ``PORT_A_WITHOUT_RESET``
      - record sent that was not written whole
      - 3,199
    * - ``RING_RESET_HOLD``
      - core side took a request that the ring side had withdrawn
-     - 4,255
+     - 4,299
 
 The bench cases below were written from the counterexamples of the first
-rules, and those of the two mends from the faults above. ``FLUSH_AHEAD`` and
-``ACK_RESET_BY_CORE`` now fail first on the shorter paths in the table,
+rules, and those of the three mends from the faults above. ``FLUSH_AHEAD``
+and ``ACK_RESET_BY_CORE`` now fail first on the shorter paths in the table,
 through the same rules. ``WAIT_LOW_AFTER_RESET`` removes only the request
 term of the second wait, and with the wait for ``core_alive`` in place the
 model no longer needs it. A request that the ring node raised before it saw
 the core reset is lowered when it sees ``core_alive`` low, at least two ring
 cycles before ``core_alive`` rises again, so the core side sees the request
-low before it sees ``core_alive`` high. The term stays in the RTL, and this
-variant is listed as one that the model at its size does not reject.
-``ISSUE_ON_READY`` and ``RING_RESET_HOLD`` stop on their first message in
-orders with fewer than four core edges in a ring cycle. With at least four,
-``ISSUE_ON_READY`` stops on "error response for a request that took effect"
-(34 steps), and ``RING_RESET_HOLD``, a relation of the clock rates itself,
-follows from them and passes.
+low before it sees ``core_alive`` high. ``WAIT_NODE_AFTER_RESET`` removes
+the wait for ``core_alive`` low, and with the count in place the model no
+longer needs it either, with two resets of each domain and with three
+(3,564,951 states). The ring node's ``core_alive`` falls within three ring
+edges of a core reset's assertion. The core side leaves reset no earlier
+than four core edges after the assertion and then counts at most six core
+edges between two ring edges, so it sees the fall before it has counted 16.
+Both terms stay in the RTL, and these two variants are listed as ones that
+the model at its size does not reject. ``ALIVE_COUNT`` removes the count and
+gives the model
+of the RTL before the third mend. With two resets it passes, and with three
+it stops on the third fault above, first in an order with fewer than four
+core edges in a ring cycle (33 steps) and, with at least four, on "error
+response for a request that took effect" (99,199 states, 51 steps).
+``ISSUE_ON_READY`` now fails no safety check. The ring side raises a request
+while the core side waits in ``ACCESS_WAIT_LOW`` and sees ``core_alive``
+high, and then the core side waits for the request to fall and the ring side
+for the acknowledge (54 steps, 81 with at least four core edges in a ring
+cycle). ``RING_RESET_HOLD`` stops on its message in an order with fewer than
+four core edges in a ring cycle. With at least four it passes, since this
+rule is a relation of the clock rates itself and follows from them.
 
 Each counterexample, written as a bench case:
 
@@ -478,10 +546,13 @@ Each counterexample, written as a bench case:
    value afterwards.
 
 ``WAIT_NODE_AFTER_RESET``
-   The ring node's fault above (11 steps). The order that the model finds
-   first needs fewer than four core edges in a ring cycle. With at least
-   four, the same variant stops on "error response for a request that took
-   effect" (13 steps). Bench: the ring node's case above.
+   The ring node's fault above, which the model found in 11 steps before the
+   count was added. The variant now passes. Bench: the ring node's case
+   above.
+
+``ALIVE_COUNT``
+   The third fault above (51 steps with at least four core edges in every
+   ring cycle). Bench: that fault's case.
 
 ``ACK_VIEW_AS_READ``
    The export queue's fault above (25 steps). No bench case, since a
@@ -491,9 +562,13 @@ Each counterexample, written as a bench case:
    A frame completes while a short core reset has not yet reached the ring
    node's sequence. The ring side raises the request, sees the reset, answers
    with an error and lowers it, and the core side, leaving its wait on an
-   older low sample, takes it. Bench: a write whose last byte arrives during
-   a two-cycle core reset. Check the error response and that the register
-   keeps its reset value.
+   older low sample, takes it. That was the counterexample before the waits
+   for ``core_alive``. With them, a frame ends while the core side waits in
+   ``ACCESS_WAIT_LOW`` and the ring side sees ``core_alive`` high, so it
+   raises the request without ``request_ready``. The core side then waits
+   for the request to fall and the ring side for the acknowledge. Bench: a
+   write whose last byte arrives during a two-cycle core reset. Check the
+   error response and that the register keeps its reset value.
 
 ``PORT_A_WITHOUT_RESET``
    A record waits in slot 0 while the next one is being written. A core reset
@@ -532,11 +607,13 @@ What was run
 ------------
 
 * The model with the current rules (``make``), its ring access start state
-  alone, its export queue start state alone with four resets, each of its
-  ten variants (the three ring variants also with at least four core edges
-  in every ring cycle), and the two copies of the ring access with three
-  resets of each domain on one path, with the results above. The bench was
-  not run for the two mends or the open fault.
+  alone, each of its eleven variants (the five ring variants also with at
+  least four core edges in every ring cycle), the three copies with three
+  resets of each domain on one ring path, ``ALIVE_COUNT`` and
+  ``WAIT_NODE_AFTER_RESET`` with three resets, with the results above. The
+  export queue alone with four resets was run before the count was added,
+  which leaves that half of the model unchanged. The bench was not run for
+  the three mends.
 * A unit simulation of the three modules in the simulator, with the kit's
   behavioral model of the queue macro: register reads and writes with every
   status, forwarding, a cut frame, a core reset during a request and during
@@ -551,7 +628,7 @@ What was run
   Where a case names an inner moment, the bench sweeps the timing from the
   ports and checks that the sweep reached the case.
 * The unit simulation and the bench runs above were made with the earlier
-  reset rules. The bench case of the ring node's fault is not yet in the
-  bench.
+  reset rules. The bench cases of the ring node's two faults are not yet in
+  the bench.
 * Not run: a gate-level simulation of these cases outside sign-off's own
   gate-level runs of the bench.
