@@ -30,11 +30,20 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ANTENNAS
-# A grade may allow more rounds where one leaves a net behind.
+# A grade may allow more rounds where one leaves a net behind. The first
+# round repairs as the tool chooses. In the later rounds the repair takes
+# diodes alone: on the grade's layout of the new reset rules the first round
+# put a diode on scan_en, the route that followed took the net of
+# meta_data[128] to a cumulative ratio of 216 against 200 on Metal5, and the
+# repair as the tool chooses added nothing for it in two more rounds.
 set antenna_rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 1}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   global_route -start_incremental
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  if {$round == 1} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  } else {
+    repair_antennas $antenna_diode -diode_only -ratio_margin $antenna_margin
+  }
   detailed_placement
   global_route -end_incremental
   set antenna_violations [check_antennas]
