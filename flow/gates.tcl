@@ -52,7 +52,14 @@ foreach head $heads {
   set chain [pad_chain $head]
   set delay [pad_delay $head $chain]
   if {$delay eq "" || $delay <= 0} {
-    stage_fail [format "gates: gate %s keeps %.3f ns on its enable and has no padding to move" $name $slack]
+    # A gate with no padding below it keeps its clock pin: new buffers above
+    # it would make its registers as much later than the other branches',
+    # which the next stage cannot take back without padding. Its enable path
+    # is left to the last stage's setup repair, and sign-off judges it.
+    if {$slack < 0} {
+      stage_fail [format "gates: gate %s misses %.3f ns on its enable and has no padding to move" $name $slack]
+    }
+    puts [format "gates: gate %-48s enable slack %.3f ns, no padding below it; left to the last repair" $name $slack]
     continue
   }
   set count [expr {min([llength $chain], int(ceil(($trim_enable_aim - $slack) / $trim_enable_gain)))}]

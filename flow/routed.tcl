@@ -94,6 +94,13 @@ proc routed_remove_buffer {inst} {
   if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
     return ""
   }
+  # A load that the tool must not touch (a port's input buffer) keeps its
+  # hold buffer.
+  foreach term [$out_net getITerms] {
+    if {[$term getInst] ne $inst && [[$term getInst] isDoNotTouch]} {
+      return ""
+    }
+  }
   foreach term [$out_net getITerms] {
     if {[$term getInst] ne $inst} {
       $term disconnect
