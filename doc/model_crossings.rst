@@ -5,7 +5,7 @@ Two handshakes cross between the asynchronous clock domains of the flow
 tracker. A ring access crosses from the ring domain into the core domain and
 back, and export records cross from the core domain into the export domain
 through the queue macros. Each domain can be reset alone at any time, so both
-handshakes must survive a reset of either side at any step. We checked them
+handshakes must survive a reset of either side at any step. They were checked
 with one Murphi model, ``model/murphi/crossings.m``, before the RTL of
 ``ring_node``, ``register_file`` and ``export_queue`` was written. Every
 domain sees another domain's reset only on its own clock edges, through a
@@ -298,8 +298,8 @@ were the fixes.
 
 Lint of the RTL then showed that the ring node's sequence took the
 asynchronously asserted output of the core reset synchronizer as data. It now
-passes two flops first, and we added those flops to the model, which then
-still passed.
+passes two flops first, and the model, with those flops added, still
+passed.
 
 The reset crossings were then changed to the current rules above, so that
 another domain's reset clears only the flops of the reset synchronizers and
