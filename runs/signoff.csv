@@ -71,33 +71,33 @@ flow_tracker-g133c,bench_annotation_latency_cycles,7
 flow_tracker-g133c,bench_full_rate_end_ns,45717.6
 flow_tracker-g133c,bench_full_rate_start_ns,16212.5
 flow_tracker-g133c,bench_throughput_mpps,66.667
-flow_tracker-g133c,cell_area_um2,816533
+flow_tracker-g133c,cell_area_um2,819719
 flow_tracker-g133c,core_area_um2,4.33796e+06
 flow_tracker-g133c,die_area_um2,4.42407e+06
-flow_tracker-g133c,excepted_endpoints,769
-flow_tracker-g133c,exceptions,27
-flow_tracker-g133c,hold_slack_ns,0.033553
+flow_tracker-g133c,excepted_endpoints,775
+flow_tracker-g133c,exceptions,26
+flow_tracker-g133c,hold_slack_ns,0.042717
 flow_tracker-g133c,max_delays_ns,47.5
 flow_tracker-g133c,period_ns,7.5
-flow_tracker-g133c,power_mw,111.553
-flow_tracker-g133c,setup_slack_ns,0.195274
-flow_tracker-g133c,synth_cells,22968
-flow_tracker-g133c,timed_endpoints,79113
-flow_tracker-g133c,wire_length_um,4.03446e+06
+flow_tracker-g133c,power_mw,111.742
+flow_tracker-g133c,setup_slack_ns,0.051029
+flow_tracker-g133c,synth_cells,22866
+flow_tracker-g133c,timed_endpoints,87413
+flow_tracker-g133c,wire_length_um,3.89705e+06
 flow_tracker_2k,bench_annotation_latency_cycles,7
 flow_tracker_2k,bench_full_rate_end_ns,102888
 flow_tracker_2k,bench_full_rate_start_ns,35655.7
 flow_tracker_2k,bench_throughput_mpps,59.004
-flow_tracker_2k,cell_area_um2,940919
+flow_tracker_2k,cell_area_um2,938803
 flow_tracker_2k,core_area_um2,7.18883e+06
 flow_tracker_2k,die_area_um2,7.29958e+06
-flow_tracker_2k,excepted_endpoints,768
-flow_tracker_2k,exceptions,26
-flow_tracker_2k,hold_slack_ns,0.093963
+flow_tracker_2k,excepted_endpoints,774
+flow_tracker_2k,exceptions,25
+flow_tracker_2k,hold_slack_ns,0.105353
 flow_tracker_2k,max_delays_ns,8.474
 flow_tracker_2k,period_ns,8.474
-flow_tracker_2k,power_mw,103.014
-flow_tracker_2k,setup_slack_ns,0.255759
-flow_tracker_2k,synth_cells,25297
-flow_tracker_2k,timed_endpoints,88824
-flow_tracker_2k,wire_length_um,5.41064e+06
+flow_tracker_2k,power_mw,102.983
+flow_tracker_2k,setup_slack_ns,0.269715
+flow_tracker_2k,synth_cells,25316
+flow_tracker_2k,timed_endpoints,97577
+flow_tracker_2k,wire_length_um,5.31325e+06
