@@ -165,3 +165,12 @@ holds the report lines, the cause and the fix.
      - 904 edges by 2,448 tracks, all with free tracks
      - 0 router markers, 0 DRC markers (sign-off, with density)
      - 940,919 (routed, as sign-off counts it)
+   * - `Reset crossings, the drop count and step-back timestamps <018_reset_crossings.rst>`_
+     - 22,866 cells (grade), 25,316 (2,048-flow part)
+     - GDS with fill, every check, record runs; grade SIGNOFF FAIL (setup and power goals), 2,048-flow part SIGNOFF PASS
+     - +0.051 (grade, mbist, slow); +0.270 (2,048-flow part, mbist, slow)
+     - 0
+     - +0.043 (grade, fast); +0.105 (2,048-flow part, fast)
+     - all with free tracks
+     - 0 router markers, 0 DRC markers (sign-off, with density)
+     - 819,719 (grade), 938,803 (2,048-flow part), as sign-off counts them
