@@ -257,7 +257,10 @@ which wrote both parts' rows of ``runs/signoff.csv``:
 slow and +18.1 ns at fast on the grade, +11.6 and +17.4 ns on the 2,048-flow
 part; its hold paths lie within each mode's worst hold, which passes. The
 grade's two goal misses stand in ``tb/pending``; they were listed after the
-record run began, so that run reads FAIL. The grade's power was not taken
+record run began, so that run reads FAIL; a second run on the same layout
+with them listed (``make signoff-run SIGNOFF_OUT=build/signoff-open``) gave
+``SIGNOFF OPEN flow_tracker-g133c (not signed off): 30 passed; open: goals;
+not applicable: rebuilt, levels, faults``, its record check 19 of 19. The grade's power was not taken
 apart by part against release 2.2's 111.55 mW.
 
 Own checks
