@@ -74,13 +74,20 @@ foreach head $heads {
   set clock_net [$clock_term getNet]
   set gate_net [$gate_out getNet]
   set last_net [[$last findITerm X] getNet]
-  foreach term [list $clock_term $gate_out [$last findITerm X] [$first findITerm A]] {
+  # A diode on the gate's output net guards the wire to the first padding
+  # buffer; that wire then runs from the gate to the first buffer left below
+  # it, beside which the diode stands, so the diode goes with it.
+  set diodes [pad_diodes $gate_net]
+  foreach term [concat [list $clock_term $gate_out [$last findITerm X] [$first findITerm A]] $diodes] {
     $term disconnect
   }
   [$first findITerm A] connect $clock_net
   [$last findITerm X] connect $gate_net
   $clock_term connect $gate_net
   $gate_out connect $last_net
+  foreach term $diodes {
+    $term connect $last_net
+  }
   lappend named [$clock_net getName] [$gate_net getName] [$last_net getName]
   # The moved buffers stand beside the gate.
   lassign [$head getLocation] x y

@@ -301,13 +301,28 @@ proc head_out_pin {inst} {
   return [expr {[split_is_gate $inst] ? "GCLK" : "X"}]
 }
 
+# The loads of a net less the antenna diodes that the router's repair hung on
+# it, which carry no clock.
+proc pad_loads {net} {
+  return [lmap iterm [split_input_loads $net] {
+    expr {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode ? [continue] : $iterm}
+  }]
+}
+
+# The antenna diodes on a net.
+proc pad_diodes {net} {
+  return [lmap iterm [split_input_loads $net] {
+    expr {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode ? $iterm : [continue]}
+  }]
+}
+
 # The padding buffers below a head, from the head down: each drives the next
-# alone, the last drives the branch's tree.
+# alone (antenna diodes aside), the last drives the branch's tree.
 proc pad_chain {head} {
   set chain {}
   set net [[$head findITerm [head_out_pin $head]] getNet]
   while {1} {
-    set loads [split_input_loads $net]
+    set loads [pad_loads $net]
     if {[llength $loads] != 1} {
       break
     }
