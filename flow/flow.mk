@@ -55,10 +55,11 @@ $(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/flow_tracker.
 $(eval $(call layout_stage,eco,$(LAYOUT_DIR)/detail_route/flow_tracker.odb $(MODE_SDCS)))
 # Release 2.2's stages on release 2.1's routed layout (flow/routed.tcl).
 ROUTED_STAGE_SCRIPTS = flow/routed.tcl flow/g133c.tcl
-.PHONY: layout-gates layout-trim layout-recover layout-downsize layout-final
+.PHONY: layout-gates layout-trim layout-retrim layout-recover layout-downsize layout-final
 $(eval $(call layout_stage,gates,$(LAYOUT_DIR)/eco/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,trim,$(LAYOUT_DIR)/gates/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
-$(eval $(call layout_stage,recover,$(LAYOUT_DIR)/trim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
+$(eval $(call layout_stage,retrim,$(LAYOUT_DIR)/trim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
+$(eval $(call layout_stage,recover,$(LAYOUT_DIR)/retrim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,downsize,$(LAYOUT_DIR)/recover/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,final,$(LAYOUT_DIR)/recover/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 

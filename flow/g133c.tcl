@@ -24,6 +24,10 @@ set trim_enable_gain 0.15
 # for the least register spread; within 5 ps of that, the earliest, for the
 # fewest buffers.
 set trim_target_window {-0.10 0.04}
+# The second pass keeps the mean that the first set, within a quarter of a
+# padding buffer, so that it moves only the branches that the first left
+# more than half a buffer off.
+set retrim_target_window {-0.025 0.025}
 set trim_pad_cell sg13g2_buf_1
 
 # LAST REPAIR

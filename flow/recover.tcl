@@ -10,7 +10,7 @@
 # path took under the floor.
 source [file join [file dirname [info script]] routed.tcl]
 
-routed_session trim recover
+routed_session retrim recover
 set block [ord::get_db_block]
 
 # The least arrival at a pin, over both edges.

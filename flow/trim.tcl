@@ -3,10 +3,16 @@
 # (floorplan notes, Release 2.2): every branch of the core_clk root is
 # brought to one register mean by taking padding buffers out below its head,
 # or putting one in, each worth the delay that one of its own buffers has on
-# the extraction.
+# the extraction. A buffer's delay once placed and routed differs from that
+# estimate by up to 0.17 ns where legalization moves it or where it drove the
+# wire to the branch's tree, so the same plan runs a second time (stage
+# retrim) on the extraction of the first, and mends the branches that the
+# first left off.
 source [file join [file dirname [info script]] routed.tcl]
 
-routed_session gates trim
+set trim_stage $::env(LAYOUT_STAGE)
+set trim_input [dict get {trim gates retrim trim} $trim_stage]
+routed_session $trim_input $trim_stage
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set heads [core_root_heads]
@@ -60,7 +66,7 @@ proc plan_for {target} {
 }
 
 set best ""
-lassign $trim_target_window below above
+lassign [expr {$trim_stage eq "retrim" ? $retrim_target_window : $trim_target_window}] below above
 for {set t [expr {$mean + $below}]} {$t <= $mean + $above + 1e-9} {set t [expr {$t + 0.0025}]} {
   lassign [plan_for $t] spread total plan
   lappend options [list $t $spread $total $plan]
@@ -124,13 +130,13 @@ dict for {name change} $plan {
     }
   } elseif {$change < 0} {
     set out_net [[$head findITerm [head_out_pin $head]] getNet]
-    set anchor [expr {[llength $chain] > 0 ? [lindex $chain 0] : [[lindex [split_input_loads $out_net] 0] getInst]}]
-    lassign [split_microns [split_location [$anchor findITerm [expr {[llength $chain] > 0 ? "A" : [[[lindex [split_input_loads $out_net] 0] getMTerm] getName]}]]]] x y
+    set anchor [expr {[llength $chain] > 0 ? [lindex $chain 0] : [[lindex [pad_loads $out_net] 0] getInst]}]
+    lassign [split_microns [split_location [$anchor findITerm [expr {[llength $chain] > 0 ? "A" : [[[lindex [pad_loads $out_net] 0] getMTerm] getName]}]]]] x y
     set safe [string map {. _ [ _ ] _ \\ {}} $name]
     for {set i 0} {$i < -$change} {incr i} {
       set net [[$head findITerm [head_out_pin $head]] getNet]
       set pad [insert_buffer -buffer_cell $trim_pad_cell -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name clock_trim_${safe}_$i -net_name clock_trim_${safe}_$i]
+        -buffer_name clock_trim_${trim_stage}_${safe}_$i -net_name clock_trim_${trim_stage}_${safe}_$i]
       lappend named [$net getName] [[[[$block findInst [get_full_name $pad]] findITerm X] getNet] getName]
       incr pads_in
     }
@@ -152,4 +158,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-routed_finish $before $named trim
+routed_finish $before $named $trim_stage
