@@ -6,7 +6,7 @@
 # final_setup_floor, and hold up to the grade's routed hold floor.
 source [file join [file dirname [info script]] routed.tcl]
 
-routed_session recover final
+routed_session downsize final
 set block [ord::get_db_block]
 
 if {![info exists electrical_margin]} {

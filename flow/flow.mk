@@ -61,7 +61,7 @@ $(eval $(call layout_stage,trim,$(LAYOUT_DIR)/gates/flow_tracker.odb $(MODE_SDCS
 $(eval $(call layout_stage,retrim,$(LAYOUT_DIR)/trim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,recover,$(LAYOUT_DIR)/retrim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,downsize,$(LAYOUT_DIR)/recover/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
-$(eval $(call layout_stage,final,$(LAYOUT_DIR)/recover/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/downsize/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 
 floorplan: layout-power_grid
 
