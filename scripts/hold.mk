@@ -47,38 +47,43 @@ hold-cause:
 	done
 
 # ROOT GATES' ENABLE PATHS
-# The six gates whose enable paths kept under 0.35 ns at slow on release 2.1,
-# timed in full at slow in func on a routed layout, with sign-off's slow
+# Every clock gate's enable pin (GATE_PINS, all by default), timed in full at
+# slow in each of GATE_MODES on a routed layout, with sign-off's slow
 # parasitics of it and the constraints that sign-off wrote for that mode and
-# corner, and held to sign-off's timing facts within 2 ps. By
-# default the 2.2 layout (the `final` stage) and `make signoff-run`'s folder;
+# corner, and held to sign-off's timing facts within 2 ps. Each mode fails
+# where an enable path keeps less than GATE_TARGET, the grade's target for
+# the root gates' enable paths (floorplan notes, Root gates). By default the
+# tree's routed layout (the `final` stage) and `make signoff-run`'s folder;
 # GATE_LAYOUT_DB and GATE_SIGNOFF_DIR name another, as for 2.1:
 #   make gate-path-report GATE_LAYOUT_DB=build/layout/eco/flow_tracker.odb \
 #        GATE_SIGNOFF_DIR=build/signoff-2.1 GATE_DIR=build/gate_paths_2.1
 GATE_LAYOUT_DB ?= build/layout/final/flow_tracker.odb
 GATE_SIGNOFF_DIR ?= build/signoff
 GATE_DIR ?= build/gate_paths
-GATE_MODE ?= func
+GATE_MODES ?= func mbist
 GATE_SLOW = slow_1p08V_125C
-GATE_PINS = u_annotation_queue.u_output_gate.u_cell/GATE u_export_queue.u_backlog_gate.u_cell/GATE \
-	u_export_queue.u_publish_gate.u_cell/GATE u_register_file.u_timeout_gate.u_cell/GATE \
-	u_export_queue.u_confirm_gate.u_cell/GATE u_meta_ingress.u_input_gate.u_cell/GATE
+GATE_PINS ?= all
+GATE_TARGET ?= 0.15
 
 gate-path-report:
 	@for file in $(GATE_LAYOUT_DB) $(GATE_SIGNOFF_DIR)/parasitics/$(GATE_SLOW).spef \
-		$(GATE_SIGNOFF_DIR)/timing/$(GATE_MODE)/$(GATE_SLOW)/sta.tsv \
-		$(GATE_SIGNOFF_DIR)/timing/$(GATE_MODE)/$(GATE_SLOW)/effective.sdc; do \
+		$(foreach mode,$(GATE_MODES),$(GATE_SIGNOFF_DIR)/timing/$(mode)/$(GATE_SLOW)/sta.tsv \
+		$(GATE_SIGNOFF_DIR)/timing/$(mode)/$(GATE_SLOW)/effective.sdc); do \
 		test -s $$file || { echo "gate paths: $$file is missing, so the session cannot run"; exit 1; }; \
 	done
 	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
-	@GATE_DB=$(GATE_LAYOUT_DB) GATE_MODE=$(GATE_MODE) GATE_CORNER=slow \
-		GATE_SPEF=$(GATE_SIGNOFF_DIR)/parasitics/$(GATE_SLOW).spef GATE_PINS="$(GATE_PINS)" \
-		GATE_SDC=$(GATE_SIGNOFF_DIR)/timing/$(GATE_MODE)/$(GATE_SLOW)/effective.sdc \
-		GATE_DUMP=$(GATE_DIR)/slacks.tsv LAYOUT_GRADE_SETTINGS= \
-		$(LAYOUT_RUN) scripts/gate_path_report.tcl > $(GATE_DIR)/report.log 2>&1 \
-		|| { tail -5 $(GATE_DIR)/report.log; exit 1; }
-	@grep -q '^GATE PATHS mode' $(GATE_DIR)/report.log || { tail -5 $(GATE_DIR)/report.log; exit 1; }
-	@! grep -q 'GATE PATHS FAIL' $(GATE_DIR)/report.log || { grep 'GATE PATHS FAIL' $(GATE_DIR)/report.log; exit 1; }
-	@grep '^GATE ' $(GATE_DIR)/report.log
-	python3 scripts/gate_path_compare.py $(GATE_SIGNOFF_DIR)/timing/$(GATE_MODE)/$(GATE_SLOW)/sta.tsv \
-		$(GATE_DIR)/slacks.tsv --label "gate paths $(GATE_MODE)"
+	@for mode in $(GATE_MODES); do \
+		GATE_DB=$(GATE_LAYOUT_DB) GATE_MODE=$$mode GATE_CORNER=slow \
+			GATE_SPEF=$(GATE_SIGNOFF_DIR)/parasitics/$(GATE_SLOW).spef GATE_PINS="$(GATE_PINS)" \
+			GATE_SDC=$(GATE_SIGNOFF_DIR)/timing/$$mode/$(GATE_SLOW)/effective.sdc \
+			GATE_DUMP=$(GATE_DIR)/slacks_$$mode.tsv GATE_TARGET=$(GATE_TARGET) LAYOUT_GRADE_SETTINGS= \
+			$(LAYOUT_RUN) scripts/gate_path_report.tcl > $(GATE_DIR)/report_$$mode.log 2>&1; \
+		status=$$?; \
+		grep -q '^GATE PATHS mode' $(GATE_DIR)/report_$$mode.log || { tail -5 $(GATE_DIR)/report_$$mode.log; exit 1; }; \
+		grep '^GATE PATHS' $(GATE_DIR)/report_$$mode.log; \
+		test $$status -eq 0 || exit 1; \
+		python3 scripts/gate_path_compare.py $(GATE_SIGNOFF_DIR)/timing/$$mode/$(GATE_SLOW)/sta.tsv \
+			$(GATE_DIR)/slacks_$$mode.tsv --label "gate paths $$mode" > $(GATE_DIR)/compare_$$mode.txt \
+			|| { tail -3 $(GATE_DIR)/compare_$$mode.txt; exit 1; }; \
+		tail -1 $(GATE_DIR)/compare_$$mode.txt; \
+	done
