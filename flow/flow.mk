@@ -55,7 +55,7 @@ $(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/flow_tracker.
 $(eval $(call layout_stage,eco,$(LAYOUT_DIR)/detail_route/flow_tracker.odb $(MODE_SDCS)))
 # Release 2.2's stages on release 2.1's routed layout (flow/routed.tcl).
 ROUTED_STAGE_SCRIPTS = flow/routed.tcl flow/g133c.tcl
-.PHONY: layout-gates layout-trim layout-retrim layout-recover layout-downsize layout-final
+.PHONY: layout-leaves layout-gates layout-trim layout-retrim layout-recover layout-downsize layout-final
 $(eval $(call layout_stage,gates,$(LAYOUT_DIR)/eco/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,trim,$(LAYOUT_DIR)/gates/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,retrim,$(LAYOUT_DIR)/trim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
@@ -66,6 +66,10 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/downsize/flow_tracker.odb $(MODE_
 floorplan: layout-power_grid
 
 place: layout-detail_place
+
+# A stage that no other stage reads (flow/leaves.tcl): cluster drivers of
+# the smaller inverter where the tree's slew and a delay limit allow.
+$(eval $(call layout_stage,leaves,$(LAYOUT_DIR)/eco/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 
 # The tree's routed layout is release 2.2's last stage; the releases built
 # from copies of the tree end at eco, as 2.1's routed layout does.

@@ -3,6 +3,12 @@
 # the stages up to 2.1's routed layout read none of these, so that layout
 # stays that of release 2.1.
 
+# LEAVES
+# A cluster driver takes the smaller inverter only if its registers come no
+# more than this much later at slow (ns): a tenth of the trim's step of one
+# padding buffer, since the trim does not balance clusters within a branch.
+set leaf_delay_limit 0.012
+
 # ROOT GATES
 # A clock gate at the core_clk root whose enable path keeps less than
 # trim_enable_aim of setup slack at the slow corner in any mode takes padding
@@ -54,8 +60,8 @@ set final_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg1
 # A combinational cell takes the next smaller cell of its family when every
 # path through its output keeps downsize_slack of setup in every mode on the
 # extraction, and keeps it while they keep downsize_keep after all the swaps:
-# the extraction read the worst setup 0.069 ns under sign-off on release
-# 2.1's layout, so the keep stands for about +0.37 ns at sign-off, far over
-# the goal of 0.15 ns and the last stage's floor.
-set downsize_slack 0.5
-set downsize_keep 0.3
+# the extraction read the worst setup 0.095 ns under sign-off on the grade's
+# layout of the tree (+0.095 against +0.190 ns), so the keep stands for about
+# +0.24 ns at sign-off, over the goal of 0.15 ns and the last stage's floor.
+set downsize_slack 0.3
+set downsize_keep 0.15
