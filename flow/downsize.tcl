@@ -159,13 +159,22 @@ proc electrical_violators {} {
   return $bad
 }
 
+# A cell whose output no path times keeps its size: the layout's timer
+# gives such a net no slew, while sign-off's judges its slew in every mode
+# (an inverter of size 1 on a 2.6 mm net of constant test logic read 2.7 ns
+# there against the limit of 2.5 ns).
 set slack [output_slacks $candidates]
 set chosen {}
+set untimed 0
 foreach item $candidates {
-  if {[dict get $slack [lindex $item 1]] >= $downsize_slack} {
+  set value [dict get $slack [lindex $item 1]]
+  if {$value >= 1e6} {
+    incr untimed
+  } elseif {$value >= $downsize_slack} {
     lappend chosen $item
   }
 }
+puts "downsize: $untimed cells on outputs that no path times keep their size"
 set area_before 0
 set area_after 0
 foreach item $chosen {
