@@ -78,6 +78,7 @@ if {$pins eq "all"} {
 }
 set out [open $::env(GATE_DUMP) w]
 set rows {}
+set untimed {}
 foreach name $pins {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
@@ -86,12 +87,20 @@ foreach name $pins {
   }
   set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
   if {$path eq ""} {
-    puts "GATE PATHS FAIL: no timed path ends on $name"
-    exit 1
+    # In a mode whose constraints hold an enable constant (mbist holds the
+    # functional gates' enables), the pin has no path to judge; func times
+    # every one.
+    if {$mode eq "func"} {
+      puts "GATE PATHS FAIL: no timed path ends on $name"
+      exit 1
+    }
+    lappend untimed $name
+    continue
   }
   set slack [get_property $path slack]
-  set start [get_full_name [get_property $path startpoint]]
-  puts $out "$name\t$slack\t$start"
+  # Sign-off's facts name pins without the netlist's escapes.
+  set start [string map {\\ {}} [get_full_name [get_property $path startpoint]]]
+  puts $out "[string map {\\ {}} $name]\t$slack\t$start"
   lappend rows [list $slack $name $start]
 }
 close $out
@@ -102,8 +111,13 @@ foreach row [lsort -real -index 0 $rows] {
 foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
   report_checks -path_delay max -to [lindex $row 1] -digits 4 -fields {fanout cap slew} -format full_clock_expanded
 }
+if {[llength $rows] == 0} {
+  puts "GATE PATHS FAIL: no enable pin is timed in $mode"
+  exit 1
+}
 lassign [lindex [lsort -real -index 0 $rows] 0] least name start
-puts [format "GATE PATHS mode %s: %d enable pins, least slack %.4f ns at %s" $mode [llength $rows] $least $name]
+puts [format "GATE PATHS mode %s: %d enable pins timed, %d held constant, least slack %.4f ns at %s" \
+  $mode [llength $rows] [llength $untimed] $least $name]
 if {[info exists ::env(GATE_TARGET)] && $::env(GATE_TARGET) ne "" && $least < $::env(GATE_TARGET)} {
   puts [format "GATE PATHS FAIL: %s keeps %.4f ns in %s, under the target of %s ns" $name $least $mode $::env(GATE_TARGET)]
   exit 1
