@@ -37,11 +37,13 @@ set retrim_target_window {-0.025 0.025}
 set trim_pad_cell sg13g2_buf_1
 
 # LAST REPAIR
-# Setup is kept at final_setup_floor on the extraction, which read the worst
-# setup 0.069 ns under sign-off's on release 2.1's layout (+0.053 against
-# +0.122 ns), so the floor stands for about +0.16 ns at sign-off, over the
-# goal of 0.15 ns.
-set final_setup_floor 0.09
+# Setup is kept at final_setup_floor on the extraction. On the grade's
+# layout of the tree the extraction read a port A read path of u_slice2
+# 0.049 ns under sign-off (+0.097 against +0.146 ns), after the stages
+# before it had laid nets beside the macro clock branch again and put its
+# macros 0.037 ns later; the floor of 0.12 ns stands for at least +0.17 ns
+# at sign-off, over the goal of 0.15 ns.
+set final_setup_floor 0.12
 
 # HOLD BUFFERS
 # A hold buffer of these cells goes when the hold slack through it, less its
