@@ -24,7 +24,7 @@ PART_2K_VARS = PART_2K_SUBMAKE=1 RELEASE_SUBMAKE=1 ECO_SUBMAKE=1 $(PART118_VARS)
 	DENSITY_DIR=$(PART_2K_DIR)/density SIGNOFF_OUT=$(PART_2K_DIR)/signoff POWER_CONFIG=$(PART_2K_CONFIG) \
 	IR_SYNFLOOD_DIR=$(PART_2K_DIR)/signoff/ir IR_SELFTEST_DIR=$(PART_2K_DIR)/own_checks/mbist_ir \
 	IR_MAP_OUT=$(PART_2K_DIR)/ir_maps IR_MAP_BUILD=$(PART_2K_DIR)/ir_maps \
-	LAYOUT_PART_SCRIPTS="flow/part_2k_common.tcl flow/part_2k_place_repair.tcl" LAYOUT_SCRIPT_floorplan=flow/part_2k_floorplan.tcl \
+	LAYOUT_PART_SCRIPTS="flow/part_2k_common.tcl flow/part_2k_place_repair.tcl flow/part_2k_clock_balance.tcl" LAYOUT_SCRIPT_floorplan=flow/part_2k_floorplan.tcl \
 	LAYOUT_SCRIPT_pins=flow/part_2k_pins.tcl $(PART_2K_STAGE_SCRIPTS)
 PART_2K_SUB = $(MAKE) --no-print-directory $(PART_2K_VARS)
 

@@ -49,7 +49,21 @@ set export_channel 1
 
 # PLACEMENT
 # Steps that this part adds to a stage of the tree (flow/part_2k_stage.tcl).
-set stage_additions {detail_place part_2k_place_repair.tcl}
+set stage_additions {detail_place part_2k_place_repair.tcl clock_tree part_2k_clock_balance.tcl}
+
+# CLOCK TREE
+# The balancing step after the tree (flow/part_2k_clock_balance.tcl) brings
+# every core_clk register within these windows (ns) of the latest at each
+# corner on global routes. They are narrower than the clock check's goals,
+# since a register that would pass the latest is left where it is, and
+# routing moves the figures.
+set clock_balance_window {slow 0.24 fast 0.17}
+# A register whose launched paths keep less setup slack than this (ns) is
+# not delayed.
+set clock_balance_slack 0.3
+# A gate whose clock pin's fast-to-slow latency ratio exceeds the median by
+# this much is taken to be delayed by wire.
+set clock_balance_ratio_excess 0.02
 
 # ROUTING
 # Layout jobs of this part keep to four threads.
@@ -61,8 +75,13 @@ set route_thread_count 4
 # first full pass read the export stream's enable in mbist and a scan link's
 # hold at fast about 0.1 ns better than sign-off, and both missed there (run
 # record "2,048-flow part: first full pass"). The layout extracts and repairs
-# as sign-off times, as the 133 MHz grade does, and the last repair keeps
-# 0.05 ns of hold in hand.
+# as sign-off times, as the 133 MHz grade does.
 set parasitic_cuts technology
 set corner_capacitance {slow 1.12 fast 0.88}
-set eco_hold_floor 0.05
+# The last repair keeps 0.2 ns of setup and 0.08 ns of hold in hand. The
+# balanced tree moves the mean clock arrival that the port budgets follow,
+# and in mbist, which only this repair times, the export stream's ready
+# input then reaches its registers with less than 0.2 ns to spare. The
+# setup repair can also take up to 0.04 ns of hold back after the hold check.
+set eco_setup_floor 0.2
+set eco_hold_floor 0.08
