@@ -1445,6 +1445,54 @@ setup slack back as smaller cells (``downsize``, not in the route) was run
 on 2.2's ``recover`` stage after the release: only 1,161 logic cells have a
 smaller cell of their family, and 306 kept one, 584 um2 (0.07%).
 
+The grade's layout of the tree
+------------------------------
+
+The grade is laid out from the tree by release 2.2's flow with three
+changes on the routed database (``flow/routed.tcl``, settings in
+``flow/g133c.tcl``). Its stages after ``eco`` are ``gates``, ``trim``,
+``retrim``, ``recover``, ``downsize`` and ``final``. Figures are from the
+run record "The grade's goals on the layout of the tree".
+
+* **Padding past antenna diodes.** The global route's antenna repair may hang
+  a diode on a root gate's output net. The padding chain below a head is
+  read past such diodes (``pad_chain``), and a diode on a gate's output net
+  moves with the wire that it guards when the ``gates`` stage takes buffers
+  above the gate. On the grade the repair hung one on the annotation queue's
+  output gate; read past it, the gate has 12 padding buffers, and the stage
+  takes two above it.
+* **A second pass of the branch means.** Once legalized and routed, the
+  trim's buffers moved their branches by -0.18 to +0.28 ns where one
+  buffer's delay, 0.11 ns, was planned: a new buffer lands where the
+  crowded root corner has room, and a buffer taken out may have driven the
+  wire to the branch's tree. The ``retrim`` stage runs the trim's plan
+  again on the extraction of the first pass, with the target mean held
+  within a quarter of a buffer (``retrim_target_window``), and mends the
+  branches that the first pass left more than half a buffer off. On the
+  grade the first pass took 28 buffers out and put 21 in, the second took
+  26 out and put 1 in.
+* **Smaller cells in the route.** The ``downsize`` stage, written for 2.2
+  and kept out of its route, now runs before the last repair: a logic cell
+  takes the next smaller cell of its family where its paths keep 0.3 ns of
+  setup on the extraction, and keeps it while they keep 0.15 ns
+  (``downsize_slack``, ``downsize_keep``). A cell whose output no path
+  times keeps its size, since the layout's timer gives such a net no slew
+  and sign-off judges one there. On the grade 266 cells take a smaller cell
+  (550 um2), and 94 on untimed outputs keep theirs.
+* **The last repair's floor.** The stages before the last lay nets again
+  beside the macro clock branch, and the coupling put the macros 0.037 ns
+  later on the grade; the extraction then read a port A read path 0.049 ns
+  under sign-off. The ``final`` stage therefore keeps 0.12 ns of setup on
+  the extraction (``final_setup_floor``).
+
+Tried and kept out of the route: the ``leaves`` stage (``flow/leaves.tcl``)
+gives a core_clk cluster driver the smaller inverter where the slow slew
+stays within the tree's 0.14 ns and its registers come at most 12 ps
+later. All 1,985 drivers of size 2 as size 1 would put their registers 9 to
+44 ps later (median 24 ps) and 190 over the slew target; within the limit
+only 25 qualify. A wider limit would widen the register spread inside the
+branches, which the trim does not balance.
+
 The 2,048-flow part
 -------------------
 
@@ -1731,6 +1779,43 @@ pin, under the self-test's expected value). The bound was six cells until
 the first full pass, whose repair drives the end of chain 1 to its
 ``scan_out`` pin, 3 mm away, through six inverters and the port buffer;
 the check now walks up to eight.
+
+Clock balance of the 2,048-flow part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every gate stands at the clock pin on the west edge, and the tree builder
+balances the branches on its own estimate at the slow corner. Branches that
+run far from there take their latency in wire: the self-test gate's, whose
+448 registers and 315 spare flops span the core through nets of 300 to
+1,960 um, and the capture, update and write gates, which the builder
+delays with about 4 mm of wire (their clock pins' fast-to-slow latency
+ratio 0.487, against a median of 0.438). The branches of the west band and
+the 100 free registers at the root are delayed with chains of small
+buffers. A wire keeps its delay from corner to corner while a cell is about
+2.3 times faster at fast, so the buffered branches came first at fast
+(0.947 ns) and the wired ones last (1.284 ns). The self-test trunk, routed
+with the builder's double-spacing rule on Metal5 over the macros, also
+extracted 65 to 75 ps later than its global-route estimate.
+
+The balance step (``flow/part_2k_clock_balance.tcl``, added to the tree's
+clock tree stage through ``stage_additions``) therefore takes the
+double-spacing rule off the nets below the gates (the root keeps it), gives
+the three wire-delayed gates their clock from the earliest gate's net beside
+them, and then, timed on global routes at both corners, adds a buffer after
+the gate of each early branch and on the leaf net of each early register
+until every ``core_clk`` register is within 0.24 ns at slow and 0.17 ns at
+fast of the latest (``clock_balance_window``), the latest keeping their
+latency and no register passing them; a register whose launched paths keep
+under 0.3 ns of setup is not delayed (``clock_balance_slack``). The stage's
+repairs then run again. The step added 1,458 buffers (44 after gates, 1,414
+on leaf nets). The later mean arrival moves the port budgets, so the eco
+stage keeps 0.2 ns of setup and 0.08 ns of hold on its extraction
+(``eco_setup_floor``, ``eco_hold_floor``): before its repair, mbist read
+-0.338 ns on ``exp_tready`` into ``exp_tdata``, which only that stage
+times. On the routed layout the clock check gives 249 ps at slow and 208 ps
+at fast, against 352 and 337 ps without the step; small variants of the step
+gave 30 to 60 ps either way (run record "The grade's goals on the layout of
+the tree").
 
 Results of the 2,048-flow part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -73,10 +73,10 @@ into ``TICK_CYCLES`` that 2.0 asks). What differs for the chip from 2.1:
 * **Power table.** 105.78 mW at the typical corner under the SYN flood
   (2.1: 106.01 mW), 3.47 mW in idle (2.1: 3.44 mW) and 123.19 mW in the
   self-test (2.1: 123.16 mW); the table below replaces 2.1's.
-* **Drop maps.** ``make ir-maps`` writes them anew into ``doc/`` from the
-  2.2 layout and its sign-off run; those committed are from 2.2's release
-  run, whose worst pins read 0.439% of the supply under the SYN flood at
-  1.25 times its power and 0.707% in the self-test (Supply).
+* **Drop.** 2.2's release run read its worst pins at 0.439% of the supply
+  under the SYN flood at 1.25 times its power and 0.707% in the self-test
+  (Supply gives the maps that are committed, which are drawn from a later
+  layout).
 * **Unchanged.** Outline, pins (held by sign-off's frozen check against the
   rebuilt 2.1 layout), the abstract's pins and blockages (``make
   grade-abstract-compare`` against 2.1's abstract), the supply taps, the
@@ -769,7 +769,7 @@ specification allows 2% of the supply a rail (24 mV at 1.2 V) at 1.25 times
 the SYN-flood power. Static drop scales with current, so sign-off holds the
 drop at the SYN-flood power to 1.6%. The self-test's drop is held to the same
 2%. The figures are those of release 2.2, from its release run at commit
-3544762 (sign-off's drop, the own self-test check and the drop maps);
+3544762 (sign-off's drop and the own self-test check);
 release 2.0 gave 0.500% and 0.759% (run record "Release 2.0: the 133 MHz
 grade"), and releases 1.0 and 1.1 gave 0.398% under the SYN flood at 99.3 mW
 and 0.581% in the self-test at 109.1 mW (run record "Closure"). Sign-off
@@ -798,8 +798,12 @@ that of the drop map at 1.25 times the power, scaled back.
      - 8.48 mV, 0.707%
      - 2%
 
-The drop maps (``make ir-maps``) draw both workloads with the taps. The
-worst pin of each map:
+The drop maps (``make ir-maps``) draw both workloads with the taps. Those
+committed in ``doc/`` are drawn from the grade's layout of the tree, which
+is not released, and its record run (run record "The grade's goals on the
+layout of the tree", at 111.72 mW); release 2.2's release run gave 0.439%,
+0.411%, 0.668% and 0.707% for the four. The worst pin of each committed
+map:
 
 .. list-table::
    :header-rows: 1
@@ -809,20 +813,20 @@ worst pin of each map:
      - At (um)
      - Limit
    * - SYN flood at 1.25 times its power, ``VDD``
-     - 5.263 mV, 0.439%
-     - (1673.3, 680.9)
+     - 4.396 mV, 0.366%
+     - (18.5, 929.5)
      - 2%
    * - SYN flood at 1.25 times its power, ``VSS``
-     - 4.938 mV, 0.411%
-     - (1673.2, 683.9)
+     - 4.645 mV, 0.387%
+     - (1246.0, 813.0)
      - 2%
    * - self-test, ``VDD``
-     - 8.011 mV, 0.668%
-     - (1295.0, 1133.5)
+     - 7.726 mV, 0.644%
+     - (1142.9, 899.1)
      - 2%
    * - self-test, ``VSS``
-     - 8.483 mV, 0.707%
-     - (1300.8, 1130.5)
+     - 10.989 mV, 0.916%
+     - (10.7, 933.9)
      - 2%
 
 .. image:: ir_synflood_vss.png
