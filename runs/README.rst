@@ -99,7 +99,7 @@ holds the report lines, the cause and the fix.
      - +0.090 to +0.435 (mbist, slow, before the ECO)
      - 0
      - -0.039 to +0.074 (fast, before the ECO)
-     - all with free tracks
+     - global route: 436 edges over by 998 tracks (grade, its eco stage unchanged), 391 by 603 (2,048-flow part)
      - 0 router markers
      - about 800,000 (placed, with spares)
    * - `Closure <010_closure.rst>`_
@@ -171,6 +171,15 @@ holds the report lines, the cause and the fix.
      - +0.051 (grade, mbist, slow); +0.270 (2,048-flow part, mbist, slow)
      - 0
      - +0.043 (grade, fast); +0.105 (2,048-flow part, fast)
-     - all with free tracks
+     - global route: 436 edges over by 998 tracks (grade, its eco stage unchanged), 391 by 603 (2,048-flow part)
      - 0 router markers, 0 DRC markers (sign-off, with density)
      - 819,719 (grade), 938,803 (2,048-flow part), as sign-off counts them
+   * - `The grade's goals on the layout of the tree <019_grade_goals.rst>`_
+     - 22,866 cells (grade), 25,316 (2,048-flow part)
+     - GDS with fill, every check, record runs; grade SIGNOFF OPEN (power goal), 2,048-flow part SIGNOFF PASS
+     - +0.152 (grade, func and mbist, slow); +0.241 (2,048-flow part, func and mbist, slow)
+     - 0
+     - +0.026 (grade, fast); +0.077 (2,048-flow part, fast)
+     - global route: 436 edges over by 998 tracks (grade, its eco stage unchanged), 391 by 603 (2,048-flow part)
+     - 0 router markers, 0 DRC markers (sign-off, with density)
+     - 821,156 (grade), 953,625 (2,048-flow part), as sign-off counts them
