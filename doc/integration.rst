@@ -262,7 +262,7 @@ The grade runs ``core_clk`` at 133 MHz (7.5 ns) with the function of release
 * **Power and drop.** Under the SYN flood the block takes 105.8 mW at the
   typical corner (1.1: 94.1 mW), and 123.9 mW in the self-test. The
   table is below; the drop maps of the grade are written by ``make ir-maps``
-  into ``doc/`` (Supply gives those of release 1.0).
+  into ``doc/`` (Supply gives the committed maps).
 * **Unchanged.** Outline, pins (each pin shape of 1.0, line for line in the
   DEF), the abstract's pins and blockages (``make grade-abstract-compare``),
   the supply taps, the test pins and the modes.
