@@ -3,26 +3,84 @@
 # extraction (floorplan notes, Release 2.2). Release 2.1's repairs put 4,012
 # hold buffers in, 2,170 of them in its last repair on the routed layout,
 # whose repair keeps more slack in hand than it is asked for; the trim has
-# since narrowed the register spread. A hold buffer goes when the hold slack
-# through it, less its own delay at the fast corner, keeps recover_hold_keep
-# in every mode: its input net then drives its loads. All are judged on the
-# timing as read; the last stage mends an endpoint that two removals on one
-# path took under the floor.
+# since narrowed the register spread. A hold buffer goes when, in every
+# scene, the hold slack through it less its own delay in that scene and the
+# delays of the buffers already taken out of its chain keeps
+# recover_hold_keep: its input net then drives its loads. A chain is a set
+# of hold buffers joined output to input, which one path passes in turn. All
+# are judged on the timing as read; the last stage mends an endpoint that two
+# removals on one path through logic took under the floor.
 source [file join [file dirname [info script]] routed.tcl]
 
 routed_session retrim recover
 set block [ord::get_db_block]
 
-# The least arrival at a pin, over both edges.
-proc pin_early_arrival {pin} {
-  set values {}
-  foreach edge {rise fall} {
-    set value [get_property [get_pins $pin] arrival_min_$edge]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      lappend values $value
+# Arrivals at a pin in one scene, by clock edge: a dict from the edge's label
+# to {rise_min rise_max fall_min fall_max}, from the timer's report.
+proc scene_arrivals {scene pin} {
+  utl::teeStringBegin
+  report_arrival -scene $scene -digits 5 [get_pins $pin]
+  set text [utl::teeStringEnd]
+  set times [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\((.*)\)\s+r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)\s*$} $line -> label r0 r1 f0 f1]} {
+      dict set times $label [list $r0 $r1 $f0 $f1]
     }
   }
-  return [expr {[llength $values] > 0 ? [tcl::mathfunc::min {*}$values] : ""}]
+  return $times
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+# The hold slack through a pin in one scene: the least over the path groups
+# that the timer reports through it (clock groups and path delay constraints
+# alike); "" if no timed path passes it there.
+proc scene_hold_slack {scene pin} {
+  utl::teeStringBegin
+  report_checks -path_delay min -through [get_pins $pin] -scenes $scene -format end -digits 5
+  set text [utl::teeStringEnd]
+  set result ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> value]} {
+      if {$result eq "" || $value < $result} {
+        set result $value
+      }
+    }
+  }
+  return $result
+}
+
+# The delay of a buffer in one scene: its output's earliest arrival less its
+# input's, the larger of the two edges; "" if either is untimed.
+proc scene_buffer_delay {scene name} {
+  set in [scene_arrivals $scene $name/A]
+  set out [scene_arrivals $scene $name/X]
+  set result ""
+  foreach index {0 2} {
+    set early_in ""
+    set early_out ""
+    foreach times [dict values $in] {
+      set value [lindex $times $index]
+      if {[finite $value] && ($early_in eq "" || $value < $early_in)} {
+        set early_in $value
+      }
+    }
+    foreach times [dict values $out] {
+      set value [lindex $times $index]
+      if {[finite $value] && ($early_out eq "" || $value < $early_out)} {
+        set early_out $value
+      }
+    }
+    if {$early_in ne "" && $early_out ne ""} {
+      set value [expr {$early_out - $early_in}]
+      if {$result eq "" || $value > $result} {
+        set result $value
+      }
+    }
+  }
+  return $result
 }
 
 set candidates {}
@@ -37,43 +95,113 @@ if {[llength $candidates] == 0} {
   stage_fail "recover: no hold buffer found"
 }
 
-# Slack and delay of every candidate, read mode by mode: the hold slack at
-# its output (the fast scene binds) and its least delay.
+# Slack and delay of every candidate in every scene: the hold slack at its
+# output, and its delay at the scene's corner, read in func.
 set slack [dict create]
 set delay [dict create]
-foreach mode $timing_modes {
-  set_mode $mode
+foreach scene $scenes {
+  set_mode [lindex [split $scene _] 0]
   foreach inst $candidates {
     set name [$inst getName]
-    set value [get_property [get_pins $name/X] slack_min]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      if {![dict exists $slack $name] || $value < [dict get $slack $name]} {
-        dict set slack $name $value
-      }
-    }
-    if {$mode eq "func"} {
-      set from [pin_early_arrival $name/A]
-      set to [pin_early_arrival $name/X]
-      if {$from ne "" && $to ne ""} {
-        dict set delay $name [expr {$to - $from}]
-      }
+    set value [scene_hold_slack $scene $name/X]
+    if {$value ne ""} {
+      dict set slack $name $scene $value
     }
   }
 }
 set_mode func
+foreach corner {slow fast} {
+  foreach inst $candidates {
+    set name [$inst getName]
+    set value [scene_buffer_delay func_$corner $name]
+    if {$value ne ""} {
+      dict set delay $name $corner $value
+    }
+  }
+}
+# The timer's own least hold slack at a pin, over the scenes of every mode,
+# must agree with the least of the scenes' figures as read from its reports.
+set disagree 0
+foreach inst $candidates {
+  set name [$inst getName]
+  set value [get_property [get_pins $name/X] slack_min]
+  if {![finite $value] || ![dict exists $slack $name]} {
+    continue
+  }
+  set least [tcl::mathfunc::min {*}[dict values [dict get $slack $name]]]
+  if {abs($least - $value) > 0.002} {
+    if {$disagree < 5} {
+      puts "recover: $name hold slack [format %.4f $value] as the timer reads it, [format %.4f $least] from its scenes"
+    }
+    incr disagree
+  }
+}
+if {$disagree > 0} {
+  stage_fail "recover: $disagree hold buffers' least slack disagrees with their scenes' reports"
+}
+set timed [dict size $slack]
+puts "recover: $timed of [llength $candidates] hold buffers have a hold slack in some scene"
+if {$timed == 0} {
+  stage_fail "recover: no hold slack read on any hold buffer"
+}
 
-# Buffers in series on one path each count their own delay only, so the
-# last repair mends what two removals on one path take together.
+# Chains: hold buffers joined output to input, found by their nets.
+set chain [dict create]
+foreach inst $candidates {
+  dict set chain [$inst getName] [$inst getName]
+}
+proc chain_root {name} {
+  upvar 1 chain chain
+  while {[dict get $chain $name] ne $name} {
+    set name [dict get $chain $name]
+  }
+  return $name
+}
+foreach inst $candidates {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    set load [[$term getInst] getName]
+    if {$load ne [$inst getName] && [dict exists $chain $load]} {
+      set a [chain_root $load]
+      set b [chain_root [$inst getName]]
+      if {$a ne $b} {
+        dict set chain $a $b
+      }
+    }
+  }
+}
+set chains 0
+foreach inst $candidates {
+  if {[chain_root [$inst getName]] eq [$inst getName]} {
+    incr chains
+  }
+}
+puts "recover: $chains chains of hold buffers"
+set taken [dict create]
+
 set named {}
 set before [routed_snapshot]
 routed_begin_edits
 set removed 0
 foreach inst $candidates {
   set name [$inst getName]
-  if {![dict exists $slack $name] || ![dict exists $delay $name]} {
+  if {![dict exists $slack $name] || ![dict exists $delay $name] || [dict size [dict get $delay $name]] < 2} {
     continue
   }
-  if {[dict get $slack $name] - [dict get $delay $name] < $recover_hold_keep} {
+  set root [chain_root $name]
+  set keeps 1
+  dict for {scene value} [dict get $slack $name] {
+    set corner [lindex [split $scene _] end]
+    set spent [expr {[dict exists $taken $root $corner] ? [dict get $taken $root $corner] : 0.0}]
+    if {$value - $spent - [dict get $delay $name $corner] < $recover_hold_keep} {
+      set keeps 0
+      break
+    }
+  }
+  if {!$keeps} {
     continue
   }
   # The input net takes the buffer's loads; a port on the output net stays
@@ -84,6 +212,10 @@ foreach inst $candidates {
   }
   lappend named $net_name
   incr removed
+  foreach corner {slow fast} {
+    set spent [expr {[dict exists $taken $root $corner] ? [dict get $taken $root $corner] : 0.0}]
+    dict set taken $root $corner [expr {$spent + [dict get $delay $name $corner]}]
+  }
 }
 set_mode func
 puts "recover: $removed hold buffers taken out, [expr {[llength $candidates] - $removed}] kept"
