@@ -31,6 +31,12 @@ set clock_head_cell sg13g2_buf_16
 set clock_leaf_cells {sg13g2_inv_1 sg13g2_inv_2}
 set clock_tree_buffers {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_tree_slew 0.14
+# The branches' registers lie among each other's, so that clusters of 60 um
+# held 2.2 registers on average on the grade's layout of the tree (1,040 of
+# its 3,819 cluster drivers clocked one register), and the levels above the
+# clusters, 5.71 mW at the SYN flood, drove 3,819 inputs. Clusters may span
+# 120 um here; the cluster drivers' slew then binds before the span does.
+set clock_cluster_diameter 120
 # Port A's branch runs on every edge, in idle too; buffers of 16 there took
 # 0.55 mW at full load in the first 2.1 layout and came 0.65 ns early, and
 # buffers of 8 only 0.30 ns. The two long wires from the root keep buffers of
