@@ -26,6 +26,7 @@ set hold [routed_worst -min]
 set named {}
 set before [routed_snapshot]
 routed_begin_edits
+routed_test_net_repair final
 if {$electrical} {
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }

@@ -29,6 +29,7 @@ proc pin_setup_slack {pin} {
 set named {}
 set before [routed_snapshot]
 routed_begin_edits
+routed_test_net_repair gates
 set held {}
 foreach head $heads {
   foreach inst [concat [list $head] [pad_chain $head]] {

@@ -80,6 +80,35 @@ proc routed_report {label} {
   puts [format "%s: worst setup %.3f ns, worst hold %.3f ns" $label [routed_worst -max] [routed_worst -min]]
 }
 
+# Sign-off judges slew and capacitance on the test pins' nets, which every
+# mode holds constant, so that the timer gives them none; the tree stage's
+# repair may then take their drivers down to the smallest cell (on the grade
+# with clusters of 120 um, an inverter of test_mode's tree to the clock
+# gates' test enables, inv_4 before the tree and inv_1 after it, gave 3.28
+# ns of slew at sign-off). While the electrical figures are read and repaired, func's
+# constants on the test pins (0 on each) are lifted. Call it between
+# routed_begin_edits and routed_finish.
+proc routed_test_net_repair {label} {
+  set margin [expr {[info exists ::electrical_margin] ? $::electrical_margin : 15}]
+  set_mode func
+  foreach port $::test_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set slew_share [sta::max_slew_check_slack_limit]
+  set load_share [sta::max_capacitance_check_slack_limit]
+  puts [format "%s: least slew slack %.1f%% of its limit, least capacitance slack %.1f%%, test pins free in func, margin %d%%" \
+    $label [expr {$slew_share * 100}] [expr {$load_share * 100}] $margin]
+  if {min($slew_share, $load_share) < $margin / 100.0} {
+    repair_design -slew_margin $margin -cap_margin $margin
+    puts [format "%s after the electrical repair: least slew slack %.1f%%, least capacitance slack %.1f%%" \
+      $label [expr {[sta::max_slew_check_slack_limit] * 100}] [expr {[sta::max_capacitance_check_slack_limit] * 100}]]
+  }
+  set_mode func
+  foreach port $::test_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
 # Fill comes out and the global router takes changes from here on.
 proc routed_begin_edits {} {
   remove_fillers
