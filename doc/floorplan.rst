@@ -1448,19 +1448,48 @@ smaller cell of their family, and 306 kept one, 584 um2 (0.07%).
 The grade's layout of the tree
 ------------------------------
 
-The grade is laid out from the tree by release 2.2's flow with three
-changes on the routed database (``flow/routed.tcl``, settings in
-``flow/g133c.tcl``). Its stages after ``eco`` are ``gates``, ``trim``,
-``retrim``, ``recover``, ``downsize`` and ``final``. Figures are from the
-run record "The grade's goals on the layout of the tree".
+The grade is laid out from the tree by release 2.2's flow with one change
+at the tree stage and six on the routed database (``flow/routed.tcl``,
+settings in ``flow/g133.tcl`` and ``flow/g133c.tcl``). Its stages after
+``eco`` are ``gates``, ``trim``, ``retrim``, ``recover``, ``downsize`` and
+``final``. Figures are from the run record "The grade's power goal on the
+layout of the tree".
 
+* **Clusters of up to 120 um.** Each of the grade's 106 branches gets a tree
+  of its own, and a branch's registers lie among the other branches'
+  registers, so clusters of at most 60 um held 2.2 registers on average
+  (3,819 cluster nets, 1,040 of them with one register), and the tree levels
+  above them, which drive every cluster driver, took 5.71 mW at the SYN
+  flood. With clusters of up to 120 um (``clock_cluster_diameter`` in
+  ``flow/g133.tcl``) the drivers' slew binds before the span: 2,603 drivers
+  of three or four registers, and the levels above them take 0.48 mW less.
+  The registers' mean comes about 0.19 ns later at slow, and the macros'
+  port A pins 0.78 to 0.99 ns before it.
+* **Test pins' nets.** Every mode holds ``test_mode``, ``scan_en`` and
+  ``mbist_mode`` constant, so the layout's timer gives their nets no slew,
+  and a repair may take their drivers to the smallest cell; sign-off judges
+  them. The ``gates`` stage, the first on the routed layout, and the
+  ``final`` stage read and repair slew and capacitance with func's constants
+  on those pins lifted (``routed_test_net_repair``), so that the trims
+  balance whatever the first repair moves.
+* **Hold buffers by scene and chain.** Release 2.2's ``recover`` stage
+  took a hold buffer out when the least slack through it over every scene,
+  less its fast delay, kept 0.07 ns, each buffer alone. Where the slow scene
+  binds, as before the macros' port A inputs, the buffer's slow delay is
+  twice its fast one, and buffers in series each counted only their own. The
+  stage now reads the slack through each buffer in every scene (every path
+  group through the pin, from the timer's reports) and its delay at each
+  corner, and takes it out only if, in every scene, the slack less its own
+  delay and the delays already taken out of its chain (the hold buffers
+  joined output to input) keeps 0.07 ns. It fails if the scenes' least
+  slack at a pin disagrees with the timer's own by over 2 ps.
 * **Padding past antenna diodes.** The global route's antenna repair may hang
   a diode on a root gate's output net. The padding chain below a head is
   read past such diodes (``pad_chain``), and a diode on a gate's output net
   moves with the wire that it guards when the ``gates`` stage takes buffers
   above the gate. On the grade the repair hung one on the annotation queue's
-  output gate; read past it, the gate has 12 padding buffers, and the stage
-  takes two above it.
+  output gate; read past it, the gate has 14 padding buffers, and the stage
+  takes four above it.
 * **A second pass of the branch means.** Once legalized and routed, the
   trim's buffers moved their branches by -0.18 to +0.28 ns where one
   buffer's delay, 0.11 ns, was planned: a new buffer lands where the
@@ -1469,20 +1498,20 @@ run record "The grade's goals on the layout of the tree".
   again on the extraction of the first pass, with the target mean held
   within a quarter of a buffer (``retrim_target_window``), and mends the
   branches that the first pass left more than half a buffer off. On the
-  grade the first pass took 28 buffers out and put 21 in, the second took
-  26 out and put 1 in.
+  grade the first pass took 48 buffers out and put 2 in, the second took 5
+  out and put 5 in.
 * **Smaller cells in the route.** The ``downsize`` stage, written for 2.2
   and kept out of its route, now runs before the last repair: a logic cell
   takes the next smaller cell of its family where its paths keep 0.3 ns of
   setup on the extraction, and keeps it while they keep 0.15 ns
   (``downsize_slack``, ``downsize_keep``). A cell whose output no path
   times keeps its size, since the layout's timer gives such a net no slew
-  and sign-off judges one there. On the grade 266 cells take a smaller cell
-  (550 um2), and 94 on untimed outputs keep theirs.
+  and sign-off judges one there. On the grade 997 cells take a smaller cell
+  (3,182 um2), and 94 on untimed outputs keep theirs.
 * **The last repair's floor.** The stages before the last lay nets again
   beside the macro clock branch, and the coupling put the macros 0.037 ns
-  later on the grade; the extraction then read a port A read path 0.049 ns
-  under sign-off. The ``final`` stage therefore keeps 0.12 ns of setup on
+  later on the grade's layout with clusters of 60 um; the extraction then
+  read a port A read path 0.049 ns under sign-off. The ``final`` stage therefore keeps 0.12 ns of setup on
   the extraction (``final_setup_floor``).
 
 Tried and kept out of the route: the ``leaves`` stage (``flow/leaves.tcl``)

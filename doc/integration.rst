@@ -800,10 +800,10 @@ that of the drop map at 1.25 times the power, scaled back.
 
 The drop maps (``make ir-maps``) draw both workloads with the taps. Those
 committed in ``doc/`` are drawn from the grade's layout of the tree, which
-is not released, and its record run (run record "The grade's goals on the
-layout of the tree", at 111.72 mW); release 2.2's release run gave 0.439%,
-0.411%, 0.668% and 0.707% for the four. The worst pin of each committed
-map:
+is signed off and not released, and its record run (run record "The grade's
+power goal on the layout of the tree", at 111.55 mW); release 2.2's release
+run gave 0.439%, 0.411%, 0.668% and 0.707% for the four. The worst pin of
+each committed map:
 
 .. list-table::
    :header-rows: 1
@@ -813,19 +813,19 @@ map:
      - At (um)
      - Limit
    * - SYN flood at 1.25 times its power, ``VDD``
-     - 4.396 mV, 0.366%
-     - (18.5, 929.5)
+     - 4.937 mV, 0.411%
+     - (1736.2, 771.6)
      - 2%
    * - SYN flood at 1.25 times its power, ``VSS``
-     - 4.645 mV, 0.387%
-     - (1246.0, 813.0)
+     - 4.671 mV, 0.389%
+     - (1741.9, 767.6)
      - 2%
    * - self-test, ``VDD``
-     - 7.726 mV, 0.644%
-     - (1142.9, 899.1)
+     - 7.172 mV, 0.598%
+     - (1667.5, 211.2)
      - 2%
    * - self-test, ``VSS``
-     - 10.989 mV, 0.916%
+     - 15.070 mV, 1.256%
      - (10.7, 933.9)
      - 2%
 

@@ -183,3 +183,12 @@ holds the report lines, the cause and the fix.
      - global route: 436 edges over by 998 tracks (grade, its eco stage unchanged), 391 by 603 (2,048-flow part)
      - 0 router markers, 0 DRC markers (sign-off, with density)
      - 821,156 (grade), 953,625 (2,048-flow part), as sign-off counts them
+   * - `The grade's power goal on the layout of the tree <020_grade_power.rst>`_
+     - 22,866 cells (grade)
+     - GDS with fill, every check, record run; grade SIGNOFF PASS (the 2,048-flow part's record run stands)
+     - +0.155 (grade, mbist, slow)
+     - 0
+     - +0.038 (grade, fast)
+     - global route: 312 edges over by 846 tracks (grade)
+     - 0 router markers, 0 DRC markers (sign-off, with density)
+     - 815,723 (grade), as sign-off counts them
