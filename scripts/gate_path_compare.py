@@ -9,12 +9,10 @@ facts, or, at a pin whose sign-off slack is under --judged-below ns, the
 start points differ or the slacks differ by more than --tolerance ns. Pins
 with more slack are printed with their difference and not judged; the
 default, 0.65 ns, is the grade's target for the enable paths (0.15 ns) and
-0.5 ns, far over any such difference. On the grade's layout of the tree 15
-of 112 enable pins in func (each with 1.6 ns or more) and one in mbist (0.958
-ns) read 2 to 25 ps apart from sign-off's facts with the same start point,
-all on paths from registers of high fanout (the reset synchronizers, the
-self-test controller's enables, the slot scheduler's read slot); the cause
-was not found.
+0.5 ns, far over any such difference. The sessions run in the timer that
+sign-off runs (scripts/hold.mk), which reads every enable pin as sign-off
+does; the layout tool's own timer read 12 of 112 pins in func 3 to 30 ps
+apart on the same inputs.
 """
 import argparse
 import sys

@@ -53,11 +53,16 @@ hold-cause:
 # corner, and held to sign-off's timing facts within 2 ps. Each mode fails
 # where an enable path keeps less than GATE_TARGET, the grade's target for
 # the root gates' enable paths (floorplan notes, Root gates). By default the
-# tree's routed layout (the `final` stage) and `make signoff-run`'s folder;
-# GATE_LAYOUT_DB and GATE_SIGNOFF_DIR name another, as for 2.1:
-#   make gate-path-report GATE_LAYOUT_DB=build/layout/eco/flow_tracker.odb \
+# tree's routed layout (the `final` stage's DEF) and `make signoff-run`'s
+# folder; GATE_LAYOUT_DB and GATE_SIGNOFF_DIR name another, as for 2.1:
+#   make gate-path-report GATE_LAYOUT_DB=build/layout/eco/flow_tracker.def \
 #        GATE_SIGNOFF_DIR=build/signoff-2.1 GATE_DIR=build/gate_paths_2.1
-GATE_LAYOUT_DB ?= build/layout/final/flow_tracker.odb
+# The sessions run in OpenROAD, the timer that sign-off runs: on the grade's
+# layout of the tree the layout tool's own timer read 12 of the 112 enable
+# pins in func 3 to 30 ps apart from sign-off with the same DEF, parasitics
+# and constraints, where OpenROAD read all 112 within 1 fs of it
+# (tools/README.rst).
+GATE_LAYOUT_DB ?= build/layout/final/flow_tracker.def
 GATE_SIGNOFF_DIR ?= build/signoff
 GATE_DIR ?= build/gate_paths
 GATE_MODES ?= func mbist
@@ -77,7 +82,7 @@ gate-path-report:
 			GATE_SPEF=$(GATE_SIGNOFF_DIR)/parasitics/$(GATE_SLOW).spef GATE_PINS="$(GATE_PINS)" \
 			GATE_SDC=$(GATE_SIGNOFF_DIR)/timing/$$mode/$(GATE_SLOW)/effective.sdc \
 			GATE_DUMP=$(GATE_DIR)/slacks_$$mode.tsv GATE_TARGET=$(GATE_TARGET) LAYOUT_GRADE_SETTINGS= \
-			$(LAYOUT_RUN) scripts/gate_path_report.tcl > $(GATE_DIR)/report_$$mode.log 2>&1; \
+			$(OPENROAD) -exit -no_splash -threads 4 scripts/gate_path_report.tcl > $(GATE_DIR)/report_$$mode.log 2>&1; \
 		status=$$?; \
 		grep -q '^GATE PATHS mode' $(GATE_DIR)/report_$$mode.log || { tail -5 $(GATE_DIR)/report_$$mode.log; exit 1; }; \
 		grep '^GATE PATHS' $(GATE_DIR)/report_$$mode.log; \
