@@ -22,6 +22,10 @@ CORE_PERIOD_NS = 7.5
 FUNC_SDC = $(SDC_DIR)/flow_tracker_func.sdc
 MODE_SDCS = $(wildcard $(SDC_DIR)/*.sdc)
 SIGNOFF_CONFIG = signoff/flow_tracker_g133c.toml
+# The clock check's bound on the core_clk register spread: the derived 222 ps
+# at slow, and at fast the 205 ps listed against the derived 100 ps (floorplan
+# notes, Skew target at 7.5 ns).
+CLOCK_SPREAD_LIMITS = slow 0.222 fast 0.205
 export LAYOUT_GRADE_SETTINGS = flow/g133.tcl
 export SDC_DIR
 # The grade is a drop-in for release 1.1, which kept the pins of 1.0: its

@@ -90,6 +90,9 @@ $(ROUTED_SPEF): $(ROUTED_DIR)/flow_tracker.odb flow/extract.tcl
 # Decap in every gap that holds one, spare groups over the whole core, and
 # the clock tree's spread and fanout at both corners on extracted wires.
 CLOCK_CHECK_STAGE ?= $(ROUTED_STAGE)
+# The widest core_clk register spread that the clock check passes, by corner
+# (ns): a part's targets or listed figures; empty, none is judged.
+CLOCK_SPREAD_LIMITS ?=
 
 layout-checks: $(ROUTED_SPEF)
 	python3 scripts/check_layout.py fill $(ROUTED_DEF)
@@ -97,6 +100,7 @@ layout-checks: $(ROUTED_SPEF)
 	@for corner in slow fast; do \
 		echo "=== clock tree, $$corner corner"; \
 		CHECK_STAGE=$(CLOCK_CHECK_STAGE) CHECK_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SYNTH_SDC) \
+			CHECK_SPREAD_LIMITS="$(CLOCK_SPREAD_LIMITS)" CHECK_SPREAD_CLOCK=core_clk \
 			CHECK_SINKS=$(LAYOUT_DIR)/clock_sinks_$$corner.tsv \
 			$(LAYOUT_RUN) scripts/check_clock_tree.tcl > $(LAYOUT_DIR)/clock_check_$$corner.log 2>&1; \
 		status=$$?; sed -n '/^clock /,$$p' $(LAYOUT_DIR)/clock_check_$$corner.log | grep -v '^\[' ; \

@@ -18,7 +18,7 @@ R10_RTL_LIST = $(R10_TREE)/rtl/flow_tracker.f
 
 # The 118 MHz part: its constraints, its power configuration and no grade
 # settings. Release 1.1's sub-make takes these too.
-PART118_VARS = ROUTED_STAGE=eco SDC_DIR=constraints CORE_PERIOD_NS=8.474 LAYOUT_GRADE_SETTINGS= PIN_SOURCE_DEF= \
+PART118_VARS = ROUTED_STAGE=eco SDC_DIR=constraints CORE_PERIOD_NS=8.474 LAYOUT_GRADE_SETTINGS= PIN_SOURCE_DEF= CLOCK_SPREAD_LIMITS= \
 	POWER_CONFIG=signoff/flow_tracker.part118.toml
 
 R10_SYNTH_DIR = $(R10_DIR)/synth

@@ -68,6 +68,24 @@ if {[info exists macro_clock_offset]} {
   puts "macro clock pins planned early (ns, centre of the window): $macro_clock_advance"
 }
 
+set spread_clock ""
+set spread_limit ""
+set spread_seen 0
+if {[info exists ::env(CHECK_SPREAD_LIMITS)] && [string trim $::env(CHECK_SPREAD_LIMITS)] ne ""} {
+  set limits $::env(CHECK_SPREAD_LIMITS)
+  if {[catch {dict size $limits}] || ![dict exists $limits $corner] || ![string is double -strict [dict get $limits $corner]]} {
+    puts "FAIL spread bound: CHECK_SPREAD_LIMITS '$limits' gives no number for the $corner corner"
+    incr failures
+  } else {
+    set spread_limit [dict get $limits $corner]
+  }
+  if {![info exists ::env(CHECK_SPREAD_CLOCK)] || $::env(CHECK_SPREAD_CLOCK) eq ""} {
+    puts "FAIL spread bound: CHECK_SPREAD_CLOCK names no clock"
+    incr failures
+  } else {
+    set spread_clock $::env(CHECK_SPREAD_CLOCK)
+  }
+}
 puts [format "%-10s %-9s %6s %8s %8s %8s %8s" clock sinks count min mean max skew]
 dict for {clock items} $sinks {
   set registers [lmap item $items {expr {[lindex $item 0] eq "register" ? [lindex $item 1] : [continue]}}]
@@ -102,11 +120,35 @@ dict for {clock items} $sinks {
       }
     }
   }
+  # SPREAD BOUND
+  # CHECK_SPREAD_LIMITS, a list of corner and widest register spread (ns)
+  # for the clock CHECK_SPREAD_CLOCK, fails the check where the registers of
+  # that clock spread wider at this corner.
+  if {$clock eq $spread_clock} {
+    set low [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    set spread_seen 1
+    if {$spread_limit ne ""} {
+      if {$high - $low > $spread_limit} {
+        incr failures
+        puts [format "FAIL spread %s registers spread %.0f ps at %s, over the bound of %.0f ps" \
+          $clock [expr {($high - $low) * 1000}] $corner [expr {$spread_limit * 1000}]]
+      } else {
+        puts [format "spread %s registers %.0f ps at %s, within the bound of %.0f ps" \
+          $clock [expr {($high - $low) * 1000}] $corner [expr {$spread_limit * 1000}]]
+      }
+    }
+  }
   set offsets [lmap item $items {expr {[lindex $item 0] eq "macro" ? $mean - [lindex $item 1] : [continue]}}]
   if {[llength $offsets] > 0} {
     puts [format "%-10s macro offsets before the register mean %.3f to %.3f ns" $clock \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
+}
+
+if {$spread_clock ne "" && !$spread_seen} {
+  puts "FAIL spread bound: no register of $spread_clock was timed"
+  incr failures
 }
 
 # SINK ROWS
