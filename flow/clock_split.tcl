@@ -112,10 +112,6 @@ proc split_clone_gate_by_column {name} {
       lappend east $iterm
     }
   }
-  if {[llength $east] == 0 || [llength $east] == [llength [split_input_loads $out_net]]} {
-    stage_fail "clock structure: $name has [llength $east] of [llength [split_input_loads $out_net]] sinks east of the channel's middle"
-    return
-  }
   set copy [odb::dbInst_create $block [$gate getMaster] ${name}_east]
   foreach pin {CLK GATE SCE} {
     $copy findITerm $pin
@@ -139,55 +135,6 @@ proc split_clone_gate_by_column {name} {
   lappend ::clock_gate_copies_made ${name}_east
   puts "clock structure: $name copied for the east column, [llength $east] of\
     [expr {[llength $east] + [llength [split_input_loads $out_net]]}] sinks moved"
-}
-
-# CAPTURE GATE PER ROW
-# The registers of a gate (or of its column copy) that lie north of their
-# median height move to a copy of the gate, named with _north, with the
-# same clock, enable and test enable, so that neither branch spans the
-# whole height of its column.
-proc split_clone_gate_by_row {name} {
-  set block [ord::get_db_block]
-  set gate [$block findInst $name]
-  if {$gate eq "NULL"} {
-    stage_fail "clock structure: no clock gate $name to copy by row"
-    return
-  }
-  set out_net [[$gate findITerm GCLK] getNet]
-  set loads [split_input_loads $out_net]
-  if {[llength $loads] < 2} {
-    stage_fail "clock structure: clock gate $name has [llength $loads] loads to split by row"
-    return
-  }
-  set ys [lsort -real [lmap iterm $loads {lindex [split_location $iterm] 1}]]
-  set middle [lindex $ys [expr {[llength $ys] / 2}]]
-  set north {}
-  foreach iterm $loads {
-    if {[lindex [split_location $iterm] 1] >= $middle} {
-      lappend north $iterm
-    }
-  }
-  set copy [odb::dbInst_create $block [$gate getMaster] ${name}_north]
-  foreach pin {CLK GATE SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  set copy_net [odb::dbNet_create $block [$out_net getName]_north]
-  $copy_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $copy_net
-  foreach iterm $north {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  foreach supply {VDD VSS} {
-    set iterm [$copy findITerm $supply]
-    if {$iterm ne "NULL"} {
-      $iterm connect [[$gate findITerm $supply] getNet]
-    }
-  }
-  $copy setLocation {*}[$gate getLocation]
-  $copy setPlacementStatus PLACED
-  lappend ::clock_gate_copies_made ${name}_north
-  puts "clock structure: $name copied for the north half, [llength $north] of [llength $loads] sinks moved"
 }
 
 # HEADS

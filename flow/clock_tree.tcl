@@ -14,14 +14,6 @@ if {$split_clocks} {
   foreach name $clock_gate_copies {
     split_clone_gate_by_column $name
   }
-  if {[info exists clock_gate_row_copies]} {
-    foreach name $clock_gate_row_copies {
-      split_clone_gate_by_row $name
-      if {"${name}_east" in $clock_gate_copies_made} {
-        split_clone_gate_by_row ${name}_east
-      }
-    }
-  }
 }
 
 # GATES AT THE ROOT

@@ -15,16 +15,8 @@
 set clock_structure split
 set clock_root_muxes {u_export_clock_mux.u_cell u_ring_clock_mux.u_cell}
 # The four gates of the slices' pipeline each clock over 300 registers in
-# both columns, and the slot scheduler's address gate 90 registers beside
-# the macros of both; each gets one copy for the east column, at the root.
-# A branch whose registers span a column came out of routing 0.10 to 0.15 ns
-# wide at slow (0.20 ns for the address gate's, which spans both), where its
-# tree was estimated within 0.03 to 0.04 ns, and the widest branches bound
-# what the trim of the branch means can give. The pipeline gates and their
-# column copies are therefore copied again for the north half of their
-# registers.
-set clock_gate_copies {u_capture_gate.u_cell u_compare_gate.u_cell u_update_gate.u_cell u_write_gate.u_cell u_slot_scheduler.u_address_gate.u_cell}
-set clock_gate_row_copies {u_capture_gate.u_cell u_compare_gate.u_cell u_update_gate.u_cell u_write_gate.u_cell}
+# both columns; each gets one copy for the east column, at the root.
+set clock_gate_copies {u_capture_gate.u_cell u_compare_gate.u_cell u_update_gate.u_cell u_write_gate.u_cell}
 set macro_port_a_pins {A_CLK A_BIST_CLK}
 set macro_port_b_pins {B_CLK B_BIST_CLK}
 set clock_head_cell sg13g2_buf_16

@@ -19,7 +19,7 @@ def main():
     parser.add_argument("timing", help="sign-off's timing folder (OUT/timing)")
     parser.add_argument("--corner", default="slow_1p08V_125C")
     parser.add_argument("--modes", default="func,mbist,capture,shift")
-    parser.add_argument("--pin", default=r"\.u_cell(_east)?(_north)?/GATE$")
+    parser.add_argument("--pin", default=r"\.u_cell(_east)?/GATE$")
     parser.add_argument("--under", type=float, default=0.35)
     parser.add_argument("--label", default="")
     args = parser.parse_args()
