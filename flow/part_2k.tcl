@@ -54,12 +54,10 @@ set stage_additions {detail_place part_2k_place_repair.tcl clock_tree part_2k_cl
 # CLOCK TREE
 # The balancing step after the tree (flow/part_2k_clock_balance.tcl) brings
 # every core_clk register within these windows (ns) of the latest at each
-# corner on global routes. They are narrower than the clock check's bounds
-# (249 ps at slow, 208 ps at fast), since a register that would pass the
-# latest is left where it is, and routing moves the figures: a layout
-# balanced to 243 and 209 ps on global routes read 253 and 202 ps on its
-# routed extraction.
-set clock_balance_window {slow 0.21 fast 0.16}
+# corner on global routes. They are narrower than the clock check's goals,
+# since a register that would pass the latest is left where it is, and
+# routing moves the figures.
+set clock_balance_window {slow 0.24 fast 0.17}
 # A register whose launched paths keep less setup slack than this (ns) is
 # not delayed.
 set clock_balance_slack 0.3
