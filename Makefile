@@ -112,7 +112,7 @@ signoff-early: $(PLACED_DEF)
 # targets, the netlist rules, the views, the clock plan, the idle split, the
 # time base and the hand-off power table), and the steps that read it follow
 # (the macro power that the configuration adds against the counted accesses,
-# and the drop maps); then the 2,048-flow part's sign-off runs beside its own
+# the drop maps and the root gates' enable paths); then the 2,048-flow part's sign-off runs beside its own
 # steps. No two sign-off runs share the machine, since the rtl check ran out
 # of time once beside two others and the own checks (run record "Release
 # 2.0: the 133 MHz grade", release run). The builds and sign-offs of earlier
@@ -124,7 +124,7 @@ signoff-early: $(PLACED_DEF)
 SIGNOFF_JOBS ?= 11
 GRADE_SIGNOFF_STEPS = own-checks-routed layout-checks floorplan-check macro-inputs-check reset-crossings-check \
 	views-check clock-plan-check idle-split-routed timebase-check power-table
-GRADE_AFTER_SIGNOFF_STEPS = macro-power-signoff ir-maps
+GRADE_AFTER_SIGNOFF_STEPS = macro-power-signoff ir-maps gate-path-report
 PART_2K_SIGNOFF_STEPS = part-2k-signoff-steps part-2k-reset-crossings-check
 EARLIER_SIGNOFF_STEPS = release-1.0-step-signoff-run eco-signoff-run release-2.0-signoff-run release-2.1-signoff-run
 
