@@ -256,4 +256,130 @@ foreach {swap count} [lsort -stride 2 -index 1 -integer -decreasing $by_family] 
   puts [format "downsize:   %5d  %s" $count $swap]
 }
 routed_report "downsize after the swaps"
-routed_finish $before {} downsize
+
+# BUFFERS THAT THE PATHS NO LONGER NEED
+# A buffer that an earlier repair put in (named rebuffer, split, wire or
+# max_) goes where its output keeps downsize_slack of setup and 0.2 ns of
+# hold in every mode, its input net's driver then drives no more than
+# buffer_fanout_limit loads within buffer_reach (um, half the perimeter of
+# their box), and no port, macro or clock pin is on either net. As with the
+# swaps, every removed buffer whose loads then keep less than downsize_keep,
+# or that leaves a new slew or capacitance violation, goes back in.
+proc worst_pin_slack {pin side} {
+  set worst 1e6
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set value [get_property [get_pins $pin] [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set worst [expr {min($worst, $value)}]
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+  return $worst
+}
+proc input_loads {net} {
+  return [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffer_items {}
+set looked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] || ![regexp {^(rebuffer|split|wire|max_)} $name] \
+      || [$inst isDoNotTouch]} {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$in_net getBTerms]] > 0 || [llength [$out_net getBTerms]] > 0} {
+    continue
+  }
+  if {[llength [get_property [get_pins $name/X] clocks]] > 0 || [at_port_or_macro $inst]} {
+    continue
+  }
+  set in_loads [input_loads $in_net]
+  set out_loads [input_loads $out_net]
+  if {[llength $in_loads] - 1 + [llength $out_loads] > $buffer_fanout_limit} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [concat [$in_net getITerms] $out_loads] {
+    if {[$term getInst] eq $inst} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set reach [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$reach > $buffer_reach} {
+    continue
+  }
+  incr looked
+  if {[worst_pin_slack $name/X max] < $downsize_slack || [worst_pin_slack $name/X min] < 0.2} {
+    continue
+  }
+  lappend buffer_items [list $name [[$inst getMaster] getName] [$inst getLocation] \
+    [lmap term $out_loads {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]]
+}
+puts "downsize: $looked repair buffers with few loads close by, [llength $buffer_items] of them with the slack to go"
+set electrical_before [electrical_violators]
+set removed_named {}
+set gone {}
+foreach item $buffer_items {
+  set net_name [routed_remove_buffer [$block findInst [lindex $item 0]]]
+  if {$net_name ne ""} {
+    lappend gone [list {*}$item $net_name]
+  }
+}
+set index 0
+for {set round 1} {$round <= 10} {incr round} {
+  set bad_pins [electrical_violators]
+  set back {}
+  set stay {}
+  foreach item $gone {
+    lassign $item name master location loads net_name
+    set worst 1e6
+    foreach pin $loads {
+      set worst [expr {min($worst, [worst_pin_slack $pin max])}]
+    }
+    set electrical 0
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach term [$net getITerms] {
+        set pin [[$term getInst] getName]/[[$term getMTerm] getName]
+        if {[dict exists $bad_pins $pin] && ![dict exists $electrical_before $pin]} {
+          set electrical 1
+        }
+      }
+    }
+    if {$worst < $downsize_keep || $electrical} {
+      lappend back $item
+    } else {
+      lappend stay $item
+    }
+  }
+  puts "downsize: round $round, [llength $back] of [llength $gone] removed buffers go back in"
+  if {[llength $back] == 0} {
+    break
+  }
+  foreach item $back {
+    lassign $item name master location loads net_name
+    lassign $location x y
+    set new [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name downsize_back_$index -net_name downsize_back_$index]
+    incr index
+  }
+  set gone $stay
+}
+if {[llength $back] > 0} {
+  stage_fail "downsize: removed buffers still under the keep after ten rounds"
+}
+foreach item $gone {
+  lappend removed_named [lindex $item 4]
+}
+puts "downsize: [llength $gone] repair buffers taken out"
+routed_report "downsize after the buffers"
+routed_finish $before $removed_named downsize

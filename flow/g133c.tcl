@@ -37,13 +37,15 @@ set retrim_target_window {-0.025 0.025}
 set trim_pad_cell sg13g2_buf_1
 
 # LAST REPAIR
-# Setup is kept at final_setup_floor on the extraction. On the grade's
-# layout of the tree the extraction read a port A read path of u_slice2
-# 0.049 ns under sign-off (+0.097 against +0.146 ns), after the stages
-# before it had laid nets beside the macro clock branch again and put its
-# macros 0.037 ns later; the floor of 0.12 ns stands for at least +0.17 ns
-# at sign-off, over the goal of 0.15 ns.
-set final_setup_floor 0.12
+# Setup is kept at final_setup_floor on the extraction. The extraction reads
+# the paths from exp_tready in mbist 0.05 to 0.08 ns under sign-off (+0.129
+# against +0.211 ns and +0.134 against +0.197 ns on two layouts of the flow
+# of 8d84dfd and its successor), and those paths read +0.155 to +0.211 ns at
+# sign-off as the tree's draw moved their registers' clock. The port A read
+# paths, which it read up to 0.024 ns over sign-off, keep about 0.45 ns more
+# since their registers stand at the macro pins. The floor of 0.17 ns holds
+# the goal of 0.15 ns with the extraction's own error and more.
+set final_setup_floor 0.17
 
 # HOLD BUFFERS
 # A hold buffer of these cells goes when the hold slack through it, less its
@@ -53,6 +55,9 @@ set final_setup_floor 0.12
 # floor.
 set recover_hold_cells {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1)$}
 set recover_hold_keep 0.07
+# Cells tried, smallest delay first, in place of a chain of kept hold
+# buffers; the last is put in a row where one alone does not do.
+set recover_chain_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # HOLD REPAIR
 # Cells tried, smallest delay first, before an endpoint under the hold floor.
@@ -62,8 +67,12 @@ set final_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg1
 # A combinational cell takes the next smaller cell of its family when every
 # path through its output keeps downsize_slack of setup in every mode on the
 # extraction, and keeps it while they keep downsize_keep after all the swaps:
-# the extraction read the worst setup 0.095 ns under sign-off on the grade's
-# layout of the tree (+0.095 against +0.190 ns), so the keep stands for about
-# +0.24 ns at sign-off, over the goal of 0.15 ns and the last stage's floor.
+# the keep is the last stage's setup floor, so that the last stage's repair
+# does not take back what the swaps gave.
 set downsize_slack 0.3
-set downsize_keep 0.15
+set downsize_keep 0.17
+# A repair buffer goes only where its input net's driver then drives at most
+# the kit's fanout limit of 8, within 60 um, so that the net that takes its
+# loads keeps a short wire until it is routed.
+set buffer_fanout_limit 8
+set buffer_reach 60

@@ -180,6 +180,7 @@ foreach inst $candidates {
   }
 }
 puts "recover: $chains chains of hold buffers"
+set candidate_names [lmap inst $candidates {$inst getName}]
 set taken [dict create]
 
 set named {}
@@ -219,6 +220,148 @@ foreach inst $candidates {
 }
 set_mode func
 puts "recover: $removed hold buffers taken out, [expr {[llength $candidates] - $removed}] kept"
+
+# CHAINS INTO ONE DELAY CELL
+# A chain of kept hold buffers in a row, each driving only the next, delays
+# one path as one cell of recover_chain_cells may, at less power: every
+# buffer of the chain and each of its inner nets switch with the path. Each
+# such chain of two or more goes, and
+# the smallest cell that keeps the hold slack at its loads, in every mode,
+# at the chain's own figure or recover_hold_keep, whichever is less, and
+# setup at the last stage's floor or the chain's own figure, whichever is
+# less, takes its place; where none does, the chain's own cells go back.
+proc pin_worst {pin side} {
+  set worst ""
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set value [get_property [get_pins $pin] [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {[finite $value]} {
+      set worst [expr {$worst eq "" ? $value : min($worst, $value)}]
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+  return $worst
+}
+proc pins_worst {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set value [pin_worst $pin $side]
+    if {$value ne ""} {
+      set worst [expr {$worst eq "" ? $value : min($worst, $value)}]
+    }
+  }
+  return $worst
+}
+set kept [dict create]
+foreach name $candidate_names {
+  if {[$block findInst $name] ne "NULL"} {
+    dict set kept $name 1
+  }
+}
+proc kept_hold_load {net} {
+  upvar 1 kept kept
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] == 1 && [dict exists $kept [[[lindex $loads 0] getInst] getName]]} {
+    return [[[lindex $loads 0] getInst] getName]
+  }
+  return ""
+}
+set chains_found {}
+dict for {name one} $kept {
+  set inst [$block findInst $name]
+  set driver ""
+  foreach term [[[$inst findITerm A] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [[$term getInst] getName]
+    }
+  }
+  # A chain starts at a kept buffer whose driver is not one that drives it alone.
+  if {$driver ne "" && [dict exists $kept $driver] && [kept_hold_load [[[$block findInst $driver] findITerm X] getNet]] eq $name} {
+    continue
+  }
+  set chain [list $name]
+  set next [kept_hold_load [[$inst findITerm X] getNet]]
+  while {$next ne ""} {
+    lappend chain $next
+    set next [kept_hold_load [[[$block findInst $next] findITerm X] getNet]]
+  }
+  if {[llength $chain] >= 2} {
+    lappend chains_found $chain
+  }
+}
+puts "recover: [llength $chains_found] chains of two or more kept hold buffers in a row"
+set collapsed 0
+set kept_chains 0
+set cells_out 0
+set cells_in 0
+set chain_index 0
+set setup_floor [expr {[info exists final_setup_floor] ? $final_setup_floor : 0}]
+foreach chain $chains_found {
+  set last [$block findInst [lindex $chain end]]
+  set loads {}
+  set touchable 1
+  foreach term [[[$last findITerm X] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      if {[[$term getInst] isDoNotTouch]} {
+        set touchable 0
+      }
+    }
+  }
+  if {!$touchable || [llength $loads] == 0 || [llength [[[$last findITerm X] getNet] getBTerms]] > 0} {
+    continue
+  }
+  set hold_before [pins_worst $loads min]
+  set setup_before [pins_worst $loads max]
+  if {$hold_before eq ""} {
+    continue
+  }
+  set hold_aim [expr {min($hold_before, $recover_hold_keep)}]
+  set setup_aim [expr {$setup_before eq "" ? "" : min($setup_before, $setup_floor)}]
+  set masters [lmap buffer $chain {[[$block findInst $buffer] getMaster] getName}]
+  foreach buffer $chain {
+    lappend named [routed_remove_buffer [$block findInst $buffer]]
+  }
+  set placed {}
+  set done 0
+  foreach cell $recover_chain_cells {
+    set cell_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+      -buffer_name recover_chain_$chain_index -net_name recover_chain_$chain_index]
+    incr chain_index
+    set hold_now [pins_worst $loads min]
+    set setup_now [pins_worst $loads max]
+    if {$hold_now ne "" && $hold_now >= $hold_aim && ($setup_aim eq "" || ($setup_now ne "" && $setup_now >= $setup_aim))} {
+      set placed [list [get_full_name $cell_inst]]
+      set done 1
+      break
+    }
+    if {$kept_chains < 10} {
+      puts [format "recover: chain before %s with one %s: hold %s, setup %s against %.3f and %s" [lindex $loads 0] $cell \
+        $hold_now $setup_now $hold_aim $setup_aim]
+    }
+    lappend named {*}[routed_remove_buffer [$block findInst [get_full_name $cell_inst]]]
+  }
+  if {!$done} {
+    # No one cell keeps both: the chain's own cells go back in their order.
+    set pins $loads
+    foreach cell [lreverse $masters] {
+      set cell_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -buffer_name recover_chain_$chain_index -net_name recover_chain_$chain_index]
+      incr chain_index
+      set pins [list [get_full_name $cell_inst]/A]
+    }
+    incr kept_chains
+    continue
+  }
+  incr cells_out [llength $chain]
+  incr cells_in [llength $placed]
+  incr collapsed
+  puts [format "recover: chain of %d before %s, hold %.3f -> %.3f ns, setup %s, one %s" [llength $chain] \
+    [lindex $loads 0] $hold_before [pins_worst $loads min] [expr {$setup_before eq "" ? "untimed" : [format %.3f $setup_before]}] \
+    [[[$block findInst [lindex $placed 0]] getMaster] getName]]
+}
+set named [lsearch -all -inline -not -exact $named ""]
+puts "recover: $collapsed chains, $cells_out hold buffers out, $cells_in cells in; $kept_chains chains put back as they were"
 routed_report "recover after the hold buffers"
 
 routed_finish $before $named recover
