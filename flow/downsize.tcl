@@ -260,7 +260,7 @@ routed_report "downsize after the swaps"
 # BUFFERS THAT THE PATHS NO LONGER NEED
 # A buffer that an earlier repair put in (named rebuffer, split, wire or
 # max_) goes where its output keeps downsize_slack of setup and 0.2 ns of
-# hold in every mode, its input net's driver then drives no more than
+# hold in every mode, no buffer beside it on either net goes too, its input net's driver then drives no more than
 # buffer_fanout_limit loads within buffer_reach (um, half the perimeter of
 # their box), and no port, macro or clock pin is on either net. As with the
 # swaps, every removed buffer whose loads then keep less than downsize_keep,
@@ -282,6 +282,7 @@ proc input_loads {net} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set buffer_items {}
+set chosen_buffers [dict create]
 set looked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -317,9 +318,17 @@ foreach inst [$block getInsts] {
     continue
   }
   incr looked
-  if {[worst_pin_slack $name/X max] < $downsize_slack || [worst_pin_slack $name/X min] < 0.2} {
+  # Two buffers in a row are not both taken out: the one found first goes.
+  set neighbour 0
+  foreach term [concat [$in_net getITerms] $out_loads] {
+    if {[dict exists $chosen_buffers [[$term getInst] getName]]} {
+      set neighbour 1
+    }
+  }
+  if {$neighbour || [worst_pin_slack $name/X max] < $downsize_slack || [worst_pin_slack $name/X min] < 0.2} {
     continue
   }
+  dict set chosen_buffers $name 1
   lappend buffer_items [list $name [[$inst getMaster] getName] [$inst getLocation] \
     [lmap term $out_loads {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]]
 }
