@@ -804,9 +804,9 @@ that of the drop map at 1.25 times the power, scaled back.
 The drop maps (``make ir-maps``) draw both workloads with the taps. Those
 committed in ``doc/`` are drawn from the grade's layout of the tree, which
 is not signed off and not released, and its record run (run record "The
-edge buses and the TopMetal2 rule TM2.bR", at 111.69 mW); release 2.2's release
-run gave 0.439%, 0.411%, 0.668% and 0.707% for the four. The worst pin of
-each committed map:
+grade's goals with the 5 um edge buses", at 111.64 mW); release 2.2's
+release run gave 0.439%, 0.411%, 0.668% and 0.707% for the four. The worst
+pin of each committed map:
 
 .. list-table::
    :header-rows: 1
@@ -816,20 +816,20 @@ each committed map:
      - At (um)
      - Limit
    * - SYN flood at 1.25 times its power, ``VDD``
-     - 5.376 mV, 0.448%
-     - (850.0, 484.1)
+     - 6.910 mV, 0.576%
+     - (855.8, 498.5)
      - 2%
    * - SYN flood at 1.25 times its power, ``VSS``
-     - 4.746 mV, 0.396%
-     - (1741.9, 767.6)
+     - 4.322 mV, 0.360%
+     - (1326.7, 896.0)
      - 2%
    * - self-test, ``VDD``
-     - 7.346 mV, 0.612%
-     - (11.2, 929.6)
+     - 7.379 mV, 0.615%
+     - (1355.5, 847.2)
      - 2%
    * - self-test, ``VSS``
-     - 15.343 mV, 1.279%
-     - (11.0, 934.0)
+     - 9.746 mV, 0.812%
+     - (16.1, 933.3)
      - 2%
 
 .. image:: ir_synflood_vss.png
