@@ -43,8 +43,8 @@ set trim_pad_cell sg13g2_buf_1
 # of 8d84dfd and its successor), and those paths read +0.155 to +0.211 ns at
 # sign-off as the tree's draw moved their registers' clock. The port A read
 # paths, which it read up to 0.024 ns over sign-off, keep about 0.45 ns more
-# since their registers stand at the macro pins. The floor of 0.17 ns holds
-# the goal of 0.15 ns with the extraction's own error and more.
+# since their registers stand at the macro pins. With the floor at 0.17 ns
+# those paths read +0.208 and +0.212 ns at sign-off on two layouts.
 set final_setup_floor 0.17
 
 # HOLD BUFFERS
@@ -56,7 +56,8 @@ set final_setup_floor 0.17
 set recover_hold_cells {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1)$}
 set recover_hold_keep 0.07
 # Cells tried, smallest delay first, in place of a chain of kept hold
-# buffers; the last is put in a row where one alone does not do.
+# buffers; where none alone keeps the chain's hold and setup, the chain's
+# own cells go back.
 set recover_chain_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # HOLD REPAIR
