@@ -2,6 +2,18 @@
 # Read over flow/settings.tcl when the grade is built; the 118 MHz part has
 # none of these.
 
+# REGISTERS AT THE MACRO OUTPUTS
+# A macro's read takes 6.84 ns of the 7.5 ns period at slow, from A_CLK to
+# A_DOUT, so a register that is the only load of a macro output pin stands
+# within reach_at_output (um) of it (flow/global_place.tcl). The placer,
+# which times every path as failing before the tree, had put one of the
+# grade's 642 such registers 1,010 um from its pin, where its read kept 0.33
+# ns less setup slack than the others. The 2,048-flow part, at 8.474 ns,
+# keeps its placement: moving its queue's 30 registers 45 to 71 um gave
+# another layout, whose clock spread read 253 ps at slow (328 ps) but whose
+# idle power rose to 16.0% of full load at typical, over the 15% limit.
+set reach_at_output 40.0
+
 # CLOCK STRUCTURE
 # The macros' clocks come early by geometry, not by delay in the tree: port A
 # of every macro hangs on a branch of its own off the core_clk root, ahead of
