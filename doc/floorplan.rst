@@ -1449,11 +1449,28 @@ The grade's layout of the tree
 ------------------------------
 
 The grade is laid out from the tree by release 2.2's flow with one change
-at the tree stage and six on the routed database (``flow/routed.tcl``,
-settings in ``flow/g133.tcl`` and ``flow/g133c.tcl``). Its stages after
-``eco`` are ``gates``, ``trim``, ``retrim``, ``recover``, ``downsize`` and
-``final``. Figures are from the run record "The grade's power goal on the
-layout of the tree".
+at global placement, one at the tree stage and six on the routed database
+(``flow/routed.tcl``, settings in ``flow/g133.tcl`` and
+``flow/g133c.tcl``). Its stages after ``eco`` are ``gates``, ``trim``,
+``retrim``, ``recover``, ``downsize`` and ``final``. Figures are from the
+run record "The grade's power goal on the layout of the tree", and those of
+the registers at the macro outputs, the hold chains, the buffers taken out
+and the last repair's floor from the run record "The grade's goals with
+the 5 um edge buses".
+
+* **Registers at the macro outputs.** A macro's read takes most of the
+  period at slow (6.84 ns of the 7.5 ns from ``A_CLK`` to ``A_DOUT`` on the
+  grade), so a register that is the only load of a macro output pin stands
+  at that pin: the global placement stage puts each one farther than 40 um
+  from its pin just outside the macro's halo, and detailed placement
+  legalizes it (``flow/global_place.tcl``). The placer, which times every
+  path as failing before the tree, had put ``u_slice2.capture[127]`` 1,010
+  um from ``u_slice2.u_way1`` ``A_DOUT[63]``, where its read kept 0.33 ns
+  less setup slack than the other 640; on the grade 1 of 642 such
+  registers moves. The step is a setting of the grade
+  (``reach_at_output``): on the 2,048-flow part it moved 30 of 64 (its
+  queue's port A captures, 45 to 71 um off), and that layout's idle power
+  read 16.0% of full load at typical, over the 15% limit.
 
 * **Clusters of up to 120 um.** Each of the grade's 106 branches gets a tree
   of its own, and a branch's registers lie among the other branches'
@@ -1482,7 +1499,13 @@ layout of the tree".
   corner, and takes it out only if, in every scene, the slack less its own
   delay and the delays already taken out of its chain (the hold buffers
   joined output to input) keeps 0.07 ns. It fails if the scenes' least
-  slack at a pin disagrees with the timer's own by over 2 ps.
+  slack at a pin disagrees with the timer's own by over 2 ps. A chain of
+  two or more kept buffers in a row, each driving only the next, then
+  makes way for one cell of ``recover_chain_cells`` (the smallest buffer
+  and the three delay cells, smallest delay first), the first that keeps
+  the hold slack at its loads, in every mode, at the chain's own figure or
+  0.07 ns, whichever is less, and setup at the last stage's floor or the
+  chain's own figure; where none does, the chain's own cells go back.
 * **Padding past antenna diodes.** The global route's antenna repair may hang
   a diode on a root gate's output net. The padding chain below a head is
   read past such diodes (``pad_chain``), and a diode on a gate's output net
@@ -1503,16 +1526,22 @@ layout of the tree".
 * **Smaller cells in the route.** The ``downsize`` stage, written for 2.2
   and kept out of its route, now runs before the last repair: a logic cell
   takes the next smaller cell of its family where its paths keep 0.3 ns of
-  setup on the extraction, and keeps it while they keep 0.15 ns
-  (``downsize_slack``, ``downsize_keep``). A cell whose output no path
+  setup on the extraction, and keeps it while they keep the last stage's
+  floor of 0.17 ns (``downsize_slack``, ``downsize_keep``), so that the
+  last repair does not take the swaps back. A cell whose output no path
   times keeps its size, since the layout's timer gives such a net no slew
-  and sign-off judges one there. On the grade 997 cells take a smaller cell
-  (3,182 um2), and 94 on untimed outputs keep theirs.
-* **The last repair's floor.** The stages before the last lay nets again
-  beside the macro clock branch, and the coupling put the macros 0.037 ns
-  later on the grade's layout with clusters of 60 um; the extraction then
-  read a port A read path 0.049 ns under sign-off. The ``final`` stage therefore keeps 0.12 ns of setup on
-  the extraction (``final_setup_floor``).
+  and sign-off judges one there. The stage then takes out each repair
+  buffer (named ``rebuffer``, ``split``, ``wire`` or ``max_``) whose output
+  keeps 0.3 ns of setup and 0.2 ns of hold in every mode, where its input
+  net's driver then drives at most 8 loads within 60 um and neither
+  neighbour goes too; one whose loads then keep less than the floor, or
+  that leaves a new slew or capacitance violation, goes back in.
+* **The last repair's floor.** The ``final`` stage keeps 0.17 ns of setup
+  on the extraction (``final_setup_floor``). With the capture registers at
+  their pins the worst paths at sign-off are those from ``exp_tready`` into
+  the export queue in mbist, which the extraction reads 0.05 to 0.08 ns
+  under sign-off, and which the tree's draws put at +0.155 to +0.211 ns at
+  sign-off with the floor at 0.12 ns.
 
 Tried and kept out of the route: the ``leaves`` stage (``flow/leaves.tcl``)
 gives a core_clk cluster driver the smaller inverter where the slow slew
@@ -1838,15 +1867,19 @@ until every ``core_clk`` register is within 0.24 ns at slow and 0.17 ns at
 fast of the latest (``clock_balance_window``), the latest keeping their
 latency and no register passing them; a register whose launched paths keep
 under 0.3 ns of setup is not delayed (``clock_balance_slack``). The stage's
-repairs then run again. The step added 1,458 buffers (44 after gates, 1,414
-on leaf nets). The later mean arrival moves the port budgets, so the eco
+repairs then run again. On the part's layout (flow of 8d84dfd, which
+later flows leave as it was) the step added 1,218 buffers (58 after gates,
+1,160 on leaf nets). The later mean arrival moves the port budgets, so the eco
 stage keeps 0.2 ns of setup and 0.08 ns of hold on its extraction
 (``eco_setup_floor``, ``eco_hold_floor``): before its repair, mbist read
 -0.338 ns on ``exp_tready`` into ``exp_tdata``, which only that stage
-times. On the routed layout the clock check gives 249 ps at slow and 208 ps
-at fast, against 352 and 337 ps without the step; small variants of the step
-gave 30 to 60 ps either way (run record "The grade's goals on the layout of
-the tree").
+times. On the routed layout the clock check gives 328 ps at slow and 188 ps
+at fast (run record "The edge buses and the TopMetal2 rule TM2.bR"),
+against 352 and 337 ps without the step on an earlier layout. Other
+layouts of the same step read 249 ps at slow (5c06d02) and 253 ps (with
+the queue's capture registers moved, run record "The grade's goals with
+the 5 um edge buses"), and a balance to 210 and 160 ps on global routes
+read 304 ps at slow routed, so routing, not the window, sets the figure.
 
 Results of the 2,048-flow part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

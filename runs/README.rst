@@ -201,3 +201,12 @@ holds the report lines, the cause and the fix.
      - not read for this record
      - 0 router markers, 0 DRC markers (sign-off, with density and the TM2.bR deck; 12 TM2.bR markers on 5dd0072)
      - 815,934 (grade), 946,137 (2,048-flow part), as sign-off counts them
+   * - `The grade's goals with the 5 um edge buses <022_grade_goals.rst>`_
+     - 22,866 cells (grade)
+     - GDS with fill, every check, record run; grade SIGNOFF OPEN on its power goal (111.64 mW); the 2,048-flow part keeps its layout of 8d84dfd
+     - +0.212 (grade, mbist, slow)
+     - 0
+     - +0.038 (grade, fast)
+     - not read for this record
+     - 0 router markers, 0 DRC markers (sign-off, with density and the TM2.bR deck)
+     - 807,263 (grade), as sign-off counts them
