@@ -200,7 +200,15 @@ before its sign-off ended, and the run was stopped:
 The part's setup did not need the step (+0.354 ns on 8d84dfd), so the step
 became a setting of the grade (d76299a) and the part keeps its layout of the
 flow of 8d84dfd, whose figures its README section gives: SIGNOFF PASS,
-clock check 328 and 188 ps, idle 14.2% at typical.
+clock check 328 and 188 ps, idle 14.2% at typical. Built again on the flow
+of d76299a, the part's layout gave sign-off's timing and power groups
+(``--only timing,power``) the same setup (+0.353923 ns), hold (+0.072068
+ns) and power (103.28 mW) as that record; its whole sign-off was not run
+again in this series.
+
+The grade, built again from the start on the flow of d76299a (where the
+register step became a grade setting), gave a final DEF and netlist equal
+byte for byte to those of the record run.
 
 
 Layout
