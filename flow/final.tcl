@@ -6,7 +6,7 @@
 # final_setup_floor, and hold up to the grade's routed hold floor.
 source [file join [file dirname [info script]] routed.tcl]
 
-routed_session downsize final
+routed_session respread final
 set block [ord::get_db_block]
 
 if {![info exists electrical_margin]} {
@@ -56,11 +56,38 @@ proc hold_endpoints {floor} {
   set_mode [lindex $::timing_modes 0]
   return $ends
 }
+# An endpoint is a pin or an output port.
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  return [expr {[llength $pin] ? $pin : [get_ports $name]}]
+}
+# The pin before which an endpoint's delay cell goes: the pin itself, or for
+# an output port the input of the buffer that drives only the port.
+proc endpoint_load_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    return $pin
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  return [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
+}
 proc pin_worst {pin side} {
   set worst ""
   foreach mode $::timing_modes {
     set_mode $mode
-    set value [get_property [get_pins $pin] [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    set value [get_property [endpoint_object $pin] [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
     if {[string is double -strict $value] && abs($value) < 1e6} {
       set worst [expr {$worst eq "" ? $value : min($worst, $value)}]
     }
@@ -78,8 +105,12 @@ dict for {pin slack} $ends {
     continue
   }
   set chosen ""
+  set load_pin [endpoint_load_pin $pin]
+  if {$load_pin eq ""} {
+    stage_fail "final: no pin before the endpoint $pin for a delay cell"
+  }
   foreach cell $final_hold_cells {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pin \
       -buffer_name final_hold_$index -net_name final_hold_$index]
     set name [get_full_name $buffer]
     set hold_now [pin_worst $pin min]

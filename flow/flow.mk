@@ -23,12 +23,12 @@ OPENROAD ?= openroad
 # the layout tool's own session settings, change, not their dates.
 define layout_stage
 $(LAYOUT_DIR)/$(1)/inputs.sha256: FORCE $(2)
-	$$(call content_stamp,$$@,$$(sort flow/$(1).tcl $$(call layout_script,$(1))) $(LAYOUT_SCRIPTS) $(SYNTH_SDC) $(2),$$(LAYOUT_RUN) $$(LAYOUT_SESSION) $$(PLATFORM_DIR))
+	$$(call content_stamp,$$@,$$(sort flow/$(1).tcl $$(call layout_script,$(1))) $(LAYOUT_SCRIPTS) $(SYNTH_SDC) $(2),$$(LAYOUT_RUN) $$(LAYOUT_SESSION) $$(PLATFORM_DIR)$(if $(3), $(3)))
 
 $(LAYOUT_DIR)/$(1)/flow_tracker.odb: $(LAYOUT_DIR)/$(1)/inputs.sha256
 	@test -n "$$(LAYOUT_RUN)" || { echo "LAYOUT_RUN, the command that runs a layout script, is not set"; exit 1; }
 	@mkdir -p $$(@D)
-	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) LAYOUT_STAGE=$(1) \
+	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) LAYOUT_STAGE=$(1) $(3) \
 		$$(LAYOUT_RUN) $$(call layout_script,$(1)) > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
 		|| { grep -E 'STAGE FAIL|Error' $(LAYOUT_DIR)/$(1)/$(1).log | head -20; exit 1; }
 	@grep -E '^(worst slack|tns)' $(LAYOUT_DIR)/$(1)/$(1).log | sed 's/^/$(1): /'
@@ -55,13 +55,22 @@ $(eval $(call layout_stage,detail_route,$(LAYOUT_DIR)/global_route/flow_tracker.
 $(eval $(call layout_stage,eco,$(LAYOUT_DIR)/detail_route/flow_tracker.odb $(MODE_SDCS)))
 # Release 2.2's stages on release 2.1's routed layout (flow/routed.tcl).
 ROUTED_STAGE_SCRIPTS = flow/routed.tcl flow/g133c.tcl
-.PHONY: layout-leaves layout-gates layout-trim layout-retrim layout-recover layout-downsize layout-final
+.PHONY: layout-leaves layout-gates layout-trim layout-retrim layout-recover layout-downsize layout-spread layout-respread layout-final
 $(eval $(call layout_stage,gates,$(LAYOUT_DIR)/eco/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,trim,$(LAYOUT_DIR)/gates/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,retrim,$(LAYOUT_DIR)/trim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,recover,$(LAYOUT_DIR)/retrim/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 $(eval $(call layout_stage,downsize,$(LAYOUT_DIR)/recover/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
-$(eval $(call layout_stage,final,$(LAYOUT_DIR)/downsize/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
+# The tree's cells sized for the part's register spread (flow/spread.tcl),
+# on the database of SPREAD_INPUT, and again on the first pass's extraction
+# (respread); SPREAD_SMALLER = 1 gives smaller cluster drivers in the first.
+# The stages' environment is part of their stamps.
+SPREAD_INPUT ?= downsize
+SPREAD_SMALLER ?= 1
+SPREAD_ENV = SPREAD_INPUT=$(SPREAD_INPUT) SPREAD_SMALLER=$(SPREAD_SMALLER) CLOCK_SPREAD_LIMITS="$(CLOCK_SPREAD_LIMITS)"
+$(eval $(call layout_stage,spread,$(LAYOUT_DIR)/$(SPREAD_INPUT)/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS),$(SPREAD_ENV)))
+$(eval $(call layout_stage,respread,$(LAYOUT_DIR)/spread/flow_tracker.odb flow/spread.tcl $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS),$(SPREAD_ENV)))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/respread/flow_tracker.odb $(MODE_SDCS) $(ROUTED_STAGE_SCRIPTS)))
 
 floorplan: layout-power_grid
 

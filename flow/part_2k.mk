@@ -17,9 +17,15 @@ PART_2K_LAYOUT = $(PART_2K_DIR)/layout
 PART_2K_OWN_STAGES = floorplan pins
 PART_2K_STAGE_SCRIPTS = $(foreach stage,$(filter-out $(PART_2K_OWN_STAGES),$(LAYOUT_STAGES)), \
 	LAYOUT_SCRIPT_$(stage)=flow/part_2k_stage.tcl)
+# The part's routed layout: its repair (eco), then the spread stages
+# (flow/spread.tcl) without smaller cluster drivers, since no repair follows
+# them.
+PART_2K_ROUTED_STAGE = respread
 # The clock check holds the part's core_clk register spread to its listed
 # 249 ps at slow and 208 ps at fast (against the derived 217 and 100 ps).
 PART_2K_VARS = PART_2K_SUBMAKE=1 RELEASE_SUBMAKE=1 ECO_SUBMAKE=1 $(PART118_VARS) CLOCK_SPREAD_LIMITS="slow 0.249 fast 0.208" \
+	ROUTED_STAGE=$(PART_2K_ROUTED_STAGE) SPREAD_INPUT=eco SPREAD_SMALLER=0 \
+	LAYOUT_SCRIPT_spread=flow/part_2k_stage.tcl LAYOUT_SCRIPT_respread=flow/part_2k_stage.tcl \
 	SYNTH_DEFINES=FLOWS_2048 LAYOUT_GRADE_SETTINGS=flow/part_2k.tcl SIGNOFF_CONFIG=$(PART_2K_CONFIG) \
 	SYNTH_DIR=$(PART_2K_DIR)/synth LAYOUT_DIR=$(PART_2K_LAYOUT) VIEWS_DIR=$(PART_2K_DIR)/views \
 	VIEWS_CHECK_DIR=$(PART_2K_DIR)/views_check CHECKS_DIR=$(PART_2K_DIR)/own_checks EQ_DIR=$(PART_2K_DIR)/eq/placed \
@@ -64,7 +70,7 @@ part-2k-signoff-run: part-2k-views
 
 PART_2K_OWN_STEPS = part-2k-own-checks part-2k-layout-checks part-2k-floorplan-check part-2k-macro-power
 
-part-2k-signoff-steps: export CHECK_STAGE = eco
+part-2k-signoff-steps: export CHECK_STAGE = $(PART_2K_ROUTED_STAGE)
 part-2k-signoff-steps: part-2k-views
 	@( $(call run_steps,2K,$(PART_2K_OWN_STEPS)) )
 

@@ -10,7 +10,7 @@ part_dir = "build/part_2k"
 
 [files]
 synth = "$part_dir/synth/flow_tracker.v"
-def = "$part_dir/layout/eco/flow_tracker.def"
+def = "$part_dir/layout/respread/flow_tracker.def"
 gds = "$part_dir/views/flow_tracker.gds"
 
 # OWN DECKS
