@@ -1452,7 +1452,8 @@ The grade is laid out from the tree by release 2.2's flow with one change
 at global placement, one at the tree stage and six on the routed database
 (``flow/routed.tcl``, settings in ``flow/g133.tcl`` and
 ``flow/g133c.tcl``). Its stages after ``eco`` are ``gates``, ``trim``,
-``retrim``, ``recover``, ``downsize`` and ``final``. Figures are from the
+``retrim``, ``recover``, ``downsize``, ``spread``, ``respread`` and
+``final``. Figures are from the
 run record "The grade's power goal on the layout of the tree", and those of
 the registers at the macro outputs, the hold chains, the buffers taken out
 and the last repair's floor from the run record "The grade's goals with
@@ -1536,6 +1537,33 @@ the 5 um edge buses".
   net's driver then drives at most 8 loads within 60 um and neither
   neighbour goes too; one whose loads then keep less than the floor, or
   that leaves a new slew or capacitance violation, goes back in.
+* **The register spread.** The trims set branch means; within a branch a
+  few clusters come out of routing apart from the rest, and they set the
+  spread that the clock check judges. On the grade of the flow of d76299a
+  eight ``u_slice4.update_record`` registers under a ``sg13g2_buf_2`` fed
+  through 500 um by a ``sg13g2_inv_2`` came 24 ps after all but three
+  others at slow, and four spare flops hung alone on long leaf wires of the
+  self-test branch came last at fast. The ``spread`` stage
+  (``flow/spread.tcl``) times the clock as the check does (the extraction
+  as written, the mean of early and late arrival) and aims at the part's
+  bound less 15 ps (``CLOCK_SPREAD_LIMITS``). Each step takes the latest or
+  the earliest register at the corner furthest over its aim and tries the
+  next size of each tree cell on its clock path up to five levels, and for
+  an early register a buffer (``sg13g2_buf_1``, ``_4`` or ``_8``) ahead of
+  its clock pin or of a tree cell above it; the move that narrows the
+  wider spread most stays. A register that a move makes later may lose
+  that much hold at its inputs and setup on the paths it launches, and one
+  made earlier the reverse; a move stays only where every such register
+  keeps the last stage's setup floor and the routed hold floor, and the
+  clock slew at slow stays within the tree's 0.14 ns. The stage then gives
+  each cluster driver, earliest first, the next smaller cell where the
+  spread stays within its aim (or the spread as it stands, if wider) and the
+  registers below the driver above it stay 30 ps at slow and 15 ps at fast
+  under the latest, since that driver's net is laid again. Laying a
+  resized cell's nets again made long clock nets up to 30 ps slower than
+  the estimate on their old wires, so the stage runs a second time
+  (``respread``) on the extraction of the first, without the smaller
+  drivers.
 * **The last repair's floor.** The ``final`` stage keeps 0.17 ns of setup
   on the extraction (``final_setup_floor``). With the capture registers at
   their pins the worst paths at sign-off are those from ``exp_tready`` into
@@ -1548,8 +1576,9 @@ gives a core_clk cluster driver the smaller inverter where the slow slew
 stays within the tree's 0.14 ns and its registers come at most 12 ps
 later. All 1,985 drivers of size 2 as size 1 would put their registers 9 to
 44 ps later (median 24 ps) and 190 over the slew target; within the limit
-only 25 qualify. A wider limit would widen the register spread inside the
-branches, which the trim does not balance.
+only 25 qualify. The ``spread`` stage judges the same swap against the
+spread window instead of a fixed delay, and on the grade 1,031 drivers take
+the smaller cell there.
 
 The 2,048-flow part
 -------------------
@@ -1880,6 +1909,17 @@ layouts of the same step read 249 ps at slow (5c06d02) and 253 ps (with
 the queue's capture registers moved, run record "The grade's goals with
 the 5 um edge buses"), and a balance to 210 and 160 ps on global routes
 read 304 ps at slow routed, so routing, not the window, sets the figure.
+
+After the part's eco stage the spread stages (``flow/spread.tcl``, The
+grade's layout of the tree) run on its routed layout without the smaller
+cluster drivers, since no repair follows them (``PART_2K_ROUTED_STAGE`` in
+``flow/part_2k.mk``; the part's views and sign-off read the ``respread``
+stage). From 328 and 188 ps they took the part to 233 and 162 ps on the
+clock check, within its listed 249 and 208 ps: a ``sg13g2_buf_1`` ahead of
+``u_core_reset.second`` (1.988 ns, 37 ps before the next register) and
+ahead of twelve other early registers, cluster drivers or tree cells, and
+nine tree cells a size smaller or larger (run record "The register spread
+and the grade's power goal").
 
 Results of the 2,048-flow part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
