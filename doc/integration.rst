@@ -803,8 +803,8 @@ that of the drop map at 1.25 times the power, scaled back.
 
 The drop maps (``make ir-maps``) draw both workloads with the taps. Those
 committed in ``doc/`` are drawn from the grade's layout of the tree, which
-is not signed off and not released, and its record run (run record "The
-grade's goals with the 5 um edge buses", at 111.64 mW); release 2.2's
+is signed off but not released, and its record run (run record "The
+register spread and the grade's power goal", at 111.40 mW); release 2.2's
 release run gave 0.439%, 0.411%, 0.668% and 0.707% for the four. The worst
 pin of each committed map:
 
@@ -816,19 +816,19 @@ pin of each committed map:
      - At (um)
      - Limit
    * - SYN flood at 1.25 times its power, ``VDD``
-     - 6.910 mV, 0.576%
+     - 6.188 mV, 0.516%
      - (855.8, 498.5)
      - 2%
    * - SYN flood at 1.25 times its power, ``VSS``
-     - 4.322 mV, 0.360%
-     - (1326.7, 896.0)
+     - 4.315 mV, 0.360%
+     - (1328.3, 896.1)
      - 2%
    * - self-test, ``VDD``
-     - 7.379 mV, 0.615%
+     - 7.382 mV, 0.615%
      - (1355.5, 847.2)
      - 2%
    * - self-test, ``VSS``
-     - 9.746 mV, 0.812%
+     - 9.744 mV, 0.812%
      - (16.1, 933.3)
      - 2%
 

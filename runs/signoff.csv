@@ -71,19 +71,19 @@ flow_tracker-g133c,bench_annotation_latency_cycles,7
 flow_tracker-g133c,bench_full_rate_end_ns,45717.6
 flow_tracker-g133c,bench_full_rate_start_ns,16212.5
 flow_tracker-g133c,bench_throughput_mpps,66.667
-flow_tracker-g133c,cell_area_um2,807263
+flow_tracker-g133c,cell_area_um2,804507
 flow_tracker-g133c,core_area_um2,4.33796e+06
 flow_tracker-g133c,die_area_um2,4.42407e+06
 flow_tracker-g133c,excepted_endpoints,775
 flow_tracker-g133c,exceptions,26
-flow_tracker-g133c,hold_slack_ns,0.038017
+flow_tracker-g133c,hold_slack_ns,0.035645
 flow_tracker-g133c,max_delays_ns,47.5
 flow_tracker-g133c,period_ns,7.5
-flow_tracker-g133c,power_mw,111.636
-flow_tracker-g133c,setup_slack_ns,0.212225
+flow_tracker-g133c,power_mw,111.403
+flow_tracker-g133c,setup_slack_ns,0.19601
 flow_tracker-g133c,synth_cells,22866
 flow_tracker-g133c,timed_endpoints,87413
-flow_tracker-g133c,wire_length_um,3.92009e+06
+flow_tracker-g133c,wire_length_um,3.92044e+06
 flow_tracker_2k,bench_annotation_latency_cycles,7
 flow_tracker_2k,bench_full_rate_end_ns,102888
 flow_tracker_2k,bench_full_rate_start_ns,35655.7
