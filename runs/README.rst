@@ -212,10 +212,10 @@ holds the report lines, the cause and the fix.
      - 807,263 (grade), as sign-off counts them
    * - `The register spread and the grade's power goal <023_register_spread.rst>`_
      - 22,866 cells (grade), 25,316 (2,048-flow part)
-     - GDS with fill, every check, record runs; grade SIGNOFF PASS (11 of 11 goals; its clock check fails at 222.35 ps), 2,048-flow part: see the record
-     - +0.196 (grade, mbist, slow)
+     - GDS with fill, every check, record runs; grade SIGNOFF PASS (11 of 11 goals; its clock check fails at 222.35 ps); 2,048-flow part's own steps pass, its sign-off not ended
+     - +0.196 (grade, mbist, slow); +0.354 (2,048-flow part, slow)
      - 0
-     - +0.036 (grade, fast)
+     - +0.036 (grade, fast); +0.072 (2,048-flow part, fast)
      - not read for this record
      - 0 router markers, 0 DRC markers (sign-off, with density and the TM2.bR deck)
      - 804,507 (grade), as sign-off counts them
