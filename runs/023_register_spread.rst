@@ -186,9 +186,9 @@ after sign-off passed 3 of 3 (``macro-power-signoff``, ``ir-maps``,
 2,048-flow part ("2K spread run"): its own steps passed 6 of 6 (clock
 check 233 and 162 ps within 249 and 208 ps, idle 13.8% and 14.1%, self-test
 drop 0.575% and 0.830%, spare reach 140.3 um). Its sign-off record run had
-passed 23 checks when this record was written (worst setup +0.354 ns, hold
-+0.072 ns, from the timing group's reports), with drc, ir, gatesim, rtl and
-mutants still running; its verdict is not in this record.
+passed 25 checks when this record was written (worst setup +0.354 ns, hold
++0.072 ns, from the timing group's reports), with drc, rtl and mutants
+still running; its verdict is not in this record.
 
 .. image:: 023_routed.png
    :width: 480
